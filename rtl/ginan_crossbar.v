@@ -1,0 +1,346 @@
+// Lane and fill crossbar to the map banks
+
+module ginan_crossbar #(
+  parameter LANES = 8
+) (
+  input  wire                    clk,
+  input  wire                    rst,
+
+  input  wire [LANES-1:0]        lane_req_valid,
+  output wire [LANES-1:0]        lane_req_ready,
+  input  wire [LANES*112-1:0]    lane_req_data,
+
+  input  wire [7:0]              fill_req_valid,
+  output wire [7:0]              fill_req_ready,
+  input  wire [8*112-1:0]        fill_req_data,
+
+  output reg  [2*LANES-1:0]      bank_req_valid,
+  input  wire [2*LANES-1:0]      bank_req_ready,
+  output wire [2*LANES*2-1:0]    bank_req_op,
+  output wire [2*LANES*8-1:0]    bank_req_index,
+  output wire [2*LANES*24-1:0]   bank_req_tag,
+  output wire [2*LANES*32-1:0]   bank_req_ppa_a,
+  output wire [2*LANES*32-1:0]   bank_req_ppa_b,
+  output wire [2*LANES*14-1:0]   bank_req_id,
+
+  input  wire [2*LANES-1:0]      bank_resp_valid,
+  output wire [2*LANES-1:0]      bank_resp_ready,
+  input  wire [2*LANES*14-1:0]   bank_resp_id,
+  input  wire [2*LANES*2-1:0]    bank_resp_op,
+  input  wire [2*LANES*2-1:0]    bank_resp_result,
+  input  wire [2*LANES*32-1:0]   bank_resp_lpa,
+  input  wire [2*LANES*32-1:0]   bank_resp_ppa,
+
+  output reg  [LANES-1:0]        lane_resp_valid,
+  output wire [LANES*82-1:0]     lane_resp_data,
+  output reg  [LANES*5-1:0]      lane_reserve_landed
+);
+
+  localparam BANKS          = 2 * LANES;
+  localparam SOURCES        = LANES + 8;
+  localparam BANK_BITS      = $clog2(BANKS);
+  localparam REQUEST_WIDTH  = 112;
+  localparam RESPONSE_WIDTH = 82;
+  localparam QUEUE_WIDTH    = REQUEST_WIDTH + BANK_BITS;
+
+  wire [SOURCES-1:0]               source_valid = {fill_req_valid, lane_req_valid};
+  wire [SOURCES*REQUEST_WIDTH-1:0] source_data  = {fill_req_data, lane_req_data};
+  wire [SOURCES-1:0]               source_full;
+  wire [SOURCES-1:0]               head_valid;
+  wire [SOURCES*REQUEST_WIDTH-1:0] head_data;
+  wire [SOURCES*BANK_BITS-1:0]     head_bank;
+  reg  [SOURCES-1:0]               source_pop;
+  wire [BANKS*SOURCES-1:0]         granted;
+
+  assign lane_req_ready = ~source_full[LANES-1:0];
+  assign fill_req_ready = ~source_full[SOURCES-1:LANES];
+
+  // Queue each source with its bank
+  genvar s;
+  generate
+    for (s = 0; s < SOURCES; s = s + 1) begin : gen_source
+      wire [REQUEST_WIDTH-1:0] record = source_data[s*REQUEST_WIDTH +: REQUEST_WIDTH];
+      wire [BANK_BITS-1:0]     bank;
+      wire [QUEUE_WIDTH-1:0]   head;
+      wire                     empty;
+
+      ginan_crossbar_hash #(
+        .BANKS (BANKS)
+      ) u_hash (
+        .lpa  (record[93:78]),
+        .bank (bank)
+      );
+
+      // Give lanes two entries for full rate and fill ports one register, because
+      // a fill port carries one word of a map line and runs far below one a cycle.
+      if (s < LANES) begin : gen_queue
+        ginan_fifo #(
+          .WIDTH (QUEUE_WIDTH),
+          .DEPTH (2)
+        ) u_queue (
+          .clk       (clk),
+          .rst       (rst),
+          .push      (source_valid[s]),
+          .push_data ({bank, record}),
+          .pop       (source_pop[s]),
+          .pop_data  (head),
+          .empty     (empty),
+          .full      (source_full[s]),
+          .count     ()
+        );
+      end else begin : gen_hold
+        reg                   held_valid;
+        reg [QUEUE_WIDTH-1:0] held;
+
+        always @(posedge clk) begin
+          if (rst)
+            held_valid <= 1'b0;
+          else if (held_valid)
+            held_valid <= !source_pop[s];
+          else
+            held_valid <= source_valid[s];
+        end
+
+        always @(posedge clk) begin
+          if (!held_valid)
+            held <= {bank, record};
+        end
+
+        assign head           = held;
+        assign empty          = !held_valid;
+        assign source_full[s] = held_valid;
+      end
+
+      assign head_valid[s] = !empty;
+      assign head_data[s*REQUEST_WIDTH +: REQUEST_WIDTH] = head[REQUEST_WIDTH-1:0];
+      assign head_bank[s*BANK_BITS +: BANK_BITS] = head[QUEUE_WIDTH-1:REQUEST_WIDTH];
+    end
+  endgenerate
+
+  // Pop every source that some bank took
+  integer bank_scan;
+  integer lane_scan;
+
+  always @(*) begin
+    source_pop = {SOURCES{1'b0}};
+    for (bank_scan = 0; bank_scan < BANKS; bank_scan = bank_scan + 1) begin
+      source_pop = source_pop | granted[bank_scan*SOURCES +: SOURCES];
+    end
+  end
+
+  // Arbitrate each bank round-robin among the sources
+  wire [BANKS-1:0]                     bank_active;
+  wire [BANKS-1:0]                     bank_chosen;
+  wire [BANKS*SOURCES-1:0]             bank_grant;
+  wire [(BANKS/2)*REQUEST_WIDTH-1:0]   pair_data;
+
+  genvar b;
+  generate
+    for (b = 0; b < BANKS; b = b + 1) begin : gen_bank
+      wire [SOURCES-1:0]       request;
+      wire [SOURCES-1:0]       grant;
+      wire                     load = !bank_req_valid[b] || bank_req_ready[b];
+      reg  [REQUEST_WIDTH-1:0] record;
+
+      for (s = 0; s < SOURCES; s = s + 1) begin : gen_request
+        assign request[s] = head_valid[s] && (head_bank[s*BANK_BITS +: BANK_BITS] == b);
+      end
+
+      ginan_round_robin #(
+        .N (SOURCES)
+      ) u_arbiter (
+        .clk     (clk),
+        .rst     (rst),
+        .request (request),
+        .advance (bank_chosen[b]),
+        .grant   (grant)
+      );
+
+      assign bank_active[b] = load && (|request);
+      assign bank_grant[b*SOURCES +: SOURCES] = grant;
+      assign granted[b*SOURCES +: SOURCES] = bank_chosen[b] ? grant : {SOURCES{1'b0}};
+
+      always @(posedge clk) begin
+        if (rst)
+          bank_req_valid[b] <= 1'b0;
+        else if (load)
+          bank_req_valid[b] <= bank_chosen[b];
+      end
+
+      always @(posedge clk) begin
+        if (bank_chosen[b])
+          record <= pair_data[(b/2)*REQUEST_WIDTH +: REQUEST_WIDTH];
+      end
+
+      assign bank_req_op[b*2 +: 2]       = record[111:110];
+      assign bank_req_index[b*8 +: 8]    = record[85:78];
+      assign bank_req_tag[b*24 +: 24]    = record[109:86];
+      assign bank_req_ppa_a[b*32 +: 32]  = record[77:46];
+      assign bank_req_ppa_b[b*32 +: 32]  = record[45:14];
+      assign bank_req_id[b*14 +: 14]     = record[13:0];
+    end
+  endgenerate
+
+  // Share one source multiplexer between the two banks of a pair, alternating
+  // when both want it. A bank admits well under one request a cycle, so the
+  // pair loses little, and the widest logic of the crossbar is halved.
+  genvar p;
+  generate
+    for (p = 0; p < BANKS / 2; p = p + 1) begin : gen_pair
+      reg                      prefer_odd;
+      reg  [REQUEST_WIDTH-1:0] selected;
+      wire                     take_odd = bank_active[2*p+1] && (!bank_active[2*p] || prefer_odd);
+      wire [SOURCES-1:0]       select = take_odd ? bank_grant[(2*p+1)*SOURCES +: SOURCES] :
+                                                   bank_grant[(2*p)*SOURCES +: SOURCES];
+      integer                  source_index;
+
+      assign bank_chosen[2*p]   = bank_active[2*p] && !take_odd;
+      assign bank_chosen[2*p+1] = take_odd;
+
+      always @(posedge clk) begin
+        if (rst)
+          prefer_odd <= 1'b0;
+        else if (bank_chosen[2*p])
+          prefer_odd <= 1'b1;
+        else if (take_odd)
+          prefer_odd <= 1'b0;
+      end
+
+      always @(*) begin
+        selected = {REQUEST_WIDTH{1'b0}};
+        for (source_index = 0; source_index < SOURCES; source_index = source_index + 1) begin
+          if (select[source_index])
+            selected = selected | head_data[source_index*REQUEST_WIDTH +: REQUEST_WIDTH];
+        end
+      end
+
+      assign pair_data[p*REQUEST_WIDTH +: REQUEST_WIDTH] = selected;
+    end
+  endgenerate
+
+  // Offer one response a pair, alternating between its two banks
+  localparam PAIRS = BANKS / 2;
+
+  wire [PAIRS*RESPONSE_WIDTH-1:0] pair_response;
+  wire [PAIRS-1:0]                pair_valid;
+  wire [PAIRS*4-1:0]              pair_lane;
+  wire [LANES*PAIRS-1:0]          taken;
+  reg  [PAIRS-1:0]                pair_taken;
+
+  generate
+    for (p = 0; p < PAIRS; p = p + 1) begin : gen_response
+      wire       even_valid = bank_resp_valid[2*p];
+      wire       odd_valid  = bank_resp_valid[2*p+1];
+      wire [3:0] even_lane  = bank_resp_id[(2*p)*14+10 +: 4];
+      wire [3:0] odd_lane   = bank_resp_id[(2*p+1)*14+10 +: 4];
+      reg        prefer_odd;
+
+      // Drop a response for a lane that does not exist, so that it cannot block the bank
+      wire even_dropped = even_valid && (even_lane >= LANES);
+      wire odd_dropped  = odd_valid && (odd_lane >= LANES);
+      wire even_live    = even_valid && !even_dropped;
+      wire odd_live     = odd_valid && !odd_dropped;
+      wire offer_odd    = odd_live && (!even_live || prefer_odd);
+
+      assign pair_valid[p] = even_live || odd_live;
+      assign pair_lane[p*4 +: 4] = offer_odd ? odd_lane : even_lane;
+
+      assign pair_response[p*RESPONSE_WIDTH +: RESPONSE_WIDTH] = offer_odd ?
+        {bank_resp_id[(2*p+1)*14 +: 14], bank_resp_op[(2*p+1)*2 +: 2], bank_resp_result[(2*p+1)*2 +: 2],
+         bank_resp_lpa[(2*p+1)*32 +: 32], bank_resp_ppa[(2*p+1)*32 +: 32]} :
+        {bank_resp_id[(2*p)*14 +: 14], bank_resp_op[(2*p)*2 +: 2], bank_resp_result[(2*p)*2 +: 2],
+         bank_resp_lpa[(2*p)*32 +: 32], bank_resp_ppa[(2*p)*32 +: 32]};
+
+      assign bank_resp_ready[2*p]   = even_dropped || (pair_taken[p] && !offer_odd);
+      assign bank_resp_ready[2*p+1] = odd_dropped || (pair_taken[p] && offer_odd);
+
+      always @(posedge clk) begin
+        if (rst)
+          prefer_odd <= 1'b0;
+        else if (pair_taken[p])
+          prefer_odd <= !offer_odd;
+      end
+    end
+  endgenerate
+
+  always @(*) begin
+    pair_taken = {PAIRS{1'b0}};
+    for (lane_scan = 0; lane_scan < LANES; lane_scan = lane_scan + 1) begin
+      pair_taken = pair_taken | taken[lane_scan*PAIRS +: PAIRS];
+    end
+  end
+
+  // Deliver one response a cycle to each lane, round-robin over the pairs
+  genvar l;
+  generate
+    for (l = 0; l < LANES; l = l + 1) begin : gen_lane
+      wire [PAIRS-1:0]          request;
+      wire [PAIRS-1:0]          grant;
+      reg  [RESPONSE_WIDTH-1:0] selected;
+      reg  [RESPONSE_WIDTH-1:0] record;
+      integer                   pair_index;
+
+      for (p = 0; p < PAIRS; p = p + 1) begin : gen_request
+        assign request[p] = pair_valid[p] && (pair_lane[p*4 +: 4] == l);
+      end
+
+      ginan_round_robin #(
+        .N (PAIRS)
+      ) u_arbiter (
+        .clk     (clk),
+        .rst     (rst),
+        .request (request),
+        .advance (1'b1),
+        .grant   (grant)
+      );
+
+      assign taken[l*PAIRS +: PAIRS] = grant;
+
+      always @(*) begin
+        selected = {RESPONSE_WIDTH{1'b0}};
+        for (pair_index = 0; pair_index < PAIRS; pair_index = pair_index + 1) begin
+          if (grant[pair_index])
+            selected = selected | pair_response[pair_index*RESPONSE_WIDTH +: RESPONSE_WIDTH];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (rst)
+          lane_resp_valid[l] <= 1'b0;
+        else
+          lane_resp_valid[l] <= |request;
+      end
+
+      always @(posedge clk) begin
+        record <= selected;
+      end
+
+      assign lane_resp_data[l*RESPONSE_WIDTH +: RESPONSE_WIDTH] = record;
+    end
+  endgenerate
+
+  // Count each lane's reserves that passed stage A of their bank. A lane
+  // holds back a map-line read until its reserves have landed, so a host
+  // update that the bank drops can never be older than the line it reads.
+  integer landed_lane;
+  integer landed_bank;
+  reg [4:0] landed_count;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      lane_reserve_landed <= {(LANES*5){1'b0}};
+    end else begin
+      for (landed_lane = 0; landed_lane < LANES; landed_lane = landed_lane + 1) begin
+        landed_count = 5'd0;
+        for (landed_bank = 0; landed_bank < BANKS; landed_bank = landed_bank + 1) begin
+          if (bank_req_valid[landed_bank] && bank_req_ready[landed_bank] &&
+              (bank_req_op[landed_bank*2 +: 2] == 2'd2) &&
+              (bank_req_id[landed_bank*14+10 +: 4] == landed_lane))
+            landed_count = landed_count + 5'd1;
+        end
+        lane_reserve_landed[landed_lane*5 +: 5] <= landed_count;
+      end
+    end
+  end
+
+endmodule
