@@ -1,0 +1,335 @@
+// Lane window fill
+
+module ginan_lane_fill #(
+  parameter LANE_INDEX = 0
+) (
+  input  wire         clk,
+  input  wire         rst,
+  input  wire         init_done,
+
+  // Next assigned block
+  input  wire         block_available,
+  input  wire [3:0]   block_slot,
+  input  wire [21:0]  block_number,
+  output wire         block_take,
+
+  // Window request
+  output wire         win_valid,
+  input  wire         win_ready,
+  output wire [21:0]  win_block,
+  output wire [1:0]   win_index,
+
+  // Reverse-map beats
+  input  wire         rm_valid,
+  output wire         rm_ready,
+  input  wire [255:0] rm_data,
+
+  // Bitmap reads for the valid bits of each beat
+  output wire         bits_read,
+  output wire [5:0]   bits_addr,
+  input  wire         bits_grant,
+  input  wire [255:0] bitmap_rdata,
+
+  // Reverse-map buffer writes
+  input  wire         lookup_reading,
+  input  wire [5:0]   scan_floor,
+  output wire         rm_write,
+  output wire [7:0]   rm_write_addr,
+  output wire [31:0]  rm_write_data,
+
+  // Reserves
+  output wire         reserve_valid,
+  input  wire         reserve_take,
+  output wire [31:0]  reserve_lpa,
+  output wire [31:0]  generation,
+  input  wire         reserve_held,
+
+  // Map lines
+  output wire         ml_valid,
+  input  wire         ml_ready,
+  output wire [28:0]  ml_line,
+  output wire [31:0]  ml_generation,
+  input  wire         ml_done,
+
+  // Hand-over to the lookup pass
+  output wire         hand_valid,
+  input  wire         hand_ready,
+  output reg  [3:0]   hand_slot,
+  output reg  [21:0]  hand_block,
+  output reg  [1:0]   hand_window
+);
+
+  localparam [1:0] IDLE    = 2'd0;
+  localparam [1:0] REQUEST = 2'd1;
+  localparam [1:0] FILL    = 2'd2;
+
+  reg [1:0]  state;
+  reg        more_windows;
+  reg [27:0] window_count;
+  reg [5:0]  beat_index;
+  reg [2:0]  word;
+  reg [28:0] open_line;
+  reg        open_valid;
+  reg [9:0]  ml_issued;
+  reg [9:0]  ml_completed;
+  reg [9:0]  ml_target;
+
+  // Filled window waiting for its map lines and the lookup pass
+  reg        waiting;
+  reg [3:0]  fill_slot;
+  reg [21:0] fill_block;
+  reg [1:0]  fill_window;
+
+  // Beat buffer
+  reg [255:0] entry_data [0:1];
+  reg [7:0]   entry_bits [0:1];
+  reg [1:0]   entry_full;
+  reg [1:0]   entry_bits_ready;
+  reg         head;
+  reg         tail;
+
+  // Valid-bit fetch in flight
+  reg         fetch_pending;
+  reg         fetch_entry;
+  reg [4:0]   fetch_beat;
+
+  wire reserve_full;
+  wire reserve_empty;
+  wire ml_full;
+  wire ml_empty;
+
+  // Keep generations nonzero, because a zero PPA field marks an invalid entry
+  assign generation    = {LANE_INDEX[3:0], 1'b1, window_count[26:0]};
+  assign ml_generation = generation;
+  assign win_valid     = (state == REQUEST);
+  assign win_block     = fill_block;
+  assign win_index     = fill_window;
+  assign hand_valid    = waiting && (ml_completed == ml_target);
+
+  // Start the next window
+  wire start_next  = (state == IDLE) && init_done && more_windows;
+  wire start_block = (state == IDLE) && init_done && !more_windows && block_available;
+
+  assign block_take = start_block;
+
+  // Accept beats into the free entry
+  wire beat_accept = rm_valid && rm_ready;
+
+  assign rm_ready = !entry_full[tail];
+
+  // Pick the oldest entry still missing its valid bits
+  wire head_needs_bits = entry_full[head] && !entry_bits_ready[head];
+  wire next_needs_bits = entry_full[!head] && !entry_bits_ready[!head];
+
+  assign bits_read = !fetch_pending && (head_needs_bits || next_needs_bits);
+  assign bits_addr = {fill_slot, fill_window};
+
+  wire       fetch_entry_pick = head_needs_bits ? head : !head;
+  wire [4:0] fetch_beat_pick  = head_needs_bits ? beat_index[4:0] : beat_index[4:0] + 5'd1;
+
+  // Drain the head beat one word a cycle
+  wire [255:0] head_data = entry_data[head];
+  wire [7:0]   head_bits = entry_bits[head];
+  wire [31:0]  word_lpa   = head_data[32*word +: 32];
+  wire         word_valid = head_bits[word];
+  wire         line_close = word_valid && open_valid && (word_lpa[31:3] != open_line);
+
+  // Hold the beats of the next window until the waiting one is handed over
+  wire drain_ready = (state == FILL) && !waiting && entry_full[head] && entry_bits_ready[head];
+  wire floor_clear = ({1'b0, beat_index[4:0]} < scan_floor);
+
+  // Stall a valid word on either queue being full, whether or not it ends a
+  // run, to keep the line compare off the path to the SRAM enable.
+  wire drain_go    = drain_ready
+                     && floor_clear
+                     && !lookup_reading
+                     && !(word_valid && (reserve_full || ml_full));
+  wire beat_done   = drain_go && (word == 3'd7);
+
+  assign rm_write      = drain_go;
+  assign rm_write_addr = {beat_index[4:0], word};
+  assign rm_write_data = word_lpa;
+
+  // Window state
+  wire last_close    = (state == FILL) && beat_index[5] && open_valid && !ml_full;
+  wire fill_complete = (state == FILL) && beat_index[5] && !open_valid && reserve_empty && ml_empty && !waiting;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      state        <= IDLE;
+      more_windows <= 1'b0;
+      window_count <= 28'd0;
+      fill_slot    <= 4'd0;
+      fill_block   <= 22'd0;
+      fill_window  <= 2'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start_block) begin
+            fill_slot    <= block_slot;
+            fill_block   <= block_number;
+            fill_window  <= 2'd0;
+            more_windows <= 1'b1;
+            state        <= REQUEST;
+          end else if (start_next) begin
+            fill_window  <= fill_window + 2'd1;
+            more_windows <= (fill_window != 2'd2);
+            state        <= REQUEST;
+          end
+        end
+        REQUEST: begin
+          if (win_ready)
+            state <= FILL;
+        end
+        FILL: begin
+          if (fill_complete) begin
+            window_count <= window_count + 28'd1;
+            state        <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Waiting window
+  always @(posedge clk) begin
+    if (rst) begin
+      waiting   <= 1'b0;
+      ml_target <= 10'd0;
+    end else if (fill_complete) begin
+      waiting   <= 1'b1;
+      ml_target <= ml_issued;
+    end else if (hand_valid && hand_ready) begin
+      waiting <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (fill_complete) begin
+      hand_slot   <= fill_slot;
+      hand_block  <= fill_block;
+      hand_window <= fill_window;
+    end
+  end
+
+  // Drain position
+  always @(posedge clk) begin
+    if (rst) begin
+      beat_index <= 6'd0;
+      word       <= 3'd0;
+    end else if (state == REQUEST) begin
+      beat_index <= 6'd0;
+      word       <= 3'd0;
+    end else if (drain_go) begin
+      word <= word + 3'd1;
+      if (beat_done)
+        beat_index <= beat_index + 6'd1;
+    end
+  end
+
+  // Track the run of valid words on one map line. Its request goes out only
+  // when the run ends, after every reserve of the run, so that the fill
+  // cannot reach a bank ahead of a reserve it should complete.
+  always @(posedge clk) begin
+    if (rst)
+      open_valid <= 1'b0;
+    else if (drain_go && word_valid)
+      open_valid <= 1'b1;
+    else if (last_close)
+      open_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (drain_go && word_valid)
+      open_line <= word_lpa[31:3];
+  end
+
+  // Beat buffer occupancy
+  always @(posedge clk) begin
+    if (rst) begin
+      entry_full       <= 2'b00;
+      entry_bits_ready <= 2'b00;
+      head             <= 1'b0;
+      tail             <= 1'b0;
+      fetch_pending    <= 1'b0;
+    end else begin
+      if (beat_accept) begin
+        entry_full[tail]       <= 1'b1;
+        entry_bits_ready[tail] <= 1'b0;
+        tail                   <= !tail;
+      end
+      if (beat_done) begin
+        entry_full[head] <= 1'b0;
+        head             <= !head;
+      end
+      if (fetch_pending)
+        entry_bits_ready[fetch_entry] <= 1'b1;
+      fetch_pending <= bits_read && bits_grant;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (beat_accept)
+      entry_data[tail] <= rm_data;
+    if (fetch_pending)
+      entry_bits[fetch_entry] <= bitmap_rdata[8*fetch_beat +: 8];
+    if (bits_read && bits_grant) begin
+      fetch_entry <= fetch_entry_pick;
+      fetch_beat  <= fetch_beat_pick;
+    end
+  end
+
+  // Reserve queue
+  ginan_fifo #(
+    .WIDTH (32),
+    .DEPTH (2)
+  ) u_reserve_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (drain_go && word_valid),
+    .push_data (word_lpa),
+    .pop       (reserve_take),
+    .pop_data  (reserve_lpa),
+    .empty     (reserve_empty),
+    .full      (reserve_full),
+    .count     ()
+  );
+
+  assign reserve_valid = !reserve_empty;
+
+  // Map-line request queue
+  ginan_fifo #(
+    .WIDTH (29),
+    .DEPTH (2)
+  ) u_line_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      ((drain_go && line_close) || last_close),
+    .push_data (open_line),
+    .pop       (ml_valid && ml_ready),
+    .pop_data  (ml_line),
+    .empty     (ml_empty),
+    .full      (ml_full),
+    .count     ()
+  );
+
+  // Send a line only once the reserves queued before it have left the lane
+  assign ml_valid = !ml_empty && reserve_empty && !reserve_held;
+
+  // Count map-line requests and answers
+  always @(posedge clk) begin
+    if (rst) begin
+      ml_issued    <= 10'd0;
+      ml_completed <= 10'd0;
+    end else begin
+      if (ml_valid && ml_ready)
+        ml_issued <= ml_issued + 10'd1;
+      if (ml_done)
+        ml_completed <= ml_completed + 10'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,334 @@
+// Lane copy tracker
+
+module ginan_lane_tracker #(
+  parameter LANE_INDEX = 0
+) (
+  input  wire        clk,
+  input  wire        rst,
+
+  // Allocation from the lookup pass
+  input  wire        alloc_valid,
+  output wire        alloc_ready,
+  input  wire [3:0]  alloc_slot,
+  input  wire [21:0] alloc_block,
+  input  wire [1:0]  alloc_window,
+  input  wire [7:0]  alloc_page0,
+  input  wire [31:0] alloc_lpa0,
+  input  wire        alloc_two,
+  input  wire [7:0]  alloc_page1,
+  input  wire [31:0] alloc_lpa1,
+
+  // Copy command
+  output reg         cmd_valid,
+  input  wire        cmd_ready,
+  output wire [95:0] cmd_data,
+
+  // Completion
+  input  wire        cmp_valid,
+  input  wire [3:0]  cmp_slot,
+  input  wire [31:0] cmp_ppa,
+
+  // Block number of a staged slot
+  output wire [3:0]  number_slot,
+  input  wire [21:0] number_block,
+
+  // Compare-and-swap requests
+  output wire        cas_valid,
+  input  wire        cas_take,
+  output wire [3:0]  cas_tag,
+  output wire        cas_page,
+  output wire [31:0] cas_lpa,
+  output wire [31:0] cas_victim,
+  output wire [31:0] cas_destination,
+
+  // Compare-and-swap results
+  input  wire        result_valid,
+  input  wire [3:0]  result_tag,
+  input  wire        result_page,
+  input  wire [1:0]  result_code,
+
+  // Deferred-queue pushes
+  output wire        push_valid,
+  input  wire        push_take,
+  output wire [1:0]  push_kind,
+  output wire [31:0] push_lpa,
+  output wire [31:0] push_ppa,
+
+  // Whether a staged slot still has a command in flight
+  input  wire [3:0]  query_slot,
+  output wire        query_in_use
+);
+
+  localparam [2:0] PAGE_DONE   = 3'd0;
+  localparam [2:0] PAGE_COPY   = 3'd1;
+  localparam [2:0] PAGE_CAS    = 3'd2;
+  localparam [2:0] PAGE_SENT   = 3'd3;
+  localparam [2:0] PAGE_DEFER  = 3'd4;
+  localparam [2:0] PAGE_CANCEL = 3'd5;
+  localparam [2:0] PAGE_PUSH   = 3'd6;
+
+  localparam [1:0] RESULT_SWAP   = 2'd0;
+  localparam [1:0] RESULT_CANCEL = 2'd3;
+
+  localparam [1:0] ACTION_DEFER  = 2'd0;
+  localparam [1:0] ACTION_CANCEL = 2'd1;
+  localparam [1:0] ACTION_CAS    = 2'd2;
+
+  reg [15:0] busy;
+  reg [3:0]  entry_slot   [0:15];
+  reg [1:0]  entry_window [0:15];
+  reg [7:0]  entry_page0  [0:15];
+  reg [7:0]  entry_page1  [0:15];
+  reg [31:0] entry_lpa0   [0:15];
+  reg [31:0] entry_lpa1   [0:15];
+  reg [31:0] entry_dest   [0:15];
+  reg [2:0]  page_state0  [0:15];
+  reg [2:0]  page_state1  [0:15];
+
+  // Selected page and the action built from it
+  reg        select_valid;
+  reg [3:0]  select_tag;
+  reg        select_page;
+  reg [1:0]  select_action;
+  reg        action_valid;
+  reg [1:0]  action_kind;
+  reg [3:0]  action_tag;
+  reg        action_page;
+  reg [31:0] action_lpa;
+  reg [31:0] action_victim;
+  reg [31:0] action_destination;
+
+  // Find the lowest free entry
+  reg [3:0] free_tag;
+  integer f;
+  always @(*) begin
+    free_tag = 4'd0;
+    for (f = 15; f >= 0; f = f - 1)
+      if (!busy[f])
+        free_tag = f[3:0];
+  end
+
+  assign alloc_ready = !(&busy) && !cmd_valid;
+
+  wire allocate = alloc_valid && alloc_ready;
+
+  // Register the pages that need the bank or the deferred queue. A stale bit
+  // is harmless, because a selection always leaves a cycle before the next.
+  reg [15:0] wants_first;
+  reg [15:0] wants_second;
+  integer w;
+  always @(posedge clk) begin
+    if (rst) begin
+      wants_first  <= 16'd0;
+      wants_second <= 16'd0;
+    end else begin
+      for (w = 0; w < 16; w = w + 1) begin
+        wants_first[w]  <= (page_state0[w] == PAGE_CAS) || (page_state0[w] == PAGE_DEFER) || (page_state0[w] == PAGE_CANCEL);
+        wants_second[w] <= (page_state1[w] == PAGE_CAS) || (page_state1[w] == PAGE_DEFER) || (page_state1[w] == PAGE_CANCEL);
+      end
+    end
+  end
+
+  wire [15:0] wants = wants_first | wants_second;
+
+  wire [15:0] grant;
+  wire        select_go = !select_valid && (wants != 16'd0);
+
+  ginan_round_robin #(
+    .N (16)
+  ) u_select_arbiter (
+    .clk     (clk),
+    .rst     (rst),
+    .request (wants),
+    .advance (select_go),
+    .grant   (grant)
+  );
+
+  reg [3:0] grant_tag;
+  integer g;
+  always @(*) begin
+    grant_tag = 4'd0;
+    for (g = 0; g < 16; g = g + 1)
+      if (grant[g])
+        grant_tag = g[3:0];
+  end
+
+  // Take page 0 of the granted entry before page 1
+  wire [2:0] grant_state0 = page_state0[grant_tag];
+  wire [2:0] grant_state1 = page_state1[grant_tag];
+  wire       grant_first  = ((grant & wants_first) != 16'd0);
+  wire [2:0] grant_state  = grant_first ? grant_state0 : grant_state1;
+  wire [1:0] grant_action = (grant_state == PAGE_CAS) ? ACTION_CAS : ((grant_state == PAGE_CANCEL) ? ACTION_CANCEL : ACTION_DEFER);
+
+  wire action_taken = (cas_valid && cas_take) || (push_valid && push_take);
+  wire action_load  = select_valid && (!action_valid || action_taken);
+
+  // Entry and page states
+  integer s;
+  always @(posedge clk) begin
+    if (rst) begin
+      busy <= 16'd0;
+      for (s = 0; s < 16; s = s + 1) begin
+        page_state0[s] <= PAGE_DONE;
+        page_state1[s] <= PAGE_DONE;
+      end
+    end else begin
+      for (s = 0; s < 16; s = s + 1) begin
+        if (busy[s] && (page_state0[s] == PAGE_DONE) && (page_state1[s] == PAGE_DONE))
+          busy[s] <= 1'b0;
+      end
+
+      if (allocate) begin
+        busy[free_tag]        <= 1'b1;
+        page_state0[free_tag] <= PAGE_COPY;
+        page_state1[free_tag] <= alloc_two ? PAGE_COPY : PAGE_DONE;
+      end
+
+      if (cmp_valid && busy[cmp_slot]) begin
+        if (page_state0[cmp_slot] == PAGE_COPY)
+          page_state0[cmp_slot] <= PAGE_CAS;
+        if (page_state1[cmp_slot] == PAGE_COPY)
+          page_state1[cmp_slot] <= PAGE_CAS;
+      end
+
+      if (select_go) begin
+        if (grant_first)
+          page_state0[grant_tag] <= (grant_state == PAGE_CAS) ? PAGE_SENT : PAGE_PUSH;
+        else
+          page_state1[grant_tag] <= (grant_state == PAGE_CAS) ? PAGE_SENT : PAGE_PUSH;
+      end
+
+      if (result_valid) begin
+        if (!result_page) begin
+          if (page_state0[result_tag] == PAGE_SENT)
+            page_state0[result_tag] <= (result_code == RESULT_SWAP) ? PAGE_DONE : ((result_code == RESULT_CANCEL) ? PAGE_CANCEL : PAGE_DEFER);
+        end else begin
+          if (page_state1[result_tag] == PAGE_SENT)
+            page_state1[result_tag] <= (result_code == RESULT_SWAP) ? PAGE_DONE : ((result_code == RESULT_CANCEL) ? PAGE_CANCEL : PAGE_DEFER);
+        end
+      end
+
+      if (push_valid && push_take) begin
+        if (!action_page)
+          page_state0[action_tag] <= PAGE_DONE;
+        else
+          page_state1[action_tag] <= PAGE_DONE;
+      end
+    end
+  end
+
+  // Entry contents
+  always @(posedge clk) begin
+    if (allocate) begin
+      entry_slot[free_tag]   <= alloc_slot;
+      entry_window[free_tag] <= alloc_window;
+      entry_page0[free_tag]  <= alloc_page0;
+      entry_page1[free_tag]  <= alloc_page1;
+      entry_lpa0[free_tag]   <= alloc_lpa0;
+      entry_lpa1[free_tag]   <= alloc_lpa1;
+    end
+    if (cmp_valid)
+      entry_dest[cmp_slot] <= cmp_ppa;
+  end
+
+  // Copy command register, holding only the fields that vary
+  reg [3:0]  cmd_tag;
+  reg        cmd_two;
+  reg [21:0] cmd_block;
+  reg [9:0]  cmd_page0;
+  reg [9:0]  cmd_page1;
+
+  always @(posedge clk) begin
+    if (rst)
+      cmd_valid <= 1'b0;
+    else if (allocate)
+      cmd_valid <= 1'b1;
+    else if (cmd_ready)
+      cmd_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (allocate) begin
+      cmd_tag   <= free_tag;
+      cmd_two   <= alloc_two;
+      cmd_block <= alloc_block;
+      cmd_page0 <= {alloc_window, alloc_page0};
+      cmd_page1 <= {alloc_window, alloc_page1};
+    end
+  end
+
+  wire [31:0] cmd_second = cmd_two ? {cmd_block, cmd_page1} : 32'd0;
+
+  assign cmd_data = {LANE_INDEX[3:0], cmd_tag, cmd_two, cmd_block, cmd_page0, cmd_second, 23'd0};
+
+  // Selection register
+  always @(posedge clk) begin
+    if (rst)
+      select_valid <= 1'b0;
+    else if (select_go)
+      select_valid <= 1'b1;
+    else if (action_load)
+      select_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (select_go) begin
+      select_tag    <= grant_tag;
+      select_page   <= !grant_first;
+      select_action <= grant_action;
+    end
+  end
+
+  // Build the request for the selected page
+  assign number_slot = entry_slot[select_tag];
+
+  wire [7:0]  select_page_number = select_page ? entry_page1[select_tag] : entry_page0[select_tag];
+  wire [31:0] select_lpa         = select_page ? entry_lpa1[select_tag] : entry_lpa0[select_tag];
+  wire [31:0] select_victim      = {number_block, entry_window[select_tag], select_page_number};
+  wire [31:0] select_destination = entry_dest[select_tag] + {31'd0, select_page};
+
+  always @(posedge clk) begin
+    if (rst)
+      action_valid <= 1'b0;
+    else if (action_load)
+      action_valid <= 1'b1;
+    else if (action_taken)
+      action_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (action_load) begin
+      action_kind        <= select_action;
+      action_tag         <= select_tag;
+      action_page        <= select_page;
+      action_lpa         <= select_lpa;
+      action_victim      <= select_victim;
+      action_destination <= select_destination;
+    end
+  end
+
+  assign cas_valid       = action_valid && (action_kind == ACTION_CAS);
+  assign cas_tag         = action_tag;
+  assign cas_page        = action_page;
+  assign cas_lpa         = action_lpa;
+  assign cas_victim      = action_victim;
+  assign cas_destination = action_destination;
+
+  assign push_valid = action_valid && (action_kind != ACTION_CAS);
+  assign push_kind  = (action_kind == ACTION_CANCEL) ? 2'd1 : 2'd0;
+  assign push_lpa   = action_lpa;
+  assign push_ppa   = (action_kind == ACTION_CANCEL) ? action_destination : action_victim;
+
+  // Staged slot still referenced by an entry
+  reg in_use;
+  integer u;
+  always @(*) begin
+    in_use = 1'b0;
+    for (u = 0; u < 16; u = u + 1)
+      if (busy[u] && (entry_slot[u] == query_slot))
+        in_use = 1'b1;
+  end
+
+  assign query_in_use = in_use;
+
+endmodule
