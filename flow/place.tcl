@@ -1,0 +1,67 @@
+# Ginan-GC placement
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/spares.tcl
+load_design floorplan
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Scan chains and enable tree
+stitch_scan_chains
+build_scan_enable_tree
+
+# Spare kits
+insert_spare_kits
+
+# Put each SRAM clock gate at its SRAM's clock pin, in a size that drives
+# the 25 fF pin alone, because the tree leaves the gated net unbuffered.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set gap [expr {round(($macro_halo + 0.2) * $dbu)}]
+set gate_master [[ord::get_db] findMaster $sram_clock_gate]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    $inst swapMaster $gate_master
+    set pin [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    if {[$pin xMin] - [$macro xMin] < [$macro xMax] - [$pin xMax]} {
+      set x [expr {[$macro xMin] - $gap - [[$inst getMaster] getWidth]}]
+    } else {
+      set x [expr {[$macro xMax] + $gap}]
+    }
+    $inst setLocation $x [$pin yMin]
+  }
+}
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+report_spare_reach
+
+# Timing, setup at the slow corner and hold at the fast one
+estimate_parasitics -placement
+file mkdir $build_dir/place
+set timing_report $build_dir/place/timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $timing_report
+report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded >> $timing_report
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+puts "timing paths in $timing_report"
+
+save_design place

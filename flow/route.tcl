@@ -1,0 +1,57 @@
+# Ginan-GC routing
+
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+load_design cts
+set_propagated_clock [all_clocks]
+
+# Global route
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $build_dir/route
+global_route -congestion_report_file $build_dir/route/congestion.rpt
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+global_connect
+
+# Detailed route
+detailed_route \
+  -output_drc $build_dir/route/drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -verbose 1
+
+# Fill and check
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+save_design final
+
+# Extract after the save, because extraction drops the router's patches
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final/$design.spef
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $build_dir/final/$design.spef
+}
+
+# Timing, setup at the slow corner and hold at the fast one
+set timing_report $build_dir/final/timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $timing_report
+report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded >> $timing_report
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+puts "timing paths in $timing_report"

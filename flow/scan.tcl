@@ -1,0 +1,280 @@
+# Ginan-GC scan insertion
+
+# Swap every plain flop for its scan twin and tie its enable to scan_en
+proc swap_scan_flops {} {
+  global scan_swap
+  set block [ord::get_db_block]
+  set database [ord::get_db]
+  set enable [[$block findBTerm scan_en] getNet]
+  if {$enable eq "NULL"} {
+    set enable [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $enable
+  }
+
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $scan_swap $name]} {
+      continue
+    }
+
+    # Rebuild the flop under its own name and in its own fence, because the
+    # two masters differ in pin count and swapMaster refuses that.
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$iterm isSpecial]} {
+        lappend connections [[$iterm getMTerm] getName] $net
+      }
+    }
+    set flop_name [$inst getName]
+    set group [$inst getGroup]
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$database findMaster [dict get $scan_swap $name]] $flop_name]
+    foreach {pin net} $connections {
+      [$flop findITerm $pin] connect $net
+    }
+    if {$group ne "NULL"} {
+      $group addInst $flop
+    }
+    [$flop findITerm SE] connect $enable
+    incr swapped
+  }
+
+  # Stop on any flop left without a scan twin
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match DFF* $name]} {
+      error "flop [$inst getName] ($name) has no scan twin"
+    }
+  }
+  puts "scan: swapped $swapped flops"
+}
+
+# Find the clock port behind a flop's clock pin, through buffers and gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  error "no clock port found for [$inst getName]"
+}
+
+# Order flops down one half of a strip and back up the other
+proc strip_order {flops} {
+  set by_x [lsort -real -index 1 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set down [lsort -real -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set up [lsort -real -index 2 [lrange $by_x $half end]]
+  return [concat $down $up]
+}
+
+# Give a net to an output pin that has none
+proc output_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block "scan_[[$iterm getInst] getName]_QN"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Stitch the chains by location: the pclk flops form the last chain, the
+# core flops are cut into vertical strips of equal count, one chain a strip.
+proc stitch_scan_chains {} {
+  global scan_chains synchronizer_first_stage
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+
+  set core_flops {}
+  set apb_flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set entry [list $inst [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    switch [clock_port $inst] {
+      clk     { lappend core_flops $entry }
+      pclk    { lappend apb_flops $entry }
+      default { error "flop [$inst getName] is on clock [clock_port $inst]" }
+    }
+  }
+
+  set chains {}
+  set core_chains [expr {$scan_chains - 1}]
+  set by_x [lsort -real -index 1 $core_flops]
+  set count [llength $by_x]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $count / $core_chains}]
+    set last [expr {($chain + 1) * $count / $core_chains - 1}]
+    lappend chains [strip_order [lrange $by_x $first $last]]
+  }
+  lappend chains [strip_order $apb_flops]
+
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set flops {}
+    foreach entry [lindex $chains $chain] {
+      lappend flops [lindex $entry 0]
+    }
+
+    # Move a synchronizer's first stage off the chain end, because its output
+    # would then reach scan_out as a crossing.
+    for {set index [expr {[llength $flops] - 1}]} {$index > 0} {incr index -1} {
+      if {![string match $synchronizer_first_stage [[lindex $flops $index] getName]]} {
+        break
+      }
+    }
+    if {$index != [llength $flops] - 1} {
+      set tail [lindex $flops $index]
+      set flops [lreplace $flops $index $index]
+      lappend flops $tail
+    }
+
+    # Connect scan_in to the head and each QN to the next SI. The data
+    # inverts at every flop, because the scan flops have only QN.
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $input connect $previous
+    }
+    foreach flop $flops {
+      [$flop findITerm SI] disconnect
+      [$flop findITerm SI] connect $previous
+      set previous [output_net [$flop findITerm QN]]
+    }
+
+    # Hand scan_out from its tie cell to the tail
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$output getNet]
+    $output disconnect
+    if {$old_net ne "NULL"} {
+      foreach iterm [$old_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbNet_destroy $old_net
+      }
+    }
+    $output connect $previous
+    puts "scan: chain $chain has [llength $flops] flops"
+  }
+}
+
+# Split placed points into clusters of at most a given size by halving the longer side
+proc split_points {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $size] [split_points [lrange $sorted $half end] $size]]
+}
+
+# Walk the scan_en tree through buffers and inverter pairs, and give its
+# driver count and largest fanout
+proc scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set buffers 0
+  set widest 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+          incr buffers
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set widest [expr {max($widest, $loads)}]
+    }
+    set nets $next
+  }
+  return [list $buffers $widest]
+}
+
+# Buffer scan_en as a tree of clusters, leaves first, unless placement has
+# already buffered it within the fanout limit
+proc build_scan_enable_tree {} {
+  global scan_enable_fanout scan_enable_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set master [[ord::get_db] findMaster $scan_enable_buffer]
+  set root [[$block findBTerm scan_en] getNet]
+
+  # Start from every sink of the port
+  set points {}
+  foreach iterm [$root getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend points [list $iterm [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  }
+
+  set level 0
+  set buffers 0
+  while {[llength $points] > $scan_enable_fanout} {
+    set next {}
+    foreach cluster [split_points $points $scan_enable_fanout] {
+      set name "scan_enable_${level}_$buffers"
+      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+      set net [odb::dbNet_create $block $name]
+      set x 0.0
+      set y 0.0
+      foreach point $cluster {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $net
+        set x [expr {$x + [lindex $point 1]}]
+        set y [expr {$y + [lindex $point 2]}]
+      }
+      set x [expr {$x / [llength $cluster]}]
+      set y [expr {$y / [llength $cluster]}]
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm Y] connect $net
+      set input [$buffer findITerm A]
+      $input connect $root
+      lappend next [list $input $x $y]
+      incr buffers
+    }
+    set points $next
+    incr level
+  }
+  lassign [scan_enable_tree] total widest
+  puts "scan: scan_en tree of $total buffers ($buffers added here), largest fanout $widest"
+}
