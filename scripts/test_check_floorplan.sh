@@ -3,7 +3,7 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-router=${ROUTER:-laypnr}
+router=${ROUTER:?set ROUTER to the router command, as the Makefile does}
 : "${BUILD_DIR:?BUILD_DIR must name the build folder}"
 good="$BUILD_DIR/place/ginan_gc.odb"
 cases="$BUILD_DIR/check_test"
