@@ -142,7 +142,8 @@ set lane_group [expr {$bitmap_width + $lane_channel + $revmap_width}]
 set bank_group [expr {2 * $bank_width + $bank_channel}]
 set heap_group [expr {2 * $bank_width + $heap_channel}]
 set groups_per_row [expr {$lanes / 2}]
-set side_groups [expr {max(1, round($groups_per_row / 4.0))}]
+# Keep a group outside each bus column only when a row holds four or more
+set side_groups [expr {$groups_per_row >= 4 ? round($groups_per_row / 4.0) : 0}]
 set middle_groups [expr {$groups_per_row - 2 * $side_groups}]
 
 # Widen the middle for the heap, which sits in the north row between the middle lanes
@@ -150,6 +151,15 @@ set middle_north [expr {$middle_groups * ($lane_group + $group_gap) + $heap_grou
 set middle_bank [expr {$middle_groups * $bank_group + $heap_group + 2 * ($heap_clearance + $group_gap)}]
 set middle_width [expr {max($middle_north, $middle_bank)}]
 set side_width [expr {$side_groups * (max($lane_group, $bank_group) + $group_gap)}]
+
+# With one lane a row, put the lanes outside the bus columns (north-west and
+# south-east), the heap alone in the middle of the north row, and both bank
+# pairs side by side in one tier under it.
+set single_lane_rows [expr {$groups_per_row == 1}]
+if {$single_lane_rows} {
+  set middle_width [expr {max(2 * $bank_group + $group_gap, $heap_group) + 2 * $group_gap}]
+  set side_width [expr {$lane_group + $group_gap}]
+}
 
 # Place the bus columns as near a quarter and three quarters as the middle
 # allows, mirrored about the centre
@@ -195,85 +205,97 @@ proc put_pair {west east x y channel} {
   put_macro $east [expr {$x + $bank_width + $channel}] $y R0
 }
 
-# Lay out the west, middle and east groups of each row
-set middle_west [expr {$middle_groups / 2}]
+if {$single_lane_rows} {
+  set middle_centre [expr {($middle_left + $middle_right) / 2.0}]
+  put_lane [lindex $bitmaps 0 1] [lindex $revmaps 0 1] 0 $core_height
+  put_lane_south [lindex $bitmaps 1 1] [lindex $revmaps 1 1] [expr {$core_width - $lane_group}]
+  set heap_x [expr {$middle_centre - $heap_group / 2.0}]
+  put_pair [lindex $heap_banks 0 1] [lindex $heap_banks 1 1] $heap_x [expr {$core_height - $bank_height}] $heap_channel
+  put_pair [lindex $heap_banks 2 1] [lindex $heap_banks 3 1] $heap_x [expr {$core_height - 2 * $bank_height}] $heap_channel
+  set tier [expr {($bitmap_height + $core_height - 3 * $bank_height) / 2.0}]
+  put_pair [lindex $map_banks 0 1] [lindex $map_banks 1 1] [expr {$middle_centre - $bank_group - $group_gap / 2.0}] $tier $bank_channel
+  put_pair [lindex $map_banks 2 1] [lindex $map_banks 3 1] [expr {$middle_centre + $group_gap / 2.0}] $tier $bank_channel
+} else {
+  # Lay out the west, middle and east groups of each row
+  set middle_west [expr {$middle_groups / 2}]
 
-# North row: lanes and, in the middle, the heap's upper tier
-set lane_x {}
-for {set group 0} {$group < $side_groups} {incr group} {
-  lappend lane_x [expr {$group * ($lane_group + $group_gap)}]
-}
-set north_spare [expr {($middle_right - $middle_left - $middle_north) / 2.0}]
-set cursor [expr {$middle_left + $group_gap + $north_spare}]
-for {set group 0} {$group < $middle_west} {incr group} {
-  lappend lane_x $cursor
-  set cursor [expr {$cursor + $lane_group + $group_gap}]
-}
-set heap_x $cursor
-set cursor [expr {$cursor + $heap_group + $group_gap}]
-for {set group $middle_west} {$group < $middle_groups} {incr group} {
-  lappend lane_x $cursor
-  set cursor [expr {$cursor + $lane_group + $group_gap}]
-}
-for {set group 0} {$group < $side_groups} {incr group} {
-  lappend lane_x [expr {$core_width - ($side_groups - $group) * ($lane_group + $group_gap) + $group_gap}]
-}
-for {set lane 0} {$lane < $groups_per_row} {incr lane} {
-  put_lane [lindex $bitmaps $lane 1] [lindex $revmaps $lane 1] [lindex $lane_x $lane] $core_height
-}
-put_pair [lindex $heap_banks 0 1] [lindex $heap_banks 1 1] $heap_x [expr {$core_height - $bank_height}] $heap_channel
-put_pair [lindex $heap_banks 2 1] [lindex $heap_banks 3 1] $heap_x [expr {$core_height - 2 * $bank_height}] $heap_channel
+  # North row: lanes and, in the middle, the heap's upper tier
+  set lane_x {}
+  for {set group 0} {$group < $side_groups} {incr group} {
+    lappend lane_x [expr {$group * ($lane_group + $group_gap)}]
+  }
+  set north_spare [expr {($middle_right - $middle_left - $middle_north) / 2.0}]
+  set cursor [expr {$middle_left + $group_gap + $north_spare}]
+  for {set group 0} {$group < $middle_west} {incr group} {
+    lappend lane_x $cursor
+    set cursor [expr {$cursor + $lane_group + $group_gap}]
+  }
+  set heap_x $cursor
+  set cursor [expr {$cursor + $heap_group + $group_gap}]
+  for {set group $middle_west} {$group < $middle_groups} {incr group} {
+    lappend lane_x $cursor
+    set cursor [expr {$cursor + $lane_group + $group_gap}]
+  }
+  for {set group 0} {$group < $side_groups} {incr group} {
+    lappend lane_x [expr {$core_width - ($side_groups - $group) * ($lane_group + $group_gap) + $group_gap}]
+  }
+  for {set lane 0} {$lane < $groups_per_row} {incr lane} {
+    put_lane [lindex $bitmaps $lane 1] [lindex $revmaps $lane 1] [lindex $lane_x $lane] $core_height
+  }
+  put_pair [lindex $heap_banks 0 1] [lindex $heap_banks 1 1] $heap_x [expr {$core_height - $bank_height}] $heap_channel
+  put_pair [lindex $heap_banks 2 1] [lindex $heap_banks 3 1] $heap_x [expr {$core_height - 2 * $bank_height}] $heap_channel
 
-# South row: lanes at the row ends and beside the columns, leaving the centre
-# for the copy and completion logic under their pins
-set south_x {}
-for {set group 0} {$group < $side_groups} {incr group} {
-  lappend south_x [expr {$group * ($lane_group + $group_gap)}]
-}
-for {set group 0} {$group < $middle_west} {incr group} {
-  lappend south_x [expr {$middle_left + $group_gap + $group * ($lane_group + $group_gap)}]
-}
-for {set group $middle_west} {$group < $middle_groups} {incr group} {
-  lappend south_x [expr {$middle_right - ($middle_groups - $group) * ($lane_group + $group_gap)}]
-}
-for {set group 0} {$group < $side_groups} {incr group} {
-  lappend south_x [expr {$core_width - ($side_groups - $group) * ($lane_group + $group_gap) + $group_gap}]
-}
-for {set group 0} {$group < $groups_per_row} {incr group} {
-  set lane [expr {$groups_per_row + $group}]
-  put_lane_south [lindex $bitmaps $lane 1] [lindex $revmaps $lane 1] [lindex $south_x $group]
-}
+  # South row: lanes at the row ends and beside the columns, leaving the centre
+  # for the copy and completion logic under their pins
+  set south_x {}
+  for {set group 0} {$group < $side_groups} {incr group} {
+    lappend south_x [expr {$group * ($lane_group + $group_gap)}]
+  }
+  for {set group 0} {$group < $middle_west} {incr group} {
+    lappend south_x [expr {$middle_left + $group_gap + $group * ($lane_group + $group_gap)}]
+  }
+  for {set group $middle_west} {$group < $middle_groups} {incr group} {
+    lappend south_x [expr {$middle_right - ($middle_groups - $group) * ($lane_group + $group_gap)}]
+  }
+  for {set group 0} {$group < $side_groups} {incr group} {
+    lappend south_x [expr {$core_width - ($side_groups - $group) * ($lane_group + $group_gap) + $group_gap}]
+  }
+  for {set group 0} {$group < $groups_per_row} {incr group} {
+    set lane [expr {$groups_per_row + $group}]
+    put_lane_south [lindex $bitmaps $lane 1] [lindex $revmaps $lane 1] [lindex $south_x $group]
+  }
 
-# Bank block: two tiers of mirrored pairs, centred between the rows, the
-# middle pairs closed up on the heap's lower tier and the outer pairs beside
-# the bus columns
-set row_gap_bottom $bitmap_height
-set row_gap_top [expr {$core_height - $bitmap_height}]
-set block_height [expr {2 * $bank_height + $bank_tier_gap}]
-set block_bottom [expr {($row_gap_bottom + $row_gap_top - $block_height) / 2.0}]
-set pair_x {}
-for {set group 0} {$group < $side_groups} {incr group} {
-  lappend pair_x [expr {$west_column - ($side_groups - $group) * ($bank_group + $group_gap)}]
-}
-set heap_left [expr {$heap_x - $heap_clearance - $group_gap}]
-set heap_right [expr {$heap_x + $heap_group + $heap_clearance + $group_gap}]
-for {set group 0} {$group < $middle_west} {incr group} {
-  lappend pair_x [expr {$heap_left - ($middle_west - $group) * ($bank_group + $group_gap) + $group_gap}]
-}
-for {set group $middle_west} {$group < $middle_groups} {incr group} {
-  lappend pair_x [expr {$heap_right + ($group - $middle_west) * ($bank_group + $group_gap)}]
-}
-for {set group 0} {$group < $side_groups} {incr group} {
-  lappend pair_x [expr {$east_column + $bus_column_width + $group_gap + $group * ($bank_group + $group_gap)}]
-}
-set top_tier [expr {$block_bottom + $bank_height + $bank_tier_gap}]
-for {set pair 0} {$pair < $groups_per_row} {incr pair} {
-  set top_west [lindex $map_banks [expr {2 * $pair}] 1]
-  set top_east [lindex $map_banks [expr {2 * $pair + 1}] 1]
-  set bottom_west [lindex $map_banks [expr {2 * ($pair + $groups_per_row)}] 1]
-  set bottom_east [lindex $map_banks [expr {2 * ($pair + $groups_per_row) + 1}] 1]
-  put_pair $top_west $top_east [lindex $pair_x $pair] $top_tier $bank_channel
-  put_pair $bottom_west $bottom_east [lindex $pair_x $pair] $block_bottom $bank_channel
+  # Bank block: two tiers of mirrored pairs, centred between the rows, the
+  # middle pairs closed up on the heap's lower tier and the outer pairs beside
+  # the bus columns
+  set row_gap_bottom $bitmap_height
+  set row_gap_top [expr {$core_height - $bitmap_height}]
+  set block_height [expr {2 * $bank_height + $bank_tier_gap}]
+  set block_bottom [expr {($row_gap_bottom + $row_gap_top - $block_height) / 2.0}]
+  set pair_x {}
+  for {set group 0} {$group < $side_groups} {incr group} {
+    lappend pair_x [expr {$west_column - ($side_groups - $group) * ($bank_group + $group_gap)}]
+  }
+  set heap_left [expr {$heap_x - $heap_clearance - $group_gap}]
+  set heap_right [expr {$heap_x + $heap_group + $heap_clearance + $group_gap}]
+  for {set group 0} {$group < $middle_west} {incr group} {
+    lappend pair_x [expr {$heap_left - ($middle_west - $group) * ($bank_group + $group_gap) + $group_gap}]
+  }
+  for {set group $middle_west} {$group < $middle_groups} {incr group} {
+    lappend pair_x [expr {$heap_right + ($group - $middle_west) * ($bank_group + $group_gap)}]
+  }
+  for {set group 0} {$group < $side_groups} {incr group} {
+    lappend pair_x [expr {$east_column + $bus_column_width + $group_gap + $group * ($bank_group + $group_gap)}]
+  }
+  set top_tier [expr {$block_bottom + $bank_height + $bank_tier_gap}]
+  for {set pair 0} {$pair < $groups_per_row} {incr pair} {
+    set top_west [lindex $map_banks [expr {2 * $pair}] 1]
+    set top_east [lindex $map_banks [expr {2 * $pair + 1}] 1]
+    set bottom_west [lindex $map_banks [expr {2 * ($pair + $groups_per_row)}] 1]
+    set bottom_east [lindex $map_banks [expr {2 * ($pair + $groups_per_row) + 1}] 1]
+    put_pair $top_west $top_east [lindex $pair_x $pair] $top_tier $bank_channel
+    put_pair $bottom_west $bottom_east [lindex $pair_x $pair] $block_bottom $bank_channel
+  }
 }
 
 # Fix the macros and check that no macro overlaps a bus column or another macro
