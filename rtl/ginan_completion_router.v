@@ -24,6 +24,7 @@ module ginan_completion_router #(
   localparam DEPTH = 4;
 
   reg        arrival_valid;
+  reg        ready_copy;
   reg [39:0] arrival;
 
   wire        queue_empty;
@@ -31,15 +32,19 @@ module ginan_completion_router #(
   wire [39:0] head;
 
   // Register the link first
+  // A copy of cmp_ready serves the logic here, so that the flop behind the
+  // output port carries no other load.
   always @(posedge clk) begin
     if (rst)
       arrival_valid <= 1'b0;
     else
-      arrival_valid <= cmp_valid && cmp_ready;
+      arrival_valid <= cmp_valid && ready_copy;
   end
 
+  // Load the data on the ready copy alone, because cmp_valid is a late port
+  // and arrival_valid already marks whether the word is real.
   always @(posedge clk) begin
-    if (cmp_valid && cmp_ready)
+    if (ready_copy)
       arrival <= cmp_data;
   end
 
@@ -59,13 +64,22 @@ module ginan_completion_router #(
   );
 
   // Leave room for the arrival register and a transfer in this cycle
-  wire [3:0] committed = {1'b0, queue_count} + {3'd0, arrival_valid} + {3'd0, cmp_valid && cmp_ready};
+  // Both outcomes of the transfer are compared ahead, so that the late
+  // cmp_valid only picks one of them.
+  wire [3:0] committed     = {1'b0, queue_count} + {3'd0, arrival_valid};
+  wire       room_if_taken = (committed <= DEPTH - 3);
+  wire       room_if_idle  = (committed <= DEPTH - 2);
+
+  wire ready_next = init_done && ((cmp_valid && ready_copy) ? room_if_taken : room_if_idle);
 
   always @(posedge clk) begin
-    if (rst)
-      cmp_ready <= 1'b0;
-    else
-      cmp_ready <= init_done && (committed <= DEPTH - 2);
+    if (rst) begin
+      cmp_ready  <= 1'b0;
+      ready_copy <= 1'b0;
+    end else begin
+      cmp_ready  <= ready_next;
+      ready_copy <= ready_next;
+    end
   end
 
   // Send the head to its lane

@@ -56,6 +56,7 @@ module ginan_fill_engine #(
   input  wire [LANES*2-1:0]   win_index,
   output wire [LANES-1:0]     rm_valid,
   input  wire [LANES-1:0]     rm_ready,
+  input  wire [LANES-1:0]     rm_free,
   output wire [LANES*256-1:0] rm_data,
 
   input  wire [LANES-1:0]     ml_valid,
@@ -348,7 +349,10 @@ module ginan_fill_engine #(
 
   assign win_ready = ~window_active;
 
-  // Pace each lane to one read per 8 cycles and two beats in flight
+  // Pace each lane to one read per 8 cycles, and count a beat from its read
+  // until the lane frees its buffer entry. A beat that found the lane's buffer
+  // full would block the R channel, and with it the map lines that the lane
+  // waits for.
   generate
     for (g = 0; g < LANES; g = g + 1) begin : gen_window
       reg        active;
@@ -359,7 +363,7 @@ module ginan_fill_engine #(
       reg [2:0]  spacing;
 
       wire taken    = window_granted[g];
-      wire received = rm_valid[g] && rm_ready[g];
+      wire received = rm_free[g];
 
       assign window_request[g]        = active && in_flight != 2'd2 && spacing == 3'd0;
       assign window_active[g]         = active;
@@ -539,9 +543,13 @@ module ginan_fill_engine #(
   wire [REQUESTERS-1:0] read_request;
   wire [REQUESTERS-1:0] read_grant;
   wire                  address_ready;
+  reg                   address_valid;
+  reg  [46:0]           address_request;
+  wire [2:0]            address_length;
 
   wire walk_request = (walk_state == WALK_LIST_READ) || (walk_state == WALK_BITMAP_READ);
-  wire select_free  = !select_valid || address_ready;
+  wire address_free = !address_valid || address_ready;
+  wire select_free  = !select_valid || address_free;
 
   assign read_request   = {walk_request, map_issue, window_request};
   assign window_granted = read_grant[LANES-1:0] & {LANES{select_free}};
@@ -621,17 +629,36 @@ module ginan_fill_engine #(
 
   wire [39:0] select_address = base + {6'd0, select_offset};
 
+  // Register the summed address
+  // The sum gets a cycle of its own, because the skid buffer's output
+  // enable comes from the late axi_arready port.
+  always @(posedge clk) begin
+    if (rst)
+      address_valid <= 1'b0;
+    else if (address_free)
+      address_valid <= select_valid;
+  end
+
+  always @(posedge clk) begin
+    if (address_free)
+      address_request <= {select_id, select_length, select_address};
+  end
+
+  // Keep the constant high bits of arlen out of the skid buffer, because
+  // every bit there loads on the late axi_arready.
+  assign axi_arlen = {5'd0, address_length};
+
   ginan_fill_skid #(
-    .WIDTH (4 + 8 + 40)
+    .WIDTH (4 + 3 + 40)
   ) u_address_skid (
     .clk       (clk),
     .rst       (rst),
-    .in_valid  (select_valid),
+    .in_valid  (address_valid),
     .in_ready  (address_ready),
-    .in_data   ({select_id, 5'd0, select_length, select_address}),
+    .in_data   (address_request),
     .out_valid (axi_arvalid),
     .out_ready (axi_arready),
-    .out_data  ({axi_arid, axi_arlen, axi_araddr})
+    .out_data  ({axi_arid, address_length, axi_araddr})
   );
 
   // Read data channel

@@ -14,6 +14,7 @@ module ginan_fill_skid #(
 );
 
   reg             spare_valid;
+  reg             spare_free;
   reg [WIDTH-1:0] spare_data;
 
   wire take = in_valid && in_ready;
@@ -27,8 +28,11 @@ module ginan_fill_skid #(
   end
 
   // Park an entry that arrives while the output is held
+  // Load the spare on every cycle it is empty, so that the late valid and
+  // ready ports stay off this enable. A copy of in_ready drives the enable,
+  // because in_ready itself may drive an output port.
   always @(posedge clk) begin
-    if (take && !move)
+    if (spare_free)
       spare_data <= in_data;
   end
 
@@ -37,11 +41,13 @@ module ginan_fill_skid #(
       out_valid   <= 1'b0;
       spare_valid <= 1'b0;
       in_ready    <= 1'b0;
+      spare_free  <= 1'b0;
     end else begin
       if (move)
         out_valid <= spare_valid || take;
       spare_valid <= spare_next;
       in_ready    <= !spare_next;
+      spare_free  <= !spare_next;
     end
   end
 

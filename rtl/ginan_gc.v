@@ -120,6 +120,7 @@ module ginan_gc #(
   wire [LANES*2-1:0]   win_index;
   wire [LANES-1:0]     rm_valid;
   wire [LANES-1:0]     rm_ready;
+  wire [LANES-1:0]     rm_free;
   wire [LANES*256-1:0] rm_data;
   wire [LANES-1:0]     ml_valid;
   wire [LANES-1:0]     ml_ready;
@@ -374,6 +375,7 @@ module ginan_gc #(
     .win_index         (win_index),
     .rm_valid          (rm_valid),
     .rm_ready          (rm_ready),
+    .rm_free           (rm_free),
     .rm_data           (rm_data),
     .ml_valid          (ml_valid),
     .ml_ready          (ml_ready),
@@ -413,6 +415,7 @@ module ginan_gc #(
         .win_index      (win_index[lane*2 +: 2]),
         .rm_valid       (rm_valid[lane]),
         .rm_ready       (rm_ready[lane]),
+        .rm_free        (rm_free[lane]),
         .rm_data        (rm_data[lane*256 +: 256]),
         .ml_valid       (ml_valid[lane]),
         .ml_ready       (ml_ready[lane]),

@@ -32,6 +32,7 @@ module ginan_lane #(
   output wire [1:0]    win_index,
   input  wire          rm_valid,
   output wire          rm_ready,
+  output wire          rm_free,
   input  wire [255:0]  rm_data,
 
   // Map-line requests
@@ -83,6 +84,16 @@ module ginan_lane #(
 
   wire [3:0] lane_number = LANE_INDEX[3:0];
 
+  // Retime the core reset locally
+  // The lane leaves and enters reset a cycle after the core, because the core
+  // reset reaches the lane late through its wide tree. The lane issues
+  // nothing before init_done, so the extra cycle is not seen.
+  reg lane_reset;
+
+  always @(posedge clk) begin
+    lane_reset <= rst;
+  end
+
   // Block slots
   wire        block_available;
   wire [3:0]  block_slot;
@@ -99,7 +110,7 @@ module ginan_lane #(
 
   ginan_lane_blocks u_blocks (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (lane_reset),
     .blk_valid       (blk_valid),
     .blk_ready       (blk_ready),
     .blk_slot        (blk_slot),
@@ -168,7 +179,7 @@ module ginan_lane #(
   wire        reserve_sent = bank_req_valid && bank_req_ready && (bank_req_data[111:110] == OP_RESERVE);
 
   always @(posedge clk) begin
-    if (rst)
+    if (lane_reset)
       reserve_in_flight <= 6'd0;
     else
       reserve_in_flight <= reserve_in_flight + {5'd0, reserve_sent} - {1'b0, reserve_landed};
@@ -190,7 +201,7 @@ module ginan_lane #(
     .LANE_INDEX (LANE_INDEX)
   ) u_fill (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (lane_reset),
     .init_done       (init_done),
     .block_available (block_available),
     .block_slot      (block_slot),
@@ -202,6 +213,7 @@ module ginan_lane #(
     .win_index       (win_index),
     .rm_valid        (rm_valid),
     .rm_ready        (rm_ready),
+    .rm_free         (rm_free),
     .rm_data         (rm_data),
     .bits_read       (bits_read),
     .bits_addr       (bits_addr),
@@ -234,7 +246,7 @@ module ginan_lane #(
   reg [81:0] response;
 
   always @(posedge clk) begin
-    if (rst)
+    if (lane_reset)
       response_valid <= 1'b0;
     else
       response_valid <= bank_rsp_valid;
@@ -278,7 +290,7 @@ module ginan_lane #(
 
   ginan_lane_scan u_scan (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (lane_reset),
     .hand_valid      (hand_valid),
     .hand_ready      (hand_ready),
     .hand_slot       (hand_slot),
@@ -342,7 +354,7 @@ module ginan_lane #(
     .LANE_INDEX (LANE_INDEX)
   ) u_tracker (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (lane_reset),
     .alloc_valid     (alloc_valid),
     .alloc_ready     (alloc_ready),
     .alloc_slot      (scan_slot),
@@ -392,7 +404,7 @@ module ginan_lane #(
     .N (4)
   ) u_request_arbiter (
     .clk     (clk),
-    .rst     (rst),
+    .rst     (lane_reset),
     .request (request),
     .advance (request_load),
     .grant   (grant)
@@ -409,7 +421,7 @@ module ginan_lane #(
   wire [111:0] reserve_record = {OP_RESERVE, reserve_lpa, generation, 32'd0, lane_number, 10'd0};
 
   always @(posedge clk) begin
-    if (rst)
+    if (lane_reset)
       bank_req_valid <= 1'b0;
     else if (request_load)
       bank_req_valid <= 1'b1;
@@ -432,7 +444,7 @@ module ginan_lane #(
   assign defer_take = dq_load && !push_valid;
 
   always @(posedge clk) begin
-    if (rst)
+    if (lane_reset)
       dq_valid <= 1'b0;
     else if (dq_load)
       dq_valid <= 1'b1;
@@ -455,7 +467,7 @@ module ginan_lane #(
                    || (cas_answer && (response_result != RESULT_HIT) && (response_result != RESULT_CANCEL));
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (lane_reset) begin
       retire_count <= 5'd0;
       swap_event   <= 1'b0;
       cancel_event <= 1'b0;

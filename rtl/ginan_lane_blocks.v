@@ -77,11 +77,21 @@ module ginan_lane_blocks (
   // Visit one pending slot a cycle and release its block once no command
   // holds its pages. Wait for the deferred-queue register to empty too,
   // because the page it holds may be of this block.
+  // The tracker answer for a slot is registered and used a cycle later. It
+  // cannot go stale, because no command of a block is allocated after its
+  // last window ends, which is before the slot turns pending.
   reg [3:0] visit;
+  reg [3:0] visited;
+  reg       visited_in_use;
 
   assign query_slot = visit;
 
-  wire release_block = pending[visit] && !query_in_use && !push_held;
+  wire release_block = pending[visited] && !visited_in_use && !push_held;
+
+  always @(posedge clk) begin
+    visited        <= visit;
+    visited_in_use <= query_in_use;
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -92,7 +102,7 @@ module ginan_lane_blocks (
       visit      <= visit + 4'd1;
       done_valid <= release_block;
       if (release_block)
-        pending[visit] <= 1'b0;
+        pending[visited] <= 1'b0;
       if (pass_end && (pass_window == 2'd3))
         pending[pass_slot] <= 1'b1;
     end
@@ -100,8 +110,8 @@ module ginan_lane_blocks (
 
   always @(posedge clk) begin
     if (release_block) begin
-      done_slot   <= visit;
-      done_victim <= slot_victim[visit];
+      done_slot   <= visited;
+      done_victim <= slot_victim[visited];
     end
   end
 

@@ -22,6 +22,7 @@ module ginan_lane_fill #(
   // Reverse-map beats
   input  wire         rm_valid,
   output wire         rm_ready,
+  output wire         rm_free,
   input  wire [255:0] rm_data,
 
   // Bitmap reads for the valid bits of each beat
@@ -145,6 +146,8 @@ module ginan_lane_fill #(
                      && !lookup_reading
                      && !(word_valid && (reserve_full || ml_full));
   wire beat_done   = drain_go && (word == 3'd7);
+
+  assign rm_free = beat_done;
 
   assign rm_write      = drain_go;
   assign rm_write_addr = {beat_index[4:0], word};
@@ -282,39 +285,62 @@ module ginan_lane_fill #(
     end
   end
 
-  // Reserve queue
-  ginan_fifo #(
-    .WIDTH (32),
-    .DEPTH (2)
-  ) u_reserve_queue (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (drain_go && word_valid),
-    .push_data (word_lpa),
-    .pop       (reserve_take),
-    .pop_data  (reserve_lpa),
-    .empty     (reserve_empty),
-    .full      (reserve_full),
-    .count     ()
-  );
+  // Reserve and map-line queues, two entries each
+  // Each queue writes its free slot on every cycle it is not full and moves
+  // its pointer only on a push, so that the late drain decision drives a few
+  // pointer flops rather than every storage bit. A push never meets a full
+  // queue, because the drain stalls first.
+  wire        reserve_push = drain_go && word_valid;
+  wire        reserve_pop  = reserve_take && !reserve_empty;
+  wire        line_push    = (drain_go && line_close) || last_close;
+  wire        line_pop     = ml_valid && ml_ready;
+  reg  [31:0] reserve_slot [0:1];
+  reg  [28:0] line_slot    [0:1];
+  reg         reserve_write_pointer;
+  reg         reserve_read_pointer;
+  reg  [1:0]  reserve_count;
+  reg         line_write_pointer;
+  reg         line_read_pointer;
+  reg  [1:0]  line_count;
 
+  assign reserve_empty = (reserve_count == 2'd0);
+  assign reserve_full  = (reserve_count == 2'd2);
   assign reserve_valid = !reserve_empty;
+  assign reserve_lpa   = reserve_slot[reserve_read_pointer];
+  assign ml_empty      = (line_count == 2'd0);
+  assign ml_full       = (line_count == 2'd2);
+  assign ml_line       = line_slot[line_read_pointer];
 
-  // Map-line request queue
-  ginan_fifo #(
-    .WIDTH (29),
-    .DEPTH (2)
-  ) u_line_queue (
-    .clk       (clk),
-    .rst       (rst),
-    .push      ((drain_go && line_close) || last_close),
-    .push_data (open_line),
-    .pop       (ml_valid && ml_ready),
-    .pop_data  (ml_line),
-    .empty     (ml_empty),
-    .full      (ml_full),
-    .count     ()
-  );
+  // Write the free slots
+  always @(posedge clk) begin
+    if (!reserve_full)
+      reserve_slot[reserve_write_pointer] <= word_lpa;
+    if (!ml_full)
+      line_slot[line_write_pointer] <= open_line;
+  end
+
+  // Move the pointers
+  always @(posedge clk) begin
+    if (rst) begin
+      reserve_write_pointer <= 1'b0;
+      reserve_read_pointer  <= 1'b0;
+      reserve_count         <= 2'd0;
+      line_write_pointer    <= 1'b0;
+      line_read_pointer     <= 1'b0;
+      line_count            <= 2'd0;
+    end else begin
+      if (reserve_push)
+        reserve_write_pointer <= !reserve_write_pointer;
+      if (reserve_pop)
+        reserve_read_pointer <= !reserve_read_pointer;
+      reserve_count <= reserve_count + {1'b0, reserve_push} - {1'b0, reserve_pop};
+      if (line_push)
+        line_write_pointer <= !line_write_pointer;
+      if (line_pop)
+        line_read_pointer <= !line_read_pointer;
+      line_count <= line_count + {1'b0, line_push} - {1'b0, line_pop};
+    end
+  end
 
   // Send a line only once the reserves queued before it have left the lane
   assign ml_valid = !ml_empty && reserve_empty && !reserve_held;

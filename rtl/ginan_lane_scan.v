@@ -96,8 +96,11 @@ module ginan_lane_scan (
 
   wire [2:0]  lookup_count;
   wire        lookup_empty;
-  wire        return_empty;
-  wire [41:0] return_head;
+  wire        queue_empty;
+  wire [41:0] queue_head;
+  reg         head_valid;
+  reg  [41:0] return_head;
+  wire        return_empty = !head_valid;
 
   assign hand_ready = (state == IDLE);
   assign load_read  = (state == LOAD);
@@ -105,7 +108,17 @@ module ginan_lane_scan (
   assign scan_floor = (state == DRAIN || state == IDLE) ? 6'd32 : {chunk, 1'b0};
 
   // Find the lowest page still to take in this chunk
-  wire [15:0] chunk_bits = window_bits[15:0];
+  // Select the chunk with a one-hot register instead of shifting the
+  // bitmap, because a shift enable reaches all 256 bits
+  reg  [15:0] chunk_select;
+  reg  [15:0] chunk_bits;
+  integer     slice;
+  always @(*) begin
+    chunk_bits = 16'd0;
+    for (slice = 0; slice < 16; slice = slice + 1)
+      chunk_bits = chunk_bits | ({16{chunk_select[slice]}} & window_bits[16*slice +: 16]);
+  end
+
   wire [15:0] remaining  = chunk_bits & ~taken;
   wire [15:0] lowest     = remaining & (~remaining + 16'd1);
   wire        chunk_last = ((remaining & ~lowest) == 16'd0);
@@ -220,15 +233,18 @@ module ginan_lane_scan (
   always @(posedge clk) begin
     if (rst) begin
       chunk           <= 5'd0;
+      chunk_select    <= 16'd1;
       taken           <= 16'd0;
       invalid_retired <= 5'd0;
     end else begin
       invalid_retired <= 5'd0;
       if (hand_valid && hand_ready) begin
-        chunk <= 5'd0;
-        taken <= 16'd0;
+        chunk        <= 5'd0;
+        chunk_select <= 16'd1;
+        taken        <= 16'd0;
       end else if (advance) begin
         chunk           <= chunk + 5'd1;
+        chunk_select    <= {chunk_select[14:0], chunk_select[15]};
         taken           <= 16'd0;
         invalid_retired <= 5'd16 - chunk_valid_count;
       end else if (pick) begin
@@ -240,8 +256,6 @@ module ginan_lane_scan (
   always @(posedge clk) begin
     if (state == CAPTURE)
       window_bits <= bitmap_rdata;
-    else if (advance)
-      window_bits <= {16'd0, window_bits[255:16]};
   end
 
   // Read the LPA of each picked page
@@ -281,20 +295,57 @@ module ginan_lane_scan (
   assign lookup_valid = !lookup_empty;
 
   // Return queue, sized to the credits
-  ginan_fifo #(
-    .WIDTH (42),
-    .DEPTH (CREDITS)
-  ) u_return_queue (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (return_push),
-    .push_data ({return_action, response_page, response_lpa}),
-    .pop       (return_pop),
-    .pop_data  (return_head),
-    .empty     (return_empty),
-    .full      (),
-    .count     ()
-  );
+  // The head sits in a register of its own, because the queue's read mux
+  // would otherwise lead the bank request arbiter and the tracker enables.
+  // The queue writes its free slot on every cycle and moves its pointer only
+  // on a push, so that the arbiter decision stays off the storage enables.
+  // The credits keep it from filling.
+  wire head_free  = !head_valid || return_pop;
+  wire queue_pop  = head_free && !queue_empty;
+  wire queue_push = return_push && !(head_free && queue_empty);
+
+  reg  [41:0] queue_slot [0:CREDITS-1];
+  reg  [2:0]  queue_write_pointer;
+  reg  [2:0]  queue_read_pointer;
+  reg  [3:0]  queue_count;
+
+  assign queue_empty = (queue_count == 4'd0);
+  assign queue_head  = queue_slot[queue_read_pointer];
+
+  always @(posedge clk) begin
+    queue_slot[queue_write_pointer] <= {return_action, response_page, response_lpa};
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      queue_write_pointer <= 3'd0;
+      queue_read_pointer  <= 3'd0;
+      queue_count         <= 4'd0;
+    end else begin
+      if (queue_push)
+        queue_write_pointer <= queue_write_pointer + 3'd1;
+      if (queue_pop)
+        queue_read_pointer <= queue_read_pointer + 3'd1;
+      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+    end
+  end
+
+  // Refill the head, oldest entry first
+  always @(posedge clk) begin
+    if (rst)
+      head_valid <= 1'b0;
+    else if (head_free)
+      head_valid <= !queue_empty || return_push;
+  end
+
+  always @(posedge clk) begin
+    if (head_free) begin
+      if (!queue_empty)
+        return_head <= queue_head;
+      else if (return_push)
+        return_head <= {return_action, response_page, response_lpa};
+    end
+  end
 
   // Credits, one per page from pick to its last lookup answer
   always @(posedge clk) begin

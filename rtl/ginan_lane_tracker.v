@@ -74,6 +74,18 @@ module ginan_lane_tracker #(
   localparam [1:0] ACTION_CANCEL = 2'd1;
   localparam [1:0] ACTION_CAS    = 2'd2;
 
+  function [15:0] prefix_or;
+    input [15:0] value;
+    reg   [15:0] spread;
+    begin
+      spread    = value;
+      spread    = spread | {spread[14:0], 1'b0};
+      spread    = spread | {spread[13:0], 2'b0};
+      spread    = spread | {spread[11:0], 4'b0};
+      prefix_or = spread | {spread[7:0], 8'b0};
+    end
+  endfunction
+
   reg [15:0] busy;
   reg [3:0]  entry_slot   [0:15];
   reg [1:0]  entry_window [0:15];
@@ -98,51 +110,104 @@ module ginan_lane_tracker #(
   reg [31:0] action_victim;
   reg [31:0] action_destination;
 
-  // Find the lowest free entry
-  reg [3:0] free_tag;
+  // Register the lowest free entry
+  // The pick lags busy by a cycle. That is safe, because an allocation holds
+  // cmd_valid high through the next cycle, and a late free only waits a cycle.
+  reg [15:0] free_pick;
+  reg        free_any;
   integer f;
+  always @(posedge clk) begin
+    if (rst) begin
+      free_pick <= 16'd0;
+      free_any  <= 1'b0;
+    end else begin
+      free_pick <= ~busy & (busy + 16'd1);
+      free_any  <= !(&busy);
+    end
+  end
+
+  reg [3:0] free_tag;
   always @(*) begin
     free_tag = 4'd0;
-    for (f = 15; f >= 0; f = f - 1)
-      if (!busy[f])
+    for (f = 0; f < 16; f = f + 1)
+      if (free_pick[f])
         free_tag = f[3:0];
   end
 
-  assign alloc_ready = !(&busy) && !cmd_valid;
+  assign alloc_ready = free_any && !cmd_valid;
 
   wire allocate = alloc_valid && alloc_ready;
 
-  // Register the pages that need the bank or the deferred queue. A stale bit
-  // is harmless, because a selection always leaves a cycle before the next.
+  // Register the pages that need the bank or the deferred queue
+  // Only a selection moves a page out of these states, and the selected page
+  // is cleared here at once, so the flags never show a page that is gone.
   reg [15:0] wants_first;
   reg [15:0] wants_second;
+  reg [15:0] cas_first;
+  reg [15:0] cas_second;
+  reg [15:0] cancel_first;
+  reg [15:0] cancel_second;
+  reg [15:0] grant;
+  reg        grant_any;
+  wire       select_go = !select_valid && grant_any;
   integer w;
   always @(posedge clk) begin
     if (rst) begin
-      wants_first  <= 16'd0;
-      wants_second <= 16'd0;
+      wants_first   <= 16'd0;
+      wants_second  <= 16'd0;
+      cas_first     <= 16'd0;
+      cas_second    <= 16'd0;
+      cancel_first  <= 16'd0;
+      cancel_second <= 16'd0;
     end else begin
       for (w = 0; w < 16; w = w + 1) begin
-        wants_first[w]  <= (page_state0[w] == PAGE_CAS) || (page_state0[w] == PAGE_DEFER) || (page_state0[w] == PAGE_CANCEL);
-        wants_second[w] <= (page_state1[w] == PAGE_CAS) || (page_state1[w] == PAGE_DEFER) || (page_state1[w] == PAGE_CANCEL);
+        wants_first[w]   <= (page_state0[w] == PAGE_CAS) || (page_state0[w] == PAGE_DEFER) || (page_state0[w] == PAGE_CANCEL);
+        wants_second[w]  <= (page_state1[w] == PAGE_CAS) || (page_state1[w] == PAGE_DEFER) || (page_state1[w] == PAGE_CANCEL);
+        cas_first[w]     <= (page_state0[w] == PAGE_CAS);
+        cas_second[w]    <= (page_state1[w] == PAGE_CAS);
+        cancel_first[w]  <= (page_state0[w] == PAGE_CANCEL);
+        cancel_second[w] <= (page_state1[w] == PAGE_CANCEL);
+        if (select_go && grant[w]) begin
+          if (wants_first[w])
+            wants_first[w] <= 1'b0;
+          else
+            wants_second[w] <= 1'b0;
+        end
       end
     end
   end
 
   wire [15:0] wants = wants_first | wants_second;
 
-  wire [15:0] grant;
-  wire        select_go = !select_valid && (wants != 16'd0);
+  // Pick round-robin after the last grant
+  // The pick is registered and used in the next cycle. It stays valid,
+  // because a selection is never followed by another in the next cycle, and
+  // the flags drop a selected page at once. The scans are log-depth prefix
+  // ORs, because a borrow chain here fed every page state and missed the clock.
+  reg  [15:0] above_last;
+  wire [15:0] masked        = wants & above_last;
+  wire [15:0] masked_seen   = prefix_or(masked);
+  wire [15:0] wants_seen    = prefix_or(wants);
+  wire [15:0] masked_lowest = masked & ~{masked_seen[14:0], 1'b0};
+  wire [15:0] wants_lowest  = wants & ~{wants_seen[14:0], 1'b0};
+  wire [15:0] pick          = masked_seen[15] ? masked_lowest : wants_lowest;
 
-  ginan_round_robin #(
-    .N (16)
-  ) u_select_arbiter (
-    .clk     (clk),
-    .rst     (rst),
-    .request (wants),
-    .advance (select_go),
-    .grant   (grant)
-  );
+  always @(posedge clk) begin
+    if (rst) begin
+      grant     <= 16'd0;
+      grant_any <= 1'b0;
+    end else begin
+      grant     <= pick;
+      grant_any <= wants_seen[15];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      above_last <= 16'd0;
+    else if (select_go)
+      above_last <= prefix_or(grant) & ~grant;
+  end
 
   reg [3:0] grant_tag;
   integer g;
@@ -154,16 +219,19 @@ module ginan_lane_tracker #(
   end
 
   // Take page 0 of the granted entry before page 1
-  wire [2:0] grant_state0 = page_state0[grant_tag];
-  wire [2:0] grant_state1 = page_state1[grant_tag];
   wire       grant_first  = ((grant & wants_first) != 16'd0);
-  wire [2:0] grant_state  = grant_first ? grant_state0 : grant_state1;
-  wire [1:0] grant_action = (grant_state == PAGE_CAS) ? ACTION_CAS : ((grant_state == PAGE_CANCEL) ? ACTION_CANCEL : ACTION_DEFER);
+  wire       grant_cas    = grant_first ? ((grant & cas_first) != 16'd0) : ((grant & cas_second) != 16'd0);
+  wire       grant_cancel = grant_first ? ((grant & cancel_first) != 16'd0) : ((grant & cancel_second) != 16'd0);
+  wire [1:0] grant_action = grant_cas ? ACTION_CAS : (grant_cancel ? ACTION_CANCEL : ACTION_DEFER);
 
+  // Load the action register only when it is empty. Waiting for the take
+  // would put the bank request arbiter in front of every action enable.
   wire action_taken = (cas_valid && cas_take) || (push_valid && push_take);
-  wire action_load  = select_valid && (!action_valid || action_taken);
+  wire action_load  = select_valid && !action_valid;
 
   // Entry and page states
+  wire [2:0] result_state = (result_code == RESULT_SWAP) ? PAGE_DONE : ((result_code == RESULT_CANCEL) ? PAGE_CANCEL : PAGE_DEFER);
+
   integer s;
   always @(posedge clk) begin
     if (rst) begin
@@ -178,33 +246,43 @@ module ginan_lane_tracker #(
           busy[s] <= 1'b0;
       end
 
-      if (allocate) begin
-        busy[free_tag]        <= 1'b1;
-        page_state0[free_tag] <= PAGE_COPY;
-        page_state1[free_tag] <= alloc_two ? PAGE_COPY : PAGE_DONE;
+      for (s = 0; s < 16; s = s + 1) begin
+        if (allocate && free_pick[s]) begin
+          busy[s]        <= 1'b1;
+          page_state0[s] <= PAGE_COPY;
+          page_state1[s] <= alloc_two ? PAGE_COPY : PAGE_DONE;
+        end
       end
 
-      if (cmp_valid && busy[cmp_slot]) begin
-        if (page_state0[cmp_slot] == PAGE_COPY)
-          page_state0[cmp_slot] <= PAGE_CAS;
-        if (page_state1[cmp_slot] == PAGE_COPY)
-          page_state1[cmp_slot] <= PAGE_CAS;
+      // Compare each entry with the tags instead of reading the state at a
+      // tag, which keeps a 16-way read off these late paths
+      for (s = 0; s < 16; s = s + 1) begin
+        if (cmp_valid && (cmp_slot == s) && busy[s]) begin
+          if (page_state0[s] == PAGE_COPY)
+            page_state0[s] <= PAGE_CAS;
+          if (page_state1[s] == PAGE_COPY)
+            page_state1[s] <= PAGE_CAS;
+        end
       end
 
-      if (select_go) begin
-        if (grant_first)
-          page_state0[grant_tag] <= (grant_state == PAGE_CAS) ? PAGE_SENT : PAGE_PUSH;
-        else
-          page_state1[grant_tag] <= (grant_state == PAGE_CAS) ? PAGE_SENT : PAGE_PUSH;
+      for (s = 0; s < 16; s = s + 1) begin
+        if (select_go && grant[s]) begin
+          if (wants_first[s])
+            page_state0[s] <= cas_first[s] ? PAGE_SENT : PAGE_PUSH;
+          else
+            page_state1[s] <= cas_second[s] ? PAGE_SENT : PAGE_PUSH;
+        end
       end
 
-      if (result_valid) begin
-        if (!result_page) begin
-          if (page_state0[result_tag] == PAGE_SENT)
-            page_state0[result_tag] <= (result_code == RESULT_SWAP) ? PAGE_DONE : ((result_code == RESULT_CANCEL) ? PAGE_CANCEL : PAGE_DEFER);
-        end else begin
-          if (page_state1[result_tag] == PAGE_SENT)
-            page_state1[result_tag] <= (result_code == RESULT_SWAP) ? PAGE_DONE : ((result_code == RESULT_CANCEL) ? PAGE_CANCEL : PAGE_DEFER);
+      for (s = 0; s < 16; s = s + 1) begin
+        if (result_valid && (result_tag == s)) begin
+          if (!result_page) begin
+            if (page_state0[s] == PAGE_SENT)
+              page_state0[s] <= result_state;
+          end else begin
+            if (page_state1[s] == PAGE_SENT)
+              page_state1[s] <= result_state;
+          end
         end
       end
 

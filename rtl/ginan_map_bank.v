@@ -101,11 +101,14 @@ module ginan_map_bank #(
   reg  [56:0]          c_read_entry;
   reg                  c_read_error;
   reg                  c_forward_w;
-  reg  [BUFFER_DEPTH-1:0] c_forward_buffer;
+  reg  [56:0]          c_buffer_entry;
   reg                  c_forward_buffer_any;
+  reg                  c_use_read;
 
   reg                  w_valid;
   reg                  w_write;
+  reg                  w_shift;
+  reg                  w_shift_match;
   reg  [7:0]           w_index;
   reg  [56:0]          w_entry;
 
@@ -146,21 +149,10 @@ module ginan_map_bank #(
     r_id      <= req_id;
   end
 
-  // Pick the buffer tail for draining
+  // Buffer tail, registered below
   reg [7:0]  tail_index;
   reg [63:0] tail_word;
-  integer    tail_slot;
-
-  always @(*) begin
-    tail_index = 8'd0;
-    tail_word  = 64'd0;
-    for (tail_slot = 0; tail_slot < BUFFER_DEPTH; tail_slot = tail_slot + 1) begin
-      if (buffer_count == tail_slot + 1) begin
-        tail_index = slot_index[tail_slot];
-        tail_word  = slot_word[tail_slot];
-      end
-    end
-  end
+  reg        tail_target;
 
   // Share the SRAM port: read in R, else drain, else clear after reset
   wire        drain       = !r_valid && (buffer_count != 0);
@@ -172,8 +164,9 @@ module ginan_map_bank #(
   wire [63:0] write_word  = drain ? tail_word : 64'd0;
   wire [63:0] sram_rdata;
 
-  wire inject_hit = inject_arm && !inject_used && (inject_bank == BANK_INDEX) &&
-                    (drain || initialize) && (write_index == inject_index);
+  wire init_target = (init_index == inject_index);
+  wire inject_hit  = inject_arm && !inject_used && (inject_bank == BANK_INDEX) &&
+                     ((drain && tail_target) || (initialize && init_target));
 
   wire [63:0] sram_wdata = inject_hit ? (write_word ^ inject_mask) : write_word;
 
@@ -218,32 +211,48 @@ module ginan_map_bank #(
   );
 
   // A drain in this cycle landed after the read, so take its word instead
+  // An uncorrectable read is cleared in C through a registered select,
+  // because the double-error flag comes too late to steer 57 bits here.
   wire        drain_hit = drain && (tail_index == d_index);
-  wire [56:0] d_entry   = drain_hit ? tail_word[56:0] : (double_error ? 57'd0 : decoded);
+  wire [56:0] d_entry   = drain_hit ? tail_word[56:0] : decoded;
+  wire        d_zero    = !drain_hit && double_error;
   wire        d_error   = !drain_hit && (single_error || double_error);
 
   // Find the newest buffer slot that will hold this index next cycle
+  // The slots are matched as they stand before the shift. After this cycle's
+  // drain the buffer keeps slots 0 to kept_count-1, and a push only adds the
+  // W word in front, so the shift flag steers one final select.
   wire                    push = w_write;
   wire [COUNT_BITS-1:0]   buffer_count_next = buffer_count + push - drain;
+  wire [COUNT_BITS-1:0]   kept_count = buffer_count - drain;
+  wire                    w_match = w_shift_match && (w_index == d_index);
   wire [BUFFER_DEPTH-1:0] slot_match;
-  wire [BUFFER_DEPTH-1:0] forward_buffer_next;
+  wire [BUFFER_DEPTH-1:0] slot_first;
+  wire [63:0]             w_codeword;
 
   genvar k;
   generate
     for (k = 0; k < BUFFER_DEPTH; k = k + 1) begin : gen_match
-      wire [7:0] index_next;
-
-      if (k == 0) begin : gen_head
-        assign index_next = push ? w_index : slot_index[0];
-      end else begin : gen_body
-        assign index_next = push ? slot_index[k-1] : slot_index[k];
-      end
-
-      assign slot_match[k] = (buffer_count_next > k) && (index_next == d_index);
+      assign slot_match[k] = (kept_count > k) && (slot_index[k] == d_index);
     end
   endgenerate
 
-  assign forward_buffer_next = slot_match & ~(slot_match - 1'b1);
+  assign slot_first = slot_match & ~(slot_match - 1'b1);
+
+  // Pick the forwarded buffer word in D, so that C starts from a register
+  reg [56:0] slot_entry;
+  integer    forward_slot;
+
+  always @(*) begin
+    slot_entry = 57'd0;
+    for (forward_slot = 0; forward_slot < BUFFER_DEPTH; forward_slot = forward_slot + 1) begin
+      if (slot_first[forward_slot])
+        slot_entry = slot_entry | slot_word[forward_slot][56:0];
+    end
+  end
+
+  wire [56:0] buffer_entry_next = w_match ? w_entry : slot_entry;
+  wire        buffer_match      = w_match || (|slot_match);
 
   always @(posedge clk) begin
     if (rst)
@@ -270,32 +279,34 @@ module ginan_map_bank #(
     c_read_entry         <= d_entry;
     c_read_error         <= d_error;
     c_forward_w          <= (c_index == d_index);
-    c_forward_buffer     <= forward_buffer_next;
-    c_forward_buffer_any <= |slot_match;
+    c_buffer_entry       <= buffer_entry_next;
+    c_forward_buffer_any <= buffer_match;
+    c_use_read           <= !buffer_match && !d_zero;
   end
 
   // Forward the newest entry: W, then the buffer, then the read
-  reg [56:0] buffer_entry;
-  integer    forward_slot;
-
-  always @(*) begin
-    buffer_entry = 57'd0;
-    for (forward_slot = 0; forward_slot < BUFFER_DEPTH; forward_slot = forward_slot + 1) begin
-      if (c_forward_buffer[forward_slot])
-        buffer_entry = buffer_entry | slot_word[forward_slot][56:0];
-    end
-  end
-
   wire        use_w        = c_forward_w && w_write;
-  wire [56:0] older_entry  = c_forward_buffer_any ? buffer_entry : c_read_entry;
+  wire [56:0] older_entry  = ({57{c_forward_buffer_any}} & c_buffer_entry) | ({57{c_use_read}} & c_read_entry);
   wire [56:0] entry        = use_w ? w_entry : older_entry;
 
-  // Compare and decide
-  wire entry_valid   = entry[56];
-  wire tag_match     = (entry[55:32] == c_tag);
-  wire ppa_match     = (entry[31:0] == c_compare_ppa);
-  wire same_valid    = tag_match && entry_valid;
-  wire same_reserved = tag_match && !entry_valid && (c_tag_nonzero || (entry[31:0] != 32'd0));
+  // Compare both candidates, then pick the results
+  // The W entry and the older entry are compared side by side, and use_w only
+  // selects the few result bits. Selecting the 57-bit entry first put the
+  // forwarding mux in front of the compare and missed the clock.
+  wire w_tag_match     = (w_entry[55:32] == c_tag);
+  wire w_ppa_match     = (w_entry[31:0] == c_compare_ppa);
+  wire w_same_valid    = w_tag_match && w_entry[56];
+  wire w_same_reserved = w_tag_match && !w_entry[56] && (c_tag_nonzero || (w_entry[31:0] != 32'd0));
+
+  wire older_tag_match     = (older_entry[55:32] == c_tag);
+  wire older_ppa_match     = (older_entry[31:0] == c_compare_ppa);
+  wire older_same_valid    = older_tag_match && older_entry[56];
+  wire older_same_reserved = older_tag_match && !older_entry[56] && (c_tag_nonzero || (older_entry[31:0] != 32'd0));
+
+  // Decide
+  wire ppa_match     = use_w ? w_ppa_match : older_ppa_match;
+  wire same_valid    = use_w ? w_same_valid : older_same_valid;
+  wire same_reserved = use_w ? w_same_reserved : older_same_reserved;
   wire other         = !same_valid && !same_reserved;
 
   wire update = (c_host && !other) ||
@@ -306,20 +317,28 @@ module ginan_map_bank #(
   wire write_back = c_read_error && !use_w && !c_forward_buffer_any;
   wire c_write    = c_valid && (update || write_back);
 
-  wire [56:0] new_entry = update ? {c_new_valid, c_tag, c_write_ppa} : entry;
+  // Take the older entry when not updating, because only a write-back of a
+  // corrected read writes without an update, and it never forwards from W.
+  wire [56:0] new_entry = update ? {c_new_valid, c_tag, c_write_ppa} : older_entry;
 
   wire [1:0] lookup_result = same_valid ? RESULT_HIT : (same_reserved ? RESULT_WAIT : RESULT_MISS);
   wire [1:0] cas_result    = same_valid ? (ppa_match ? RESULT_HIT : RESULT_CANCEL) : RESULT_MISS;
   wire [1:0] c_result      = c_lookup ? lookup_result : cas_result;
 
   // Encode into W
+  // The write flag is registered three times, for forwarding, for the buffer
+  // shift and for the D-stage slot match, to split its large load.
   always @(posedge clk) begin
     if (rst) begin
-      w_valid <= 1'b0;
-      w_write <= 1'b0;
+      w_valid       <= 1'b0;
+      w_write       <= 1'b0;
+      w_shift       <= 1'b0;
+      w_shift_match <= 1'b0;
     end else begin
-      w_valid <= c_valid;
-      w_write <= c_write;
+      w_valid       <= c_valid;
+      w_write       <= c_write;
+      w_shift       <= c_write;
+      w_shift_match <= c_write;
     end
   end
 
@@ -327,8 +346,6 @@ module ginan_map_bank #(
     w_index <= c_index;
     w_entry <= new_entry;
   end
-
-  wire [63:0] w_codeword;
 
   ginan_secded_encode u_encode (
     .data     (w_entry),
@@ -340,14 +357,14 @@ module ginan_map_bank #(
     for (k = 0; k < BUFFER_DEPTH; k = k + 1) begin : gen_slot
       if (k == 0) begin : gen_head
         always @(posedge clk) begin
-          if (push) begin
+          if (w_shift) begin
             slot_index[0] <= w_index;
             slot_word[0]  <= w_codeword;
           end
         end
       end else begin : gen_body
         always @(posedge clk) begin
-          if (push) begin
+          if (w_shift) begin
             slot_index[k] <= slot_index[k-1];
             slot_word[k]  <= slot_word[k-1];
           end
@@ -361,6 +378,26 @@ module ginan_map_bank #(
       buffer_count <= {COUNT_BITS{1'b0}};
     else
       buffer_count <= buffer_count_next;
+  end
+
+  // Register the tail as it will stand after this cycle's shift and drain,
+  // so that the SRAM write data and the injection compare start from flops.
+  // It is the last kept slot, or the W word when no slot is kept.
+  integer tail_slot;
+
+  always @(posedge clk) begin
+    if (kept_count == 0) begin
+      tail_index  <= w_index;
+      tail_word   <= w_codeword;
+      tail_target <= (w_index == inject_index);
+    end
+    for (tail_slot = 0; tail_slot < BUFFER_DEPTH; tail_slot = tail_slot + 1) begin
+      if (kept_count == tail_slot + 1) begin
+        tail_index  <= slot_index[tail_slot];
+        tail_word   <= slot_word[tail_slot];
+        tail_target <= (slot_index[tail_slot] == inject_index);
+      end
+    end
   end
 
   // Return LOOKUP and CAS results

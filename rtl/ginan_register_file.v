@@ -170,6 +170,16 @@ module ginan_register_file #(
   wire [COUNTERS-1:0]        event_any;
   wire [COUNTERS*32-1:0]     counter_values;
 
+  // Retime the core reset locally
+  // The register file leaves and enters reset a cycle after the core, because
+  // the core reset reaches this block late through its wide tree and steers
+  // the handshake and every register enable here.
+  reg local_reset;
+
+  always @(posedge clk) begin
+    local_reset <= rst;
+  end
+
   // Synchronize the bridge side
   ginan_sync2 u_request_sync (
     .clk (clk),
@@ -185,12 +195,17 @@ module ginan_register_file #(
 
   assign bridge_reset_seen = bridge_reset_sync;
 
-  wire execute      = (step == STEP_EXECUTE) && !rst && !bridge_reset_sync;
+  wire execute      = (step == STEP_EXECUTE) && !local_reset && !bridge_reset_sync;
   wire write_strobe = execute && access_write && !access_error;
   wire read_strobe  = execute && !access_write && !access_error;
   wire start_insert = write_strobe && (register_code == R_HEAP_HI) && !ins_valid;
   wire inserted     = ins_valid && ins_ready;
   wire status_write = write_strobe && (register_code == R_STATUS);
+
+  // Decode the heap write apart from the strobes, because the handshake
+  // already excludes both resets and the strobes bring the reset into the 32-bit
+  // read data enable.
+  wire heap_write   = access_write && !access_error && (register_code == R_HEAP_HI);
 
   assign defq_pop = read_strobe && (register_code == R_DEFQ_PPA) && !defq_empty;
 
@@ -199,7 +214,7 @@ module ginan_register_file #(
   // being executed. A copied request answers with an error, so the bridge
   // never reports success for a transfer that did nothing.
   always @(posedge clk) begin
-    if (rst || bridge_reset_sync) begin
+    if (local_reset || bridge_reset_sync) begin
       seen            <= request_sync;
       apb_acknowledge <= request_sync;
       step            <= STEP_IDLE;
@@ -224,7 +239,7 @@ module ginan_register_file #(
         end
 
         STEP_EXECUTE: begin
-          if (write_strobe && register_code == R_HEAP_HI) begin
+          if (heap_write) begin
             if (!ins_valid)
               step <= STEP_INSERT;
           end else begin
@@ -341,7 +356,7 @@ module ginan_register_file #(
 
   // Control and base registers
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       run            <= 1'b0;
       blocklist_base <= 40'd0;
       bitmap_base    <= 40'd0;
@@ -372,7 +387,7 @@ module ginan_register_file #(
   end
 
   always @(posedge clk) begin
-    if (rst)
+    if (local_reset)
       ins_valid <= 1'b0;
     else if (start_insert)
       ins_valid <= 1'b1;
@@ -387,7 +402,7 @@ module ginan_register_file #(
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       uncorrectable_sticky  <= 1'b0;
       insert_refused_sticky <= 1'b0;
       axi_error_sticky      <= 1'b0;
@@ -411,7 +426,7 @@ module ginan_register_file #(
 
   // Error injection
   always @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       inject_index  <= 8'd0;
       inject_bank   <= 5'd0;
       inject_bit_a  <= 6'd0;
@@ -433,7 +448,7 @@ module ginan_register_file #(
   end
 
   always @(posedge clk) begin
-    if (rst)
+    if (local_reset)
       inject_arm <= 1'b0;
     else if (write_strobe && register_code == R_INJECT_CTRL)
       inject_arm <= access_data[0];
@@ -507,7 +522,7 @@ module ginan_register_file #(
       end
 
       always @(posedge clk) begin
-        if (rst) begin
+        if (local_reset) begin
           sources_any <= 1'b0;
           group_any   <= 1'b0;
           total       <= {TOTAL_WIDTH{1'b0}};

@@ -69,7 +69,17 @@ module ginan_victim_selector (
 
   // Compare straight from the read data, because a bank holds its output
   // until its next access and none comes before the decision.
-  wire [63:0] parent_entry  = (parent == 10'd0) ? root : ram_rdata[parent_less[1:0]];
+  // The parent select is registered from the hole. It is read only in
+  // UP_COMPARE and UP_DECIDE, a cycle or more after the hole last moved.
+  reg         parent_root;
+  reg  [1:0]  parent_bank;
+
+  always @(posedge clk) begin
+    parent_root <= (parent == 10'd0);
+    parent_bank <= parent_less[1:0];
+  end
+
+  wire [63:0] parent_entry  = parent_root ? root : ram_rdata[parent_bank];
   wire [63:0] best_child    = ram_rdata[best];
   wire        scan_finished = scan[2] || !children[scan[1:0]];
 

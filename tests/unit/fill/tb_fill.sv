@@ -46,6 +46,7 @@ module tb_fill;
   reg  [LANES*32-1:0] ml_generation = {LANES*32{1'b0}};
   reg  [7:0]          fill_ready = 8'd0;
   wire [LANES-1:0]    rm_ready;
+  logic [LANES-1:0]   rm_free;
 
   // Outputs
   wire [3:0]           axi_arid;
@@ -142,6 +143,7 @@ module tb_fill;
     .win_index         (win_index),
     .rm_valid          (rm_valid),
     .rm_ready          (rm_ready),
+    .rm_free           (rm_free),
     .rm_data           (rm_data),
     .ml_valid          (ml_valid),
     .ml_ready          (ml_ready),
@@ -556,10 +558,12 @@ module tb_fill;
         blk_ready[lane] <= stall ? ($urandom_range(3, 0) != 0) : 1'b1;
 
         // Drain the two-beat buffer at one beat per 8 cycles
+        rm_free[lane] <= 1'b0;
         if (buffer_count[lane] > 0) begin
           if (buffer_timer[lane] == 7) begin
             buffer_timer[lane] = 0;
             buffer_count[lane]--;
+            rm_free[lane] <= 1'b1;
           end else begin
             buffer_timer[lane]++;
           end
