@@ -6,13 +6,14 @@ BUILD_DIR := build/$(DESIGN)
 SIGNOFF := signoff run signoff/$(DESIGN).toml -j 4
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl))
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl
 SYNTH_SDC := constraints/$(DESIGN)_func.sdc
 SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 LAYOUT_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth/$(DESIGN).v SDC=$(SYNTH_SDC) LANES=$(LANES)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture early bench layout-check check-floorplan equivalence ci FORCE
+.PHONY: all synth floorplan place picture pin-order early bench layout-check check-floorplan equivalence ci FORCE
 
 all: place picture
 
@@ -49,7 +50,7 @@ $(BUILD_DIR)/synth/$(DESIGN).v: $(BUILD_DIR)/synth/inputs.sha256
 floorplan: $(BUILD_DIR)/floorplan/$(DESIGN).odb
 
 $(BUILD_DIR)/floorplan/inputs.sha256: $(BUILD_DIR)/synth/$(DESIGN).v FORCE
-	$(call refresh_hash,$(BUILD_DIR)/synth/$(DESIGN).v $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call refresh_hash,$(BUILD_DIR)/synth/$(DESIGN).v $(FLOORPLAN_SCRIPTS) $(SDC_FILES))
 
 $(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/floorplan/inputs.sha256
 	@echo "floorplan of $(DESIGN)"
@@ -59,7 +60,7 @@ $(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/floorplan/inputs.sha256
 place: $(BUILD_DIR)/place/$(DESIGN).odb
 
 $(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/floorplan/$(DESIGN).odb FORCE
-	$(call refresh_hash,$(BUILD_DIR)/floorplan/$(DESIGN).odb $(FLOW_SCRIPTS) $(SDC_FILES))
+	$(call refresh_hash,$(BUILD_DIR)/floorplan/$(DESIGN).odb $(PLACE_SCRIPTS) $(SDC_FILES))
 
 $(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/place/inputs.sha256
 	@echo "placement of $(DESIGN)"
@@ -68,6 +69,10 @@ $(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/place/inputs.sha256
 # Layout picture
 picture: $(BUILD_DIR)/place/$(DESIGN).odb
 	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl
+
+# Pin order of the placed layout, for chip integration
+pin-order: $(BUILD_DIR)/place/$(DESIGN).odb
+	$(LAYOUT_ENV) PIN_ORDER=doc/pin_order.csv openroad -threads $(THREADS) -no_splash -exit scripts/pin_order.tcl
 
 # Constraints and taps on the placed layout
 early: $(BUILD_DIR)/place/$(DESIGN).odb
