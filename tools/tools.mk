@@ -2,6 +2,7 @@
 
 PLATFORM_LIB := /opt/orfs/flow/platforms/asap7/lib/NLDM
 THREADS := 4
+PYTHON_EXE ?= python3
 
 # Versions that go into each stage's input hash
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version)
