@@ -13,9 +13,9 @@ SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 LAYOUT_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth/$(DESIGN).v SDC=$(SYNTH_SDC) LANES=$(LANES)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture pin-order early bench layout-check check-floorplan equivalence ci FORCE
+.PHONY: all synth floorplan place cts route gds picture pin-order early bench layout-check check-floorplan equivalence ci FORCE
 
-all: place picture
+all: gds picture
 
 include tools/tools.mk
 -include model/model.mk
@@ -66,6 +66,34 @@ $(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/place/inputs.sha256
 	@echo "placement of $(DESIGN)"
 	$(call logged,$(LAYOUT_ENV) $(ROUTER) flow/place.tcl,$(@D)/place.log)
 
+# Clock trees and timing repair
+CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
+cts: $(BUILD_DIR)/cts/$(DESIGN).odb
+
+$(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/$(DESIGN).odb FORCE
+	$(call refresh_hash,$(BUILD_DIR)/place/$(DESIGN).odb $(CTS_SCRIPTS) $(SDC_FILES))
+
+$(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/cts/inputs.sha256
+	@echo "clock trees of $(DESIGN)"
+	$(call logged,$(LAYOUT_ENV) $(ROUTER) flow/cts.tcl,$(@D)/cts.log)
+
+# Global and detailed routing, fill
+ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
+route: $(BUILD_DIR)/final/$(DESIGN).odb
+
+$(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/cts/$(DESIGN).odb FORCE
+	$(call refresh_hash,$(BUILD_DIR)/cts/$(DESIGN).odb $(ROUTE_SCRIPTS) $(SDC_FILES))
+
+$(BUILD_DIR)/final/$(DESIGN).odb: $(BUILD_DIR)/final/inputs.sha256
+	@echo "routing of $(DESIGN)"
+	$(call logged,$(LAYOUT_ENV) $(ROUTER) flow/route.tcl,$(@D)/route.log)
+
+# GDS of the routed layout, merged with the kit's cell layouts
+gds: $(BUILD_DIR)/final/$(DESIGN).gds
+
+$(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/final/$(DESIGN).odb flow/stream.py
+	BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE) flow/stream.py
+
 # Layout picture
 picture: $(BUILD_DIR)/place/$(DESIGN).odb
 	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl
@@ -83,7 +111,7 @@ layout-check: $(BUILD_DIR)/place/$(DESIGN).odb
 	$(SIGNOFF) --only placement,macros,grid --out build/signoff/layout
 
 # Testbench on the RTL
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	$(SIGNOFF) --only $(BENCH_CHECKS) --out build/signoff/bench
 
@@ -92,7 +120,7 @@ check-floorplan: $(BUILD_DIR)/place/$(DESIGN).odb
 	$(LAYOUT_ENV) $(ROUTER) scripts/check_floorplan.tcl
 
 # Equivalence of the last netlist with the RTL
-EQUIV_STAGE ?= place
+EQUIV_STAGE ?= final
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 ifeq ($(EQUIV_STAGE),synth)
@@ -114,13 +142,15 @@ endif
 
 # Continuous integration
 # A step whose stage failed is counted as failed without a second attempt.
-CI_STEPS := bench synth floorplan place early layout-check check-floorplan equivalence
+CI_STEPS := bench synth floorplan place cts route gds early layout-check check-floorplan equivalence
 ci:
 	@passed=0; failed=0; broken=""; \
 	for step in $(CI_STEPS); do \
 	  case "$$step" in \
 	    synth|bench) needs="";; \
 	    floorplan) needs="synth";; \
+	    cts) needs="synth floorplan place";; \
+	    route|gds|equivalence) needs="synth floorplan place cts route";; \
 	    *) needs="synth floorplan place";; \
 	  esac; \
 	  blocked=""; \

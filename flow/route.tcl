@@ -32,6 +32,15 @@ detailed_route \
   -top_routing_layer [lindex [split $signal_layers -] 1] \
   -verbose 1
 
+# Stop on any marker that the router left
+set report [open $build_dir/route/drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+if {$markers > 0} {
+  error "detailed routing left $markers violations, see $build_dir/route/drc.rpt"
+}
+puts "detailed routing: no violations"
+
 # Fill and check
 filler_placement $filler_cells
 global_connect

@@ -4,7 +4,7 @@ design = "design.json"
 
 # Layout stage judged, the last one that the flow reaches
 [vars]
-stage = "place"
+stage = "final"
 
 [files]
 synth = "build/ginan_gc/synth/ginan_gc.v"
