@@ -89,6 +89,26 @@ this folder explains each run that decided something.
      - 
      - die 232.9 x 186.3 um, 63.6%
      - `placement <placement.rst>`_
+   * - R08
+     - 2
+     - detailed route
+     - -3.6
+     - -5.2
+     - +0.1
+     - 0
+     - 0
+     - 27,916 um2, 66%
+     - `whole sign-off <signoff_r09.rst>`_
+   * - R09
+     - 2
+     - whole sign-off of R08
+     - -5.6
+     - -8.1
+     - -1.1
+     - 
+     - 0
+     - 
+     - `whole sign-off <signoff_r09.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

@@ -85,3 +85,14 @@ reason = "the register file holds read data and error from before the acknowledg
 # Static drop runs on the functional workload
 [power]
 mode = "func"
+
+# Outputs and inputs that the protocols fix but the design never varies
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "the longest burst is the 8-beat block list, so the upper bits of AXI4's 8-bit length are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge takes each transfer in its setup phase and follows the access phase from its own state, which APB allows because the master holds address, data and direction through both phases"

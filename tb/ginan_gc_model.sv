@@ -61,6 +61,9 @@ package ginan_gc_model;
   } deferred_entry_t;
   deferred_entry_t deferred_popped[$];
 
+  // Map-line reads of the current core epoch, by line
+  int line_reads[bit [28:0]];
+
   bit [255:0] window_cache[bit [23:0]];
 
   // Expected counters of the last check
@@ -278,6 +281,7 @@ package ginan_gc_model;
     copy_destination.delete();
     copy_completion_cycle.delete();
     deferred_popped.delete();
+    line_reads.delete();
   endfunction
 
   function automatic bit victim_in_epoch(bit [9:0] superblock);
@@ -368,6 +372,8 @@ package ginan_gc_model;
     int outcome;
     int tally[6];
     int finished_count[bit [9:0]];
+    int lines_needed[bit [28:0]];
+    bit window_lines[bit [28:0]];
     foreach (tally[i]) begin
       tally[i] = 0;
     end
@@ -381,6 +387,7 @@ package ginan_gc_model;
       for (int index = 0; index < 64; index++) begin
         for (int window = 0; window < 4; window++) begin
           bits = window_bits(victim_block(finished[v], 6'(index)), 2'(window));
+          window_lines.delete();
           for (int i = 0; i < 256; i++) begin
             if (!bits[i]) begin
               continue;
@@ -388,6 +395,7 @@ package ginan_gc_model;
             ppa = {victim_block(finished[v], 6'(index)), 2'(window), 8'(i)};
             lpa = lpa_of_page(ppa);
             copied = copy_count.exists(ppa);
+            window_lines[lpa[31:3]] = 1;
 
             // Find the reports of this page
             cancelled = copied && find_deferred(2'd1, lpa, copy_destination.exists(ppa) ?
@@ -425,7 +433,18 @@ package ginan_gc_model;
             end
             tally[outcome]++;
           end
+          foreach (window_lines[line]) begin
+            lines_needed[line] = lines_needed.exists(line) ? lines_needed[line] + 1 : 1;
+          end
         end
+      end
+    end
+
+    // Each window reads each of its distinct map lines once
+    foreach (lines_needed[line]) begin
+      if (line_reads.exists(line) && line_reads[line] > lines_needed[line]) begin
+        bench_error($sformatf("map line of LPA %08h read %0d times, needed by %0d windows", {line, 3'b0},
+                              line_reads[line], lines_needed[line]));
       end
     end
 

@@ -681,6 +681,10 @@ module ginan_gc_tb;
     bit [31:0] twin_first;
     bit [31:0] twin_second;
     bit [31:0] evicted_lpa;
+    bit [31:0] forward_lpa;
+    bit [31:0] forward_page;
+    bit [31:0] filler_lpa;
+    bit forward_done;
     bit sweep_done[16];
     bit twin_updated;
     bit twin_released;
@@ -727,12 +731,42 @@ module ginan_gc_tb;
     void'(add_page(first_victim, 5, 3, evicted_lpa, 1 << OUT_LOOKUP_DEFER, 1));
     void'(add_page(first_victim, 5, 200, evicted_lpa ^ 32'h1000, 1 << OUT_SWAP, 1));
 
+    // Update one entry twice, with two updates of other entries in its bank between and one after, so
+    // that the second update finds the first in the write buffer. Keep the burst short, because
+    // hup_ready falls after a few more and lets the buffer drain.
+    forward_lpa = directed_lpa();
+    forward_page = add_page(first_victim, 44, 600, forward_lpa, 1 << OUT_SWAP, 1);
+    u_backend.hold_page.push_back(forward_page);
+    forward_done = 0;
+
     insert_victims('{candidate(first_victim, 100, 100, 100)});
     u_apb.write_ok(ADDR_CTRL, 32'h1);
     fork
       begin
         handled = 0;
-        while (handled < 17) begin
+        while (handled < 18) begin
+          if (!forward_done && u_backend.is_held(forward_page)) begin
+            u_host.push(forward_lpa, {HOST_SALT, 26'h77});
+            for (int k = 1; k <= 3; k++) begin
+              filler_lpa = {8'hC3, 16'h0, 8'(bank_of(forward_lpa) + 2 * lane_count * k)};
+              if (filler_lpa[7:0] == forward_lpa[7:0]) begin
+                filler_lpa[7:0] += 8'(2 * lane_count * 4);
+              end
+              u_host.push(filler_lpa, {HOST_SALT, 26'(k)});
+              if (k == 2) begin
+                u_host.push(forward_lpa, forward_page);
+              end
+            end
+            $display("race: %0d host updates around LPA %08h in bank %0d", u_host.waiting.size(), forward_lpa,
+                     bank_of(forward_lpa));
+            while (u_host.waiting.size() > 0) begin
+              @(posedge clk);
+            end
+            wait_cycles(30);
+            u_backend.release_page(forward_page, 0);
+            forward_done = 1;
+            handled++;
+          end
           @(posedge clk);
           for (int k = 0; k < 16; k++) begin
             if (!sweep_done[k] && u_backend.is_held(sweep_page[k])) begin
@@ -772,6 +806,59 @@ module ginan_gc_tb;
     wait_cycles(50);
     run_one(second_victim, 100000);
     check_epoch();
+  endtask
+
+  // A single-bit error at each of the 64 stored bits, corrected by the commit that reads it. Every
+  // page has a block of its own, so that each command carries one page and is released alone.
+  task automatic sweep_single_errors();
+    bit [9:0] superblock;
+    bit [31:0] pages[64];
+    bit [31:0] lpas[64];
+    bit [31:0] control;
+    bit [31:0] corrected;
+    bit done[64];
+    int remaining;
+    int polls;
+    longint unsigned done_cycle;
+    superblock = fresh_superblock();
+    for (int position = 0; position < 64; position++) begin
+      lpas[position] = directed_lpa();
+      pages[position] = add_page(superblock, position, 100 + 13 * position, lpas[position], 1 << OUT_SWAP, 1);
+      u_backend.hold_page.push_back(pages[position]);
+      done[position] = 0;
+    end
+    insert_victims('{candidate(superblock, 100, 100, 100)});
+    remaining = 64;
+    while (remaining > 0 && cycle < watchdog_limit()) begin
+      @(posedge clk);
+      for (int position = 0; position < 64; position++) begin
+        if (done[position] || !u_backend.is_held(pages[position])) begin
+          continue;
+        end
+
+        // Rewrite the entry with its own victim page, one bit inverted
+        u_apb.write_ok(ADDR_INJECT_ADDR, {19'b0, bank_of(lpas[position])[4:0], lpas[position][7:0]});
+        u_apb.write_ok(ADDR_INJECT_CTRL, {18'b0, 1'b0, 6'b0, 6'(position), 1'b1});
+        u_host.push(lpas[position], pages[position]);
+        polls = 0;
+        do begin
+          u_apb.read_ok(ADDR_INJECT_CTRL, control);
+          polls++;
+        end while (control[0] && polls < 20);
+        if (control[0]) begin
+          bench_error($sformatf("INJECT_CTRL.arm still set after the host update of LPA %08h", lpas[position]));
+        end
+
+        // Let the commit read and correct it
+        u_backend.release_page(pages[position], 0);
+        expected_corrected++;
+        done[position] = 1;
+        remaining--;
+      end
+    end
+    serve_until_done(finished.size() + 1, 60000, done_cycle);
+    u_apb.read_ok(ADDR_CORRECTED, corrected);
+    $display("ecc: single-bit sweep of 64 positions done at cycle %0d, CORRECTED %0d", cycle, corrected);
   endtask
 
   // Error injection in every field, on the lookup and on the commit
@@ -841,6 +928,7 @@ module ginan_gc_tb;
       u_apb.expect_read(ADDR_UNCORRECTABLE, expected_uncorrectable, '1, "UNCORRECTABLE");
       u_apb.expect_read(ADDR_STATUS, {expected_sticky[8:6], 6'b0}, 32'h1C0, "STATUS sticky bits");
     end
+    sweep_single_errors();
     check_epoch();
 
     // Clear the sticky bits
@@ -855,6 +943,8 @@ module ginan_gc_tb;
     bit [9:0] second_victim;
     bit [31:0] status;
     bit [31:0] lpa;
+    bit [31:0] cancel_lpa[10];
+    bit [31:0] cancel_page[10];
     int entries;
     longint unsigned done_cycle;
     sparse = 1;
@@ -906,6 +996,13 @@ module ginan_gc_tb;
       void'(add_page(second_victim, i % 8, 1 + 8 * (i / 8), lpa, 1 << OUT_LOOKUP_DEFER, 1));
       void'(add_page(second_victim, i % 8, 200 + i / 8, lpa ^ 32'h1000, 1 << OUT_SWAP, 1));
     end
+
+    // One copy per lane, scanned before the queue fills and cancelled while it is full
+    for (int i = 0; i < lane_count; i++) begin
+      cancel_lpa[i] = directed_lpa();
+      cancel_page[i] = add_page(second_victim, i, 600, cancel_lpa[i], 1 << OUT_CANCEL, 1);
+      u_backend.hold_page.push_back(cancel_page[i]);
+    end
     insert_victims('{candidate(second_victim, 100, 100, 100)});
     do begin
       wait_cycles(200);
@@ -915,6 +1012,22 @@ module ginan_gc_tb;
     u_apb.expect_read(ADDR_DEFQ_STATUS, 16, 32'h1F, "DEFQ_STATUS while full");
     u_apb.expect_read(ADDR_STATUS, 32'h12, 32'h12, "STATUS busy and queue not empty");
     u_apb.expect_read(ADDR_VICTIMS_DONE, 1, '1, "VICTIMS_DONE while the queue is full");
+
+    // Let every lane reach its next deferred page and wait with it
+    wait_cycles(12000);
+    u_apb.expect_read(ADDR_DEFQ_STATUS, 16, 32'h1F, "DEFQ_STATUS before the cancelled commits");
+    for (int i = 0; i < lane_count; i++) begin
+      if (!u_backend.is_held(cancel_page[i])) begin
+        bench_error($sformatf("no copy command for page %08h before the queue filled", cancel_page[i]));
+      end
+      u_host.push(cancel_lpa[i], {HOST_SALT, 26'(i + 40)});
+    end
+    wait_cycles(30);
+    for (int i = 0; i < lane_count; i++) begin
+      u_backend.release_page(cancel_page[i], 0);
+    end
+    wait_cycles(1000);
+    u_apb.expect_read(ADDR_DEFQ_STATUS, 16, 32'h1F, "DEFQ_STATUS after the cancelled commits");
     $display("credit: deferred queue full at cycle %0d, popping again", cycle);
     serve_until_done(2, 60000, done_cycle);
     check_epoch();
@@ -1125,6 +1238,10 @@ module ginan_gc_tb;
     bit [63:0] extra;
     bit [31:0] previous;
     bit [31:0] pattern;
+    int heap_rounds;
+    if (!$value$plusargs("heap_rounds=%d", heap_rounds)) begin
+      heap_rounds = 4;
+    end
     sparse = 1;
     watchdog_cycles = 400000;
     u_backend.grant_enable = 0;
@@ -1209,6 +1326,33 @@ module ginan_gc_tb;
     u_apb.expect_read(ADDR_HEAP_COUNT, 1022, '1, "HEAP_COUNT after two extractions");
     u_apb.expect_read(ADDR_STATUS, 32'h2, 32'h0E, "STATUS while running");
     u_apb.write_ok(ADDR_CTRL, 32'h0);
+
+    // Take the best two of several small heaps, so that the first removal sifts down through four
+    // children in different orders. Shorten the DRAM latency, because the second block list is read
+    // only well into the first victim.
+    u_dram.latency_min = 20;
+    u_dram.latency_max = 24;
+    u_dram.gap_percent = 0;
+    u_dram.arready_percent = 100;
+    for (int round = 0; round < heap_rounds; round++) begin
+      core_reset();
+      after_core_reset();
+      wait_init();
+      program_bases();
+      entries.delete();
+      for (int i = 0; i < 6; i++) begin
+        entries.push_back(random_candidate(10'(64 + 8 * round + i)));
+      end
+      insert_victims(entries);
+      u_apb.write_ok(ADDR_CTRL, 32'h1);
+      while (victims_read < 2 && cycle < watchdog_limit() - 20000) begin
+        wait_cycles(1);
+      end
+      if (victims_read < 2) begin
+        bench_error($sformatf("only %0d victims taken from a heap of 6 in round %0d", victims_read, round));
+      end
+    end
+    $display("apb: best two of %0d heaps taken in rank order by cycle %0d", heap_rounds, cycle);
   endtask
 
   initial begin

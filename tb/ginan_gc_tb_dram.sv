@@ -145,6 +145,7 @@ module ginan_gc_tb_dram (
             bench_error($sformatf("map-line read at %010h length %0d", address, length));
           end
           data = maptable_beat(offset[33:5]);
+          line_reads[offset[33:5]] = line_reads.exists(offset[33:5]) ? line_reads[offset[33:5]] + 1 : 1;
         end
         default: begin
           offset = address - revmap_base;
