@@ -13,6 +13,12 @@ SYNTHESIZE = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) $
 # Layout stages: a Tcl script of OpenROAD commands
 ROUTER = laypnr -threads $(THREADS) -no_splash -exit
 
+include tools/xcheck.mk
+
+# Router commands that OpenROAD lacks, sourced by the layout scripts
+ROUTE_HOOKS := tools/hooks/bus_layer.tcl
+LAYOUT_HOOKS := BUS_LAYER_HOOK=tools/hooks/bus_layer.tcl
+
 # Netlist of a layout stage: database, netlist
 WRITE_NETLIST = laypnr -threads $(THREADS) -no_splash -exit tools/hooks/write_netlist.tcl
 
