@@ -9,8 +9,10 @@ set target_aspect 1.25
 set target_top_layer M7
 set target_chains 32
 set target_tap_distance 30.0
+set target_slvt_share 0.25
 set target_spare_share 0.02
 set target_spare_reach 30.0
+set target_spare_kinds {NAND2 NOR2 INV AO22 SDFH}
 set target_column_centres {0.25 0.75}
 set target_pin_sides {
   west  {wbus_in hup_valid hup_ready hup_data}
@@ -93,6 +95,116 @@ set utilization [expr {$placed_area / $core_area}]
 verdict placement.placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 verdict placement.utilization [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
   [format "%.1f%% of %.0f um2 (%.0f%% to %.0f%% allowed)" [expr {100 * $utilization}] $core_area [expr {100 * $utilization_low}] [expr {100 * $utilization_high}]]
+
+# Standard cells by threshold voltage, spare kits and the cells they serve,
+# leaving out macros, taps and fill
+set standard_cells 0
+set vt_counts [dict create L 0 R 0 SL 0 other 0]
+set kits [dict create]
+set served {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock] || $master_name eq $tap_master || $master_name in $filler_cells
+      || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  }
+  incr standard_cells
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> vt]} {
+    set vt other
+  }
+  dict incr vt_counts $vt
+
+  set box [$inst getBBox]
+  set point [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> kit]} {
+    dict lappend kits $kit [list $master_name {*}$point]
+  } elseif {[$inst isPlaced]} {
+    lappend served $point
+  }
+}
+
+# SLVT share
+set slvt_share [expr {$standard_cells ? [dict get $vt_counts SL] / double($standard_cells) : 1.0}]
+verdict cells.slvt_share [expr {$standard_cells > 0 && $slvt_share <= $target_slvt_share}] \
+  [format "%d of %d standard cells are SLVT (%.1f%%, at most %.0f%%), with %d LVT, %d RVT and %d other, macros, taps and fill not counted" \
+    [dict get $vt_counts SL] $standard_cells [expr {100 * $slvt_share}] [expr {100 * $target_slvt_share}] \
+    [dict get $vt_counts L] [dict get $vt_counts R] [dict get $vt_counts other]]
+
+# Spare share and kit contents
+set spare_cells 0
+set incomplete {}
+dict for {kit cells} $kits {
+  incr spare_cells [llength $cells]
+  set missing {}
+  foreach kind $target_spare_kinds {
+    if {[lsearch -glob -index 0 $cells "${kind}x*"] < 0} {
+      lappend missing $kind
+    }
+  }
+  if {[llength $missing]} {
+    lappend incomplete "kit $kit lacks [join $missing {, }]"
+  }
+}
+set spare_fraction [expr {$standard_cells ? $spare_cells / double($standard_cells) : 0.0}]
+set detail [format "%d spare_* cells in %d kits, %.2f%% of %d standard cells (at least %.0f%%)" \
+  $spare_cells [dict size $kits] [expr {100 * $spare_fraction}] $standard_cells [expr {100 * $target_spare_share}]]
+if {[llength $incomplete]} {
+  append detail ", [llength $incomplete] incomplete: [join [lrange $incomplete 0 4] {, }]"
+} else {
+  append detail ", every kit with [join $target_spare_kinds {, }]"
+}
+verdict spares.share [expr {[dict size $kits] > 0 && $spare_fraction >= $target_spare_share && [llength $incomplete] == 0}] $detail
+
+# Spare reach, from each placed cell centre to the nearest kit centre (the
+# mean of its cell centres). A kit in range is always in one of the nine bins
+# around the cell, and a cell out of range is measured against every kit so
+# that the detail gives its true distance.
+set bins [dict create]
+set kit_centres {}
+dict for {kit cells} $kits {
+  set x 0.0
+  set y 0.0
+  foreach cell $cells {
+    set x [expr {$x + [lindex $cell 1]}]
+    set y [expr {$y + [lindex $cell 2]}]
+  }
+  set centre [list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]]
+  lappend kit_centres $centre
+  dict lappend bins [expr {int([lindex $centre 0] / $target_spare_reach)}],[expr {int([lindex $centre 1] / $target_spare_reach)}] $centre
+}
+set worst 0.0
+set worst_point {0 0}
+set out_of_reach 0
+foreach point $served {
+  lassign $point x y
+  set column [expr {int($x / $target_spare_reach)}]
+  set row [expr {int($y / $target_spare_reach)}]
+  set nearest 1e9
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [expr {$column + $dx}],[expr {$row + $dy}]
+      if {[dict exists $bins $key]} {
+        foreach centre [dict get $bins $key] {
+          set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+        }
+      }
+    }
+  }
+  if {$nearest > $target_spare_reach} {
+    incr out_of_reach
+    foreach centre $kit_centres {
+      set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+    }
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_point $point
+  }
+}
+verdict spares.reach [expr {[llength $served] > 0 && [llength $kit_centres] > 0 && $out_of_reach == 0}] \
+  [format "the farthest of %d placed cells, at (%.1f, %.1f) um, is %.1f um from a kit centre, %d cells beyond %.0f um" \
+    [llength $served] {*}$worst_point $worst $out_of_reach $target_spare_reach]
 
 # Bus columns: full-height strips free of macros near a quarter and three
 # quarters of the core width

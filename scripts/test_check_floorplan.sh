@@ -17,7 +17,7 @@ fi
 
 # Run the check on one database and keep its output
 run_check() {
-  CHECK_DATABASE="$1" $router -exit scripts/check_floorplan.tcl > "$2" 2>&1
+  CHECK_DATABASE="$1" $router scripts/check_floorplan.tcl > "$2" 2>&1
 }
 
 # The placed design passes
@@ -45,10 +45,15 @@ proc find_macro {pattern} {
   }
   error "no macro matches \$pattern"
 }
+proc remove_instance {inst} {
+  \$inst setDoNotTouch 0
+  odb::dbInst_destroy \$inst
+}
 $edit
 write_db $cases/$name.odb
+exit
 EOF
-  if ! $router -exit "$cases/$name.tcl" > "$cases/$name.edit.log" 2>&1; then
+  if ! $router "$cases/$name.tcl" > "$cases/$name.edit.log" 2>&1; then
     tail -5 "$cases/$name.edit.log"
     echo "test: could not build the $name case"
     failed=1
@@ -70,6 +75,10 @@ macro_facing_macro macros.orientation set inst [find_macro *lane*1*revmap*]; $in
 pin_on_wrong_edge pins.sides set pin [lindex [[$block findBTerm {wbus_out[0]}] getBPins] 0]; set box [lindex [$pin getBoxes] 0]; set layer [$box getTechLayer]; lassign [list [$box dx] [$box yMin] [$box yMax]] width bottom top; odb::dbBox_destroy $box; odb::dbBox_create $pin $layer 0 $bottom $width $top
 square_outline outline.aspect set die [$block getDieArea]; $block setDieArea [odb::Rect [$die xMin] [$die yMin] [$die xMax] [$die xMax]]
 broken_chain scan.chains set flop ""; foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { set flop $inst; break } }; [$flop findITerm SI] disconnect
+slvt_heavy cells.slvt_share set goal [expr {int(0.3 * [llength [$block getInsts]])}]; set swapped 0; foreach inst [$block getInsts] { set name [[$inst getMaster] getName]; if {$swapped < $goal && [[$inst getMaster] getType] eq "CORE" && [regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} { set twin [[ord::get_db] findMaster ${stem}SL]; if {$twin ne "NULL" && [$inst swapMaster $twin]} { incr swapped } } }; puts "swapped $swapped cells to SLVT"
+few_spares spares.share foreach inst [$block getInsts] { if {[regexp {^spare_([0-9]+)_} [$inst getName] -> kit] && $kit % 4 != 0} { remove_instance $inst } }
+kit_without_ao22 spares.share remove_instance [$block findInst spare_7_ao22x1]
+corner_without_spares spares.reach set core [$block getCoreArea]; foreach inst [$block getInsts] { set box [$inst getBBox]; if {[string match spare_* [$inst getName]] && hypot([$box xCenter] - [$core xMin], [$box yCenter] - [$core yMin]) < 60 * $dbu} { remove_instance $inst } }
 CASES
 
 if [ "$failed" -ne 0 ]; then
