@@ -14,6 +14,7 @@ SYNTHESIZE = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) $
 ROUTER = laypnr -threads $(THREADS) -no_splash -exit
 
 include tools/xcheck.mk
+include tools/scan.mk
 
 # Router commands that OpenROAD lacks, sourced by the layout scripts
 ROUTE_HOOKS := tools/hooks/bus_layer.tcl
