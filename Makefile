@@ -9,13 +9,14 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl
 SYNTH_SDC := constraints/$(DESIGN)_func.sdc
-SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
-LAYOUT_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth/$(DESIGN).v SDC=$(SYNTH_SDC) LANES=$(LANES)
+FLOW_SDC := constraints/$(DESIGN)_flow.sdc
+SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(FLOW_SDC)
+LAYOUT_ENV = BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth/$(DESIGN).v SDC=$(FLOW_SDC) LANES=$(LANES) $(LAYOUT_HOOKS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route gds picture pin-order early bench layout-check check-floorplan equivalence ci FORCE
+.PHONY: all synth floorplan place cts route eco route-slack clock-report xcheck xcheck-netlist scan-shift scan-shift-test gds views picture picture-routed pin-order early bench layout-check check-floorplan equivalence signoff ci FORCE
 
-all: gds picture
+all: gds views picture picture-routed
 
 include tools/tools.mk
 -include model/model.mk
@@ -78,7 +79,7 @@ $(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/cts/inputs.sha256
 	$(call logged,$(LAYOUT_ENV) $(ROUTER) flow/cts.tcl,$(@D)/cts.log)
 
 # Global and detailed routing, fill
-ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
+ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl $(ROUTE_HOOKS)
 route: $(BUILD_DIR)/final/$(DESIGN).odb
 
 $(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/cts/$(DESIGN).odb FORCE
@@ -88,15 +89,43 @@ $(BUILD_DIR)/final/$(DESIGN).odb: $(BUILD_DIR)/final/inputs.sha256
 	@echo "routing of $(DESIGN)"
 	$(call logged,$(LAYOUT_ENV) $(ROUTER) flow/route.tcl,$(@D)/route.log)
 
-# GDS of the routed layout, merged with the kit's cell layouts
-gds: $(BUILD_DIR)/final/$(DESIGN).gds
+# Clock tree figures of the routed layout at every mode and corner
+clock-report: $(BUILD_DIR)/eco/$(DESIGN).odb
+	BUILD_DIR=$(BUILD_DIR) ROUTER="$(ROUTER)" CLOCK_DATABASE=$< CLOCK_SPEF=$(BUILD_DIR)/eco/$(DESIGN).spef \
+	  CLOCK_REPORT=$(BUILD_DIR)/eco/clock_report.txt scripts/clock_report.sh
 
-$(BUILD_DIR)/final/$(DESIGN).gds: $(BUILD_DIR)/final/$(DESIGN).odb flow/stream.py
-	BUILD_DIR=$(BUILD_DIR) $(PYTHON_EXE) flow/stream.py
+# Timing ECO on the routed layout
+ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
+eco: $(BUILD_DIR)/eco/$(DESIGN).odb
 
-# Layout picture
+$(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/final/$(DESIGN).odb FORCE
+	$(call refresh_hash,$(BUILD_DIR)/final/$(DESIGN).odb $(ECO_SCRIPTS) $(SDC_FILES))
+
+$(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/eco/inputs.sha256
+	@echo "timing ECO of $(DESIGN)"
+	$(call logged,$(LAYOUT_ENV) $(ROUTER) flow/eco.tcl,$(@D)/eco.log)
+
+# Routed slack against the open items
+route-slack: $(BUILD_DIR)/eco/$(DESIGN).odb
+	python3 scripts/check_slack.py $(BUILD_DIR)/eco/slack.txt signoff/pending
+
+# GDS of the layout after the ECO, merged with the kit's cell layouts
+gds: $(BUILD_DIR)/eco/$(DESIGN).gds
+
+$(BUILD_DIR)/eco/$(DESIGN).gds: $(BUILD_DIR)/eco/$(DESIGN).odb flow/stream.py
+	BUILD_DIR=$(BUILD_DIR) STAGE=eco $(PYTHON_EXE) flow/stream.py
+
+# Hand-off views of the routed block
+views: $(BUILD_DIR)/eco/$(DESIGN).gds
+	ROUTER="$(ROUTER)" BUILD_DIR=$(BUILD_DIR) DATABASE=$(BUILD_DIR)/eco/$(DESIGN).odb \
+	  SPEF=$(BUILD_DIR)/eco/$(DESIGN).spef GDS=$< flow/views.sh
+
+# Layout pictures of the placed and the routed layout
 picture: $(BUILD_DIR)/place/$(DESIGN).odb
-	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl
+	$(LAYOUT_ENV) STAGE=place QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl
+
+picture-routed: $(BUILD_DIR)/eco/$(DESIGN).odb
+	$(LAYOUT_ENV) STAGE=eco QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl
 
 # Pin order of the placed layout, for chip integration
 pin-order: $(BUILD_DIR)/place/$(DESIGN).odb
@@ -115,12 +144,34 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	$(SIGNOFF) --only $(BENCH_CHECKS) --out build/signoff/bench
 
+# Reset X check on the RTL and on the routed netlist
+xcheck:
+	SIMULATOR="$(XCHECK_SIMULATOR)" tests/xcheck/run.sh
+
+XCHECK_NETLIST := $(BUILD_DIR)/eco/netlist.v
+$(XCHECK_NETLIST): $(BUILD_DIR)/eco/$(DESIGN).odb
+	$(call logged,DATABASE=$< NETLIST_OUT=$@ $(WRITE_NETLIST),$(BUILD_DIR)/eco/netlist.log)
+
+xcheck-netlist: $(XCHECK_NETLIST)
+	XCHECK_DIR=build/xcheck_netlist NETLIST_SIMULATOR="$(XCHECK_NETLIST_SIMULATOR)" tests/xcheck/run.sh --netlist $<
+
+# Shift through every scan chain of the routed netlist
+SCAN_DIR := $(BUILD_DIR)/scan
+scan-shift: $(BUILD_DIR)/eco/$(DESIGN).odb
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	$(call logged,DATABASE=$< NETLIST_OUT=$(SCAN_DIR)/netlist.v $(WRITE_NETLIST),$(SCAN_DIR)/netlist.log)
+	$(PYTHON_EXE) scripts/scan_shift.py run --netlist $(SCAN_DIR)/netlist.v \
+	  --record $(BUILD_DIR)/place/scan_chains.txt --out $(SCAN_DIR) --simulator '$(SCAN_SIM)'
+
+scan-shift-test: scan-shift
+	BUILD_DIR=$(BUILD_DIR) SCAN_SIM='$(SCAN_SIM)' SCAN_NETLIST=$(SCAN_DIR)/netlist.v bash tests/scan/test_scan_shift.sh
+
 # Floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/place/$(DESIGN).odb
 	$(LAYOUT_ENV) $(ROUTER) scripts/check_floorplan.tcl
 
 # Equivalence of the last netlist with the RTL
-EQUIV_STAGE ?= final
+EQUIV_STAGE ?= eco
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 ifeq ($(EQUIV_STAGE),synth)
@@ -140,17 +191,30 @@ endif
 	$(call logged,$(call EQUIV_CHECK,$(EQUIV_DIR)),$(abspath $(EQUIV_DIR))/run.log)
 	@grep -h "Verdict" $(EQUIV_DIR)/run.log
 
+# Whole sign-off of the layout after the ECO, then the project's own checks
+# of what sign-off does not measure. Every step runs, and any failure fails.
+SIGNOFF_CHECKS := check-floorplan route-slack clock-report xcheck xcheck-netlist scan-shift
+signoff: gds views
+	@failed=0; \
+	$(SIGNOFF) --out build/signoff/$(DESIGN) || failed=1; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "== $$step: passed"; else echo "== $$step: FAILED"; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
 # Continuous integration
 # A step whose stage failed is counted as failed without a second attempt.
-CI_STEPS := bench synth floorplan place cts route gds early layout-check check-floorplan equivalence
+CI_STEPS := bench xcheck synth floorplan place cts route eco route-slack clock-report scan-shift gds early layout-check check-floorplan equivalence
 ci:
 	@passed=0; failed=0; broken=""; \
 	for step in $(CI_STEPS); do \
 	  case "$$step" in \
-	    synth|bench) needs="";; \
+	    synth|bench|xcheck) needs="";; \
 	    floorplan) needs="synth";; \
 	    cts) needs="synth floorplan place";; \
-	    route|gds|equivalence) needs="synth floorplan place cts route";; \
+	    route) needs="synth floorplan place cts";; \
+	    eco) needs="synth floorplan place cts route";; \
+	    route-slack|clock-report|scan-shift|gds|equivalence) needs="synth floorplan place cts route eco";; \
 	    *) needs="synth floorplan place";; \
 	  esac; \
 	  blocked=""; \

@@ -61,7 +61,8 @@ proc sram_clock_pin {gate} {
 
 # Hang each SRAM clock gate up the tree, a level a pass, until its SRAM is
 # clocked at least the lead ahead of the registers, because the SRAM inputs
-# then need far less hold padding.
+# then need far less hold padding. Raise one gate onto a net at most, because
+# gates that share a net overload it and break the clock slew limit.
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [sram_clock_pin $inst] ne ""} {
@@ -72,6 +73,7 @@ for {set pass 1} {$pass <= $sram_clock_levels} {incr pass} {
   estimate_parasitics -placement
   set target [expr {[mean_clock_arrival clk slow] - $sram_clock_lead}]
   set raised 0
+  set taken {}
   foreach gate $gates {
     if {[late_arrival [sram_clock_pin $gate]] <= $target} {
       continue
@@ -85,6 +87,10 @@ for {set pass 1} {$pass <= $sram_clock_levels} {incr pass} {
     }
     if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
       set parent [[$driver findITerm A] getNet]
+      if {[dict exists $taken [$parent getName]]} {
+        continue
+      }
+      dict set taken [$parent getName] 1
       $clock_pin disconnect
       $clock_pin connect $parent
       incr raised

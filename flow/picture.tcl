@@ -12,16 +12,20 @@ foreach master $macro_masters {
 }
 read_def $build_dir/$stage/$design.def
 
-# Show cells and macros, without the supply grid or signal routing
+# Show cells and macros, with the signal routing of a routed stage but
+# without the supply grid
 proc draw_picture {} {
   global build_dir stage design
+  set routed [expr {$stage in {final eco}}]
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/*" visible $routed
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible $routed
   gui::set_display_controls "Shape Types/Special Routing/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit

@@ -41,6 +41,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Buffer every port, because a port that meets logic directly takes the
+# outside load into that logic. Hold the nets between port and buffer, because
+# timing repair otherwise removes some of the buffers again.
+buffer_ports -inputs -outputs
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [llength [$net getITerms]] == 1} {
+    $net setDoNotTouch 1
+  }
+}
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design

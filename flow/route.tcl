@@ -5,6 +5,65 @@ set ::clock_tree_built 1
 load_design cts
 set_propagated_clock [all_clocks]
 
+# Collect the pass-through bus nets from each port through buffers to the
+# stage registers and on to the output ports
+set block [ord::get_db_block]
+set frontier {}
+foreach bterm [$block getBTerms] {
+  if {[string match {wbus_in*} [$bterm getName]]} {
+    lappend frontier [$bterm getNet]
+  }
+}
+set bus_nets {}
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    if {[dict exists $bus_nets [$net getName]]} {
+      continue
+    }
+    dict set bus_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set passes [regexp {^(BUF|HB|INV)} $master]
+      foreach pattern $bus_stages {
+        if {[string match $pattern [$inst getName]]} {
+          set passes 1
+        }
+      }
+      if {![$iterm isInputSignal] || !$passes} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
+# Keep the long spans on one layer, because each bit must run straight at its
+# pin height. Short nets, such as those between hold buffers, route freely.
+set dbu [$block getDefUnits]
+foreach name [dict keys $bus_nets] {
+  set net [$block findNet $name]
+  set xs {}
+  foreach iterm [$net getITerms] {
+    lappend xs [[$iterm getBBox] xCenter]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend xs [[$bterm getBBox] xCenter]
+  }
+  if {[llength $xs] < 2 || ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) < $pass_bus_span * $dbu} {
+    dict unset bus_nets $name
+  }
+}
+puts "route: [dict size $bus_nets] pass-through bus nets span $pass_bus_span um or more"
+set bus_layer $pass_bus_layer
+source $::env(BUS_LAYER_HOOK)
+
 # Global route
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -13,13 +72,16 @@ global_route -congestion_report_file $build_dir/route/congestion.rpt
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair slew again, because rebuffering for setup can leave weak drivers on long nets
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -64,3 +126,9 @@ report_worst_slack -min
 report_tns
 report_design_area
 puts "timing paths in $timing_report"
+
+# Record the worst slack for the CI gate, in ps
+set summary [open $build_dir/final/slack.txt w]
+puts $summary "setup [sta::format_time [sta::worst_slack_cmd max] 4]"
+puts $summary "hold [sta::format_time [sta::worst_slack_cmd min] 4]"
+close $summary

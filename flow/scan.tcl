@@ -120,6 +120,9 @@ proc stitch_scan_chains {} {
     }
   }
 
+  file mkdir $::build_dir/place
+  set record [open $::build_dir/place/scan_chains.txt w]
+
   set chains {}
   set core_chains [expr {$scan_chains - 1}]
   set by_x [lsort -real -index 1 $core_flops]
@@ -180,8 +183,10 @@ proc stitch_scan_chains {} {
       }
     }
     $output connect $previous
+    puts $record "$chain [lmap flop $flops {$flop getName}]"
     puts "scan: chain $chain has [llength $flops] flops"
   }
+  close $record
 }
 
 # Split placed points into clusters of at most a given size by halving the longer side

@@ -71,7 +71,7 @@ set m5_pitch 5.4
 set m5_offset 0.3
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 10.8
+set m6_pitch 5.4
 set m6_offset 0.513
 set m7_width 0.544
 set m7_spacing 0.128
@@ -103,13 +103,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_L DFFLQ* DFFASRHQ
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
-set setup_margin 10
-set hold_margin 5
+set clock_cluster_size 12
+set clock_cluster_diameter 20
+set setup_margin 15
+set hold_margin 12
 set sram_clock_lead 30
-set sram_clock_levels 1
-set sram_clock_gate ICGx3_ASAP7_75t_L
+set sram_clock_levels 0
+set sram_clock_gate ICGx8DC_ASAP7_75t_L
 set clock_ports {clk pclk}
 
 # Routing
@@ -117,6 +117,12 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
 set routing_adjustment 0.25
+set slew_margin 15
+set eco_setup_margin 8
+set eco_hold_margin 6
+set eco_route_rounds 3
+set pass_bus_layer M6
+set pass_bus_span 10.0
 
 # Fill each threshold voltage with its own fillers, because the implant
 # layers differ and a row needs a filler of its neighbours' kind.

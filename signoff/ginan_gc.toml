@@ -2,14 +2,15 @@
 include = "signoff/ginan_gc.limits.toml"
 design = "design.json"
 
-# Layout stage judged, the last one that the flow reaches
+# Build folder and layout stage judged, the last one that the flow reaches
 [vars]
-stage = "final"
+build = "build/ginan_gc"
+stage = "eco"
 
 [files]
-synth = "build/ginan_gc/synth/ginan_gc.v"
-def = "build/ginan_gc/$stage/ginan_gc.def"
-gds = "build/ginan_gc/final/ginan_gc.gds"
+synth = "$build/synth/ginan_gc.v"
+def = "$build/$stage/ginan_gc.def"
+gds = "$build/$stage/ginan_gc.gds"
 
 # SRAM macros, with the behavioural models that also serve the testbench
 [[macro]]
