@@ -103,7 +103,7 @@ $(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/final/$(DESIGN).odb FORCE
 
 $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/eco/inputs.sha256
 	@echo "timing ECO of $(DESIGN)"
-	$(call logged,$(LAYOUT_ENV) $(ROUTER) flow/eco.tcl,$(@D)/eco.log)
+	$(call logged,$(LAYOUT_ENV) ECO_FROM=final ECO_TO=eco $(ROUTER) flow/eco.tcl,$(@D)/eco.log)
 
 # Routed slack against the open items
 route-slack: $(BUILD_DIR)/eco/$(DESIGN).odb

@@ -1,14 +1,16 @@
 # Ginan-GC timing ECO
 
 source [file dirname [info script]]/setup.tcl
-file mkdir $build_dir/eco
+set source_stage $::env(ECO_FROM)
+set stage $::env(ECO_TO)
+file mkdir $build_dir/$stage
 set ::clock_tree_built 1
-load_design final
+load_design $source_stage
 set_propagated_clock [all_clocks]
 
 # Time on the routed parasitics
 foreach corner [dict keys $corners] {
-  read_spef -corner $corner $build_dir/final/$design.spef
+  read_spef -corner $corner $build_dir/$source_stage/$design.spef
 }
 puts "eco: before repair"
 report_worst_slack -max
@@ -55,7 +57,7 @@ foreach inst $locked {
 }
 
 # Take the wires off every net whose pins changed or moved
-set touched 0
+set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -65,10 +67,10 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr touched
+    dict set touched $name 1
   }
 }
-puts "eco: $touched nets rerouted"
+puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
 # Route the changed nets. Where the router leaves a violation, take the
@@ -76,11 +78,11 @@ global_route -end_incremental
 # knot a neighbour that the first pass kept.
 for {set round 1} {1} {incr round} {
   detailed_route \
-    -output_drc $build_dir/eco/drc.rpt \
+    -output_drc $build_dir/$stage/drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] \
     -verbose 1
-  set report [open $build_dir/eco/drc.rpt]
+  set report [open $build_dir/$stage/drc.rpt]
   set text [read $report]
   close $report
   set markers [regexp -all {violation type} $text]
@@ -88,7 +90,7 @@ for {set round 1} {1} {incr round} {
     break
   }
   if {$round == $eco_route_rounds} {
-    error "detailed routing left $markers violations after $round rounds, see $build_dir/eco/drc.rpt"
+    error "detailed routing left $markers violations after $round rounds, see $build_dir/$stage/drc.rpt"
   }
   set names [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
   global_route -start_incremental
@@ -106,17 +108,17 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-save_design eco
+save_design $stage
 
 # Extract after the save, because extraction drops the router's patches
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/eco/$design.spef
+write_spef $build_dir/$stage/$design.spef
 foreach corner [dict keys $corners] {
-  read_spef -corner $corner $build_dir/eco/$design.spef
+  read_spef -corner $corner $build_dir/$stage/$design.spef
 }
 
 # Timing, setup at the slow corner and hold at the fast one
-set timing_report $build_dir/eco/timing.rpt
+set timing_report $build_dir/$stage/timing.rpt
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $timing_report
 report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded >> $timing_report
 report_worst_slack -max
@@ -126,7 +128,7 @@ report_design_area
 puts "timing paths in $timing_report"
 
 # Record the worst slack for the CI gate, in ps
-set summary [open $build_dir/eco/slack.txt w]
+set summary [open $build_dir/$stage/slack.txt w]
 puts $summary "setup [sta::format_time [sta::worst_slack_cmd max] 4]"
 puts $summary "hold [sta::format_time [sta::worst_slack_cmd min] 4]"
 close $summary

@@ -118,7 +118,7 @@ set clock_layers M4-M7
 set top_layer M7
 set routing_adjustment 0.25
 set slew_margin 15
-set eco_setup_margin 8
+set eco_setup_margin 12
 set eco_hold_margin 6
 set eco_route_rounds 3
 set pass_bus_layer M6
