@@ -482,20 +482,23 @@ Resets
      - Minimum length
      - Effect
    * - ``rst_n`` alone
-     - 3 ``pclk`` periods (30 ns)
+     - 4 ``pclk`` periods and 8 ``clk`` cycles (47 ns)
      - Clears the core. Registers return to their reset values (all zero), the heap and the deferred
        queue are emptied, and credits are zero. Afterwards every map cache entry is written invalid,
        which takes 259 cycles, before ``hup_ready``, ``cmp_ready`` and ``cpy_link_up`` rise.
    * - ``presetn`` alone
-     - 3 ``pclk`` periods (30 ns)
+     - 4 ``pclk`` periods (40 ns)
      - Clears the APB bridge. A transfer that the reset cuts off is executed at most once.
    * - Both
-     - Each its own minimum
+     - Each its own minimum, ``rst_n`` rising last
      - As both of the above. Power-up is this case.
 
 The minimum for ``rst_n`` lets the bridge see the synchronized core-reset flag before the core leaves
 reset, so that no transfer started just before the reset is half executed. The minimum for
-``presetn`` puts the bridge into reset before the APB master leaves its own.
+``presetn`` puts the bridge into reset before the APB master leaves its own. At power-up it also
+lets the bridge's reset flag make the round trip through the core and back before the bridge leaves
+reset, so that no synchronizer still holds its power-up value when the bridge next reads it. The
+four-state reset check fails with both resets one ``pclk`` period shorter.
 
 While the core is in reset, ``hup_ready``, ``cmp_ready``, ``axi_rready``, ``axi_arvalid``,
 ``cpy_valid`` and ``cpy_link_up`` are low. An APB access that starts while the bridge sees the core in

@@ -157,8 +157,8 @@ Resets
 Each reset is synchronized in its own domain by two flops and used as a synchronous reset, so every
 flop is a plain scan flop. No port accepts a transfer while the logic behind it is in reset.
 
-The core reset ``rst_n`` must last at least 3 ``pclk`` periods (30 ns) and ``presetn`` at least
-3 ``pclk`` periods. The interface document gives what each port does around a reset.
+The core reset ``rst_n`` must last at least 4 ``pclk`` periods and 8 ``clk`` cycles (47 ns), and
+``presetn`` at least 4 ``pclk`` periods (40 ns). The interface document gives what each port does around a reset.
 
 Lane count
 ----------
@@ -220,16 +220,21 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails, M5 vertical straps (0.12 um at 5.4 um), M6 horizontal straps (0.288 um
-at 10.8 um) and M7 vertical straps (0.544 um at 10.8 um), which are the block's supply pins, so nothing
+at 5.4 um) and M7 vertical straps (0.544 um at 10.8 um), which are the block's supply pins, so nothing
 is above M7. Each SRAM's M4 supply pins are joined by a macro grid of M5 straps (0.216 um at 2.7 um).
 The M7 straps are centred on the core so that the SRAMs at the east and west edges lie under a pair.
 
-The pitch was derived for eight lanes. Each SRAM takes 1.35 pJ a clock edge at 1.2 GHz on both edges,
-plus 0.13 mW of leakage and the specification's 2 mW, which is 5.4 mW, or 194 mW for 36 SRAMs. With
-about 80 mW of logic the block draws 274 mW, 435 mA a rail, and the 3% limit is 18.9 mV. The drop
+The pitch was first derived for eight lanes. Each SRAM takes 1.35 pJ a clock edge at 1.2 GHz on both
+edges, plus 0.13 mW of leakage and the specification's 2 mW, which is 5.4 mW, or 194 mW for 36 SRAMs.
+With about 80 mW of logic the block draws 274 mW, 435 mA a rail, and the 3% limit is 18.9 mV. The drop
 analysis of the routed eight-lane layout, with that power set by hand on each instance, read 1.55%
-(run R04, an estimate). At two lanes the same grid carries 12 SRAMs and about a third of the logic, so
-its drop is lower. The sign-off drop analysis at two lanes has not been run.
+(run R04, an estimate).
+
+At two lanes sign-off's own power is 105.3 mW, and with M6 straps at 10.8 um its drop analysis read
+4.67% (run R09). The worst points lay in the top rows, above the last M6 strap, which were fed from
+one side only through the M5 straps, under the hold and port buffers of the north pins. With the M6
+pitch halved to 5.4 um the drop is 1.93% on VDD and 1.13% on VSS (run R10). The sign-off power and
+drop are estimates, because the SRAMs' power is only what their Liberty and the specification give.
 
 Port drivers and loads
 ----------------------
@@ -243,9 +248,16 @@ Clock
 
 ``clk`` enters at the north centre. Each SRAM is clocked through its own clock gate, enabled by its
 access, which gives each 25 fF SRAM clock pin its own driver. The gates are sinks of the register tree
-from the start and are meant to be balanced about 30 ps early, which helps hold into the SRAM inputs
-and setup out of them. The tree is routed on M4 and above. ``pclk`` has its own small tree. Both clock
-trees are built by ``flow/cts.tcl``, which has run only at eight lanes so far (``runs/first_route.rst``).
+from the start and are balanced with the registers. The gate is ``ICGx8DC``, the smallest that keeps
+the 25 fF pin under the 60 ps clock slew limit at the slow corner. Leaves hold at most 12 sinks within
+20 um. The tree is routed on M4 and above. ``pclk`` has its own small tree. Both trees are built by
+``flow/cts.tcl``.
+
+The flow can hang each SRAM's gate one level up the tree, so that the SRAM is clocked about 30 ps
+early, which helps hold into the SRAM inputs and setup out of them. The raised gate loads a net that
+already drives other leaves, and at the slow corner that net and the gate's clock pin broke the slew
+limit (63.5 ps, run R13). The gates are therefore not raised (``sram_clock_levels`` 0), and the SRAM
+clocks arrive within 2 ps of the register mean (run R14).
 
 Scan
 ----
@@ -264,3 +276,27 @@ global placement on a 7.8 um grid, so that no placed cell is farther than 30 um 
 placed 495 kits for 105,198 logic cells, and its farthest cell is 23.7 um from a kit. One kit sits
 beside the copy-issue credit logic and one beside the status register. The gates are marked
 dont_touch. The spare flops are left free, because a dont_touch flop stops the tree builder.
+
+Timing closure
+--------------
+
+The layout stages read ``constraints/ginan_gc_flow.sdc``, which is the functional constraints with
+``scan_en`` and the chain inputs freed. The flow then repairs hold on the shift paths as well, which
+the sign-off modes hold apart by case analysis. The chain inputs get a budget of 200 ps, because shift
+runs at 100 MHz and only their hold matters here. The same file limits the clock-path slew to 60 ps.
+
+Every port is buffered right after placement, and the net between each port and its buffer is held,
+because timing repair otherwise removed some of the buffers again (``axi_rdata[189]``, run R13). The
+repairs before routing aim at 15 ps of setup and 12 ps of hold margin, and slew repair at 15% below
+the Liberty limit, because detailed routing and extraction move setup and hold by about 10 ps either
+way (runs R10 to R14).
+
+Routing uses M2 to M7. The pass-through bus nets that span 10 um or more, from each west pin through
+both stages to its east pin, are kept on M6 at their pin height.
+
+The last violations are mended by a scripted ECO on the routed database (``flow/eco.tcl``, ``make
+eco``). It times the extracted layout at both corners, repairs slew, then setup with 8 ps and hold
+with 6 ps of margin while every placed cell is locked, and reroutes only the nets whose pins changed
+or moved. On run R14 it took setup from -0.9 to +16.0 ps and hold from -0.9 to +6.0 ps with 104 slew
+and 349 hold buffers, and rerouted 1,232 nets without a router violation. Sign-off judges the
+database after the ECO.

@@ -1,8 +1,11 @@
 Ginan-GC runs
 =============
 
-Each row is one run of the flow or of synthesis alone. Slack is at the slow corner (SS, 0.63 V, 100 C)
-with 5% derates and 25 ps of setup uncertainty. Before the clock tree, clocks are ideal. A record in
+Each row is one run of the flow or of synthesis alone. Setup slack is at the slow corner (SS, 0.63 V,
+100 C) and hold at the fast one (FF), with 5% derates and 25 ps of setup uncertainty. Before the clock
+tree, clocks are ideal. From R10 on, the figures are the flow's own after its extraction of the
+routed layout, and after the ECO where the stage is the timing ECO. Sign-off's own figures are in the
+records. A record in
 this folder explains each run that decided something.
 
 .. list-table::
@@ -109,6 +112,76 @@ this folder explains each run that decided something.
      - 0
      - 
      - `whole sign-off <signoff_r09.rst>`_
+   * - R10
+     - 2
+     - detailed route
+     - +12.0
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 27,866 um2, 66%
+     - `closure <closure.rst>`_
+   * - R11
+     - 2
+     - detailed route
+     - -3.3
+     - -3.3
+     - +3.7
+     - 0
+     - 0
+     - 
+     - `closure <closure.rst>`_
+   * - R12
+     - 2
+     - detailed route
+     - +7.6
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 
+     - `closure <closure.rst>`_
+   * - R13
+     - 2
+     - detailed route
+     - +8.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 
+     - `closure <closure.rst>`_
+   * - R14
+     - 2
+     - timing ECO
+     - +16.0
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 
+     - `closure <closure.rst>`_
+   * - R15
+     - 2
+     - timing ECO
+     - +3.6
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 
+     - `closure <closure.rst>`_
+   * - R16
+     - 2
+     - timing ECO
+     - +6.2
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 65.7% placed cells
+     - `closure <closure.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so
