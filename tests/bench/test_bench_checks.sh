@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# Bus stage and host-update latency checks on broken RTL
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+out=build/bench_checks
+rm -rf "$out"
+mkdir -p "$out"
+failed=0
+
+# Copy the RTL and break one file of the copy
+broken_copy() {
+  local name=$1 file=$2 script=$3
+  mkdir -p "$out/$name"
+  cp -r rtl "$out/$name/rtl"
+  python3 - "$out/$name/rtl/$file" "$script" <<'PYTHON'
+import sys
+path, script = sys.argv[1:]
+text = open(path).read()
+old, new = script.split(" => ")
+old = old.replace("\\n", "\n")
+new = new.replace("\\n", "\n")
+if old not in text:
+    sys.exit(f"no '{old}' in {path}")
+open(path, "w").write(text.replace(old, new, 1))
+PYTHON
+}
+
+# Report a case that must fail on one message
+expect_message() {
+  local name=$1 log=$2 message=$3
+  if grep -q "$message" "$log"; then
+    echo "test: $name fails as expected: $(grep -m1 "$message" "$log" | cut -c1-120)"
+  else
+    grep -E "FAIL|rror" "$log" | head -5 | sed 's/^/  /'
+    echo "test: $name did not report '$message'"
+    failed=1
+  fi
+}
+
+# Bus with one stage: the top-level testbench checks wbus_out against wbus_in of two cycles before
+echo "test: pass-through bus with one stage"
+if broken_copy bus_one_stage ginan_pass_bus.v "wbus_out   <= wbus_stage; => wbus_out   <= wbus_in;"; then
+  mapfile -t rtl_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
+  mapfile -t bench_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))")
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module ginan_gc_tb -Mdir "$out/bus_one_stage/obj" -o bench \
+    rtl/models/*.v "${rtl_files[@]/#rtl\//$out/bus_one_stage/rtl/}" "${bench_files[@]}" \
+    > "$out/bus_one_stage/build.log" 2>&1
+  if [ $? -ne 0 ]; then
+    tail -5 "$out/bus_one_stage/build.log"
+    echo "test: bus_one_stage did not build"
+    failed=1
+  else
+    "$out/bus_one_stage/obj/bench" +test=apb +period_ns=0.833 > "$out/bus_one_stage/run.log" 2>&1
+    expect_message bus_one_stage "$out/bus_one_stage/run.log" "wbus_out is not wbus_in of two cycles before"
+  fi
+else
+  failed=1
+fi
+
+# Host updates two cycles late: the map unit bench bounds the way to the bank at 6 cycles
+echo "test: host updates two cycles late"
+if broken_copy host_late ginan_host_ingress.v "      select_valid <= ingress_valid; =>       select_valid <= ingress_late[1];\n  end\n\n  reg [1:0] ingress_late;\n  always @(posedge clk) begin\n    ingress_late <= {ingress_late[0], ingress_valid};"; then
+  sources=()
+  for file in ginan_map_bank.v ginan_secded_encode.v ginan_secded_decode.v ginan_crossbar.v \
+    ginan_crossbar_hash.v ginan_host_ingress.v ginan_fifo.v ginan_round_robin.v ginan_sram_256x64.v \
+    ginan_clock_gate.v; do
+    sources+=("$out/host_late/rtl/$file")
+  done
+  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module ginan_map_tb -GLANES=8 -Mdir "$out/host_late/obj" -o bench \
+    "${sources[@]}" rtl/models/fakeram_256x64.v rtl/models/ICGx1_ASAP7_75t_L.v tests/unit/map/ginan_map_tb.sv \
+    > "$out/host_late/build.log" 2>&1
+  if [ $? -ne 0 ]; then
+    tail -5 "$out/host_late/build.log"
+    echo "test: host_late did not build"
+    failed=1
+  else
+    "$out/host_late/obj/bench" +seed=1 > "$out/host_late/run.log" 2>&1
+    expect_message host_late "$out/host_late/run.log" "host update reached R after"
+  fi
+else
+  failed=1
+fi
+
+if [ "$failed" -ne 0 ]; then
+  echo "test: bench check test FAILED"
+  exit 1
+fi
+echo "test: bench check test passed"
