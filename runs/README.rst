@@ -182,6 +182,26 @@ this folder explains each run that decided something.
      - 0
      - 65.7% placed cells
      - `closure <closure.rst>`_
+   * - R16
+     - 2
+     - whole sign-off of R16
+     - -0.2
+     - -0.2
+     - +10.9
+     - 
+     - 0
+     - 18,328 um2 of cells
+     - `sign-off of R16 <signoff_r16.rst>`_
+   * - R18
+     - 2
+     - timing ECO
+     - +22.5
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 
+     - `closure <closure.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

@@ -49,7 +49,7 @@ The input paths from ``axi_rdata`` into the R skid buffer (``u_fill_engine.u_dat
 378 ps after the 455 ps input budget. The port buffer drives about 18 fF of wire to the skid buffer,
 the skid's select (``AO33x2``) takes 125 ps at SS, and two hold buffers sit behind it, because the
 same gate also carries the short path from the skid's spare register. Setup repair reports that it
-can do no more (RSZ-0062). The flow reads +6.2 ps on ``axi_rdata[165]`` and sign-off -0.2 ps,
+can do no more. The flow reads +6.2 ps on ``axi_rdata[165]`` and sign-off -0.2 ps,
 because the input delay counts from the mean clock arrival, which sign-off's own extraction of the
 tree puts about 10 ps later than the flow's (R15: 269.9 ps against 259.5 ps at the reference
 register). A second ECO round
@@ -115,6 +115,20 @@ Runs
      - -7.3 / -0.8, -6.3 / +6.3 after the ECO
      -
      - not run
+   * - R18
+     - R16 with the constant scan_out drivers removed at stitching
+     - +9.0 / -14.0, +22.5 / +11.3 after the ECO
+     - 64.8 at SS (8 pins)
+     - ``--only structure`` passes; not adopted, see below
 
 Figures are the flow's own at SS for setup and FF for hold. Paths through an SRAM rest on its
 typical-only timing view with a 10% derate, so they are estimates.
+
+The whole run of R16 (``runs/signoff_r16.rst``) found 32 nets named ``scan_out[n]`` with a driver that
+can fight the port's. Synthesis drives each ``scan_out`` from a tie cell through a buffer, and the
+stitching removed only a tie cell on the port's own net, so each buffer was left driving a net of the
+port's name. Run R18 removed the whole unread driver cone at stitching, and sign-off's structure check
+then passed. Its placement came out differently, though, and its clock tree broke the 60 ps clock
+slew limit at SS on 8 pins (64.8 ps), which R16 meets. R18 was therefore not adopted in this landing,
+and the structure item stays open.
+

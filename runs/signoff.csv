@@ -1,0 +1,16 @@
+name,figure,value
+ginan_gc,bench_retired_pages_per_cycle,0.343
+ginan_gc,bench_retired_pages_per_cycle_scattered,0.2
+ginan_gc,cell_area_um2,18327.8
+ginan_gc,core_area_um2,42488.8
+ginan_gc,die_area_um2,43389.6
+ginan_gc,excepted_endpoints,372
+ginan_gc,exceptions,20
+ginan_gc,hold_slack_ns,0.010928
+ginan_gc,max_delays_ns,10.833
+ginan_gc,period_ns,0.833
+ginan_gc,power_mw,106.233
+ginan_gc,setup_slack_ns,-0.000193
+ginan_gc,synth_cells,97119
+ginan_gc,timed_endpoints,107626
+ginan_gc,wire_length_um,1.08413e+06
