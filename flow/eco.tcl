@@ -1,6 +1,6 @@
 # Ginan-GC timing ECO
 
-source [file dirname [info script]]/setup.tcl
+source [file join [file dirname [info script]] $::env(DESIGN) setup.tcl]
 set source_stage $::env(ECO_FROM)
 set stage $::env(ECO_TO)
 file mkdir $build_dir/$stage

@@ -1,6 +1,6 @@
 # Ginan-GC layout picture
 
-source [file dirname [info script]]/setup.tcl
+source [file join [file dirname [info script]] $::env(DESIGN) setup.tcl]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 
 read_lef $tech_lef
@@ -9,6 +9,9 @@ foreach file $cell_lefs {
 }
 foreach master $macro_masters {
   read_lef $platform/lef/$master.lef
+}
+foreach master $block_masters {
+  read_lef build/$master/views/$master.lef
 }
 read_def $build_dir/$stage/$design.def
 

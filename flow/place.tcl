@@ -1,12 +1,16 @@
 # Ginan-GC placement
 
-source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/scan.tcl
-source [file dirname [info script]]/spares.tcl
+source [file join [file dirname [info script]] $::env(DESIGN) setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] ports.tcl]
 load_design floorplan
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Port registers beside their pins
+pull_port_registers
 
 # Scan chains and enable tree
 stitch_scan_chains
@@ -26,12 +30,13 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
+    set macro_inst [$iterm getInst]
+    if {![[$macro_inst getMaster] isBlock] || [[$macro_inst getMaster] getName] ni $macro_masters} {
       continue
     }
     $inst swapMaster $gate_master
     set pin [$iterm getBBox]
-    set macro [[$iterm getInst] getBBox]
+    set macro [$macro_inst getBBox]
     if {[$pin xMin] - [$macro xMin] < [$macro xMax] - [$pin xMax]} {
       set x [expr {[$macro xMin] - $gap - [[$inst getMaster] getWidth]}]
     } else {
@@ -45,7 +50,7 @@ foreach inst [$block getInsts] {
 # outside load into that logic. Hold the nets between port and buffer, because
 # timing repair otherwise removes some of the buffers again.
 buffer_ports -inputs -outputs
-foreach bterm [[ord::get_db_block] getBTerms] {
+foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [llength [$net getITerms]] == 1} {
     $net setDoNotTouch 1
@@ -62,6 +67,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 report_spare_reach
+report_port_registers
 
 # Timing, setup at the slow corner and hold at the fast one
 estimate_parasitics -placement

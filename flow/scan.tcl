@@ -98,10 +98,16 @@ proc output_net {iterm} {
   return $net
 }
 
-# Stitch the chains by location: the pclk flops form the last chain, the
+# Stitch the chains by location: any pclk flops form the last chain, the
 # core flops are cut into vertical strips of equal count, one chain a strip.
+# A level may hand some chain ports to the chains of its partitions first
+# (partition_chains: port chain, instance, the instance's chain), and give
+# the rest of its flops to the others.
 proc stitch_scan_chains {} {
   global scan_chains synchronizer_first_stage
+  if {![info exists ::partition_chains]} {
+    set ::partition_chains {}
+  }
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
 
@@ -123,16 +129,21 @@ proc stitch_scan_chains {} {
   file mkdir $::build_dir/place
   set record [open $::build_dir/place/scan_chains.txt w]
 
+  set own_chains [expr {$scan_chains - [llength $::partition_chains] - ([llength $apb_flops] > 0)}]
   set chains {}
-  set core_chains [expr {$scan_chains - 1}]
+  foreach entry $::partition_chains {
+    lappend chains {}
+  }
   set by_x [lsort -real -index 1 $core_flops]
   set count [llength $by_x]
-  for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * $count / $core_chains}]
-    set last [expr {($chain + 1) * $count / $core_chains - 1}]
+  for {set chain 0} {$chain < $own_chains} {incr chain} {
+    set first [expr {$chain * $count / $own_chains}]
+    set last [expr {($chain + 1) * $count / $own_chains - 1}]
     lappend chains [strip_order [lrange $by_x $first $last]]
   }
-  lappend chains [strip_order $apb_flops]
+  if {[llength $apb_flops]} {
+    lappend chains [strip_order $apb_flops]
+  }
 
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set flops {}
@@ -165,6 +176,35 @@ proc stitch_scan_chains {} {
       [$flop findITerm SI] disconnect
       [$flop findITerm SI] connect $previous
       set previous [output_net [$flop findITerm QN]]
+    }
+
+    # Pass the chain through a partition's own chain, whose scan pins the
+    # synthesized netlist leaves tied
+    if {$chain < [llength $::partition_chains]} {
+      lassign [lindex $::partition_chains $chain] port_chain instance_name instance_chain
+      set instance [$block findInst $instance_name]
+      set chain_in [$instance findITerm "scan_in\[$instance_chain\]"]
+      set chain_out [$instance findITerm "scan_out\[$instance_chain\]"]
+      foreach iterm [list $chain_in $chain_out] {
+        set old [$iterm getNet]
+        $iterm disconnect
+        if {$old eq "NULL" || [llength [$old getBTerms]]} {
+          continue
+        }
+        foreach other [$old getITerms] {
+          if {[string match TIE* [[[$other getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$other getInst]
+          }
+        }
+        if {[llength [$old getITerms]] == 0} {
+          odb::dbNet_destroy $old
+        }
+      }
+      $chain_in connect $previous
+      regsub -all {[^A-Za-z0-9_]} $instance_name _ safe_name
+      set previous [odb::dbNet_create $block "scan_${safe_name}_$instance_chain"]
+      $chain_out connect $previous
+      lappend flops $instance
     }
 
     # Hand scan_out from its tie cell to the tail

@@ -8,7 +8,8 @@ import klayout.db as db
 platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 build_dir = os.environ["BUILD_DIR"]
 stage = os.environ.get("STAGE", "final")
-design = "ginan_gc"
+design = os.environ["DESIGN"]
+partitions = os.environ.get("PARTITIONS", "").split()
 def_file = f"{build_dir}/{stage}/{design}.def"
 gds_file = f"{build_dir}/{stage}/{design}.gds"
 macros = ["fakeram_256x64", "fakeram7_64x256", "fakeram7_256x32"]
@@ -21,13 +22,20 @@ config = options.lefdef_config
 lef_dir = f"{platform}/lef"
 config.lef_files = [f"{lef_dir}/asap7_tech_1x_201209.lef"] + \
     [f"{lef_dir}/asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("L", "R", "SL")] + \
-    [f"{lef_dir}/{macro}.lef" for macro in macros]
+    [f"{lef_dir}/{macro}.lef" for macro in macros] + \
+    [f"build/{partition}/views/{partition}.lef" for partition in partitions]
 
 # Take the cell layouts from the kit's GDS instead of the LEF abstracts
 libraries = []
 for flavor in ("L", "R", "SL"):
     library = db.Layout()
     library.read(f"{platform}/gds/asap7sc7p5t_28_{flavor}_220121a.gds")
+    libraries.append(library)
+
+# Take each hardened partition from its own routed GDS
+for partition in partitions:
+    library = db.Layout()
+    library.read(f"build/{partition}/views/{partition}.gds")
     libraries.append(library)
 config.macro_layouts = libraries
 print(f"stream: reading {def_file}", flush=True)

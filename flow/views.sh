@@ -4,10 +4,11 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 router=${ROUTER:?set ROUTER to the router command, as the Makefile does}
-export BUILD_DIR=${BUILD_DIR:-build/ginan_gc}
-export DATABASE=${DATABASE:-$BUILD_DIR/final/ginan_gc.odb}
-export SPEF=${SPEF:-$BUILD_DIR/final/ginan_gc.spef}
-export GDS=${GDS:-$BUILD_DIR/final/ginan_gc.gds}
+design=${DESIGN:?set DESIGN to the level, as the Makefile does}
+export BUILD_DIR=${BUILD_DIR:-build/$design}
+export DATABASE=${DATABASE:-$BUILD_DIR/eco/$design.odb}
+export SPEF=${SPEF:-$BUILD_DIR/eco/$design.spef}
+export GDS=${GDS:-$BUILD_DIR/eco/$design.gds}
 export VIEWS_DIR=${VIEWS_DIR:-$BUILD_DIR/views}
 export WORK_DIR=${WORK_DIR:-$BUILD_DIR/views_work}
 
@@ -21,11 +22,11 @@ done
 
 # Clear the last run, so that no old view passes the check
 mkdir -p "$VIEWS_DIR" "$WORK_DIR"
-for name in ginan_gc.lef ginan_gc.v ginan_gc_pg.v ginan_gc_func.sdc ginan_gc_shift.sdc \
-  ginan_gc_ss.lib ginan_gc_tt.lib ginan_gc_ff.lib ginan_gc.spef ginan_gc.gds; do
+for name in $design.lef $design.v ${design}_pg.v ${design}_func.sdc ${design}_shift.sdc \
+  ${design}_ss.lib ${design}_tt.lib ${design}_ff.lib $design.spef $design.gds; do
   rm -f "$VIEWS_DIR/$name"
 done
-rm -f "$WORK_DIR"/*.log "$WORK_DIR"/*_slack.txt "$WORK_DIR"/ginan_gc_func_*.sdc
+rm -f "$WORK_DIR"/*.log "$WORK_DIR"/*_slack.txt "$WORK_DIR"/${design}_func_*.sdc
 
 # Run one view in a session of its own
 run_view() {
@@ -55,8 +56,8 @@ done
 
 # Copy the layout and its parasitics
 echo "views: copying GDS and SPEF"
-cp "$GDS" "$VIEWS_DIR/ginan_gc.gds"
-cp "$SPEF" "$VIEWS_DIR/ginan_gc.spef"
+cp "$GDS" "$VIEWS_DIR/$design.gds"
+cp "$SPEF" "$VIEWS_DIR/$design.spef"
 
 # Read the views back in new sessions
 for view in check check_ss check_tt check_ff check_func check_shift; do

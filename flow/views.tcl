@@ -1,6 +1,6 @@
 # Ginan-GC hand-off views
 
-source [file dirname [info script]]/setup.tcl
+source [file join [file dirname [info script]] $::env(DESIGN) setup.tcl]
 
 foreach name {VIEW DATABASE SPEF GDS VIEWS_DIR WORK_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -34,7 +34,7 @@ proc written {path} {
 proc corner_liberty {corner} {
   global liberty_files
   set process [string toupper $corner]
-  set files [string map [list _SS_ _${process}_] $liberty_files(slow)]
+  set files [string map [list _SS_ _${process}_ _ss.lib _${corner}.lib] $liberty_files(slow)]
   foreach file $files {
     require_file $file
   }

@@ -2,21 +2,20 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on synthesized cells: twice the planned 82,000 placed cells
-cells = 164000
+# Ceiling on the top's own synthesized cells, slices excluded: twice the 77,000 derived from the first synthesis
+cells = 154000
 
+# The top's share of the 3% static drop; the slice holds the other 1%
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# Power taken for each SRAM macro in the static drop analysis
+# Power taken for each heap SRAM in the static drop analysis; the slices' SRAMs count in the slice's own run
 [power]
 macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram7_64x256 = 2.0
-macro_mw.fakeram7_256x32 = 2.0
 
 # Clocks
 [[timing.clock]]

@@ -1,0 +1,50 @@
+# Ginan-GC lane slice layout settings
+
+set design ginan_slice
+source [file join [file dirname [info script]] .. common.tcl]
+
+# Floorplan
+# The core width is the top's slice pitch less the channels between slices
+# (plan, section Floorplan), and the height follows from the area.
+set core_utilization 0.62
+set core_width 118.008
+set core_margin 0.54
+set macro_halo 1.0
+set port_strip 10.0
+set bank_inset 1.0
+
+# Pins along the band edge, on two layers, with the clock and scan at its centre
+set pin_layers {M3 M5}
+set pin_edge south
+set centre_pins {clk scan_en scan_in scan_out rst slice_id}
+
+# Power grid: rails, and M5 straps that are the slice's supply pins
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_layers [dict create M5 {0.12 0.072 5.4 0.3}]
+
+# Scan chains
+set scan_chains 3
+
+# Placement
+set place_density 0.65
+set spare_anchors {}
+set port_pull_depth 1.0
+set port_register_exempt {clk scan_en scan_in* scan_out* slice_id*}
+
+# Clock tree
+set clock_cluster_size 12
+set clock_cluster_diameter 20
+set setup_margin 15
+set hold_margin 16
+set clock_ports {clk}
+
+# Routing: M6 and M7 belong to the top
+set signal_layers M2-M5
+set clock_layers M4-M5
+set top_layer M5
+set routing_adjustment 0.25
+set slew_margin 15
+set eco_setup_margin 12
+set eco_hold_margin 10
+set eco_route_rounds 3
