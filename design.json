@@ -5,6 +5,9 @@
     "rtl/ginan_apb_bridge.v",
     "rtl/ginan_clock_gate.v",
     "rtl/ginan_fifo.v",
+    "rtl/ginan_port_register.v",
+    "rtl/ginan_link_send.v",
+    "rtl/ginan_link_receive.v",
     "rtl/ginan_completion_router.v",
     "rtl/ginan_round_robin.v",
     "rtl/ginan_copy_issue.v",
@@ -30,16 +33,33 @@
     "rtl/ginan_reset_sync.v",
     "rtl/ginan_heap_compare.v",
     "rtl/ginan_victim_selector.v",
+    "rtl/ginan_slice.v",
     "rtl/ginan_gc.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ginan_gc_tb",
@@ -74,8 +94,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/setup.tcl",
-    "sdc": ["constraints/ginan_gc_func.sdc"]
+    "config": "flow/ginan_gc/setup.tcl",
+    "sdc": [
+      "constraints/ginan_gc_func.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_retired_pages_per_cycle",

@@ -2,8 +2,9 @@ Ginan-GC implementation plan
 ============================
 
 Ginan-GC is the garbage-collection engine of an enterprise SSD controller's flash translation layer.
-One engine serves every flash channel. It is one flat level, ``ginan_gc``, built in ASAP7 for a core
-clock of 1.2 GHz at the slow corner (SS, 0.63 V, 100 C). At the planned size of eight relocation
+One engine serves every flash channel. It is built in ASAP7 for a core clock of 1.2 GHz at the slow
+corner (SS, 0.63 V, 100 C). The top level ``ginan_gc`` holds one hardened partition ``ginan_slice``
+for each relocation lane and keeps the shared units itself. At the planned size of eight relocation
 lanes it holds 36 SRAM macros. The interface document (``doc/interface.rst``) gives what you see at the
 ports and registers, and the integration notes give the system rules. This page gives the structure,
 the sizes and margins, the floorplan and the clocking.
@@ -64,6 +65,67 @@ Units
    * - Pass-through bus
      - 1
      - ``wbus_in`` to ``wbus_out`` through two register stages.
+   * - Slice
+     - ``LANES``
+     - One relocation lane and its two map banks (banks ``2i`` and ``2i + 1`` of lane ``i``), with
+       four SRAMs. Hardened once and instantiated without parameters.
+
+Slice boundary
+--------------
+
+A slice takes its lane and bank numbers from its ``slice_id`` input, which the top ties to the lane
+number. Every slice pin except ``clk`` and ``scan_en`` is driven by a flop or lands in a flop with
+nothing in front, so that the top and the slice can be timed apart. The pin flops are named
+``*_port_q``, or sit in a ``ginan_port_register`` instance, so that the placement can pull them to
+their pins. The slice registers the core reset once and uses only that copy. Its three scan chains are
+stitched in the layout, so ``scan_out`` reads 0 in the RTL.
+
+Every handshake that crosses the boundary runs on credits, because each side sees the other's signals
+at least one cycle late. The sender (``ginan_link_send``) starts with as many credits as the
+receiver (``ginan_link_receive``) has buffer entries, spends one a transfer and registers its output.
+The receiver returns a credit from a flop for every entry that leaves. A link that starts in the slice
+registers the returned credit at the pin, and one that ends in the slice registers the transfer at
+the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Direction
+     - Buffer entries
+   * - Lane requests
+     - slice to crossbar
+     - 4
+   * - Bank requests, one a bank
+     - crossbar to slice
+     - 3
+   * - Bank responses, one a bank
+     - slice to crossbar
+     - 3
+   * - Block assignment
+     - fill engine to slice
+     - 1
+   * - Window requests, map-line requests
+     - slice to fill engine
+     - 1
+   * - Copy commands, deferred pages
+     - slice to top
+     - 1
+
+A credit returns five cycles after it was spent: the sender's output register, the receiver's
+buffer (behind the pin register where there is one), the credit flop, and the credit's pin register
+or the sender's registered ready. A link with ``n`` entries therefore carries at most ``n / 5``
+transfers a cycle. The lane request link carries 0.8 against about 0.4 a lane at the throughput
+target (a reservation, a lookup and a compare-and-swap for each of a lane's 0.125 valid pages a
+cycle), and a bank link 0.6 against about 0.25. The other links carry less than one transfer in
+sixteen cycles and keep one entry each. The crossbar's bank outputs are registers already, so the
+bank request link leaves them without a second output register. Deeper buffers at the top's
+24 busy links cost about 25,000 cells there, which would take the top past what one sign-off run
+fits. Bitmap writes, reverse-map beats, lane responses, completions, map-line completions,
+reserve landings, counter events, host updates, ``host slot``, error events, injection controls and
+init flags have no ready and are only registered at the pin. Reverse-map beats keep their own credit
+(``rm_free``), so a beat always finds room in its lane. A lane holds a finished block until every
+deferred page it sent has reached the queue.
 
 Only the wrappers instantiate kit cells or macros: one for each SRAM kind, the clock gate and the
 two-flop synchronizer.
@@ -102,17 +164,21 @@ Write-buffer depth
 
 Every operation may write (an update, a corrected write-back or an invalidation), so a slot is
 counted for each operation from A until its word drains. A lane or fill operation is admitted only
-while fewer than ``depth - 6`` slots are counted. Six slots stay free for host updates, because the
-registered ``host slot`` signal that gates ``hup_ready`` reaches the bank five cycles after it changes
-and one more update may be at A. The buffer has eight entries. With a two-entry buffer and no
+while fewer than ``depth - 6`` slots are counted. Six slots stay free for host updates. The bank's
+``host slot`` flop drives the slice pin itself and reaches the ``hup_ready`` register in the next
+cycle, and an update accepted while ``hup_ready`` is still high reaches A four cycles after its
+handshake. Host updates can therefore arrive at A for five cycles after ``host slot`` falls, and one
+more may already be at A. The buffer has eight entries. With a two-entry buffer and no
 admission rule, eight host updates in a row to one bank overflow it, which the bank-pipeline model
 shows.
 
 Host-update latency
 ~~~~~~~~~~~~~~~~~~~
 
-A host update passes the ingress register, the bank-select register, two route registers, stage A and
-stage R. It enters R five cycles after its handshake, one cycle inside the limit of six. It is delayed only by another host update
+A host update passes the ingress register, the bank-select register, the route register at the top,
+the slice's pin register, stage A and stage R. It enters R five cycles after its handshake, one cycle
+inside the limit of six. Inside the slice a lane or fill request that meets a host update at A waits
+in its link buffer. It is delayed only by another host update
 to the same bank, because it has priority at A and a slot is always free for it.
 
 Throughput

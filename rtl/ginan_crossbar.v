@@ -32,8 +32,7 @@ module ginan_crossbar #(
   input  wire [2*LANES*32-1:0]   bank_resp_ppa,
 
   output reg  [LANES-1:0]        lane_resp_valid,
-  output wire [LANES*82-1:0]     lane_resp_data,
-  output reg  [LANES*5-1:0]      lane_reserve_landed
+  output wire [LANES*82-1:0]     lane_resp_data
 );
 
   localparam BANKS          = 2 * LANES;
@@ -453,29 +452,5 @@ module ginan_crossbar #(
       assign lane_resp_data[l*RESPONSE_WIDTH +: RESPONSE_WIDTH] = record;
     end
   endgenerate
-
-  // Count each lane's reserves that passed stage A of their bank. A lane
-  // holds back a map-line read until its reserves have landed, so a host
-  // update that the bank drops can never be older than the line it reads.
-  integer landed_lane;
-  integer landed_bank;
-  reg [4:0] landed_count;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      lane_reserve_landed <= {(LANES*5){1'b0}};
-    end else begin
-      for (landed_lane = 0; landed_lane < LANES; landed_lane = landed_lane + 1) begin
-        landed_count = 5'd0;
-        for (landed_bank = 0; landed_bank < BANKS; landed_bank = landed_bank + 1) begin
-          if (bank_req_valid[landed_bank] && bank_req_ready[landed_bank] &&
-              (bank_req_op[landed_bank*2 +: 2] == 2'd2) &&
-              (bank_req_id[landed_bank*14+10 +: 4] == landed_lane))
-            landed_count = landed_count + 5'd1;
-        end
-        lane_reserve_landed[landed_lane*5 +: 5] <= landed_count;
-      end
-    end
-  end
 
 endmodule

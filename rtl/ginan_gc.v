@@ -1,7 +1,7 @@
 // Ginan-GC top level
 
 module ginan_gc #(
-  parameter LANES = 2
+  parameter LANES = 8
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -139,7 +139,7 @@ module ginan_gc #(
   wire [LANES*112-1:0] lane_req_data;
   wire [LANES-1:0]     lane_resp_valid;
   wire [LANES*82-1:0]  lane_resp_data;
-  wire [LANES*5-1:0]  lane_reserve_landed;
+  reg  [LANES*5-1:0]   lane_reserve_landed;
   wire [LANES-1:0]     cmd_valid;
   wire [LANES-1:0]     cmd_ready;
   wire [LANES*96-1:0]  cmd_data;
@@ -172,6 +172,8 @@ module ginan_gc #(
   wire [BANKS*2-1:0]  bank_resp_result;
   wire [BANKS*32-1:0] bank_resp_lpa;
   wire [BANKS*32-1:0] bank_resp_ppa;
+  wire [BANKS-1:0]    landed_valid;
+  wire [BANKS*4-1:0]  landed_lane;
 
   // Host ingress to banks
   wire [BANKS-1:0] host_valid;
@@ -387,65 +389,266 @@ module ginan_gc #(
     .fill_request      (fill_request)
   );
 
-  // Relocation lanes
+  // Relocation slices
   genvar lane;
   generate
-    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-      ginan_lane #(
-        .LANE_INDEX (lane)
-      ) u_lane (
-        .clk            (clk),
-        .rst            (rst),
-        .scan_en        (scan_en),
-        .init_done      (init_done),
-        .bm_wr_valid    (bm_wr_valid[lane]),
-        .bm_wr_addr     (bm_wr_addr[lane*6 +: 6]),
-        .bm_wr_data     (bm_wr_data[lane*256 +: 256]),
-        .blk_valid      (blk_valid[lane]),
-        .blk_ready      (blk_ready[lane]),
-        .blk_slot       (blk_slot[lane*4 +: 4]),
-        .blk_number     (blk_number[lane*22 +: 22]),
-        .blk_victim     (blk_victim[lane*2 +: 2]),
-        .done_valid     (done_valid[lane]),
-        .done_slot      (done_slot[lane*4 +: 4]),
-        .done_victim    (done_victim[lane*2 +: 2]),
-        .win_valid      (win_valid[lane]),
-        .win_ready      (win_ready[lane]),
-        .win_block      (win_block[lane*22 +: 22]),
-        .win_index      (win_index[lane*2 +: 2]),
-        .rm_valid       (rm_valid[lane]),
-        .rm_ready       (rm_ready[lane]),
-        .rm_free        (rm_free[lane]),
-        .rm_data        (rm_data[lane*256 +: 256]),
-        .ml_valid       (ml_valid[lane]),
-        .ml_ready       (ml_ready[lane]),
-        .ml_line        (ml_line[lane*29 +: 29]),
-        .ml_generation  (ml_generation[lane*32 +: 32]),
-        .ml_done        (ml_done[lane]),
-        .bank_req_valid (lane_req_valid[lane]),
-        .bank_req_ready (lane_req_ready[lane]),
-        .bank_req_data  (lane_req_data[lane*112 +: 112]),
-        .bank_rsp_valid (lane_resp_valid[lane]),
-        .bank_rsp_data  (lane_resp_data[lane*82 +: 82]),
-        .reserve_landed (lane_reserve_landed[lane*5 +: 5]),
-        .cmd_valid      (cmd_valid[lane]),
-        .cmd_ready      (cmd_ready[lane]),
-        .cmd_data       (cmd_data[lane*96 +: 96]),
-        .cmp_valid      (lane_cmp_valid[lane]),
-        .cmp_slot       (lane_cmp_slot),
-        .cmp_ppa        (lane_cmp_ppa),
-        .dq_valid       (dq_valid[lane]),
-        .dq_ready       (dq_ready[lane]),
-        .dq_kind        (dq_kind[lane*2 +: 2]),
-        .dq_lpa         (dq_lpa[lane*32 +: 32]),
-        .dq_ppa         (dq_ppa[lane*32 +: 32]),
-        .retire_count   (retire_count[lane*5 +: 5]),
-        .swap_event     (swap_event[lane]),
-        .cancel_event   (cancel_event[lane]),
-        .defer_event    (defer_event[lane])
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_slice
+      localparam [3:0] SLICE_ID = lane;
+
+      wire         block_valid;
+      wire [27:0]  block_data;
+      wire         block_credit;
+      wire         window_valid;
+      wire [23:0]  window_data;
+      wire         window_credit;
+      wire         line_valid;
+      wire [60:0]  line_data;
+      wire         line_credit;
+      wire         request_valid;
+      wire [111:0] request_data;
+      wire         request_credit;
+      wire         command_valid;
+      wire [95:0]  command_data;
+      wire         command_credit;
+      wire         deferred_valid;
+      wire [65:0]  deferred_data;
+      wire         deferred_credit;
+      wire [1:0]   bank_request_valid;
+      wire [223:0] bank_request_data;
+      wire [1:0]   bank_request_credit;
+      wire [1:0]   bank_response_valid;
+      wire [163:0] bank_response_data;
+      wire [1:0]   bank_response_credit;
+
+      // Block assignment
+      ginan_link_send #(
+        .WIDTH          (28),
+        .CREDITS        (1),
+        .INPUT_REGISTER (0)
+      ) u_block_link (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (blk_valid[lane]),
+        .in_ready  (blk_ready[lane]),
+        .in_data   ({blk_slot[lane*4 +: 4], blk_number[lane*22 +: 22], blk_victim[lane*2 +: 2]}),
+        .out_valid (block_valid),
+        .out_data  (block_data),
+        .credit    (block_credit),
+        .idle      ()
+      );
+
+      // Window and map-line requests
+      ginan_link_receive #(
+        .WIDTH          (24),
+        .DEPTH          (1),
+        .INPUT_REGISTER (0)
+      ) u_window_link (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (window_valid),
+        .in_data   (window_data),
+        .credit    (window_credit),
+        .out_valid (win_valid[lane]),
+        .out_ready (win_ready[lane]),
+        .out_data  ({win_block[lane*22 +: 22], win_index[lane*2 +: 2]})
+      );
+
+      ginan_link_receive #(
+        .WIDTH          (61),
+        .DEPTH          (1),
+        .INPUT_REGISTER (0)
+      ) u_line_link (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (line_valid),
+        .in_data   (line_data),
+        .credit    (line_credit),
+        .out_valid (ml_valid[lane]),
+        .out_ready (ml_ready[lane]),
+        .out_data  ({ml_line[lane*29 +: 29], ml_generation[lane*32 +: 32]})
+      );
+
+      // Lane requests, four deep, which covers 80% of the credit round trip
+      ginan_link_receive #(
+        .WIDTH          (112),
+        .DEPTH          (4),
+        .INPUT_REGISTER (0)
+      ) u_request_link (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (request_valid),
+        .in_data   (request_data),
+        .credit    (request_credit),
+        .out_valid (lane_req_valid[lane]),
+        .out_ready (lane_req_ready[lane]),
+        .out_data  (lane_req_data[lane*112 +: 112])
+      );
+
+      // Copy commands and deferred pages
+      ginan_link_receive #(
+        .WIDTH          (96),
+        .DEPTH          (1),
+        .INPUT_REGISTER (0)
+      ) u_command_link (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (command_valid),
+        .in_data   (command_data),
+        .credit    (command_credit),
+        .out_valid (cmd_valid[lane]),
+        .out_ready (cmd_ready[lane]),
+        .out_data  (cmd_data[lane*96 +: 96])
+      );
+
+      ginan_link_receive #(
+        .WIDTH          (66),
+        .DEPTH          (1),
+        .INPUT_REGISTER (0)
+      ) u_deferred_link (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (deferred_valid),
+        .in_data   (deferred_data),
+        .credit    (deferred_credit),
+        .out_valid (dq_valid[lane]),
+        .out_ready (dq_ready[lane]),
+        .out_data  ({dq_kind[lane*2 +: 2], dq_lpa[lane*32 +: 32], dq_ppa[lane*32 +: 32]})
+      );
+
+      // Bank requests and responses, three deep for a bank's share of the traffic
+      genvar side;
+      for (side = 0; side < 2; side = side + 1) begin : g_bank
+        localparam BANK = 2 * lane + side;
+
+        ginan_link_send #(
+          .WIDTH          (112),
+          .CREDITS        (3),
+          .OUTPUT_REGISTER (0),
+          .INPUT_REGISTER (0)
+        ) u_request_link (
+          .clk       (clk),
+          .rst       (rst),
+          .in_valid  (bank_req_valid[BANK]),
+          .in_ready  (bank_req_ready[BANK]),
+          .in_data   ({bank_req_op[BANK*2 +: 2], bank_req_tag[BANK*24 +: 24], bank_req_index[BANK*8 +: 8],
+                       bank_req_ppa_a[BANK*32 +: 32], bank_req_ppa_b[BANK*32 +: 32], bank_req_id[BANK*14 +: 14]}),
+          .out_valid (bank_request_valid[side]),
+          .out_data  (bank_request_data[side*112 +: 112]),
+          .credit    (bank_request_credit[side]),
+          .idle      ()
+        );
+
+        ginan_link_receive #(
+          .WIDTH          (82),
+          .DEPTH          (3),
+          .INPUT_REGISTER (0)
+        ) u_response_link (
+          .clk       (clk),
+          .rst       (rst),
+          .in_valid  (bank_response_valid[side]),
+          .in_data   (bank_response_data[side*82 +: 82]),
+          .credit    (bank_response_credit[side]),
+          .out_valid (bank_resp_valid[BANK]),
+          .out_ready (bank_resp_ready[BANK]),
+          .out_data  ({bank_resp_id[BANK*14 +: 14], bank_resp_op[BANK*2 +: 2], bank_resp_result[BANK*2 +: 2],
+                       bank_resp_lpa[BANK*32 +: 32], bank_resp_ppa[BANK*32 +: 32]})
+        );
+      end
+
+      ginan_slice u_slice (
+        .clk                  (clk),
+        .rst                  (rst),
+        .scan_en              (scan_en),
+        .scan_in              (3'd0),
+        .scan_out             (),
+        .slice_id             (SLICE_ID),
+        .init_done            (init_done),
+        .bitmap_write         (bm_wr_valid[lane]),
+        .bitmap_address       (bm_wr_addr[lane*6 +: 6]),
+        .revmap_valid         (rm_valid[lane]),
+        .beat_data            (rm_data[lane*256 +: 256]),
+        .revmap_free          (rm_free[lane]),
+        .block_valid          (block_valid),
+        .block_data           (block_data),
+        .block_credit         (block_credit),
+        .done_valid           (done_valid[lane]),
+        .done_slot            (done_slot[lane*4 +: 4]),
+        .done_victim          (done_victim[lane*2 +: 2]),
+        .window_valid         (window_valid),
+        .window_data          (window_data),
+        .window_credit        (window_credit),
+        .line_valid           (line_valid),
+        .line_data            (line_data),
+        .line_credit          (line_credit),
+        .line_done            (ml_done[lane]),
+        .request_valid        (request_valid),
+        .request_data         (request_data),
+        .request_credit       (request_credit),
+        .response_valid       (lane_resp_valid[lane]),
+        .response_data        (lane_resp_data[lane*82 +: 82]),
+        .reserve_landed       (lane_reserve_landed[lane*5 +: 5]),
+        .command_valid        (command_valid),
+        .command_data         (command_data),
+        .command_credit       (command_credit),
+        .completion_valid     (lane_cmp_valid[lane]),
+        .completion_slot      (lane_cmp_slot),
+        .completion_ppa       (lane_cmp_ppa),
+        .deferred_valid       (deferred_valid),
+        .deferred_data        (deferred_data),
+        .deferred_credit      (deferred_credit),
+        .retire_count         (retire_count[lane*5 +: 5]),
+        .swap_event           (swap_event[lane]),
+        .cancel_event         (cancel_event[lane]),
+        .defer_event          (defer_event[lane]),
+        .bank_request_valid   (bank_request_valid),
+        .bank_request_data    (bank_request_data),
+        .bank_request_credit  (bank_request_credit),
+        .bank_response_valid  (bank_response_valid),
+        .bank_response_data   (bank_response_data),
+        .bank_response_credit (bank_response_credit),
+        .landed_valid         (landed_valid[lane*2 +: 2]),
+        .landed_lane          (landed_lane[lane*8 +: 8]),
+        .host_valid           (host_valid[lane*2 +: 2]),
+        .host_index           (host_index),
+        .host_tag             (host_tag),
+        .host_ppa             (host_ppa),
+        .host_slot_ok         (host_slot_ok[lane*2 +: 2]),
+        .bank_init_done       (bank_init_done[lane*2 +: 2]),
+        .corrected_event      (corrected_event[lane*2 +: 2]),
+        .uncorrectable_event  (uncorrectable_event[lane*2 +: 2]),
+        .inject_done          (inject_done[lane*2 +: 2]),
+        .inject_arm           (inject_arm),
+        .inject_bank          (inject_bank),
+        .inject_index         (inject_index),
+        .inject_mask          (inject_mask)
       );
     end
   endgenerate
+
+  // Every reverse-map beat has room in its lane, so the beats need no ready
+  assign rm_ready = {LANES{1'b1}};
+
+  // Count each lane's reserves that passed stage A of their bank. A lane
+  // holds back a map-line read until its reserves have landed, so a host
+  // update that the bank drops can never be older than the line it reads.
+  integer landed_scan;
+  integer landed_bank;
+  reg [4:0] landed_count;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      lane_reserve_landed <= {(LANES*5){1'b0}};
+    end else begin
+      for (landed_scan = 0; landed_scan < LANES; landed_scan = landed_scan + 1) begin
+        landed_count = 5'd0;
+        for (landed_bank = 0; landed_bank < BANKS; landed_bank = landed_bank + 1) begin
+          if (landed_valid[landed_bank] && (landed_lane[landed_bank*4 +: 4] == landed_scan))
+            landed_count = landed_count + 5'd1;
+        end
+        lane_reserve_landed[landed_scan*5 +: 5] <= landed_count;
+      end
+    end
+  end
 
   // Lane-to-bank crossbar
   ginan_crossbar #(
@@ -475,51 +678,8 @@ module ginan_gc #(
     .bank_resp_lpa    (bank_resp_lpa),
     .bank_resp_ppa    (bank_resp_ppa),
     .lane_resp_valid  (lane_resp_valid),
-    .lane_resp_data   (lane_resp_data),
-    .lane_reserve_landed (lane_reserve_landed)
+    .lane_resp_data   (lane_resp_data)
   );
-
-  // Map banks
-  genvar bank;
-  generate
-    for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_bank
-      ginan_map_bank #(
-        .BANK_INDEX (bank)
-      ) u_map_bank (
-        .clk                 (clk),
-        .rst                 (rst),
-        .scan_en             (scan_en),
-        .host_valid          (host_valid[bank]),
-        .host_index          (host_index),
-        .host_tag            (host_tag),
-        .host_ppa            (host_ppa),
-        .host_slot_ok        (host_slot_ok[bank]),
-        .req_valid           (bank_req_valid[bank]),
-        .req_ready           (bank_req_ready[bank]),
-        .req_op              (bank_req_op[bank*2 +: 2]),
-        .req_index           (bank_req_index[bank*8 +: 8]),
-        .req_tag             (bank_req_tag[bank*24 +: 24]),
-        .req_ppa_a           (bank_req_ppa_a[bank*32 +: 32]),
-        .req_ppa_b           (bank_req_ppa_b[bank*32 +: 32]),
-        .req_id              (bank_req_id[bank*14 +: 14]),
-        .resp_valid          (bank_resp_valid[bank]),
-        .resp_ready          (bank_resp_ready[bank]),
-        .resp_id             (bank_resp_id[bank*14 +: 14]),
-        .resp_op             (bank_resp_op[bank*2 +: 2]),
-        .resp_result         (bank_resp_result[bank*2 +: 2]),
-        .resp_lpa            (bank_resp_lpa[bank*32 +: 32]),
-        .resp_ppa            (bank_resp_ppa[bank*32 +: 32]),
-        .corrected_event     (corrected_event[bank]),
-        .uncorrectable_event (uncorrectable_event[bank]),
-        .inject_arm          (inject_arm),
-        .inject_bank         (inject_bank),
-        .inject_index        (inject_index),
-        .inject_mask         (inject_mask),
-        .inject_done         (inject_done[bank]),
-        .init_done           (bank_init_done[bank])
-      );
-    end
-  endgenerate
 
   // Host ingress
   ginan_host_ingress #(

@@ -13,9 +13,9 @@ module ginan_host_ingress #(
 
   input  wire [2*LANES-1:0] host_slot_ok,
   output reg  [2*LANES-1:0] host_valid,
-  output reg  [7:0]         host_index,
-  output reg  [23:0]        host_tag,
-  output reg  [31:0]        host_ppa
+  output wire [7:0]         host_index,
+  output wire [23:0]        host_tag,
+  output wire [31:0]        host_ppa
 );
 
   localparam BANKS     = 2 * LANES;
@@ -28,7 +28,6 @@ module ginan_host_ingress #(
   reg  [BANKS-1:0]  select_bank;
   reg  [31:0]       select_lpa;
   reg  [31:0]       select_ppa;
-  reg  [BANKS-1:0]  route_valid;
   reg  [31:0]       route_lpa;
   reg  [31:0]       route_ppa;
 
@@ -76,23 +75,23 @@ module ginan_host_ingress #(
     select_ppa  <= ingress_ppa;
   end
 
-  // Route across the bank block in two steps
+  // Route to the slices
+  // The pin register of each slice is the second route step, so the update
+  // still reaches stage A four cycles after its handshake.
   always @(posedge clk) begin
-    if (rst) begin
-      route_valid <= {BANKS{1'b0}};
-      host_valid  <= {BANKS{1'b0}};
-    end else begin
-      route_valid <= select_valid ? select_bank : {BANKS{1'b0}};
-      host_valid  <= route_valid;
-    end
+    if (rst)
+      host_valid <= {BANKS{1'b0}};
+    else
+      host_valid <= select_valid ? select_bank : {BANKS{1'b0}};
   end
 
   always @(posedge clk) begin
-    route_lpa  <= select_lpa;
-    route_ppa  <= select_ppa;
-    host_index <= route_lpa[7:0];
-    host_tag   <= route_lpa[31:8];
-    host_ppa   <= route_ppa;
+    route_lpa <= select_lpa;
+    route_ppa <= select_ppa;
   end
+
+  assign host_index = route_lpa[7:0];
+  assign host_tag   = route_lpa[31:8];
+  assign host_ppa   = route_ppa;
 
 endmodule

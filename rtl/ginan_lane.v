@@ -1,12 +1,11 @@
 // Relocation lane
 
-module ginan_lane #(
-  parameter LANE_INDEX = 0
-) (
+module ginan_lane (
   input  wire          clk,
   input  wire          rst,
   input  wire          scan_en,
   input  wire          init_done,
+  input  wire [3:0]    lane_number,
 
   // Bitmap writes from the fill engine
   input  wire          bm_wr_valid,
@@ -66,12 +65,13 @@ module ginan_lane #(
   output reg  [1:0]    dq_kind,
   output reg  [31:0]   dq_lpa,
   output reg  [31:0]   dq_ppa,
+  input  wire          dq_in_flight,
 
   // Counters
-  output reg  [4:0]    retire_count,
-  output reg           swap_event,
-  output reg           cancel_event,
-  output reg           defer_event
+  output wire [4:0]    retire_count,
+  output wire          swap_event,
+  output wire          cancel_event,
+  output wire          defer_event
 );
 
   localparam [1:0] OP_LOOKUP  = 2'd0;
@@ -82,8 +82,6 @@ module ginan_lane #(
   localparam [1:0] RESULT_MISS   = 2'd1;
   localparam [1:0] RESULT_CANCEL = 2'd3;
 
-  wire [3:0] lane_number = LANE_INDEX[3:0];
-
   // Retime the core reset locally
   // The lane leaves and enters reset a cycle after the core, because the core
   // reset reaches the lane late through its wide tree. The lane issues
@@ -93,6 +91,9 @@ module ginan_lane #(
   always @(posedge clk) begin
     lane_reset <= rst;
   end
+
+  // Hold a block while a deferred page of it may still be on its way to the queue
+  wire push_held = dq_valid || dq_in_flight;
 
   // Block slots
   wire        block_available;
@@ -127,7 +128,7 @@ module ginan_lane #(
     .pass_window     (scan_window),
     .query_slot      (query_slot),
     .query_in_use    (query_in_use),
-    .push_held       (dq_valid),
+    .push_held       (push_held),
     .done_valid      (done_valid),
     .done_slot       (done_slot),
     .done_victim     (done_victim)
@@ -175,18 +176,20 @@ module ginan_lane #(
 
   // Window fill
   // Count reserves between the lane and stage A of their banks
-  reg  [5:0]  reserve_in_flight;
+  // The count is wide enough for every request buffer between the lane and
+  // the banks to hold a reserve of this lane.
+  reg  [7:0]  reserve_in_flight;
   wire        reserve_sent = bank_req_valid && bank_req_ready && (bank_req_data[111:110] == OP_RESERVE);
 
   always @(posedge clk) begin
     if (lane_reset)
-      reserve_in_flight <= 6'd0;
+      reserve_in_flight <= 8'd0;
     else
-      reserve_in_flight <= reserve_in_flight + {5'd0, reserve_sent} - {1'b0, reserve_landed};
+      reserve_in_flight <= reserve_in_flight + {7'd0, reserve_sent} - {3'd0, reserve_landed};
   end
 
   wire        reserve_held = bank_req_valid && (bank_req_data[111:110] == OP_RESERVE) ||
-                             (reserve_in_flight != 6'd0);
+                             (reserve_in_flight != 8'd0);
   wire        hand_valid;
   wire        hand_ready;
   wire [3:0]  hand_slot;
@@ -197,11 +200,10 @@ module ginan_lane #(
   wire [31:0] reserve_lpa;
   wire [31:0] generation;
 
-  ginan_lane_fill #(
-    .LANE_INDEX (LANE_INDEX)
-  ) u_fill (
+  ginan_lane_fill u_fill (
     .clk             (clk),
     .rst             (lane_reset),
+    .lane_number     (lane_number),
     .init_done       (init_done),
     .block_available (block_available),
     .block_slot      (block_slot),
@@ -350,11 +352,10 @@ module ginan_lane #(
   wire [31:0] push_lpa;
   wire [31:0] push_ppa;
 
-  ginan_lane_tracker #(
-    .LANE_INDEX (LANE_INDEX)
-  ) u_tracker (
+  ginan_lane_tracker u_tracker (
     .clk             (clk),
     .rst             (lane_reset),
+    .lane_number     (lane_number),
     .alloc_valid     (alloc_valid),
     .alloc_ready     (alloc_ready),
     .alloc_slot      (scan_slot),
@@ -461,6 +462,13 @@ module ginan_lane #(
   end
 
   // Counters
+  // These registers drive the slice pins directly, so their names mark them
+  // for placement at the pin.
+  reg  [4:0] retire_count_port_q;
+  reg        swap_event_port_q;
+  reg        cancel_event_port_q;
+  reg        defer_event_port_q;
+
   wire swapped   = cas_answer && (response_result == RESULT_HIT);
   wire cancelled = cas_answer && (response_result == RESULT_CANCEL);
   wire deferred  = (lookup_answer && (response_result == RESULT_MISS))
@@ -468,16 +476,21 @@ module ginan_lane #(
 
   always @(posedge clk) begin
     if (lane_reset) begin
-      retire_count <= 5'd0;
-      swap_event   <= 1'b0;
-      cancel_event <= 1'b0;
-      defer_event  <= 1'b0;
+      retire_count_port_q <= 5'd0;
+      swap_event_port_q   <= 1'b0;
+      cancel_event_port_q <= 1'b0;
+      defer_event_port_q  <= 1'b0;
     end else begin
-      retire_count <= invalid_retired + {4'd0, stale_retired} + {4'd0, dq_valid && dq_ready} + {4'd0, swapped};
-      swap_event   <= swapped;
-      cancel_event <= cancelled;
-      defer_event  <= deferred;
+      retire_count_port_q <= invalid_retired + {4'd0, stale_retired} + {4'd0, dq_valid && dq_ready} + {4'd0, swapped};
+      swap_event_port_q   <= swapped;
+      cancel_event_port_q <= cancelled;
+      defer_event_port_q  <= deferred;
     end
   end
+
+  assign retire_count = retire_count_port_q;
+  assign swap_event   = swap_event_port_q;
+  assign cancel_event = cancel_event_port_q;
+  assign defer_event  = defer_event_port_q;
 
 endmodule

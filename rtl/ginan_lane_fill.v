@@ -1,10 +1,9 @@
 // Lane window fill
 
-module ginan_lane_fill #(
-  parameter LANE_INDEX = 0
-) (
+module ginan_lane_fill (
   input  wire         clk,
   input  wire         rst,
+  input  wire [3:0]   lane_number,
   input  wire         init_done,
 
   // Next assigned block
@@ -100,7 +99,7 @@ module ginan_lane_fill #(
   wire ml_empty;
 
   // Keep generations nonzero, because a zero PPA field marks an invalid entry
-  assign generation    = {LANE_INDEX[3:0], 1'b1, window_count[26:0]};
+  assign generation    = {lane_number, 1'b1, window_count[26:0]};
   assign ml_generation = generation;
   assign win_valid     = (state == REQUEST);
   assign win_block     = fill_block;

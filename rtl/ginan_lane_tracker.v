@@ -1,10 +1,9 @@
 // Lane copy tracker
 
-module ginan_lane_tracker #(
-  parameter LANE_INDEX = 0
-) (
+module ginan_lane_tracker (
   input  wire        clk,
   input  wire        rst,
+  input  wire [3:0]  lane_number,
 
   // Allocation from the lookup pass
   input  wire        alloc_valid,
@@ -337,7 +336,7 @@ module ginan_lane_tracker #(
 
   wire [31:0] cmd_second = cmd_two ? {cmd_block, cmd_page1} : 32'd0;
 
-  assign cmd_data = {LANE_INDEX[3:0], cmd_tag, cmd_two, cmd_block, cmd_page0, cmd_second, 23'd0};
+  assign cmd_data = {lane_number, cmd_tag, cmd_two, cmd_block, cmd_page0, cmd_second, 23'd0};
 
   // Selection register
   always @(posedge clk) begin

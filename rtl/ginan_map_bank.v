@@ -1,18 +1,18 @@
 // Map cache bank
 
 module ginan_map_bank #(
-  parameter BANK_INDEX   = 0,
   parameter BUFFER_DEPTH = 8
 ) (
   input  wire        clk,
   input  wire        rst,
   input  wire        scan_en,
+  input  wire [4:0]  bank_number,
 
   input  wire        host_valid,
   input  wire [7:0]  host_index,
   input  wire [23:0] host_tag,
   input  wire [31:0] host_ppa,
-  output reg         host_slot_ok,
+  output wire        host_slot_ok,
 
   input  wire        req_valid,
   output wire        req_ready,
@@ -31,14 +31,14 @@ module ginan_map_bank #(
   output wire [31:0] resp_lpa,
   output wire [31:0] resp_ppa,
 
-  output reg         corrected_event,
-  output reg         uncorrectable_event,
+  output wire        corrected_event,
+  output wire        uncorrectable_event,
 
   input  wire        inject_arm,
   input  wire [4:0]  inject_bank,
   input  wire [7:0]  inject_index,
   input  wire [63:0] inject_mask,
-  output reg         inject_done,
+  output wire        inject_done,
 
   output reg         init_done
 );
@@ -55,6 +55,8 @@ module ginan_map_bank #(
 
   // Host updates can still arrive for five cycles after host_slot_ok falls,
   // and the one at A needs a slot too, so lanes leave six slots to the host.
+  // The five cycles are the hup_ready register and the four registers from
+  // the handshake to A, the last of which is the slice's pin register.
   localparam HOST_RESERVE   = 6;
   localparam LANE_SLOTS     = BUFFER_DEPTH - HOST_RESERVE;
   localparam RESPONSE_DEPTH = 2;
@@ -124,6 +126,17 @@ module ginan_map_bank #(
   reg  [7:0]           init_index;
   reg                  inject_used;
 
+  // Registers that drive the slice pins directly
+  reg                  host_slot_port_q;
+  reg                  corrected_event_port_q;
+  reg                  uncorrectable_event_port_q;
+  reg                  inject_done_port_q;
+
+  assign host_slot_ok        = host_slot_port_q;
+  assign corrected_event     = corrected_event_port_q;
+  assign uncorrectable_event = uncorrectable_event_port_q;
+  assign inject_done         = inject_done_port_q;
+
   // Arbitrate, host first
   assign req_ready = init_done && !host_valid && lane_room && response_room;
 
@@ -165,7 +178,7 @@ module ginan_map_bank #(
   wire [63:0] sram_rdata;
 
   wire init_target = (init_index == inject_index);
-  wire inject_hit  = inject_arm && !inject_used && (inject_bank == BANK_INDEX) &&
+  wire inject_hit  = inject_arm && !inject_used && (inject_bank == bank_number) &&
                      ((drain && tail_target) || (initialize && init_target));
 
   wire [63:0] sram_wdata = inject_hit ? (write_word ^ inject_mask) : write_word;
@@ -450,13 +463,13 @@ module ginan_map_bank #(
       pending          <= {COUNT_BITS{1'b0}};
       response_pending <= {RESPONSE_BITS{1'b0}};
       lane_room        <= 1'b0;
-      host_slot_ok     <= 1'b0;
+      host_slot_port_q <= 1'b0;
       response_room    <= 1'b0;
     end else begin
       pending          <= pending_next;
       response_pending <= response_next;
       lane_room        <= lane_room_next;
-      host_slot_ok     <= host_slot_next;
+      host_slot_port_q <= host_slot_next;
       response_room    <= response_room_next;
     end
   end
@@ -476,27 +489,27 @@ module ginan_map_bank #(
   // Inject once per arm
   always @(posedge clk) begin
     if (rst) begin
-      inject_used <= 1'b0;
-      inject_done <= 1'b0;
+      inject_used        <= 1'b0;
+      inject_done_port_q <= 1'b0;
     end else begin
-      inject_used <= inject_arm && (inject_used || inject_hit);
-      inject_done <= inject_hit;
+      inject_used        <= inject_arm && (inject_used || inject_hit);
+      inject_done_port_q <= inject_hit;
     end
   end
 
   // Report read errors
   always @(posedge clk) begin
     if (rst) begin
-      corrected_event     <= 1'b0;
-      uncorrectable_event <= 1'b0;
+      corrected_event_port_q     <= 1'b0;
+      uncorrectable_event_port_q <= 1'b0;
     end else begin
-      corrected_event     <= d_valid && single_error;
-      uncorrectable_event <= d_valid && double_error;
+      corrected_event_port_q     <= d_valid && single_error;
+      uncorrectable_event_port_q <= d_valid && double_error;
     end
   end
 
   // A host update must enter R straight from A with a slot free. The ingress
-  // path is four registers, so this holds its latency to five cycles.
+  // path is four registers up to A, so this holds its latency to five cycles.
   always @(posedge clk)
     if (!rst)
       assert (!host_valid || (init_done && pending < BUFFER_DEPTH));

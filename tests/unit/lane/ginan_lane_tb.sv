@@ -155,13 +155,12 @@ module ginan_lane_tb;
   wire          cancel_event;
   wire          defer_event;
 
-  ginan_lane #(
-    .LANE_INDEX (LANE)
-  ) dut (
+  ginan_lane dut (
     .clk            (clk),
     .rst            (rst),
     .scan_en        (1'b0),
     .init_done      (init_done),
+    .lane_number    (4'(LANE)),
     .bm_wr_valid    (bm_wr_valid),
     .bm_wr_addr     (bm_wr_addr),
     .bm_wr_data     (bm_wr_data),
@@ -202,6 +201,7 @@ module ginan_lane_tb;
     .dq_kind        (dq_kind),
     .dq_lpa         (dq_lpa),
     .dq_ppa         (dq_ppa),
+    .dq_in_flight   (1'b0),
     .retire_count   (retire_count),
     .swap_event     (swap_event),
     .cancel_event   (cancel_event),

@@ -38,10 +38,14 @@ module ginan_map_tb;
   wire                         hup_ready;
   reg  [63:0]                  hup_data = 64'd0;
   wire [BANKS-1:0]             host_slot_ok;
-  wire [BANKS-1:0]             host_valid;
-  wire [7:0]                   host_index;
-  wire [23:0]                  host_tag;
-  wire [31:0]                  host_ppa;
+  wire [BANKS-1:0]             route_valid;
+  wire [7:0]                   route_index;
+  wire [23:0]                  route_tag;
+  wire [31:0]                  route_ppa;
+  reg  [BANKS-1:0]             host_valid = '0;
+  reg  [7:0]                   host_index;
+  reg  [23:0]                  host_tag;
+  reg  [31:0]                  host_ppa;
   wire [BANKS-1:0]             bank_init_done;
   wire                         init_done = &bank_init_done;
 
@@ -88,11 +92,19 @@ module ginan_map_tb;
     .hup_ready    (hup_ready),
     .hup_data     (hup_data),
     .host_slot_ok (host_slot_ok),
-    .host_valid   (host_valid),
-    .host_index   (host_index),
-    .host_tag     (host_tag),
-    .host_ppa     (host_ppa)
+    .host_valid   (route_valid),
+    .host_index   (route_index),
+    .host_tag     (route_tag),
+    .host_ppa     (route_ppa)
   );
+
+  // Stand in for the pin register of each slice, the last step of the host route
+  always @(posedge clk) begin
+    host_valid <= route_valid;
+    host_index <= route_index;
+    host_tag   <= route_tag;
+    host_ppa   <= route_ppa;
+  end
 
   ginan_crossbar #(
     .LANES (LANES)
@@ -127,12 +139,11 @@ module ginan_map_tb;
   genvar b;
   generate
     for (b = 0; b < BANKS; b = b + 1) begin : gen_bank
-      ginan_map_bank #(
-        .BANK_INDEX (b)
-      ) u_bank (
+      ginan_map_bank u_bank (
         .clk                 (clk),
         .rst                 (rst),
         .scan_en             (1'b0),
+        .bank_number         (5'(b)),
         .host_valid          (host_valid[b]),
         .host_index          (host_index),
         .host_tag            (host_tag),

@@ -1,0 +1,99 @@
+{
+  "top": "ginan_slice",
+  "files": [
+    "rtl/ginan_clock_gate.v",
+    "rtl/ginan_fifo.v",
+    "rtl/ginan_port_register.v",
+    "rtl/ginan_link_send.v",
+    "rtl/ginan_link_receive.v",
+    "rtl/ginan_round_robin.v",
+    "rtl/ginan_lane_blocks.v",
+    "rtl/ginan_lane_fill.v",
+    "rtl/ginan_lane_scan.v",
+    "rtl/ginan_lane_tracker.v",
+    "rtl/ginan_sram_256x32.v",
+    "rtl/ginan_sram_64x256.v",
+    "rtl/ginan_lane.v",
+    "rtl/ginan_secded_decode.v",
+    "rtl/ginan_secded_encode.v",
+    "rtl/ginan_sram_256x64.v",
+    "rtl/ginan_map_bank.v",
+    "rtl/ginan_slice.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "ginan_gc_tb",
+    "files": [
+      "rtl/ginan_sync2.v",
+      "rtl/ginan_apb_bridge.v",
+      "rtl/ginan_completion_router.v",
+      "rtl/ginan_copy_issue.v",
+      "rtl/ginan_crossbar_hash.v",
+      "rtl/ginan_crossbar.v",
+      "rtl/ginan_deferred_queue.v",
+      "rtl/ginan_fill_skid.v",
+      "rtl/ginan_fill_engine.v",
+      "rtl/ginan_host_ingress.v",
+      "rtl/ginan_pass_bus.v",
+      "rtl/ginan_register_file.v",
+      "rtl/ginan_reset_sync.v",
+      "rtl/ginan_heap_compare.v",
+      "rtl/ginan_victim_selector.v",
+      "rtl/ginan_gc.v",
+      "tb/ginan_gc_model.sv",
+      "tb/ginan_gc_tb_apb.sv",
+      "tb/ginan_gc_tb_backend.sv",
+      "tb/ginan_gc_tb_dram.sv",
+      "tb/ginan_gc_tb_host.sv",
+      "tb/ginan_gc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.g_slice[0].u_slice",
+    "plusargs": [
+      "+test=workload",
+      "+test=scattered",
+      "+test=race",
+      "+test=ecc",
+      "+test=credit",
+      "+test=reset_sweep",
+      "+test=reset_traffic",
+      "+test=apb"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/ginan_gc_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ginan_slice/setup.tcl",
+    "sdc": [
+      "constraints/ginan_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
