@@ -1,7 +1,7 @@
 # Ginan-GC synthesis
 
-lassign $argv out_dir lanes sdc
-set sources [lrange $argv 3 end]
+lassign $argv out_dir top parameters sdc partitions
+set sources [lrange $argv 5 end]
 set platform /opt/orfs/flow/platforms/asap7
 
 set_thread_count 4
@@ -18,9 +18,13 @@ foreach vt {LVT RVT SLVT} {
 # Read flops and clock gates in LVT only
 read_liberty $cells/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
-# Read the SRAM macros last, because their Liberty is in ns
+# Read the SRAM macros and the hardened partitions last, because their
+# Liberty is in ns
 foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
   read_liberty $cells/$macro.lib
+}
+foreach partition $partitions {
+  read_liberty build/$partition/views/${partition}_ss.lib
 }
 
 # Read the layout views for the wire estimate
@@ -30,6 +34,9 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
   read_lef $platform/lef/$macro.lef
+}
+foreach partition $partitions {
+  read_lef build/$partition/views/$partition.lef
 }
 
 # Bar cells without a scan twin, weak cells, latches and scan flops
@@ -46,8 +53,15 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Read the design
-read_rtl -top ginan_gc -parameter LANES=$lanes {*}$sources
+# Read the design, with each hardened partition as a box of its views
+set options [list -top $top]
+foreach parameter $parameters {
+  lappend options -parameter $parameter
+}
+foreach partition $partitions {
+  lappend options -blackbox $partition
+}
+read_rtl {*}$options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Build the netlist
@@ -56,7 +70,7 @@ synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/timing.txt
-write_netlist -flat $out_dir/ginan_gc.v
+write_netlist -flat $out_dir/$top.v
 
 # Count cells by kind and threshold voltage
 set total 0
@@ -66,7 +80,7 @@ array set by_vt {L 0 R 0 SL 0}
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   incr total
-  if {[get_property $cell is_macro]} {
+  if {[get_property $cell is_macro] || [get_property $cell ref_name] in $partitions} {
     incr macros
     continue
   }
