@@ -1,32 +1,65 @@
 # Ginan-GC build
 
-LANES ?= 2
-DESIGN := ginan_gc
+# Levels, partition first. The stage targets build the level that DESIGN
+# names, and the top's stages first make the partition's views.
+LEVELS := ginan_slice ginan_gc
+DESIGN ?= ginan_gc
 BUILD_DIR := build/$(DESIGN)
-SIGNOFF := signoff run signoff/$(DESIGN).toml -j 4
+SIGNOFF = signoff run signoff/$(DESIGN).toml -j 4
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl
+ifeq ($(DESIGN),ginan_slice)
+DESIGN_JSON := designs/ginan_slice.json
+PARAMETERS :=
+PARTITIONS :=
+else
+DESIGN_JSON := design.json
+PARAMETERS := LANES=8
+PARTITIONS := ginan_slice
+endif
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+PARTITION_VIEWS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef \
+  $(foreach corner,ss tt ff,build/$(partition)/views/$(partition)_$(corner).lib) build/$(partition)/views/$(partition).gds)
+PARTITION_LIBS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition)_ss.lib)
+FLOW_LIBRARY := flow/common.tcl flow/$(DESIGN)/setup.tcl
+FLOORPLAN_SCRIPTS := $(FLOW_LIBRARY) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/grid.tcl flow/pins.tcl flow/outline.tcl flow/scan.tcl
+PLACE_SCRIPTS := $(FLOW_LIBRARY) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/ports.tcl
+CTS_SCRIPTS := $(FLOW_LIBRARY) flow/$(DESIGN)/clock.tcl
+ROUTE_SCRIPTS := $(FLOW_LIBRARY) flow/route.tcl flow/bus_nets.tcl $(ROUTE_HOOKS)
+ECO_SCRIPTS := $(FLOW_LIBRARY) flow/eco.tcl
 SYNTH_SDC := constraints/$(DESIGN)_func.sdc
 FLOW_SDC := constraints/$(DESIGN)_flow.sdc
 SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(FLOW_SDC)
-LAYOUT_ENV = BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth/$(DESIGN).v SDC=$(FLOW_SDC) LANES=$(LANES) $(LAYOUT_HOOKS)
+LAYOUT_ENV = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth/$(DESIGN).v SDC=$(FLOW_SDC) $(LAYOUT_HOOKS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco route-slack clock-report xcheck xcheck-netlist scan-shift scan-shift-test gds views picture picture-routed pin-order early bench layout-check check-floorplan equivalence signoff ci FORCE
+.PHONY: all levels synth floorplan place cts route eco route-slack clock-report xcheck xcheck-netlist scan-shift \
+  scan-shift-test gds views picture picture-routed pin-order early bench layout-check check-floorplan equivalence \
+  partition-views signoff ci FORCE
 
-all: gds views picture picture-routed
+all: levels
 
 include tools/tools.mk
 -include model/model.mk
+
+# Every level through its GDS, views and pictures
+levels:
+	@for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory DESIGN=$$level gds views picture picture-routed || exit 1; \
+	done
+
+# Views of the partitions that this level instantiates
+partition-views:
+	@for partition in $(PARTITIONS); do \
+	  $(MAKE) --no-print-directory DESIGN=$$partition views || exit 1; \
+	done
 
 # Stage input hashes
 # A stage reruns when the content of its inputs changes, not their dates,
 # because every checkout lays the files down anew.
 define refresh_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo "LANES=$(LANES) $(TOOL_VERSIONS)"; } > $@.new || { rm -f $@.new; exit 1; }
+	@{ sha256sum $(1) && echo "$(DESIGN) $(PARAMETERS) $(TOOL_VERSIONS)"; } > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
@@ -39,11 +72,12 @@ endef
 synth: $(BUILD_DIR)/synth/$(DESIGN).v
 
 $(BUILD_DIR)/synth/inputs.sha256: FORCE
-	$(call refresh_hash,design.json $(RTL) tools/synth.tcl tools/tools.mk $(SYNTH_SDC))
+	@if [ -n "$(PARTITIONS)" ]; then $(MAKE) --no-print-directory partition-views; fi
+	$(call refresh_hash,$(DESIGN_JSON) $(RTL) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(PARTITION_VIEWS))
 
 $(BUILD_DIR)/synth/$(DESIGN).v: $(BUILD_DIR)/synth/inputs.sha256
-	@echo "synthesis of $(DESIGN) with LANES=$(LANES)"
-	$(call logged,$(call SYNTHESIZE,$(@D),$(LANES),$(SYNTH_SDC),$(RTL)),$(@D)/synth.log)
+	@echo "synthesis of $(DESIGN)"
+	$(call logged,$(call SYNTHESIZE,$(@D),$(DESIGN),$(PARAMETERS),$(SYNTH_SDC),$(PARTITIONS),$(RTL)),$(@D)/synth.log)
 	@grep -h "FLOW-040" $(@D)/synth.log || true
 	@cat $(@D)/cell_counts.txt
 
@@ -51,13 +85,13 @@ $(BUILD_DIR)/synth/$(DESIGN).v: $(BUILD_DIR)/synth/inputs.sha256
 floorplan: $(BUILD_DIR)/floorplan/$(DESIGN).odb
 
 $(BUILD_DIR)/floorplan/inputs.sha256: $(BUILD_DIR)/synth/$(DESIGN).v FORCE
-	$(call refresh_hash,$(BUILD_DIR)/synth/$(DESIGN).v $(FLOORPLAN_SCRIPTS) $(SDC_FILES))
+	$(call refresh_hash,$(BUILD_DIR)/synth/$(DESIGN).v $(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(PARTITION_VIEWS))
 
 $(BUILD_DIR)/floorplan/$(DESIGN).odb: $(BUILD_DIR)/floorplan/inputs.sha256
 	@echo "floorplan of $(DESIGN)"
-	$(call logged,$(LAYOUT_ENV) $(ROUTER) flow/floorplan.tcl,$(@D)/floorplan.log)
+	$(call logged,$(LAYOUT_ENV) $(ROUTER) flow/$(DESIGN)/floorplan.tcl,$(@D)/floorplan.log)
 
-# Placement, scan stitching and spare cells
+# Placement, port registers, scan stitching and spare cells
 place: $(BUILD_DIR)/place/$(DESIGN).odb
 
 $(BUILD_DIR)/place/inputs.sha256: $(BUILD_DIR)/floorplan/$(DESIGN).odb FORCE
@@ -68,7 +102,6 @@ $(BUILD_DIR)/place/$(DESIGN).odb: $(BUILD_DIR)/place/inputs.sha256
 	$(call logged,$(LAYOUT_ENV) $(ROUTER) flow/place.tcl,$(@D)/place.log)
 
 # Clock trees and timing repair
-CTS_SCRIPTS := flow/setup.tcl flow/cts.tcl
 cts: $(BUILD_DIR)/cts/$(DESIGN).odb
 
 $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/$(DESIGN).odb FORCE
@@ -76,10 +109,9 @@ $(BUILD_DIR)/cts/inputs.sha256: $(BUILD_DIR)/place/$(DESIGN).odb FORCE
 
 $(BUILD_DIR)/cts/$(DESIGN).odb: $(BUILD_DIR)/cts/inputs.sha256
 	@echo "clock trees of $(DESIGN)"
-	$(call logged,$(LAYOUT_ENV) $(ROUTER) flow/cts.tcl,$(@D)/cts.log)
+	$(call logged,$(LAYOUT_ENV) $(ROUTER) flow/$(DESIGN)/clock.tcl,$(@D)/cts.log)
 
 # Global and detailed routing, fill
-ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl $(ROUTE_HOOKS)
 route: $(BUILD_DIR)/final/$(DESIGN).odb
 
 $(BUILD_DIR)/final/inputs.sha256: $(BUILD_DIR)/cts/$(DESIGN).odb FORCE
@@ -89,13 +121,7 @@ $(BUILD_DIR)/final/$(DESIGN).odb: $(BUILD_DIR)/final/inputs.sha256
 	@echo "routing of $(DESIGN)"
 	$(call logged,$(LAYOUT_ENV) $(ROUTER) flow/route.tcl,$(@D)/route.log)
 
-# Clock tree figures of the routed layout at every mode and corner
-clock-report: $(BUILD_DIR)/eco/$(DESIGN).odb
-	BUILD_DIR=$(BUILD_DIR) ROUTER="$(ROUTER)" CLOCK_DATABASE=$< CLOCK_SPEF=$(BUILD_DIR)/eco/$(DESIGN).spef \
-	  CLOCK_REPORT=$(BUILD_DIR)/eco/clock_report.txt scripts/clock_report.sh
-
 # Timing ECO on the routed layout
-ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
 eco: $(BUILD_DIR)/eco/$(DESIGN).odb
 
 $(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/final/$(DESIGN).odb FORCE
@@ -107,17 +133,26 @@ $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/eco/inputs.sha256
 
 # Routed slack against the open items
 route-slack: $(BUILD_DIR)/eco/$(DESIGN).odb
-	python3 scripts/check_slack.py $(BUILD_DIR)/eco/slack.txt signoff/pending
+	python3 scripts/check_slack.py --level $(DESIGN) $(BUILD_DIR)/eco/slack.txt signoff/pending
 
-# GDS of the layout after the ECO, merged with the kit's cell layouts
+# Clock tree figures of the routed layout at every mode and corner
+clock-report: $(BUILD_DIR)/eco/$(DESIGN).odb
+	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) ROUTER="$(ROUTER)" CLOCK_DATABASE=$< CLOCK_SPEF=$(BUILD_DIR)/eco/$(DESIGN).spef \
+	  CLOCK_REPORT=$(BUILD_DIR)/eco/clock_report.txt scripts/clock_report.sh
+
+# GDS of the layout after the ECO, merged with the kit's cell layouts and
+# the partitions' own GDS
 gds: $(BUILD_DIR)/eco/$(DESIGN).gds
 
 $(BUILD_DIR)/eco/$(DESIGN).gds: $(BUILD_DIR)/eco/$(DESIGN).odb flow/stream.py
-	BUILD_DIR=$(BUILD_DIR) STAGE=eco $(PYTHON_EXE) flow/stream.py
+	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) STAGE=eco PARTITIONS="$(PARTITIONS)" $(PYTHON_EXE) flow/stream.py
 
-# Hand-off views of the routed block
-views: $(BUILD_DIR)/eco/$(DESIGN).gds
-	ROUTER="$(ROUTER)" BUILD_DIR=$(BUILD_DIR) DATABASE=$(BUILD_DIR)/eco/$(DESIGN).odb \
+# Hand-off views of the routed level
+VIEWS := $(BUILD_DIR)/views/$(DESIGN).lef
+views: $(VIEWS)
+
+$(VIEWS): $(BUILD_DIR)/eco/$(DESIGN).gds flow/views.sh flow/views.tcl $(SDC_FILES)
+	DESIGN=$(DESIGN) ROUTER="$(ROUTER)" BUILD_DIR=$(BUILD_DIR) DATABASE=$(BUILD_DIR)/eco/$(DESIGN).odb \
 	  SPEF=$(BUILD_DIR)/eco/$(DESIGN).spef GDS=$< flow/views.sh
 
 # Layout pictures of the placed and the routed layout
@@ -129,20 +164,20 @@ picture-routed: $(BUILD_DIR)/eco/$(DESIGN).odb
 
 # Pin order of the placed layout, for chip integration
 pin-order: $(BUILD_DIR)/place/$(DESIGN).odb
-	$(LAYOUT_ENV) PIN_ORDER=doc/pin_order.csv openroad -threads $(THREADS) -no_splash -exit scripts/pin_order.tcl
+	$(LAYOUT_ENV) PIN_ORDER=doc/pin_order_$(DESIGN).csv openroad -threads $(THREADS) -no_splash -exit scripts/pin_order.tcl
 
 # Constraints and taps on the placed layout
 early: $(BUILD_DIR)/place/$(DESIGN).odb
-	$(SIGNOFF) --early $(BUILD_DIR)/place/$(DESIGN).def --out build/signoff/early
+	$(SIGNOFF) --early $(BUILD_DIR)/place/$(DESIGN).def --out build/signoff/early_$(DESIGN)
 
 # Macros, supplies and legality of the placed layout
 layout-check: $(BUILD_DIR)/place/$(DESIGN).odb
-	$(SIGNOFF) --only placement,macros,grid --out build/signoff/layout
+	$(SIGNOFF) --only placement,macros,grid --out build/signoff/layout_$(DESIGN)
 
 # Testbench on the RTL
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
-	$(SIGNOFF) --only $(BENCH_CHECKS) --out build/signoff/bench
+	$(SIGNOFF) --only $(BENCH_CHECKS) --out build/signoff/bench_$(DESIGN)
 
 # Reset X check on the RTL and on the routed netlist
 xcheck:
@@ -184,48 +219,63 @@ equivalence: $(BUILD_DIR)/$(EQUIV_STAGE)/$(DESIGN).odb
 	$(call logged,DATABASE=$< NETLIST_OUT=$(EQUIV_DIR)/netlist.v $(WRITE_NETLIST),$(EQUIV_DIR)/netlist.log)
 endif
 	tclsh tools/hooks/drop_port.tcl $(EQUIV_DIR)/netlist.v $(EQUIV_DIR)/in/net.v scan_out
-	$(call logged,$(call EQUIV_REFERENCE,$(EQUIV_DIR)/in,$(LANES),$(RTL)),$(EQUIV_DIR)/reference.log)
+	$(call logged,$(call EQUIV_REFERENCE,$(EQUIV_DIR)/in,$(RTL)),$(EQUIV_DIR)/reference.log)
 	cp -r $(BUILD_DIR)/synth/stages $(EQUIV_DIR)/in/stages
-	cp tools/equivalence.yaml $(EQUIV_DIR)/job.yaml
-	@echo "equivalence of the $(EQUIV_STAGE) netlist with the RTL"
+	sed -e 's/@DESIGN@/$(DESIGN)/g' -e 's|@PARTITION_LIBS@|$(foreach lib,$(PARTITION_LIBS),$(abspath $(lib)))|' \
+	  tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
+	@echo "equivalence of the $(EQUIV_STAGE) netlist of $(DESIGN) with the RTL"
 	$(call logged,$(call EQUIV_CHECK,$(EQUIV_DIR)),$(abspath $(EQUIV_DIR))/run.log)
 	@grep -h "Verdict" $(EQUIV_DIR)/run.log
 
-# Whole sign-off of the layout after the ECO, then the project's own checks
+# Whole sign-off of every level after its ECO, then the project's own checks
 # of what sign-off does not measure. Every step runs, and any failure fails.
-SIGNOFF_CHECKS := check-floorplan route-slack clock-report xcheck xcheck-netlist scan-shift
-signoff: gds views
+SIGNOFF_CHECKS := check-floorplan route-slack clock-report scan-shift
+signoff: levels
 	@failed=0; \
-	$(SIGNOFF) --out build/signoff/$(DESIGN) || failed=1; \
-	for step in $(SIGNOFF_CHECKS); do \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level || failed=1; \
+	  for step in $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory DESIGN=$$level $$step; then echo "== $$level $$step: passed"; \
+	    else echo "== $$level $$step: FAILED"; failed=1; fi; \
+	  done; \
+	done; \
+	for step in xcheck xcheck-netlist; do \
 	  if $(MAKE) --no-print-directory $$step; then echo "== $$step: passed"; else echo "== $$step: FAILED"; failed=1; fi; \
 	done; \
 	[ $$failed -eq 0 ]
 
 # Continuous integration
-# A step whose stage failed is counted as failed without a second attempt.
-CI_STEPS := bench xcheck synth floorplan place cts route eco route-slack clock-report scan-shift gds early layout-check check-floorplan equivalence
+# Each level runs its stages in order, the partition first. A step whose
+# stage failed is counted as failed without a second attempt.
+LEVEL_STEPS := synth floorplan place cts route eco route-slack clock-report scan-shift gds early layout-check check-floorplan equivalence
 ci:
-	@passed=0; failed=0; broken=""; \
-	for step in $(CI_STEPS); do \
-	  case "$$step" in \
-	    synth|bench|xcheck) needs="";; \
-	    floorplan) needs="synth";; \
-	    cts) needs="synth floorplan place";; \
-	    route) needs="synth floorplan place cts";; \
-	    eco) needs="synth floorplan place cts route";; \
-	    route-slack|clock-report|scan-shift|gds|equivalence) needs="synth floorplan place cts route eco";; \
-	    *) needs="synth floorplan place";; \
-	  esac; \
-	  blocked=""; \
-	  for need in $$needs; do case " $$broken " in *" $$need "*) blocked=$$need;; esac; done; \
-	  if [ -n "$$blocked" ]; then \
-	    echo "== $$step: FAILED, $$blocked did not finish"; failed=$$((failed + 1)); broken="$$broken $$step"; \
-	  elif $(MAKE) --no-print-directory $$step; then \
-	    echo "== $$step: passed"; passed=$$((passed + 1)); \
-	  else \
-	    echo "== $$step: FAILED"; failed=$$((failed + 1)); broken="$$broken $$step"; \
-	  fi; \
+	@passed=0; failed=0; \
+	for step in bench xcheck; do \
+	  if $(MAKE) --no-print-directory $$step; then echo "== $$step: passed"; passed=$$((passed + 1)); \
+	  else echo "== $$step: FAILED"; failed=$$((failed + 1)); fi; \
+	done; \
+	for level in $(LEVELS); do \
+	  broken=""; \
+	  for step in $(LEVEL_STEPS); do \
+	    case "$$step" in \
+	      synth) needs="";; \
+	      floorplan) needs="synth";; \
+	      cts) needs="synth floorplan place";; \
+	      route) needs="synth floorplan place cts";; \
+	      eco) needs="synth floorplan place cts route";; \
+	      route-slack|clock-report|scan-shift|gds|equivalence) needs="synth floorplan place cts route eco";; \
+	      *) needs="synth floorplan place";; \
+	    esac; \
+	    blocked=""; \
+	    for need in $$needs; do case " $$broken " in *" $$need "*) blocked=$$need;; esac; done; \
+	    if [ -n "$$blocked" ]; then \
+	      echo "== $$level $$step: FAILED, $$blocked did not finish"; failed=$$((failed + 1)); broken="$$broken $$step"; \
+	    elif $(MAKE) --no-print-directory DESIGN=$$level $$step; then \
+	      echo "== $$level $$step: passed"; passed=$$((passed + 1)); \
+	    else \
+	      echo "== $$level $$step: FAILED"; failed=$$((failed + 1)); broken="$$broken $$step"; \
+	    fi; \
+	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

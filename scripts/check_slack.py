@@ -6,10 +6,15 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: check_slack.py SLACK_FILE PENDING_FILE")
+    arguments = sys.argv[1:]
+    level = "ginan_gc"
+    if len(arguments) == 4 and arguments[0] == "--level":
+        level = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 2:
+        print("usage: check_slack.py [--level NAME] SLACK_FILE PENDING_FILE")
         return 1
-    slack_file, pending_file = sys.argv[1:]
+    slack_file, pending_file = arguments
 
     # Read the routed worst slack
     try:
@@ -34,7 +39,7 @@ def main():
     except OSError as error:
         print(f"FAIL slack: {error}")
         return 1
-    listed = re.search(r"^ginan_gc:slack\s+\S", pending, re.MULTILINE) is not None
+    listed = re.search(rf"^{re.escape(level)}:slack\s+\S", pending, re.MULTILINE) is not None
 
     # Judge each check
     failed = False

@@ -12,6 +12,13 @@ synth = "$build/synth/ginan_gc.v"
 def = "$build/$stage/ginan_gc.def"
 gds = "$build/$stage/ginan_gc.gds"
 
+# Lane slices, hardened and signed off on their own, and simulated as their RTL
+[[macro]]
+name = "ginan_slice"
+lef = "build/ginan_slice/views/ginan_slice.lef"
+gds = "build/ginan_slice/views/ginan_slice.gds"
+lib = { slow = "build/ginan_slice/views/ginan_slice_ss.lib", typical = "build/ginan_slice/views/ginan_slice_tt.lib", fast = "build/ginan_slice/views/ginan_slice_ff.lib" }
+
 # SRAM macros, with the behavioural models that also serve the testbench
 [[macro]]
 name = "fakeram_256x64"

@@ -8,7 +8,9 @@ load_design place
 set_wire_rc -clock -layer M5
 
 # Build the trees from the clock ports only, so that each SRAM clock gate is
-# a sink of the register tree and its own net stays a single wire.
+# a sink of the register tree and its own net stays a single wire. Bound the
+# skew, because the builder otherwise spends it on timing and clocks the SRAM
+# gates over 100 ps ahead of the registers.
 repair_clock_inverters
 set block [ord::get_db_block]
 set clock_nets [lmap port $clock_ports {[[$block findBTerm $port] getNet] getName}]
@@ -20,7 +22,8 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -balance_levels \
-  -repair_clock_nets
+  -repair_clock_nets \
+  -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
 # Read the constraints again, because the port delays count from the mean

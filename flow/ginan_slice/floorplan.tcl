@@ -18,6 +18,14 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
   $core_width $core_height $die_width $die_height [expr {100.0 * [dict get $areas total] / ($core_width * $core_height)}]]
 
+# Record what the slice holds, for the top's flat count
+file mkdir $build_dir/floorplan
+set record [open $build_dir/floorplan/outline.txt w]
+dict for {key value} $areas {
+  puts $record "$key $value"
+}
+close $record
+
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \

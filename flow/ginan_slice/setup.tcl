@@ -4,10 +4,13 @@ set design ginan_slice
 source [file join [file dirname [info script]] .. common.tcl]
 
 # Floorplan
-# The core width is the top's slice pitch less the channels between slices
-# (plan, section Floorplan), and the height follows from the area.
-set core_utilization 0.62
-set core_width 118.008
+# The core width is a quarter of the top's core less the bus channels and
+# halos, and the height follows from the area. The slice is filled to 65% of
+# its own core, so that the band between the slice rows keeps room for the
+# heap SRAMs and the crossbar's wiring while the whole block starts at 62%
+# (plan, section Floorplan).
+set core_utilization 0.65
+set core_width 101.952
 set core_margin 0.54
 set macro_halo 1.0
 set port_strip 10.0
@@ -30,11 +33,12 @@ set scan_chains 3
 set place_density 0.65
 set spare_anchors {}
 set port_pull_depth 1.0
-set port_register_exempt {clk scan_en scan_in* scan_out* slice_id*}
+set port_register_exempt {clk scan_en scan_in* scan_out*}
 
 # Clock tree
 set clock_cluster_size 12
 set clock_cluster_diameter 20
+set clock_max_skew 25
 set setup_margin 15
 set hold_margin 16
 set clock_ports {clk}

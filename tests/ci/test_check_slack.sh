@@ -8,10 +8,10 @@ failed=0
 
 # Run the gate on one case and compare its verdict
 expect() {
-  local name=$1 want=$2 slack=$3 pending=$4
+  local name=$1 want=$2 slack=$3 pending=$4 level=${5:-ginan_gc}
   printf '%b' "$slack" > "$cases/$name.slack"
   printf '%b' "$pending" > "$cases/$name.pending"
-  if python3 scripts/check_slack.py "$cases/$name.slack" "$cases/$name.pending" > "$cases/$name.log" 2>&1; then
+  if python3 scripts/check_slack.py --level "$level" "$cases/$name.slack" "$cases/$name.pending" > "$cases/$name.log" 2>&1; then
     got=pass
   else
     got=fail
@@ -31,6 +31,8 @@ expect hold_unlisted fail "setup 3.1\nhold -1.1\n" ""
 expect listed pass "setup -5.6\nhold -1.1\n" "ginan_gc:slack   setup -5.6 ps\n"
 expect unreadable fail "setup about zero\nhold 1.2\n" ""
 expect missing_hold fail "setup 3.1\n" ""
+expect other_level fail "setup -2.0\nhold 1.2\n" "ginan_gc:slack   setup -5.6 ps\n" ginan_slice
+expect slice_listed pass "setup -2.0\nhold 1.2\n" "ginan_slice:slack   setup -2.0 ps\n" ginan_slice
 
 rm -rf "$cases"
 if [ "$failed" -ne 0 ]; then

@@ -1,0 +1,68 @@
+# Ginan-GC top level layout settings
+
+set design ginan_gc
+set block_masters {ginan_slice}
+source [file join [file dirname [info script]] .. common.tcl]
+
+# Floorplan
+# The core holds every level's cells, spares, taps and SRAMs at the starting
+# utilization, counted flat (plan, section Floorplan).
+set core_utilization 0.62
+set aspect_ratio 1.25
+set core_margin 1.08
+set macro_halo 1.0
+set slice_halo 0.54
+set heap_channel 8.0
+set bus_column_width 6.0
+set bus_stages {*u_pass_bus.wbus_stage* *u_pass_bus.wbus_out*}
+set slice_columns 4
+
+# Power grid: rails and M5 straps where the top has rows, M6 and M7 straps
+# over everything, M7 as the block's supply pins
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_layers [dict create \
+  M5 {0.12 0.072 5.4 0.3} \
+  M6 {0.288 0.096 5.4 0.513} \
+  M7 {0.544 0.128 10.8 2.0}]
+set m7_cut_pitch {0.08 0.08}
+set macro_strap_width 0.216
+set macro_strap_pitch 2.7
+set macro_strap_offset 1.0
+
+# Scan: 32 chains at the ports, three through each slice, then the top's own
+# core chains and the pclk chain last
+set scan_chains 32
+set slice_chains 3
+set partition_chains {}
+for {set slice 0} {$slice < 8} {incr slice} {
+  for {set chain 0} {$chain < $slice_chains} {incr chain} {
+    lappend partition_chains [list [llength $partition_chains] "g_slice\[$slice\].u_slice" $chain]
+  }
+}
+
+# Placement
+set place_density 0.65
+set spare_anchors {*u_copy_issue*credit* *u_register_file*sticky*}
+set port_pull_depth 1.0
+set port_register_exempt {clk pclk scan_en scan_in* scan_out* wbus_*}
+
+# Clock tree
+set clock_cluster_size 12
+set clock_cluster_diameter 20
+set clock_max_skew 25
+set setup_margin 15
+set hold_margin 12
+set clock_ports {clk pclk}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_layer M7
+set routing_adjustment 0.25
+set slew_margin 15
+set eco_setup_margin 12
+set eco_hold_margin 6
+set eco_route_rounds 3
+set pass_bus_layer M6
+set pass_bus_span 10.0

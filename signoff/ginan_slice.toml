@@ -1,0 +1,64 @@
+# Ginan-GC lane slice sign-off configuration
+include = "signoff/ginan_slice.limits.toml"
+design = "designs/ginan_slice.json"
+
+# Build folder and layout stage judged, the last one that the flow reaches
+[vars]
+build = "build/ginan_slice"
+stage = "eco"
+
+[files]
+synth = "$build/synth/ginan_slice.v"
+def = "$build/$stage/ginan_slice.def"
+gds = "$build/$stage/ginan_slice.gds"
+
+# SRAM macros, with the behavioural models that also serve the testbench
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ginan_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ginan_slice_shift.sdc"]
+
+# Port budgets
+# Every port meets a register at its pin, so the top's wire gets 70% of the
+# core period and the slice keeps the rest.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.583]
+output_ns = [0.0, 0.583]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Every port in shift mode gets 4 ns of the 10 ns period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Scan chains are swapped in and stitched during layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and the three chains are stitched by location after placement"
+
+# Static drop runs on the functional workload of the top's testbench
+[power]
+mode = "func"
