@@ -184,7 +184,7 @@ takes beats of one ID in order and beats of different IDs in any interleaving.
 
 A response other than OKAY on ``axi_rresp`` sets sticky status bit 8, and the beat is used as returned.
 ``axi_rready`` is low while the engine is in reset and may be low at other times. The engine keeps at
-most two reverse-map beats in flight for each lane.
+most four reverse-map beats in flight for each lane.
 
 Operation
 ---------

@@ -168,7 +168,9 @@ while fewer than ``depth - 6`` slots are counted. Six slots stay free for host u
 ``host slot`` flop drives the slice pin itself and reaches the ``hup_ready`` register in the next
 cycle, and an update accepted while ``hup_ready`` is still high reaches A four cycles after its
 handshake. Host updates can therefore arrive at A for five cycles after ``host slot`` falls, and one
-more may already be at A. The buffer has eight entries. With a two-entry buffer and no
+more may already be at A. The buffer has ten entries, so four slots serve lane and fill
+operations. With eight entries the two lane slots held a bank to about one lane operation in three
+cycles, which limited the workload run (``runs/throughput.rst``). With a two-entry buffer and no
 admission rule, eight host updates in a row to one bank overflow it, which the bank-pipeline model
 shows.
 

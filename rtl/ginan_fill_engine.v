@@ -2,7 +2,8 @@
 
 module ginan_fill_engine #(
   parameter LANES     = 8,
-  parameter MAP_DEPTH = 32
+  parameter MAP_DEPTH = 32,
+  parameter BEATS     = 4
 ) (
   input  wire                 clk,
   input  wire                 rst,
@@ -93,6 +94,7 @@ module ginan_fill_engine #(
   localparam MAP_WIDTH  = 4 + 29;
   localparam MAP_COUNT  = $clog2(MAP_DEPTH + 1);
   localparam REQUESTERS = LANES + 2;
+  localparam BEAT_COUNT = $clog2(BEATS + 1);
 
   genvar g;
 
@@ -359,13 +361,13 @@ module ginan_fill_engine #(
       reg [21:0] block;
       reg [1:0]  index;
       reg [4:0]  beat;
-      reg [1:0]  in_flight;
+      reg [BEAT_COUNT-1:0] in_flight;
       reg [2:0]  spacing;
 
       wire taken    = window_granted[g];
       wire received = rm_free[g];
 
-      assign window_request[g]        = active && in_flight != 2'd2 && spacing == 3'd0;
+      assign window_request[g]        = active && in_flight != BEATS && spacing == 3'd0;
       assign window_active[g]         = active;
       assign window_block[g*22 +: 22] = block;
       assign window_index[g*2 +: 2]   = index;
@@ -384,7 +386,7 @@ module ginan_fill_engine #(
       always @(posedge clk) begin
         if (rst) begin
           active    <= 1'b0;
-          in_flight <= 2'd0;
+          in_flight <= {BEAT_COUNT{1'b0}};
           spacing   <= 3'd0;
         end else begin
           if (win_valid[g] && !active)
@@ -393,9 +395,9 @@ module ginan_fill_engine #(
             active <= 1'b0;
 
           if (taken && !received)
-            in_flight <= in_flight + 2'd1;
+            in_flight <= in_flight + 1'b1;
           else if (received && !taken)
-            in_flight <= in_flight - 2'd1;
+            in_flight <= in_flight - 1'b1;
 
           if (taken)
             spacing <= 3'd7;

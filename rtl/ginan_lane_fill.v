@@ -1,6 +1,8 @@
 // Lane window fill
 
-module ginan_lane_fill (
+module ginan_lane_fill #(
+  parameter BEATS = 4
+) (
   input  wire         clk,
   input  wire         rst,
   input  wire [3:0]   lane_number,
@@ -63,6 +65,8 @@ module ginan_lane_fill (
   localparam [1:0] REQUEST = 2'd1;
   localparam [1:0] FILL    = 2'd2;
 
+  localparam ENTRY_BITS = $clog2(BEATS);
+
   reg [1:0]  state;
   reg        more_windows;
   reg [27:0] window_count;
@@ -80,18 +84,19 @@ module ginan_lane_fill (
   reg [21:0] fill_block;
   reg [1:0]  fill_window;
 
-  // Beat buffer
-  reg [255:0] entry_data [0:1];
-  reg [7:0]   entry_bits [0:1];
-  reg [1:0]   entry_full;
-  reg [1:0]   entry_bits_ready;
-  reg         head;
-  reg         tail;
+  // Beat buffer, one entry for each beat the fill engine may have in flight
+  reg [255:0]          entry_data [0:BEATS-1];
+  reg [7:0]            entry_bits [0:BEATS-1];
+  reg [BEATS-1:0]      entry_full;
+  reg [BEATS-1:0]      entry_bits_ready;
+  reg [ENTRY_BITS-1:0] head;
+  reg [ENTRY_BITS-1:0] tail;
 
   // Valid-bit fetch in flight
-  reg         fetch_pending;
-  reg         fetch_entry;
-  reg [4:0]   fetch_beat;
+  reg                  fetch_pending;
+  reg [ENTRY_BITS-1:0] fetch_entry;
+  reg [4:0]            fetch_beat;
+  reg [ENTRY_BITS-1:0] bits_next;
 
   wire reserve_full;
   wire reserve_empty;
@@ -117,15 +122,15 @@ module ginan_lane_fill (
 
   assign rm_ready = !entry_full[tail];
 
-  // Pick the oldest entry still missing its valid bits
-  wire head_needs_bits = entry_full[head] && !entry_bits_ready[head];
-  wire next_needs_bits = entry_full[!head] && !entry_bits_ready[!head];
+  // Fetch valid bits in arrival order
+  // Entries fill in order and each fetch takes the next one, so a pointer
+  // that follows the tail finds the oldest entry still missing its bits.
+  wire [ENTRY_BITS-1:0] bits_ahead = bits_next - head;
 
-  assign bits_read = !fetch_pending && (head_needs_bits || next_needs_bits);
+  assign bits_read = !fetch_pending && entry_full[bits_next] && !entry_bits_ready[bits_next];
   assign bits_addr = {fill_slot, fill_window};
 
-  wire       fetch_entry_pick = head_needs_bits ? head : !head;
-  wire [4:0] fetch_beat_pick  = head_needs_bits ? beat_index[4:0] : beat_index[4:0] + 5'd1;
+  wire [4:0] fetch_beat_pick = beat_index[4:0] + {{(5-ENTRY_BITS){1'b0}}, bits_ahead};
 
   // Drain the head beat one word a cycle
   wire [255:0] head_data = entry_data[head];
@@ -252,21 +257,24 @@ module ginan_lane_fill (
   // Beat buffer occupancy
   always @(posedge clk) begin
     if (rst) begin
-      entry_full       <= 2'b00;
-      entry_bits_ready <= 2'b00;
-      head             <= 1'b0;
-      tail             <= 1'b0;
+      entry_full       <= {BEATS{1'b0}};
+      entry_bits_ready <= {BEATS{1'b0}};
+      head             <= {ENTRY_BITS{1'b0}};
+      tail             <= {ENTRY_BITS{1'b0}};
+      bits_next        <= {ENTRY_BITS{1'b0}};
       fetch_pending    <= 1'b0;
     end else begin
       if (beat_accept) begin
         entry_full[tail]       <= 1'b1;
         entry_bits_ready[tail] <= 1'b0;
-        tail                   <= !tail;
+        tail                   <= tail + 1'b1;
       end
       if (beat_done) begin
         entry_full[head] <= 1'b0;
-        head             <= !head;
+        head             <= head + 1'b1;
       end
+      if (bits_read && bits_grant)
+        bits_next <= bits_next + 1'b1;
       if (fetch_pending)
         entry_bits_ready[fetch_entry] <= 1'b1;
       fetch_pending <= bits_read && bits_grant;
@@ -279,7 +287,7 @@ module ginan_lane_fill (
     if (fetch_pending)
       entry_bits[fetch_entry] <= bitmap_rdata[8*fetch_beat +: 8];
     if (bits_read && bits_grant) begin
-      fetch_entry <= fetch_entry_pick;
+      fetch_entry <= bits_next;
       fetch_beat  <= fetch_beat_pick;
     end
   end

@@ -1,7 +1,7 @@
 // Map cache bank
 
 module ginan_map_bank #(
-  parameter BUFFER_DEPTH = 8
+  parameter BUFFER_DEPTH = 10
 ) (
   input  wire        clk,
   input  wire        rst,
