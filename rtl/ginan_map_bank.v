@@ -102,6 +102,8 @@ module ginan_map_bank #(
   reg  [13:0]          c_id;
   reg  [56:0]          c_read_entry;
   reg                  c_read_error;
+  reg                  c_read_single;
+  reg                  c_read_double;
   reg                  c_forward_w;
   reg  [56:0]          c_buffer_entry;
   reg                  c_forward_buffer_any;
@@ -291,6 +293,8 @@ module ginan_map_bank #(
     c_id                 <= d_id;
     c_read_entry         <= d_entry;
     c_read_error         <= d_error;
+    c_read_single        <= !drain_hit && single_error;
+    c_read_double        <= !drain_hit && double_error;
     c_forward_w          <= (c_index == d_index);
     c_buffer_entry       <= buffer_entry_next;
     c_forward_buffer_any <= buffer_match;
@@ -498,13 +502,18 @@ module ginan_map_bank #(
   end
 
   // Report read errors
+  // Count an error only where C used the word read, because a read that a
+  // newer write in W or the buffer replaces will see that write overwrite the
+  // bad word, and a later read of the same index would count it again.
+  wire read_used = !use_w && !c_forward_buffer_any;
+
   always @(posedge clk) begin
     if (rst) begin
       corrected_event_port_q     <= 1'b0;
       uncorrectable_event_port_q <= 1'b0;
     end else begin
-      corrected_event_port_q     <= d_valid && single_error;
-      uncorrectable_event_port_q <= d_valid && double_error;
+      corrected_event_port_q     <= c_valid && c_read_single && read_used;
+      uncorrectable_event_port_q <= c_valid && c_read_double && read_used;
     end
   end
 

@@ -463,6 +463,19 @@ module ginan_gc_tb;
     end
   endtask
 
+  // Insert candidates in the given order and predict the extraction order
+  task automatic insert_in_order(bit [63:0] entries[$]);
+    bit [63:0] ranked[$];
+    ranked = entries;
+    sort_candidates(ranked);
+    foreach (ranked[i]) begin
+      expected_order.push_back(ranked[i][9:0]);
+    end
+    foreach (entries[i]) begin
+      insert(entries[i]);
+    end
+  endtask
+
   // Pop one deferred entry if there is one
   task automatic pop_deferred(output int entries);
     bit [31:0] status;
@@ -666,6 +679,188 @@ module ginan_gc_tb;
     check_epoch();
   endtask
 
+  // Bank collisions: a host update swept around the lookup (kinds 0 to 2) and the commit (kinds 1
+  // and 2) of a directed page. Kind 0 writes the page's own entry, kind 1 a valid entry at another
+  // index of the bank, kind 2 the page's index with another tag.
+  localparam int COLLISION_LOOKUPS = 32;
+  localparam int COLLISION_CASES = 48;
+  bit [31:0] collision_page[COLLISION_CASES];
+  bit [31:0] collision_lpa[COLLISION_CASES];
+  bit [31:0] collision_update[COLLISION_CASES];
+  bit [31:0] collision_value[COLLISION_CASES];
+  int collision_kind[COLLISION_CASES];
+  int collision_offset[COLLISION_CASES];
+  bit collision_sent[COLLISION_CASES];
+  bit collision_released[COLLISION_CASES];
+
+  function automatic bit [31:0] other_index_lpa(bit [31:0] lpa);
+    bit [31:0] other;
+    for (int d = 1; d < 256; d++) begin
+      other = {lpa[31:8], lpa[7:0] ^ 8'(d)};
+      if (bank_of(other) == bank_of(lpa)) begin
+        return other;
+      end
+    end
+    return lpa;
+  endfunction
+
+  // Describe the pages, the held lines and commands, and the updates of every case
+  task automatic collision_setup(bit [9:0] first_victim, bit [9:0] second_victim);
+    bit at_commit;
+    int n;
+    int index;
+    int page;
+    bit [31:0] lpa;
+    for (int i = 0; i < COLLISION_CASES; i++) begin
+      at_commit = i >= COLLISION_LOOKUPS;
+      n = at_commit ? i - COLLISION_LOOKUPS : i;
+      index = 48 + n % 16;
+      page = at_commit ? 600 + 2 * n : 20 + 256 * (n / 16) + 2 * (n % 16);
+      collision_kind[i] = (!at_commit && n < 16) ? 0 : 1 + n % 2;
+      collision_offset[i] = at_commit ? n / 2 - 4 : (n < 16 ? 3 * n - 6 : 6 * ((n - 16) / 2) - 6);
+      collision_sent[i] = 0;
+      collision_released[i] = 0;
+      lpa = directed_lpa();
+      collision_lpa[i] = lpa;
+      case (collision_kind[i])
+        0: begin
+          // A copy looked up before the update lands must be cancelled, else the page is dropped
+          collision_page[i] = add_page(first_victim, index, page, lpa, (1 << OUT_DROPPED) | (1 << OUT_CANCEL), 1);
+          collision_update[i] = lpa;
+          collision_value[i] = add_page(second_victim, index, page, lpa, 1 << OUT_SWAP, 0);
+        end
+        1: begin
+          collision_page[i] = add_page(first_victim, index, page, lpa, 1 << OUT_SWAP, 1);
+          collision_update[i] = other_index_lpa(lpa);
+          void'(add_page(first_victim, index, page + 1, collision_update[i], 0, 1));
+          collision_value[i] = add_page(second_victim, index, page + 1, collision_update[i], 1 << OUT_SWAP, 0);
+        end
+        default: begin
+          collision_page[i] = add_page(first_victim, index, page, lpa, 1 << OUT_SWAP, 1);
+          collision_update[i] = lpa ^ 32'h0100_0000;
+          collision_value[i] = {HOST_SALT, 26'(i)};
+        end
+      endcase
+      if (at_commit || collision_kind[i] == 0) begin
+        u_backend.hold_page.push_back(collision_page[i]);
+      end
+      if (!at_commit) begin
+        u_dram.hold_line.push_back(lpa[31:3]);
+      end
+    end
+  endtask
+
+  // Send one case's host update around the release of its map line
+  task automatic collision_at_lookup(int i);
+    bit [28:0] line;
+    line = collision_lpa[i][31:3];
+    while (!u_dram.line_waiting(line)) begin
+      @(posedge clk);
+    end
+    if (collision_offset[i] <= 0) begin
+      u_host.push(collision_update[i], collision_value[i]);
+      wait_cycles(-collision_offset[i]);
+      u_dram.release_line(line);
+    end else begin
+      u_dram.release_line(line);
+      wait_cycles(collision_offset[i]);
+      u_host.push(collision_update[i], collision_value[i]);
+    end
+    collision_sent[i] = 1;
+    $display("collision: kind %0d, host update %0d cycles after map line %08h at cycle %0d", collision_kind[i],
+             collision_offset[i], {line, 3'b0}, cycle);
+  endtask
+
+  // Release held commands: lookup cases once their update has been taken for 8 cycles, commit cases
+  // around their own host update
+  task automatic collision_commits();
+    bit [31:0] update;
+    while (finished.size() == 0) begin
+      for (int i = 0; i < COLLISION_CASES; i++) begin
+        if (collision_released[i] || !u_backend.is_held(collision_page[i])) begin
+          continue;
+        end
+        update = collision_update[i];
+        if (i < COLLISION_LOOKUPS) begin
+          if (collision_sent[i] && host_first_cycle.exists(update) && cycle >= host_first_cycle[update] + 8) begin
+            u_backend.release_page(collision_page[i], 0);
+            collision_released[i] = 1;
+          end
+        end else begin
+          $display("collision: kind %0d, host update %0d cycles after the completion of page %08h",
+                   collision_kind[i], collision_offset[i], collision_page[i]);
+          if (collision_offset[i] <= 0) begin
+            u_host.push(update, collision_value[i]);
+            wait_cycles(-collision_offset[i]);
+            u_backend.release_page(collision_page[i], 0);
+          end else begin
+            u_backend.release_page(collision_page[i], 0);
+            wait_cycles(collision_offset[i]);
+            u_host.push(update, collision_value[i]);
+          end
+          collision_sent[i] = 1;
+          collision_released[i] = 1;
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Report how the lookup sweep fell, and require it to straddle the lookup
+  task automatic collision_report();
+    int copied;
+    string text;
+    copied = 0;
+    text = "";
+    for (int i = 0; i < 16; i++) begin
+      text = {text, copy_count.exists(collision_page[i]) ? " C" : " D"};
+      copied += copy_count.exists(collision_page[i]);
+      if (!collision_sent[i] || !collision_released[i] && copy_count.exists(collision_page[i])) begin
+        bench_error($sformatf("collision case %0d never ran", i));
+      end
+    end
+    $display("collision: same entry, offsets -6 to 39 by 3, copied (C) or dropped (D):%s", text);
+    if (copied == 0 || copied == 16) begin
+      bench_error("the lookup sweep does not straddle the lookup; move its offsets");
+    end
+    for (int i = 16; i < COLLISION_CASES; i++) begin
+      if (!collision_sent[i]) begin
+        bench_error($sformatf("collision case %0d never ran", i));
+      end
+    end
+  endtask
+
+  // Hold copies until every lane has all 16 tracker slots out, then release them
+  task automatic check_tracker_slots(bit [31:0] pages[$]);
+    int per_lane[16];
+    bit full;
+    longint unsigned deadline;
+    deadline = cycle + 40000;
+    do begin
+      wait_cycles(16);
+      foreach (per_lane[l]) begin
+        per_lane[l] = 0;
+      end
+      foreach (u_backend.held[i]) begin
+        per_lane[u_backend.held[i].tag[7:4]]++;
+      end
+      full = 1;
+      for (int l = 0; l < lane_count; l++) begin
+        full &= per_lane[l] == 16;
+      end
+    end while (!full && cycle < deadline);
+    for (int l = 0; l < lane_count; l++) begin
+      if (per_lane[l] != 16) begin
+        bench_error($sformatf("lane %0d holds %0d commands, expected all 16 tracker slots", l, per_lane[l]));
+      end
+    end
+    $display("race: every lane holds 16 commands at cycle %0d", cycle);
+    u_backend.hold_page.delete();
+    while (u_backend.held.size() > 0) begin
+      u_backend.release_page(u_backend.held[0].first, 0);
+    end
+  endtask
+
   // Requests that meet on one map entry
   task automatic test_race();
     bit [9:0] first_victim;
@@ -688,6 +883,7 @@ module ginan_gc_tb;
     bit sweep_done[16];
     bit twin_updated;
     bit twin_released;
+    bit [31:0] slot_pages[$];
     int handled;
     int offset;
     longint unsigned done_cycle;
@@ -739,9 +935,18 @@ module ginan_gc_tb;
     u_backend.hold_page.push_back(forward_page);
     forward_done = 0;
 
+    collision_setup(first_victim, second_victim);
+    for (int i = 0; i < COLLISION_LOOKUPS; i++) begin
+      fork
+        automatic int case_index = i;
+        collision_at_lookup(case_index);
+      join_none
+    end
+
     insert_victims('{candidate(first_victim, 100, 100, 100)});
     u_apb.write_ok(ADDR_CTRL, 32'h1);
     fork
+      collision_commits();
       begin
         handled = 0;
         while (handled < 18) begin
@@ -800,65 +1005,179 @@ module ginan_gc_tb;
       serve_until_done(1, 100000, done_cycle);
     join
     settle();
+    collision_report();
 
-    // Send the uncached update, then run the victim that reads every result back
+    // Send the uncached update, then run the victim that reads every result back, with enough held
+    // copies in every lane to need all of its tracker slots
+    for (int l = 0; l < lane_count; l++) begin
+      for (int i = 0; i < 34; i++) begin
+        slot_pages.push_back(plain_page(second_victim, l, 400 + 3 * i));
+        u_backend.hold_page.push_back(slot_pages[slot_pages.size() - 1]);
+      end
+    end
     u_host.push(lonely_lpa ^ 32'h2000, {HOST_SALT, 26'h1234});
     wait_cycles(50);
-    run_one(second_victim, 100000);
+    fork
+      run_one(second_victim, 100000);
+      check_tracker_slots(slot_pages);
+    join
     check_epoch();
   endtask
 
-  // A single-bit error at each of the 64 stored bits, corrected by the commit that reads it. Every
-  // page has a block of its own, so that each command carries one page and is released alone.
-  task automatic sweep_single_errors();
-    bit [9:0] superblock;
-    bit [31:0] pages[64];
-    bit [31:0] lpas[64];
-    bit [31:0] control;
-    bit [31:0] corrected;
-    bit done[64];
-    int remaining;
-    int polls;
-    longint unsigned done_cycle;
-    superblock = fresh_superblock();
-    for (int position = 0; position < 64; position++) begin
-      lpas[position] = directed_lpa();
-      pages[position] = add_page(superblock, position, 100 + 13 * position, lpas[position], 1 << OUT_SWAP, 1);
-      u_backend.hold_page.push_back(pages[position]);
-      done[position] = 0;
-    end
-    insert_victims('{candidate(superblock, 100, 100, 100)});
-    remaining = 64;
-    while (remaining > 0 && cycle < watchdog_limit()) begin
-      @(posedge clk);
-      for (int position = 0; position < 64; position++) begin
-        if (done[position] || !u_backend.is_held(pages[position])) begin
-          continue;
-        end
-
-        // Rewrite the entry with its own victim page, one bit inverted
-        u_apb.write_ok(ADDR_INJECT_ADDR, {19'b0, bank_of(lpas[position])[4:0], lpas[position][7:0]});
-        u_apb.write_ok(ADDR_INJECT_CTRL, {18'b0, 1'b0, 6'b0, 6'(position), 1'b1});
-        u_host.push(lpas[position], pages[position]);
-        polls = 0;
-        do begin
-          u_apb.read_ok(ADDR_INJECT_CTRL, control);
-          polls++;
-        end while (control[0] && polls < 20);
-        if (control[0]) begin
-          bench_error($sformatf("INJECT_CTRL.arm still set after the host update of LPA %08h", lpas[position]));
-        end
-
-        // Let the commit read and correct it
-        u_backend.release_page(pages[position], 0);
-        expected_corrected++;
-        done[position] = 1;
-        remaining--;
+  // Entry of one bank and index in the single-bit sweep. Each LPA has a map line of its own, because
+  // a fill word of a shared line could read and correct the entry before its commit does.
+  function automatic bit [31:0] sweep_entry_lpa(int bank, int index);
+    bit [31:0] lpa;
+    for (int upper = 0; upper < 256; upper++) begin
+      lpa = {8'hE7, 8'(index), 8'(upper), 8'(index)};
+      if (bank_of(lpa) == bank) begin
+        return lpa;
       end
     end
-    serve_until_done(finished.size() + 1, 60000, done_cycle);
+    return lpa;
+  endfunction
+
+  // Store one page's entry again with its own victim page and one bit inverted
+  task automatic inject_single(bit [31:0] page, bit [31:0] lpa, int position, ref bit [12:0] armed_address);
+    bit [12:0] address;
+    address = {bank_of(lpa)[4:0], lpa[7:0]};
+    if (address != armed_address) begin
+      u_apb.write_ok(ADDR_INJECT_ADDR, {19'b0, address});
+      armed_address = address;
+    end
+    u_apb.write_ok(ADDR_INJECT_CTRL, {18'b0, 1'b0, 6'b0, 6'(position), 1'b1});
+    u_host.push(lpa, page);
+    expected_corrected++;
+  endtask
+
+  // Release a held command once its host updates have been taken and stored
+  task automatic release_after_updates(bit [31:0] page);
+    while (u_host.waiting.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    u_backend.release_page(page, 0);
+  endtask
+
+  // A single-bit error at each of the 64 stored bits in every bank, so that every syndrome occurs in
+  // every decoder. The commit that reads the entry must correct it and still swap.
+  task automatic sweep_single_errors();
+    int banks;
+    bit [9:0] superblock;
+    bit [31:0] lpa;
+    bit [31:0] page;
+    bit [31:0] first;
+    bit [31:0] second;
+    bit two;
+    bit found;
+    int idle;
+    int entries;
+    bit taken[bit [31:0]];
+    bit [31:0] sweep_lpas[$];
+    bit [31:0] lpa_of_sweep[bit [31:0]];
+    int position_of[bit [31:0]];
+    bit [12:0] armed_address;
+    bit [31:0] corrected;
+    bit [31:0] corrected_before;
+    bit [31:0] uncorrectable_before;
+    int remaining;
+    longint unsigned done_cycle;
+    banks = 2 * lane_count;
+    superblock = fresh_superblock();
+    for (int bank = 0; bank < banks; bank++) begin
+      for (int position = 0; position < 64; position++) begin
+        lpa = sweep_entry_lpa(bank, position);
+        page = add_page(superblock, position, 64 * bank + 5, lpa, 1 << OUT_SWAP, 1);
+        lpa_of_sweep[page] = lpa;
+        position_of[page] = position;
+        sweep_lpas.push_back(lpa);
+        u_backend.hold_page.push_back(page);
+      end
+    end
+    armed_address = '1;
+    idle = 0;
+    insert_victims('{candidate(superblock, 100, 100, 100)});
+    remaining = banks * 64;
+
+    // Take the held commands in order, one or two pages each
+    while (remaining > 0 && cycle < watchdog_limit()) begin
+      found = 0;
+      foreach (u_backend.held[i]) begin
+        if (!taken.exists(u_backend.held[i].first)) begin
+          first = u_backend.held[i].first;
+          second = u_backend.held[i].second;
+          two = u_backend.held[i].two;
+          found = 1;
+          break;
+        end
+      end
+      // Drain the deferred queue when no command comes, because a lane waits while it is full
+      if (!found) begin
+        @(posedge clk);
+        idle++;
+        if (idle % 1000 == 0) begin
+          do begin
+            pop_deferred(entries);
+          end while (entries > 0);
+        end
+        continue;
+      end
+      idle = 0;
+      taken[first] = 1;
+      inject_single(first, lpa_of_sweep[first], position_of[first], armed_address);
+      remaining--;
+      if (two) begin
+        inject_single(second, lpa_of_sweep[second], position_of[second], armed_address);
+        remaining--;
+      end
+      fork
+        automatic bit [31:0] held_page = first;
+        release_after_updates(held_page);
+      join_none
+      if (remaining % 128 == 0) begin
+        $display("ecc: %0d of %0d single-bit errors injected at cycle %0d", banks * 64 - remaining, banks * 64, cycle);
+      end
+    end
+    serve_until_done(finished.size() + 1, 200000, done_cycle);
+    u_apb.expect_read(ADDR_INJECT_CTRL, 32'h0, 32'h1, "INJECT_CTRL.arm after the sweep");
+    u_apb.expect_read(ADDR_CORRECTED, expected_corrected, '1, "CORRECTED after the single-bit sweep");
+    u_apb.expect_read(ADDR_UNCORRECTABLE, expected_uncorrectable, '1, "UNCORRECTABLE after the single-bit sweep");
+    u_apb.expect_read(ADDR_STATUS, {expected_sticky[8:6], 6'b0}, 32'h1C0, "STATUS sticky bits after the single-bit sweep");
+
+    // Update every swept entry twice in a row, so that the second update takes the first from the
+    // bank pipeline. The corrected entries were written back clean, and nothing was injected, so the
+    // counters must not move.
+    u_apb.read_ok(ADDR_CORRECTED, corrected_before);
+    u_apb.read_ok(ADDR_UNCORRECTABLE, uncorrectable_before);
+    foreach (sweep_lpas[i]) begin
+      u_host.push(sweep_lpas[i], {HOST_SALT, 26'(2 * i)});
+      u_host.push(sweep_lpas[i], {HOST_SALT, 26'(2 * i + 1)});
+      if (i % 64 == 63) begin
+        while (u_host.waiting.size() > 0) begin
+          @(posedge clk);
+        end
+      end
+    end
+    wait_cycles(50);
+
+    // Read every entry once more, one bank after another, so that a bad stored word is seen
+    for (int index = 0; index < 64; index++) begin
+      for (int bank = 0; bank < banks; bank++) begin
+        u_host.push(sweep_lpas[64 * bank + index], {HOST_SALT, 26'(4096 + 64 * bank + index)});
+      end
+    end
+    while (u_host.waiting.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(50);
     u_apb.read_ok(ADDR_CORRECTED, corrected);
-    $display("ecc: single-bit sweep of 64 positions done at cycle %0d, CORRECTED %0d", cycle, corrected);
+    if (corrected != corrected_before) begin
+      bench_error($sformatf("CORRECTED moved from %0d to %0d over %0d forwarded host updates with no error",
+                            corrected_before, corrected, 2 * sweep_lpas.size()));
+    end
+    u_apb.expect_read(ADDR_UNCORRECTABLE, uncorrectable_before, '1, "UNCORRECTABLE after forwarded host updates");
+    $display("ecc: %0d single-bit errors in %0d banks corrected by cycle %0d, CORRECTED %0d", banks * 64, banks,
+             cycle, corrected);
   endtask
 
   // Error injection in every field, on the lookup and on the commit
@@ -874,11 +1193,14 @@ module ginan_gc_tb;
     longint unsigned done_cycle;
     sparse = 1;
     watchdog_cycles = 650000;
+    // Keep DRAM reads short, because each case runs a whole victim
     if (!$test$plusargs("latency_max=")) begin
-      u_dram.latency_max = 40;
+      u_dram.latency_min = 4;
+      u_dram.latency_max = 12;
     end
     bring_up();
     u_apb.write_ok(ADDR_CTRL, 32'h1);
+    sweep_single_errors();
     for (int c = 0; c < 10; c++) begin
       is_double = bit_b[c] != 0;
       on_commit = c >= 8;
@@ -928,7 +1250,6 @@ module ginan_gc_tb;
       u_apb.expect_read(ADDR_UNCORRECTABLE, expected_uncorrectable, '1, "UNCORRECTABLE");
       u_apb.expect_read(ADDR_STATUS, {expected_sticky[8:6], 6'b0}, 32'h1C0, "STATUS sticky bits");
     end
-    sweep_single_errors();
     check_epoch();
 
     // Clear the sticky bits
@@ -1353,7 +1674,58 @@ module ginan_gc_tb;
       end
     end
     $display("apb: best two of %0d heaps taken in rank order by cycle %0d", heap_rounds, cycle);
+
+    // Heaps of 21 inserted in rank order down the tree, so that each candidate stays where it was
+    // inserted. The best child of the root moves to each of the four places in turn, and in the last
+    // round it ties with the first child and wins on its lower superblock number.
+    for (int best = 0; best < 4; best++) begin
+      core_reset();
+      after_core_reset();
+      wait_init();
+      program_bases();
+      entries.delete();
+      for (int node = 0; node < 21; node++) begin
+        entries.push_back(tree_candidate(best, node));
+      end
+      insert_in_order(entries);
+      u_apb.write_ok(ADDR_CTRL, 32'h1);
+      while (victims_read < 2 && cycle < watchdog_limit() - 20000) begin
+        wait_cycles(1);
+      end
+      if (victims_read < 2) begin
+        bench_error($sformatf("only %0d victims taken from a heap of 21 with the best child at %0d", victims_read,
+                              best));
+      end
+      $display("apb: heap of 21 with the best child of the root at place %0d, superblock %0d taken second", best,
+               expected_order[1]);
+    end
   endtask
+
+  // One node of a heap of 21 whose best child of the root is at the given place
+  function automatic bit [63:0] tree_candidate(int best, int node);
+    bit [9:0] superblock;
+    int place;
+    int distance;
+    int ratio;
+    superblock = 10'(200 + 32 * best + (best == 3 ? 20 - node : node));
+    if (node == 0) begin
+      return candidate(superblock, 60000, 100, 100);
+    end
+    if (node <= 4) begin
+      place = node - 1;
+      distance = (place - best + 4) % 4;
+      if (best == 3 && place == 0) begin
+        distance = 0;
+      end
+      ratio = 1 + place % 2;
+      return candidate(superblock, (40000 - 3000 * distance) / ratio, 1000 + 111 * place,
+                       ratio * (1000 + 111 * place));
+    end
+    place = (node - 5) % 4;
+    distance = (place - best - (node - 5) / 4 - 1 + 8) % 4;
+    return candidate(superblock, 20000 - 2000 * distance - 100 * ((node - 5) / 4), 500 + 13 * place,
+                     500 + 13 * place);
+  endfunction
 
   initial begin
     #0.5;

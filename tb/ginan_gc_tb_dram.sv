@@ -22,6 +22,8 @@ module ginan_gc_tb_dram (
     bit last;
     bit [1:0] resp;
     longint unsigned due;
+    bit [28:0] line;
+    bit held;
   } beat_t;
 
   // Settings driven by the test
@@ -30,6 +32,7 @@ module ginan_gc_tb_dram (
   int gap_percent;
   int arready_percent;
   int error_beats;
+  bit [28:0] hold_line[$];
 
   // Statistics
   longint unsigned first_request_cycle;
@@ -86,6 +89,30 @@ module ginan_gc_tb_dram (
     return text;
   endfunction
 
+  // Map-line beat that waits at the head of its ID for the test to release it
+  function automatic bit line_waiting(bit [28:0] line);
+    return pending[13].size() > 0 && pending[13][0].held && pending[13][0].line == line;
+  endfunction
+
+  function automatic void release_line(bit [28:0] line);
+    for (int i = 0; i < pending[13].size(); i++) begin
+      if (pending[13][i].held && pending[13][i].line == line) begin
+        pending[13][i].held = 0;
+        pending[13][i].due = cycle;
+      end
+    end
+  endfunction
+
+  function automatic bit take_hold(bit [28:0] line);
+    foreach (hold_line[i]) begin
+      if (hold_line[i] == line) begin
+        hold_line.delete(i);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // Check one read request and queue its beats
   task automatic accept_request(bit [3:0] id, bit [39:0] address, bit [7:0] length);
     int beats;
@@ -95,7 +122,9 @@ module ginan_gc_tb_dram (
     bit [9:0] superblock;
     bit [21:0] block;
     bit error_beat;
+    bit held;
     beats = int'(length) + 1;
+    held = 0;
     if (requests == 0) begin
       first_request_cycle = cycle;
     end
@@ -145,6 +174,7 @@ module ginan_gc_tb_dram (
             bench_error($sformatf("map-line read at %010h length %0d", address, length));
           end
           data = maptable_beat(offset[33:5]);
+          held = take_hold(offset[33:5]);
           line_reads[offset[33:5]] = line_reads.exists(offset[33:5]) ? line_reads[offset[33:5]] + 1 : 1;
         end
         default: begin
@@ -164,7 +194,7 @@ module ginan_gc_tb_dram (
         end
       endcase
       pending[id].push_back('{id: id, data: data, last: k == beats - 1, resp: error_beat ? 2'b10 : 2'b00,
-                              due: due + longint'(k)});
+                              due: due + longint'(k), line: offset[33:5], held: held});
     end
   endtask
 
@@ -208,7 +238,7 @@ module ginan_gc_tb_dram (
       if (!axi_rvalid || axi_rready) begin
         choices = {};
         for (int i = 0; i < 16; i++) begin
-          if (pending[i].size() > 0 && pending[i][0].due <= cycle) begin
+          if (pending[i].size() > 0 && pending[i][0].due <= cycle && !pending[i][0].held) begin
             choices.push_back(i);
           end
         end

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bus stage and host-update latency checks on broken RTL
+# Bench checks on broken RTL
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -81,6 +81,65 @@ if broken_copy host_late ginan_host_ingress.v "      select_valid <= ingress_val
     "$out/host_late/obj/bench" +seed=1 > "$out/host_late/run.log" 2>&1
     expect_message host_late "$out/host_late/run.log" "host update reached R after"
   fi
+else
+  failed=1
+fi
+
+# Build the top-level testbench on a broken copy and run one bench run that must fail on a message
+top_case() {
+  local name=$1 run=$2 message=$3
+  mapfile -t rtl_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))")
+  mapfile -t bench_files < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))")
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module ginan_gc_tb -Mdir "$out/$name/obj" -o bench \
+    rtl/models/*.v "${rtl_files[@]/#rtl\//$out/$name/rtl/}" "${bench_files[@]}" \
+    > "$out/$name/build.log" 2>&1
+  if [ $? -ne 0 ]; then
+    tail -5 "$out/$name/build.log"
+    echo "test: $name did not build"
+    failed=1
+    return
+  fi
+  "$out/$name/obj/bench" "+test=$run" +period_ns=0.833 > "$out/$name/run.log" 2>&1
+  expect_message "$name" "$out/$name/run.log" "$message"
+}
+
+# One syndrome constant of the map decoder wrong: the single-bit sweep covers every bit in every bank
+echo "test: decoder that misses bit 20"
+if broken_copy decoder_bit20 ginan_secded_decode.v "(syndrome == column(i)) => (syndrome == (column(i) ^ ((i == 20) ? 6'd1 : 6'd0)))"; then
+  top_case decoder_bit20 ecc "LPA e7[0-9a-f]*) was cancelled, allowed mask 10"
+else
+  failed=1
+fi
+
+# Bit 41 of every buffered map word inverted: counters after forwarded host updates must not move
+echo "test: write-buffer words with bit 41 inverted"
+if broken_copy buffer_bit41 ginan_map_bank.v "            slot_word[k]  <= slot_word[k-1]; =>             slot_word[k]  <= slot_word[k-1] ^ (64'd1 << 41);"; then
+  top_case buffer_bit41 ecc "forwarded host updates with no error"
+else
+  failed=1
+fi
+
+# Heap that always takes an even child: the heaps of 21 put the best child at each place
+echo "test: heap that never takes an odd child"
+if broken_copy heap_even_child ginan_victim_selector.v "best <= scan[1:0]; => best <= {scan[1], 1'b0};"; then
+  top_case heap_even_child apb "expected 234 by rank"
+else
+  failed=1
+fi
+
+# Tracker that never hands out slot 15: every lane must fill all 16 slots
+echo "test: tracker with slot 15 lost"
+if broken_copy tracker_slot15 ginan_lane_tracker.v "      free_pick <= ~busy & (busy + 16'd1);\n      free_any  <= !(&busy); =>       free_pick <= ~busy & (busy + 16'd1) & 16'h7FFF;\n      free_any  <= !(&busy[14:0]);"; then
+  top_case tracker_slot15 race "expected all 16 tracker slots"
+else
+  failed=1
+fi
+
+# Bank that forwards the W entry whatever its index: the collision sweep at another index fails
+echo "test: bank forwarding across indices"
+if broken_copy forward_any_index ginan_map_bank.v "    c_forward_w          <= (c_index == d_index); =>     c_forward_w          <= 1'b1;"; then
+  top_case forward_any_index race "was deferred at lookup, allowed mask 10"
 else
   failed=1
 fi
