@@ -1,6 +1,6 @@
 # Ginan-GC pin order
 
-source [file dirname [info script]]/../flow/setup.tcl
+source [file join [file dirname [info script]] .. flow $::env(DESIGN) setup.tcl]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set output $::env(PIN_ORDER)
 
@@ -11,6 +11,9 @@ foreach file $cell_lefs {
 foreach master $macro_masters {
   read_lef $platform/lef/$master.lef
 }
+foreach master $block_masters {
+  read_lef build/$master/views/$master.lef
+}
 read_def $build_dir/$stage/$design.def
 
 set block [ord::get_db_block]
@@ -20,6 +23,9 @@ set die [$block getDieArea]
 # Find each pin's edge and position along it
 set rows {}
 foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach pin [$term getBPins] {
     foreach box [$pin getBoxes] {
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -38,7 +44,7 @@ foreach term [$block getBTerms] {
 
 # Write the pins edge by edge, west and east from south to north, north and south from west to east
 set file [open $output w]
-puts $file "# Pin order of ginan_gc, written by scripts/pin_order.tcl from the $stage layout"
+puts $file "# Pin order of $design, written by scripts/pin_order.tcl from the $stage layout"
 puts $file "edge,order,pin,layer,x_um,y_um"
 foreach edge {west east north south} {
   set order 0

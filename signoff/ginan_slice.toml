@@ -62,3 +62,9 @@ reason = "the flops become scan flops after the floorplan and the three chains a
 # Static drop runs on the functional workload of the top's testbench
 [power]
 mode = "func"
+
+# Response bits that carry the crossbar's own routing
+[[allow]]
+what = "unread_input"
+names = ["response_data[76]", "response_data[77]", "response_data[78]", "response_data[79]", "response_data[80]", "response_data[81]"]
+reason = "a bank response carries the whole 14-bit request identifier, whose upper bits name the requesting lane and which the lane itself does not read"

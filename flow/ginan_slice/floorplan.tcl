@@ -61,7 +61,24 @@ put_macro [lindex $bitmap 0] 0 [expr {$core_height - $bitmap_height}] MY
 put_macro [lindex $revmap 0] [expr {$core_width - $revmap_width}] [expr {$core_height - $revmap_height}] R0
 put_macro [lindex $banks 0] $bank_inset $port_strip MY
 put_macro [lindex $banks 1] [expr {$core_width - $bank_width - $bank_inset}] $port_strip R0
-fix_macros
+set macros [fix_macros]
+
+# Keep the cells thin in front of each SRAM's pin edge, where every SRAM pin
+# and its hold buffers meet the routing of the pin strip. Start past the
+# halo and the row-end caps, which must stay clear of any blockage.
+set cap_clearance [expr {round(($macro_halo + 1.0) * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set left [expr {[$box xMax] + $cap_clearance}]
+    set right [expr {$left + round($sram_pin_keepout * $dbu)}]
+  } else {
+    set right [expr {[$box xMin] - $cap_clearance}]
+    set left [expr {$right - round($sram_pin_keepout * $dbu)}]
+  }
+  set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
+  $blockage setMaxDensity $sram_pin_density
+}
 
 # Pins
 # The clock, reset, identity and scan pins take the middle of the band edge.

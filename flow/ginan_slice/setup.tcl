@@ -13,8 +13,10 @@ set core_utilization 0.65
 set core_width 101.952
 set core_margin 0.54
 set macro_halo 1.0
-set port_strip 10.0
+set port_strip 12.0
 set bank_inset 1.0
+set sram_pin_keepout 5.0
+set sram_pin_density 50
 
 # Pins along the band edge, on two layers, with the clock and scan at its centre
 set pin_layers {M3 M5}
