@@ -183,6 +183,23 @@ inside the limit of six. Inside the slice a lane or fill request that meets a ho
 in its link buffer. It is delayed only by another host update
 to the same bank, because it has priority at A and a slot is always free for it.
 
+Slice edge
+~~~~~~~~~~
+
+Each lane and its two banks sit in a slice whose ports are all registered, so the crossbar sends to a
+bank on credits. It starts with one credit for each entry of the bank's receive queue and spends one
+for each request. The bank returns a credit from a register when stage A takes the queue head, and a
+lane request refused at A waits in the queue. The model's credit returns four cycles after it was
+spent. The RTL adds the crossbar's own output handshake, which makes five (section Slice boundary),
+and its three entries carry 0.6 requests a cycle against the 0.28 a bank needs. The bank-pipeline
+model checks that no request is lost, duplicated or
+reordered, that every credit returns and that stage C still sees the newest entry
+(``bank_credit``, ``bank_credit_delay``, ``bank_credit_data``). A single input register with a
+one-cycle-late ready loses the request that A holds behind a host update (``bank_late_ready``). The
+model has one crossbar register for each bank and one input register ahead of the queue, and it
+leaves out the round-robin over lanes, the response path, the host path across the edge and the
+queue's pointers. Its edge runs use one index, a two-stage host ingress and a two-entry queue.
+
 Throughput
 ----------
 

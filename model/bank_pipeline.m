@@ -7,6 +7,10 @@ const
   INGRESS: 4;
   DEPTH: 8;
 
+  -- Receive queue of the bank in the slice, and the credit return delay in cycles
+  RECEIVE: 2;
+  CREDIT_DELAY: 1;
+
   -- Ops offered in one run, 0 for no bound
   OPS: 0;
 
@@ -19,6 +23,11 @@ const
   FORWARD_DRAINED: true;
   HOST_ONLY: false;
   START_VALID: false;
+  CREDITS: true;
+
+  -- Without the slice edge the crossbar register feeds A directly and sees its ready in the same
+  -- cycle. Every order of ops at A that the edge allows is then reachable, so the data runs use it.
+  SLICE: true;
 
 type
   Index: 0..INDEXES-1;
@@ -29,6 +38,10 @@ type
   Age: 0..INGRESS+3;
   Position: 0..DEPTH-1;
   Stage: 0..INGRESS-1;
+  Queued: 0..RECEIVE;
+  Slot: 0..RECEIVE-1;
+  Place: 0..RECEIVE+2;
+  Delay: 0..CREDIT_DELAY-1;
   HostChoice: 0..INDEXES*TAGS*VALUES-1;
   LaneChoice: 0..INDEXES*TAGS*(1+VALUES+2*VALUES*VALUES);
 
@@ -43,6 +56,7 @@ type
 
   -- a: host PPA, CAS victim, RESERVE generation, FILL PPA
   -- b: CAS destination, FILL generation
+  -- place: requests sent to the bank ahead of this one and not yet at A
   Request: record
     valid: boolean;
     op: Op;
@@ -51,6 +65,7 @@ type
     a: Field;
     b: Field;
     age: Age;
+    place: Place;
   end;
 
   Read: record
@@ -69,6 +84,13 @@ var
   reference: array [Index] of Entry;
   ingress: array [Stage] of boolean;
   lane: Request;
+  credits: Queued;
+  returns: array [Delay] of boolean;
+  port: Request;
+  queue: array [Slot] of Request;
+  queue_count: Queued;
+  ready_late: boolean;
+  outstanding: Place;
   stage_a: Request;
   stage_r: Request;
   stage_d: Read;
@@ -111,6 +133,7 @@ begin
   undefine q.a;
   undefine q.b;
   undefine q.age;
+  undefine q.place;
 end;
 
 procedure clear_read(var q: Read);
@@ -173,6 +196,40 @@ begin
   return n;
 end;
 
+-- Hand a lane request to A and renumber the requests behind it
+procedure take_lane(var q: Request);
+begin
+  assert q.place = 0 "lane request taken out of order";
+  stage_a := q;
+  undefine stage_a.place;
+  clear_request(q);
+  outstanding := outstanding - 1;
+  if port.valid then
+    assert port.place > 0 "lane request duplicated";
+    port.place := port.place - 1;
+  endif;
+  for s: Slot do
+    if s < queue_count then
+      if queue[s].valid then
+        assert queue[s].place > 0 "lane request duplicated";
+        queue[s].place := queue[s].place - 1;
+      endif;
+    endif;
+  endfor;
+end;
+
+-- Credits on their way back to the crossbar
+function credits_returning(): Queued;
+var
+  n: Queued;
+begin
+  n := 0;
+  for d: Delay do
+    if returns[d] then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
 -- Start after the invalidation pass
 startstate "init done"
   for i: Index do
@@ -187,6 +244,17 @@ startstate "init done"
     ingress[s] := false;
   endfor;
   clear_request(lane);
+  credits := RECEIVE;
+  for d: Delay do
+    returns[d] := false;
+  endfor;
+  clear_request(port);
+  for q: Slot do
+    clear_request(queue[q]);
+  endfor;
+  queue_count := 0;
+  ready_late := true;
+  outstanding := 0;
   clear_request(stage_a);
   clear_request(stage_r);
   clear_read(stage_d);
@@ -261,6 +329,10 @@ do
     drain: Write;
     next_w: Write;
     host_arrives: boolean;
+    taken: boolean;
+    sending: boolean;
+    returned: boolean;
+    ready: boolean;
   begin
     -- Forward into C from the last drain, the buffer and W, oldest first
     clear_write(next_w);
@@ -347,6 +419,7 @@ do
 
     -- Arbitrate into A, host first, lanes only with a slot guaranteed
     clear_request(stage_a);
+    taken := false;
     if host_arrives then
       stage_a.valid := true;
       stage_a.op := HOST;
@@ -355,12 +428,66 @@ do
       stage_a.a := 1 + host_choice / (INDEXES * TAGS);
       stage_a.b := 0;
       stage_a.age := INGRESS + 1;
-    elsif lane.valid & (!ADMISSION | bank_count() + LANE_MARGIN <= DEPTH) then
-      stage_a := lane;
-      clear_request(lane);
+    elsif !ADMISSION | bank_count() + LANE_MARGIN <= DEPTH then
+      if SLICE & CREDITS & queue_count > 0 then
+        take_lane(queue[0]);
+        for s: Slot do
+          if s + 1 < queue_count then
+            queue[s] := queue[s + 1];
+          endif;
+        endfor;
+        queue_count := queue_count - 1;
+        clear_request(queue[queue_count]);
+        taken := true;
+      elsif SLICE & !CREDITS & port.valid then
+        take_lane(port);
+      elsif !SLICE & lane.valid then
+        stage_a := lane;
+        clear_request(lane);
+      endif;
     endif;
 
-    -- Take a new lane request into the free source register
+    -- Return the credit of the taken entry through registers
+    if CREDITS & SLICE then
+      returned := returns[CREDIT_DELAY - 1];
+      for d: Delay do
+        if d > 0 then
+          returns[CREDIT_DELAY - d] := returns[CREDIT_DELAY - d - 1];
+        endif;
+      endfor;
+      returns[0] := taken;
+    endif;
+
+    -- Move the slice input register into the receive queue
+    if SLICE & CREDITS & port.valid then
+      assert queue_count < RECEIVE "receive queue overflow";
+      queue[queue_count] := port;
+      queue_count := queue_count + 1;
+      clear_request(port);
+    endif;
+
+    -- Send across the slice edge with a credit, or on the late ready
+    ready := !port.valid;
+    if !SLICE then
+      sending := false;
+    elsif CREDITS then
+      sending := lane.valid & credits > 0;
+    else
+      sending := lane.valid & ready_late;
+    endif;
+    if sending then
+      port := lane;
+      port.place := outstanding;
+      outstanding := outstanding + 1;
+      clear_request(lane);
+    endif;
+    if CREDITS & SLICE then
+      credits := credits - (sending ? 1 : 0) + (returned ? 1 : 0);
+    elsif SLICE then
+      ready_late := ready;
+    endif;
+
+    -- Take a new lane request into the free crossbar register
     if OPS > 0 & handshake then
       offered := offered + 1;
     endif;
@@ -384,6 +511,14 @@ invariant "memory matches reference when idle"
   ->
   forall i: Index do memory[i] = reference[i] endforall;
 
--- Without admission control a lane request enters A in the first cycle with no host update.
-liveness "lane request admitted"
-  !ADMISSION | !lane.valid;
+invariant "no lane request lost or duplicated"
+  outstanding = (port.valid ? 1 : 0) + queue_count;
+
+invariant "credits match free queue entries"
+  !CREDITS | !SLICE | credits + (port.valid ? 1 : 0) + queue_count + credits_returning() = RECEIVE;
+
+-- Once host updates stop, every lane request reaches A and every credit returns. Without the slice
+-- edge and the admission rule this holds trivially, so those runs skip it.
+liveness "lane requests drain"
+  (!SLICE & !ADMISSION) |
+  (!lane.valid & !port.valid & queue_count = 0 & (!CREDITS | !SLICE | credits = RECEIVE));

@@ -11,8 +11,16 @@ MODEL_VARIANTS :=
 MODEL_LAST :=
 
 # Sizes for the bank pipeline runs
-BANK_TIMING := -e 's/INDEXES: 2;/INDEXES: 1;/' -e 's/TAGS: 2;/TAGS: 1;/' -e 's/VALUES: 2;/VALUES: 1;/'
-BANK_DATA := -e 's/OPS: 0;/OPS: 3;/' -e 's/DEPTH: 8;/DEPTH: 3;/' -e 's/ADMISSION: true;/ADMISSION: false;/' -e 's/INGRESS: 4;/INGRESS: 1;/'
+BANK_SMALL := -e 's/INDEXES: 2;/INDEXES: 1;/' -e 's/TAGS: 2;/TAGS: 1;/' -e 's/VALUES: 2;/VALUES: 1;/'
+BANK_SHORT := -e 's/OPS: 0;/OPS: 3;/' -e 's/DEPTH: 8;/DEPTH: 3;/' -e 's/ADMISSION: true;/ADMISSION: false;/' -e 's/INGRESS: 4;/INGRESS: 1;/'
+
+# Timing and data runs feed A straight from the crossbar, which allows every order of ops at A
+BANK_FLAT := -e 's/SLICE: true;/SLICE: false;/'
+BANK_TIMING := $(BANK_SMALL) $(BANK_FLAT)
+BANK_DATA := $(BANK_SHORT) $(BANK_FLAT)
+
+# Slice edge runs use a two-stage host ingress to stay under the time limit
+BANK_EDGE := $(BANK_SMALL) -e 's/INGRESS: 4;/INGRESS: 2;/'
 
 # Add one run: name, model, constant edits, threads, expected error text (empty to pass)
 define model_run
@@ -70,9 +78,15 @@ $(eval $(call model_run,bank_timing,bank_pipeline,$(BANK_TIMING),$(MODEL_THREADS
 $(eval $(call model_run,bank_data,bank_pipeline,$(BANK_DATA),$(MODEL_THREADS),))
 $(eval $(call model_run,bank_data_long,bank_pipeline,$(BANK_DATA) -e 's/OPS: 3;/OPS: 4;/' -e 's/DEPTH: 3;/DEPTH: 4;/' -e 's/INDEXES: 2;/INDEXES: 1;/',$(MODEL_THREADS),))
 
+# Slice edge with credits, passing runs
+$(eval $(call model_run,bank_credit,bank_pipeline,$(BANK_EDGE),$(MODEL_THREADS),))
+$(eval $(call model_run,bank_credit_delay,bank_pipeline,$(BANK_EDGE) -e 's/CREDIT_DELAY: 1;/CREDIT_DELAY: 2;/',$(MODEL_THREADS),))
+$(eval $(call model_run,bank_credit_data,bank_pipeline,$(BANK_SHORT) -e 's/INDEXES: 2;/INDEXES: 1;/',$(MODEL_THREADS),))
+
 # Bank pipeline, expected failures
 $(eval $(call model_run,bank_overflow,bank_pipeline,$(BANK_TIMING) -e 's/ADMISSION: true;/ADMISSION: false;/' -e 's/DEPTH: 8;/DEPTH: 2;/' -e 's/HOST_ONLY: false;/HOST_ONLY: true;/' -e 's/START_VALID: false;/START_VALID: true;/',1,write buffer overflow))
 $(eval $(call model_run,bank_host_margin,bank_pipeline,$(BANK_TIMING) -e 's/HOST_MARGIN: 6;/HOST_MARGIN: 2;/',$(MODEL_THREADS),write buffer overflow))
+$(eval $(call model_run,bank_late_ready,bank_pipeline,$(BANK_SMALL) -e 's/CREDITS: true;/CREDITS: false;/',1,no lane request lost or duplicated))
 $(eval $(call model_run,bank_no_drain_forward,bank_pipeline,$(BANK_DATA) -e 's/FORWARD_DRAINED: true;/FORWARD_DRAINED: false;/' -e 's/INDEXES: 2;/INDEXES: 1;/',1,C stage saw a stale entry))
 
 .PHONY: model
