@@ -28,7 +28,9 @@ set core [at_mean_arrival clk]
 # Ports to and from the top
 # Every port meets a register at its pin, so the top's wire gets 70% of the
 # period (583 ps) and the slice keeps the rest for clock-to-output and its
-# own short wire.
+# own short wire. A top register drives every input, and the top's tree
+# clocks it with the slice's own registers, so an input changes no earlier
+# than a fast clock-to-output (15 ps) after the edge.
 set slice_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {![string match scan_* [get_full_name $port]]} {
@@ -42,7 +44,7 @@ foreach port [all_outputs] {
   }
 }
 set_input_delay {*}$core -max 583 $slice_inputs
-set_input_delay {*}$core -min 0 $slice_inputs
+set_input_delay {*}$core -min 15 $slice_inputs
 set_output_delay {*}$core -max 583 $slice_outputs
 set_output_delay {*}$core -min 0 $slice_outputs
 

@@ -36,11 +36,12 @@ sdc = ["constraints/ginan_slice_shift.sdc"]
 
 # Port budgets
 # Every port meets a register at its pin, so the top's wire gets 70% of the
-# core period and the slice keeps the rest.
+# core period and the slice keeps the rest. Inputs come from top registers
+# clocked with the slice's, no earlier than a fast clock-to-output.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.583]
+input_ns = [0.015, 0.583]
 output_ns = [0.0, 0.583]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
