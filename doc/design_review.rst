@@ -123,8 +123,8 @@ Cases found later
      - A map-line read issued before its reserve has passed stage A samples the table before a host
        update that the bank then drops, even with generations.
      - Serious
-     - The crossbar reports each reserve that passes stage A, and a lane requests a map line only when
-       all its reserves have landed.
+     - Every bank answers each reserve, and a lane requests a map line only when every reserve of
+       that line's run has been answered.
      - ``make model`` (map_line_before_reserve), ``tests/cases/model_line_before_reserve.txt``
    * - 16
      - A reservation with generation zero looks like the all-zero invalid word, so its fill is dropped

@@ -122,7 +122,7 @@ sixteen cycles and keep one entry each. The crossbar's bank outputs are register
 bank request link leaves them without a second output register. Deeper buffers at the top's
 24 busy links cost about 25,000 cells there, which would take the top past what one sign-off run
 fits. Bitmap writes, reverse-map beats, lane responses, completions, map-line completions,
-reserve landings, counter events, host updates, ``host slot``, error events, injection controls and
+counter events, host updates, ``host slot``, error events, injection controls and
 init flags have no ready and are only registered at the pin. Reverse-map beats keep their own credit
 (``rm_free``), so a beat always finds room in its lane. A lane holds a finished block until every
 deferred page it sent has reached the queue.
@@ -212,29 +212,42 @@ cycle. That is one valid page a cycle, and half a command a cycle since commands
    * - Resource
      - Capacity
      - Load at the target
+     - Measured (``test=workload, seed 1``, 2.136 pages a cycle)
    * - Copy link, completion link
      - 1 command a cycle, 2 pages each
      - 0.5 a cycle
+     - 0.51 commands a cycle (62,942 in 122,751 cycles)
    * - Lane
      - a 256-page window in about 256 + L + 150 cycles (fill at one word a cycle, map-line latency L,
        128 lookups), 4.0 pages a cycle over 8 lanes at L = 100
      - 2 pages a cycle
+     - a window every 959 cycles a lane
+   * - Lane requests
+     - 0.8 a cycle through the link (four credits), 1 through the crossbar
+     - 3 a valid page (reserve, lookup, commit), 0.38 a cycle a lane
+     - not measured at this figure (0.35 a cycle at 1.923, ``test=workload, seed 1``)
    * - Banks
      - 1 access a cycle each, 16 banks
      - about 4.3 accesses a valid page (reserve, lookup, commit and 1.25 fill words) plus 0.25 host
        updates, 0.28 a cycle a bank
+     - not measured at this figure (0.24 a cycle a bank at 1.821, ``test=workload, seed 1``)
    * - AXI read data
      - 1 beat a cycle
      - about 53 beats a window (32 reverse map, 1 bitmap, about 20 map lines), 0.41 a cycle
+     - 0.41 beats a cycle (50,640 in 122,751 cycles)
    * - Trackers
      - 16 commands a lane
      - a slot lives for the copy round trip plus about 13 cycles, so 16 slots keep full rate up to a
        round trip of 243 cycles
+     - not measured
 
 The map-line count assumes LPAs in runs of 16 or more, so that one map line serves several pages.
 With scattered LPAs every valid page needs its own map line: 32 reverse-map bits, 1 bitmap bit and
 0.5 x 256 map bits come to 161 bits a victim page, which limits a 256-bit channel to 1.59 pages a
-cycle. The integration notes state this condition.
+cycle. The integration notes state this condition. Map lines are read with one ID, so they return in
+order, and the fill engine's 32-entry map-line queue covers only about 0.33 lines a cycle at the
+testbench's DRAM latency of 20 to 100 cycles. The scattered run therefore reaches 0.655 pages a cycle
+(``test=scattered, seed 1``). With 64 entries it reaches 1.168 in the same run.
 
 Resets
 ------

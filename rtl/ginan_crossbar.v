@@ -60,6 +60,8 @@ module ginan_crossbar #(
   wire [SOURCES*REQUEST_WIDTH-1:0] head_data;
   wire [SOURCES*BANK_BITS-1:0]     head_bank;
   reg  [SOURCES-1:0]               source_pop;
+  wire [SOURCES-1:0]               early_valid;
+  wire [SOURCES*BANK_BITS-1:0]     early_bank;
   wire [BANKS*SOURCES-1:0]         granted;
 
   assign lane_req_ready = ~source_full[LANES-1:0];
@@ -128,6 +130,12 @@ module ginan_crossbar #(
         assign head           = out_entry;
         assign empty          = !out_valid;
         assign source_full[s] = !in_ready;
+
+        // Offer the parked request to the arbiters in the cycle the head
+        // leaves, because it moves into the head register at the same edge.
+        // Without this a lane source passes only one request in two cycles.
+        assign early_valid[s] = source_pop[s] && spare_valid;
+        assign early_bank[s*BANK_BITS +: BANK_BITS] = spare_entry[QUEUE_WIDTH-1:REQUEST_WIDTH];
       end else begin : gen_hold
         reg                   held_valid;
         reg                   held_empty;
@@ -156,6 +164,8 @@ module ginan_crossbar #(
         assign head           = held;
         assign empty          = !held_valid;
         assign source_full[s] = held_valid;
+        assign early_valid[s] = 1'b0;
+        assign early_bank[s*BANK_BITS +: BANK_BITS] = {BANK_BITS{1'b0}};
       end
 
       assign head_valid[s] = !empty;
@@ -202,7 +212,8 @@ module ginan_crossbar #(
       wire                     arbitrate = stage_free && (|request);
 
       for (s = 0; s < SOURCES; s = s + 1) begin : gen_request
-        assign request[s] = head_valid[s] && !claimed[s] && (head_bank[s*BANK_BITS +: BANK_BITS] == b);
+        assign request[s] = (head_valid[s] && !claimed[s] && (head_bank[s*BANK_BITS +: BANK_BITS] == b)) ||
+                            (early_valid[s] && (early_bank[s*BANK_BITS +: BANK_BITS] == b));
       end
 
       // Pick round-robin after the last grant, with log-depth scans

@@ -63,6 +63,7 @@ module ginan_fill_engine #(
   input  wire [LANES-1:0]     ml_valid,
   output wire [LANES-1:0]     ml_ready,
   input  wire [LANES*29-1:0]  ml_line,
+  input  wire [LANES*8-1:0]   ml_mask,
   input  wire [LANES*32-1:0]  ml_generation,
   output reg  [LANES-1:0]     ml_done,
 
@@ -91,7 +92,7 @@ module ginan_fill_engine #(
   localparam WALK_BITMAP_WAIT = 3'd6;
   localparam WALK_ASSIGN      = 3'd7;
 
-  localparam MAP_WIDTH  = 4 + 29;
+  localparam MAP_WIDTH  = 4 + 8 + 29;
   localparam MAP_COUNT  = $clog2(MAP_DEPTH + 1);
   localparam REQUESTERS = LANES + 2;
   localparam BEAT_COUNT = $clog2(BEATS + 1);
@@ -415,9 +416,11 @@ module ginan_fill_engine #(
   reg  [3:0]             map_pending_lane;
   reg  [LANES-1:0]       map_pending_select;
   reg  [28:0]            map_pending_line;
+  reg  [7:0]             map_pending_mask;
   reg  [31:0]            map_pending_generation;
   reg  [3:0]             map_lane;
   reg  [28:0]            map_line;
+  reg  [7:0]             map_mask;
   reg  [31:0]            map_generation;
   reg  [31:0]            map_lane_generation;
   reg                    map_lane_idle;
@@ -426,11 +429,15 @@ module ginan_fill_engine #(
   wire [LANES-1:0]       map_grant;
   wire                   map_granted;
   wire                   map_queue_full;
+  wire [MAP_COUNT-1:0]   map_queue_count;
   wire                   map_queue_empty;
   wire [MAP_WIDTH-1:0]   map_head;
   wire                   map_pop;
 
-  wire map_open = !map_pending && !map_queue_full;
+  // Take the next request in the cycle the pending one issues, unless the
+  // queue could then overflow, so that map reads can issue every cycle
+  wire map_room = (map_queue_count < MAP_DEPTH - 1);
+  wire map_open = !map_pending ? !map_queue_full : (map_granted && map_room);
   wire map_take = map_open && (|ml_valid);
 
   assign ml_ready = map_grant & {LANES{map_open}};
@@ -450,12 +457,14 @@ module ginan_fill_engine #(
     integer lane;
     map_lane            = 4'd0;
     map_line            = 29'd0;
+    map_mask            = 8'd0;
     map_generation      = 32'd0;
     map_lane_generation = 32'd0;
     map_lane_idle       = 1'b0;
     for (lane = 0; lane < LANES; lane = lane + 1) begin
       map_lane            = map_lane | ({4{map_grant[lane]}} & lane[3:0]);
       map_line            = map_line | ({29{map_grant[lane]}} & ml_line[lane*29 +: 29]);
+      map_mask            = map_mask | ({8{map_grant[lane]}} & ml_mask[lane*8 +: 8]);
       map_generation      = map_generation | ({32{map_grant[lane]}} & ml_generation[lane*32 +: 32]);
       map_lane_generation = map_lane_generation |
                             ({32{map_grant[lane]}} & lane_generation[lane*32 +: 32]);
@@ -464,13 +473,18 @@ module ginan_fill_engine #(
     end
   end
 
+  // Compare with the generation that the issuing request sets, when it is of the same lane
+  wire        map_replace            = map_granted && (|(map_pending_select & map_grant));
+  wire [31:0] map_current_generation = map_replace ? map_pending_generation : map_lane_generation;
+
   always @(posedge clk) begin
     if (map_take) begin
       map_pending_lane       <= map_lane;
       map_pending_select     <= map_grant;
       map_pending_line       <= map_line;
+      map_pending_mask       <= map_mask;
       map_pending_generation <= map_generation;
-      map_pending_same       <= map_generation == map_lane_generation;
+      map_pending_same       <= map_generation == map_current_generation;
     end
   end
 
@@ -522,12 +536,12 @@ module ginan_fill_engine #(
     .clk       (clk),
     .rst       (rst),
     .push      (map_granted),
-    .push_data ({map_pending_lane, map_pending_line}),
+    .push_data ({map_pending_lane, map_pending_mask, map_pending_line}),
     .pop       (map_pop),
     .pop_data  (map_head),
     .empty     (map_queue_empty),
     .full      (map_queue_full),
-    .count     ()
+    .count     (map_queue_count)
   );
 
   // Read address channel
@@ -718,7 +732,7 @@ module ginan_fill_engine #(
       bitmap_beat <= bitmap_beat + 2'd1;
   end
 
-  // Turn each map beat into eight fills
+  // Turn each map beat into a fill for every word that its run needs
   reg  [3:0]   fill_lane;
   reg  [28:0]  fill_line;
   reg  [31:0]  fill_generation;
@@ -731,14 +745,14 @@ module ginan_fill_engine #(
     integer lane;
     head_generation = 32'd0;
     for (lane = 0; lane < LANES; lane = lane + 1) begin
-      if (map_head[32:29] == lane)
+      if (map_head[40:37] == lane)
         head_generation = head_generation | lane_generation[lane*32 +: 32];
     end
   end
 
   always @(posedge clk) begin
     if (map_pop) begin
-      {fill_lane, fill_line} <= map_head;
+      {fill_lane, fill_line} <= {map_head[40:37], map_head[28:0]};
       fill_generation        <= head_generation;
       fill_words             <= beat_data;
     end
@@ -751,7 +765,7 @@ module ginan_fill_engine #(
       ml_done    <= {LANES{1'b0}};
     end else begin
       if (map_pop)
-        fill_valid <= 8'hFF;
+        fill_valid <= map_head[36:29];
       else
         fill_valid <= fill_valid & ~fill_ready;
 

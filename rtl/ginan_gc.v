@@ -125,6 +125,7 @@ module ginan_gc #(
   wire [LANES-1:0]     ml_valid;
   wire [LANES-1:0]     ml_ready;
   wire [LANES*29-1:0]  ml_line;
+  wire [LANES*8-1:0]   ml_mask;
   wire [LANES*32-1:0]  ml_generation;
   wire [LANES-1:0]     ml_done;
 
@@ -139,7 +140,6 @@ module ginan_gc #(
   wire [LANES*112-1:0] lane_req_data;
   wire [LANES-1:0]     lane_resp_valid;
   wire [LANES*82-1:0]  lane_resp_data;
-  reg  [LANES*5-1:0]   lane_reserve_landed;
   wire [LANES-1:0]     cmd_valid;
   wire [LANES-1:0]     cmd_ready;
   wire [LANES*96-1:0]  cmd_data;
@@ -172,8 +172,6 @@ module ginan_gc #(
   wire [BANKS*2-1:0]  bank_resp_result;
   wire [BANKS*32-1:0] bank_resp_lpa;
   wire [BANKS*32-1:0] bank_resp_ppa;
-  wire [BANKS-1:0]    landed_valid;
-  wire [BANKS*4-1:0]  landed_lane;
 
   // Host ingress to banks
   wire [BANKS-1:0] host_valid;
@@ -382,6 +380,7 @@ module ginan_gc #(
     .ml_valid          (ml_valid),
     .ml_ready          (ml_ready),
     .ml_line           (ml_line),
+    .ml_mask           (ml_mask),
     .ml_generation     (ml_generation),
     .ml_done           (ml_done),
     .fill_valid        (fill_valid),
@@ -402,7 +401,7 @@ module ginan_gc #(
       wire [23:0]  window_data;
       wire         window_credit;
       wire         line_valid;
-      wire [60:0]  line_data;
+      wire [68:0]  line_data;
       wire         line_credit;
       wire         request_valid;
       wire [111:0] request_data;
@@ -454,7 +453,7 @@ module ginan_gc #(
       );
 
       ginan_link_receive #(
-        .WIDTH          (61),
+        .WIDTH          (69),
         .DEPTH          (1),
         .INPUT_REGISTER (0)
       ) u_line_link (
@@ -465,7 +464,7 @@ module ginan_gc #(
         .credit    (line_credit),
         .out_valid (ml_valid[lane]),
         .out_ready (ml_ready[lane]),
-        .out_data  ({ml_line[lane*29 +: 29], ml_generation[lane*32 +: 32]})
+        .out_data  ({ml_mask[lane*8 +: 8], ml_line[lane*29 +: 29], ml_generation[lane*32 +: 32]})
       );
 
       // Lane requests, four deep, which covers 80% of the credit round trip
@@ -586,7 +585,6 @@ module ginan_gc #(
         .request_credit       (request_credit),
         .response_valid       (lane_resp_valid[lane]),
         .response_data        (lane_resp_data[lane*82 +: 82]),
-        .reserve_landed       (lane_reserve_landed[lane*5 +: 5]),
         .command_valid        (command_valid),
         .command_data         (command_data),
         .command_credit       (command_credit),
@@ -606,8 +604,6 @@ module ginan_gc #(
         .bank_response_valid  (bank_response_valid),
         .bank_response_data   (bank_response_data),
         .bank_response_credit (bank_response_credit),
-        .landed_valid         (landed_valid[lane*2 +: 2]),
-        .landed_lane          (landed_lane[lane*8 +: 8]),
         .host_valid           (host_valid[lane*2 +: 2]),
         .host_index           (host_index),
         .host_tag             (host_tag),
@@ -627,28 +623,6 @@ module ginan_gc #(
 
   // Every reverse-map beat has room in its lane, so the beats need no ready
   assign rm_ready = {LANES{1'b1}};
-
-  // Count each lane's reserves that passed stage A of their bank. A lane
-  // holds back a map-line read until its reserves have landed, so a host
-  // update that the bank drops can never be older than the line it reads.
-  integer landed_scan;
-  integer landed_bank;
-  reg [4:0] landed_count;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      lane_reserve_landed <= {(LANES*5){1'b0}};
-    end else begin
-      for (landed_scan = 0; landed_scan < LANES; landed_scan = landed_scan + 1) begin
-        landed_count = 5'd0;
-        for (landed_bank = 0; landed_bank < BANKS; landed_bank = landed_bank + 1) begin
-          if (landed_valid[landed_bank] && (landed_lane[landed_bank*4 +: 4] == landed_scan))
-            landed_count = landed_count + 5'd1;
-        end
-        lane_reserve_landed[landed_scan*5 +: 5] <= landed_count;
-      end
-    end
-  end
 
   // Lane-to-bank crossbar
   ginan_crossbar #(

@@ -38,6 +38,7 @@ module ginan_lane (
   output wire          ml_valid,
   input  wire          ml_ready,
   output wire [28:0]   ml_line,
+  output wire [7:0]    ml_mask,
   output wire [31:0]   ml_generation,
   input  wire          ml_done,
 
@@ -47,7 +48,6 @@ module ginan_lane (
   output reg  [111:0]  bank_req_data,
   input  wire          bank_rsp_valid,
   input  wire [81:0]   bank_rsp_data,
-  input  wire [4:0]    reserve_landed,
 
   // Copy command
   output wire          cmd_valid,
@@ -175,21 +175,6 @@ module ginan_lane (
   );
 
   // Window fill
-  // Count reserves between the lane and stage A of their banks
-  // The count is wide enough for every request buffer between the lane and
-  // the banks to hold a reserve of this lane.
-  reg  [7:0]  reserve_in_flight;
-  wire        reserve_sent = bank_req_valid && bank_req_ready && (bank_req_data[111:110] == OP_RESERVE);
-
-  always @(posedge clk) begin
-    if (lane_reset)
-      reserve_in_flight <= 8'd0;
-    else
-      reserve_in_flight <= reserve_in_flight + {7'd0, reserve_sent} - {3'd0, reserve_landed};
-  end
-
-  wire        reserve_held = bank_req_valid && (bank_req_data[111:110] == OP_RESERVE) ||
-                             (reserve_in_flight != 8'd0);
   wire        hand_valid;
   wire        hand_ready;
   wire [3:0]  hand_slot;
@@ -199,6 +184,9 @@ module ginan_lane (
   wire        reserve_take;
   wire [31:0] reserve_lpa;
   wire [31:0] generation;
+  wire [1:0]  reserve_run;
+  wire        reserve_answer;
+  wire [1:0]  answer_run;
 
   ginan_lane_fill u_fill (
     .clk             (clk),
@@ -230,10 +218,13 @@ module ginan_lane (
     .reserve_take    (reserve_take),
     .reserve_lpa     (reserve_lpa),
     .generation      (generation),
-    .reserve_held    (reserve_held),
+    .reserve_run     (reserve_run),
+    .reserve_answer  (reserve_answer),
+    .answer_run      (answer_run),
     .ml_valid        (ml_valid),
     .ml_ready        (ml_ready),
     .ml_line         (ml_line),
+    .ml_mask         (ml_mask),
     .ml_generation   (ml_generation),
     .ml_done         (ml_done),
     .hand_valid      (hand_valid),
@@ -266,6 +257,9 @@ module ginan_lane (
   wire [31:0] response_ppa    = response[31:0];
   wire        lookup_answer   = response_valid && (response_op == OP_LOOKUP);
   wire        cas_answer      = response_valid && (response_op == OP_CAS);
+
+  assign reserve_answer = response_valid && (response_op == OP_RESERVE);
+  assign answer_run     = response_local[1:0];
 
   // Lookup pass
   wire        lookup_valid;
@@ -419,7 +413,7 @@ module ginan_lane (
   wire [111:0] cas_record     = {OP_CAS, cas_lpa, cas_victim, cas_destination, lane_number, 2'b01, 3'b000, cas_tag, cas_page};
   wire [111:0] retry_record   = {OP_LOOKUP, retry_lpa, 32'd0, 32'd0, lane_number, 2'b00, retry_page};
   wire [111:0] lookup_record  = {OP_LOOKUP, lookup_lpa, 32'd0, 32'd0, lane_number, 2'b00, lookup_page};
-  wire [111:0] reserve_record = {OP_RESERVE, reserve_lpa, generation, 32'd0, lane_number, 10'd0};
+  wire [111:0] reserve_record = {OP_RESERVE, reserve_lpa, generation, 32'd0, lane_number, 8'd0, reserve_run};
 
   always @(posedge clk) begin
     if (lane_reset)

@@ -1,7 +1,9 @@
 // Lane window fill
 
 module ginan_lane_fill #(
-  parameter BEATS = 4
+  parameter BEATS     = 4,
+  parameter LINES     = 4,
+  parameter LINE_BITS = 2
 ) (
   input  wire         clk,
   input  wire         rst,
@@ -44,12 +46,15 @@ module ginan_lane_fill #(
   input  wire         reserve_take,
   output wire [31:0]  reserve_lpa,
   output wire [31:0]  generation,
-  input  wire         reserve_held,
+  output wire [LINE_BITS-1:0] reserve_run,
+  input  wire         reserve_answer,
+  input  wire [LINE_BITS-1:0] answer_run,
 
   // Map lines
   output wire         ml_valid,
   input  wire         ml_ready,
   output wire [28:0]  ml_line,
+  output wire [7:0]   ml_mask,
   output wire [31:0]  ml_generation,
   input  wire         ml_done,
 
@@ -73,6 +78,7 @@ module ginan_lane_fill #(
   reg [5:0]  beat_index;
   reg [2:0]  word;
   reg [28:0] open_line;
+  reg [7:0]  open_mask;
   reg        open_valid;
   reg [9:0]  ml_issued;
   reg [9:0]  ml_completed;
@@ -102,6 +108,7 @@ module ginan_lane_fill #(
   wire reserve_empty;
   wire ml_full;
   wire ml_empty;
+  wire line_room;
 
   // Keep generations nonzero, because a zero PPA field marks an invalid entry
   assign generation    = {lane_number, 1'b1, window_count[26:0]};
@@ -158,7 +165,7 @@ module ginan_lane_fill #(
   assign rm_write_data = word_lpa;
 
   // Window state
-  wire last_close    = (state == FILL) && beat_index[5] && open_valid && !ml_full;
+  wire last_close    = (state == FILL) && beat_index[5] && open_valid && line_room;
   wire fill_complete = (state == FILL) && beat_index[5] && !open_valid && reserve_empty && ml_empty && !waiting;
 
   always @(posedge clk) begin
@@ -249,9 +256,15 @@ module ginan_lane_fill #(
       open_valid <= 1'b0;
   end
 
+  // Mark the words of the line that the run needs, so that the fill engine
+  // sends no fill for the others
+  wire [7:0] word_bit = 8'd1 << word_lpa[2:0];
+
   always @(posedge clk) begin
-    if (drain_go && word_valid)
+    if (drain_go && word_valid) begin
       open_line <= word_lpa[31:3];
+      open_mask <= (line_close || !open_valid) ? word_bit : (open_mask | word_bit);
+    end
   end
 
   // Beat buffer occupancy
@@ -292,38 +305,58 @@ module ginan_lane_fill #(
     end
   end
 
-  // Reserve and map-line queues, two entries each
+  // Reserve and map-line queues
   // Each queue writes its free slot on every cycle it is not full and moves
   // its pointer only on a push, so that the late drain decision drives a few
   // pointer flops rather than every storage bit. A push never meets a full
   // queue, because the drain stalls first.
+  localparam COUNT_BITS = $clog2(LINES + 1);
+
   wire        reserve_push = drain_go && word_valid;
   wire        reserve_pop  = reserve_take && !reserve_empty;
   wire        line_push    = (drain_go && line_close) || last_close;
   wire        line_pop     = ml_valid && ml_ready;
   reg  [31:0] reserve_slot [0:1];
-  reg  [28:0] line_slot    [0:1];
+  reg  [LINE_BITS-1:0] reserve_slot_run [0:1];
+  reg  [28:0] line_slot    [0:LINES-1];
+  reg  [7:0]  line_mask    [0:LINES-1];
   reg         reserve_write_pointer;
   reg         reserve_read_pointer;
   reg  [1:0]  reserve_count;
-  reg         line_write_pointer;
-  reg         line_read_pointer;
-  reg  [1:0]  line_count;
+  reg  [LINE_BITS-1:0]  line_write_pointer;
+  reg  [LINE_BITS-1:0]  line_read_pointer;
+  reg  [COUNT_BITS-1:0] line_count;
+
+  // Number each run by the line slot that its request will take. A word that
+  // closes a run starts the next one, so its reserve takes the next number.
+  wire [LINE_BITS-1:0] open_run = line_write_pointer;
+  wire [LINE_BITS-1:0] next_run = line_write_pointer + 1'b1;
+  wire [LINE_BITS-1:0] word_run = line_close ? next_run : open_run;
 
   assign reserve_empty = (reserve_count == 2'd0);
   assign reserve_full  = (reserve_count == 2'd2);
   assign reserve_valid = !reserve_empty;
   assign reserve_lpa   = reserve_slot[reserve_read_pointer];
-  assign ml_empty      = (line_count == 2'd0);
-  assign ml_full       = (line_count == 2'd2);
+  assign reserve_run   = reserve_slot_run[reserve_read_pointer];
+  assign ml_empty      = (line_count == {COUNT_BITS{1'b0}});
   assign ml_line       = line_slot[line_read_pointer];
+  assign ml_mask       = line_mask[line_read_pointer];
+
+  // Keep one slot free for the open run, so that its number is never in use
+  assign ml_full = (line_count >= LINES - 1);
+
+  assign line_room = (line_count != LINES[COUNT_BITS-1:0]);
 
   // Write the free slots
   always @(posedge clk) begin
-    if (!reserve_full)
-      reserve_slot[reserve_write_pointer] <= word_lpa;
-    if (!ml_full)
+    if (!reserve_full) begin
+      reserve_slot[reserve_write_pointer]     <= word_lpa;
+      reserve_slot_run[reserve_write_pointer] <= word_run;
+    end
+    if (line_room) begin
       line_slot[line_write_pointer] <= open_line;
+      line_mask[line_write_pointer] <= open_mask;
+    end
   end
 
   // Move the pointers
@@ -332,9 +365,9 @@ module ginan_lane_fill #(
       reserve_write_pointer <= 1'b0;
       reserve_read_pointer  <= 1'b0;
       reserve_count         <= 2'd0;
-      line_write_pointer    <= 1'b0;
-      line_read_pointer     <= 1'b0;
-      line_count            <= 2'd0;
+      line_write_pointer    <= {LINE_BITS{1'b0}};
+      line_read_pointer     <= {LINE_BITS{1'b0}};
+      line_count            <= {COUNT_BITS{1'b0}};
     end else begin
       if (reserve_push)
         reserve_write_pointer <= !reserve_write_pointer;
@@ -342,15 +375,43 @@ module ginan_lane_fill #(
         reserve_read_pointer <= !reserve_read_pointer;
       reserve_count <= reserve_count + {1'b0, reserve_push} - {1'b0, reserve_pop};
       if (line_push)
-        line_write_pointer <= !line_write_pointer;
+        line_write_pointer <= line_write_pointer + 1'b1;
       if (line_pop)
-        line_read_pointer <= !line_read_pointer;
-      line_count <= line_count + {1'b0, line_push} - {1'b0, line_pop};
+        line_read_pointer <= line_read_pointer + 1'b1;
+      line_count <= line_count + {{(COUNT_BITS-1){1'b0}}, line_push} - {{(COUNT_BITS-1){1'b0}}, line_pop};
     end
   end
 
-  // Send a line only once the reserves queued before it have left the lane
-  assign ml_valid = !ml_empty && reserve_empty && !reserve_held;
+  // Count the reserves of each run until their banks answer
+  // A run's line goes out only when all its reserves have passed their banks,
+  // so that the fill cannot reach a bank ahead of a reserve it should
+  // complete, and a host update that a bank dropped before the reserve is
+  // already in the table that the line reads.
+  reg [7:0] run_pending [0:LINES-1];
+  reg       run_clear   [0:LINES-1];
+
+  genvar run;
+  generate
+    for (run = 0; run < LINES; run = run + 1) begin : gen_run
+      localparam [LINE_BITS-1:0] RUN = run;
+
+      wire       counted  = reserve_push && (word_run == RUN);
+      wire       answered = reserve_answer && (answer_run == RUN);
+      wire [7:0] next     = run_pending[run] + {7'd0, counted} - {7'd0, answered};
+
+      always @(posedge clk) begin
+        if (rst) begin
+          run_pending[run] <= 8'd0;
+          run_clear[run]   <= 1'b1;
+        end else begin
+          run_pending[run] <= next;
+          run_clear[run]   <= (next == 8'd0);
+        end
+      end
+    end
+  endgenerate
+
+  assign ml_valid = !ml_empty && run_clear[line_read_pointer];
 
   // Count map-line requests and answers
   always @(posedge clk) begin

@@ -144,7 +144,8 @@ module ginan_map_bank #(
 
   wire take_request   = req_valid && req_ready;
   wire admit          = host_valid || take_request;
-  wire admit_responds = take_request && (req_op == OP_LOOKUP || req_op == OP_CAS);
+  // Answer every lane operation, so that a lane learns when its reserves have passed
+  wire admit_responds = take_request && (req_op != OP_FILL);
 
   always @(posedge clk) begin
     if (rst)
@@ -417,7 +418,7 @@ module ginan_map_bank #(
     end
   end
 
-  // Return LOOKUP and CAS results
+  // Return LOOKUP, CAS and RESERVE results
   wire response_push = c_valid && c_respond;
   wire response_pop  = resp_valid && resp_ready;
   wire response_empty;

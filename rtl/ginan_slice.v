@@ -33,7 +33,7 @@ module ginan_slice (
   output wire [23:0]  window_data,
   input  wire         window_credit,
   output wire         line_valid,
-  output wire [60:0]  line_data,
+  output wire [68:0]  line_data,
   input  wire         line_credit,
   input  wire         line_done,
 
@@ -43,7 +43,6 @@ module ginan_slice (
   input  wire         request_credit,
   input  wire         response_valid,
   input  wire [81:0]  response_data,
-  input  wire [4:0]   reserve_landed,
 
   // Copy commands and completions
   output wire         command_valid,
@@ -69,8 +68,6 @@ module ginan_slice (
   output wire [1:0]   bank_response_valid,
   output wire [163:0] bank_response_data,
   input  wire [1:0]   bank_response_credit,
-  output wire [1:0]   landed_valid,
-  output wire [7:0]   landed_lane,
 
   // Host updates
   input  wire [1:0]   host_valid,
@@ -89,8 +86,6 @@ module ginan_slice (
   input  wire [7:0]   inject_index,
   input  wire [63:0]  inject_mask
 );
-
-  localparam [1:0] OP_RESERVE = 2'd2;
 
   assign scan_out = 3'd0;
 
@@ -126,7 +121,6 @@ module ginan_slice (
   wire         line_done_q;
   wire         response_valid_q;
   wire [81:0]  response_data_q;
-  wire [4:0]   reserve_landed_q;
   wire         completion_valid_q;
   wire [3:0]   completion_slot_q;
   wire [31:0]  completion_ppa_q;
@@ -148,12 +142,11 @@ module ginan_slice (
   );
 
   ginan_port_register #(
-    .WIDTH (1 + 82 + 5 + 1 + 4 + 32)
+    .WIDTH (1 + 82 + 1 + 4 + 32)
   ) u_lane_port (
     .clk (clk),
-    .d   ({response_valid, response_data, reserve_landed, completion_valid, completion_slot, completion_ppa}),
-    .q   ({response_valid_q, response_data_q, reserve_landed_q, completion_valid_q, completion_slot_q,
-           completion_ppa_q})
+    .d   ({response_valid, response_data, completion_valid, completion_slot, completion_ppa}),
+    .q   ({response_valid_q, response_data_q, completion_valid_q, completion_slot_q, completion_ppa_q})
   );
 
   ginan_port_register #(
@@ -205,6 +198,7 @@ module ginan_slice (
   wire         ml_valid;
   wire         ml_ready;
   wire [28:0]  ml_line;
+  wire [7:0]   ml_mask;
   wire [31:0]  ml_generation;
   wire         lane_req_valid;
   wire         lane_req_ready;
@@ -248,6 +242,7 @@ module ginan_slice (
     .ml_valid       (ml_valid),
     .ml_ready       (ml_ready),
     .ml_line        (ml_line),
+    .ml_mask        (ml_mask),
     .ml_generation  (ml_generation),
     .ml_done        (line_done_q),
     .bank_req_valid (lane_req_valid),
@@ -255,7 +250,6 @@ module ginan_slice (
     .bank_req_data  (lane_req_data),
     .bank_rsp_valid (response_valid_q),
     .bank_rsp_data  (response_data_q),
-    .reserve_landed (reserve_landed_q),
     .cmd_valid      (cmd_valid),
     .cmd_ready      (cmd_ready),
     .cmd_data       (cmd_data),
@@ -301,7 +295,7 @@ module ginan_slice (
   );
 
   ginan_link_send #(
-    .WIDTH          (61),
+    .WIDTH          (69),
     .CREDITS        (1),
     .INPUT_REGISTER (1)
   ) u_line_link (
@@ -309,7 +303,7 @@ module ginan_slice (
     .rst       (slice_reset),
     .in_valid  (ml_valid),
     .in_ready  (ml_ready),
-    .in_data   ({ml_line, ml_generation}),
+    .in_data   ({ml_mask, ml_line, ml_generation}),
     .out_valid (line_valid),
     .out_data  (line_data),
     .credit    (line_credit),
@@ -367,9 +361,6 @@ module ginan_slice (
   );
 
   // Map banks 2 * slice_id and 2 * slice_id + 1
-  wire [1:0] landed;
-  wire [7:0] landed_id;
-
   genvar side;
   generate
     for (side = 0; side < 2; side = side + 1) begin : g_bank
@@ -455,10 +446,6 @@ module ginan_slice (
         .idle      ()
       );
 
-      // Report each reserve that passes stage A, for its lane's map-line hold
-      assign landed[side]          = req_valid && req_ready && (req_data[111:110] == OP_RESERVE);
-      assign landed_id[side*4 +: 4] = req_data[13:10];
-
       ginan_port_register #(
         .WIDTH (1)
       ) u_init_port (
@@ -468,14 +455,6 @@ module ginan_slice (
       );
     end
   endgenerate
-
-  ginan_port_register #(
-    .WIDTH (2 + 8)
-  ) u_landed_port (
-    .clk (clk),
-    .d   ({landed, landed_id}),
-    .q   ({landed_valid, landed_lane})
-  );
 
   // Check that a reverse-map beat always finds room, because it has no ready
   always @(posedge clk)

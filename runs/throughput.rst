@@ -95,3 +95,103 @@ cache conflicts do not set this rate.
 
 Not checked: synthesis, timing and cell count of the change, the bank-pipeline model at ten entries
 (``make model`` still models eight), and seeds other than 1.
+
+Second round, with the slice boundary
+=====================================
+
+With the lanes in hardened slices and credit links across the slice edge, the workload run
+(``test=workload, seed 1``) retired 1.821 pages a cycle. Each lane finished a window every 1,099
+cycles, where 2.15 pages a cycle needs about 950.
+
+Cause
+-----
+
+Lane 0 and every credit link were watched through hierarchical reads in a scratch copy of the
+testbench. The lane spent 97% of the run filling windows, and its drain stalled on its two queues
+in 54,292 cycles. A map-line request waited for every reserve of the lane to land, including the
+reserves of later runs that the drain kept adding, so the line queue stayed full:
+
+.. code-block:: text
+
+   in FILL: drain_go 32768 waiting 12514 no_beat 22406 ... reserve_full 24180 ml_full 30112
+   ml held for reserves 104383 ; ml no credit 2291
+   link no-credit req    54909 55226 55011 55509 55816 55879 54131 55570
+   link no-credit breq   601 582 628 595 ...   (of about 33,200 valid cycles a bank)
+   link no-credit resp   0 0 0 0 ...
+
+Only the lane request link ran short of credit. Its credits come back when the crossbar takes the
+request from the link buffer, and a lane source in the crossbar passed at most one request in two
+cycles, because its next request reached the bank arbiters only after the head had left. With the
+map-line hold removed, lane 0's crossbar source held a request in 118,466 cycles and passed 48,096
+(2.46 cycles a request), and the lane waited for request credits in 63,780 cycles. A lane sends
+about three requests for each valid page (reserve, lookup and commit), or 0.34 a cycle at the
+figure of 1.82. The other links never or rarely waited for credit.
+
+Fix
+---
+
+* Every bank answers each reserve. The lane numbers each run of words by the slot its map line
+  will take in a four-entry line queue, counts the run's reserves until their answers return, and
+  sends the line as soon as its own run is answered. Runs that follow keep draining. One slot stays
+  free for the run being drained, so the drain stops a valid word when three lines wait. The lane no
+  longer needs the count of reserves that passed stage A, so the landing reports, their pin
+  registers and the count at the top are removed.
+* A lane source of the crossbar offers its parked request to the bank arbiters in the cycle its
+  head leaves, so it can pass one request a cycle.
+* A map-line request carries a mask of the words its run needs, and the fill engine sends only
+  those words to the banks. The fill engine also takes the next map-line request in the cycle the
+  pending one issues, unless its queue could then overflow.
+
+A slice gains 126 flops: 141 in the lane fill (two more line slots, the word masks, four run counts
+and the run numbers of the reserve queue) and 8 in the map-line link sender, less the 8-bit landing
+count of the lane and the 15 landing and pin flops of the slice. The top gains 288 flops: 256 for the
+masks in the 32-entry map-line queue, 8 in the pending request and 64 in the eight map-line link
+buffers, less the 40 flops of the landing counts. The crossbar change adds no flops, only a bank
+compare of each lane source's parked request.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``test=workload, seed 1``
+     - ``test=scattered, seed 1``
+     - ``test=credit, seed 1``
+   * - Slice boundary, before this round
+     - 1.821
+     - fails, 59,337 pages at the limit of 100,000 cycles
+     - fails
+   * - Lines held per run, masked fills
+     - 1.923
+     - fails, victim done just after the limit
+     - fails
+   * - As above, crossbar passes one request a cycle
+     - 2.136
+     - 0.655, fails the range check
+     - passes, with the testbench change below
+
+Lane 0's window period fell from 1,099 to 959 cycles. The read channel carries 0.41 beats a cycle
+in the workload run, as the plan expects.
+
+The credit run failed in the testbench. The back end counted the three credit pulses that it sends
+before ``cpy_link_up`` as outstanding, although the engine drops them as the interface requires, and
+its pool of six credits left three in use. The run holds one command of every lane until the
+deferred queue is full, so at eight lanes five lanes had no credit for their held page. The back end
+now forgets a credit that the engine dropped, and the pool is ``LANES`` + 4.
+
+The scattered run is bound by the fill engine's map-line queue. Every map line is read with ID 13,
+so its beats return in order, and with a DRAM latency of 20 to 100 cycles each queue entry lives
+about 97 cycles. The queue was full in the whole run (average 30.8 of 32 entries), which allows
+about 0.33 map lines a cycle, or 0.66 pages a cycle when every valid page needs its own line. The
+interface prediction of about 1.6 assumes the read channel is the only bound, and reaching 1.2 needs
+about 0.6 lines a cycle, which needs a queue of about 64 entries (1,300 more flops at the top) or
+more read IDs. A scratch build with a 64-entry queue reached 1.168 pages a cycle (``test=scattered,
+seed 1``), still below 1.2, so a deeper queue alone is not enough and the next bound there was not
+looked for. Neither change is kept, and the scattered run still fails its range check.
+
+Not checked: synthesis, timing and cell count of the change. The crossbar's new request path
+(the pop of a source, a bank compare and the arbiter in one cycle) and the lane's run counts are
+unchecked against 1.2 GHz. Seeds other than 1, ``make model`` and the workload with added latency
+were not run.

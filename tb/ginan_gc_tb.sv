@@ -1306,7 +1306,8 @@ module ginan_gc_tb;
     if (u_backend.commands != 3) begin
       bench_error($sformatf("%0d copy commands for three credits", u_backend.commands));
     end
-    u_backend.pool = 6;
+    // Keep the pool small, but above the one held command of every lane
+    u_backend.pool = lane_count + 4;
     u_backend.grant_enable = 1;
     serve_until_done(1, 60000, done_cycle);
 

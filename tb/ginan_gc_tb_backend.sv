@@ -171,7 +171,9 @@ module ginan_gc_tb_backend (
       if (cpy_credit && cpy_link_up) begin
         credits_held++;
       end else if (cpy_credit) begin
+        // The engine drops a credit sent before cpy_link_up, so it is no longer outstanding
         credits_before_link++;
+        credits_granted--;
       end
       credit_pending = 0;
       if (cpy_link_up && grant_enable && credits_granted < pool) begin

@@ -43,6 +43,7 @@ module tb_fill;
   reg  [LANES*2-1:0]  win_index = {LANES*2{1'b0}};
   reg  [LANES-1:0]    ml_valid = {LANES{1'b0}};
   reg  [LANES*29-1:0] ml_line = {LANES*29{1'b0}};
+  reg  [LANES*8-1:0]  ml_mask = {LANES*8{1'b0}};
   reg  [LANES*32-1:0] ml_generation = {LANES*32{1'b0}};
   reg  [7:0]          fill_ready = 8'd0;
   wire [LANES-1:0]    rm_ready;
@@ -148,6 +149,7 @@ module tb_fill;
     .ml_valid          (ml_valid),
     .ml_ready          (ml_ready),
     .ml_line           (ml_line),
+    .ml_mask           (ml_mask),
     .ml_generation     (ml_generation),
     .ml_done           (ml_done),
     .fill_valid        (fill_valid),
@@ -196,6 +198,7 @@ module tb_fill;
   typedef struct packed {
     logic [3:0]  lane;
     logic [31:0] generation;
+    logic [7:0]  mask;
     logic [28:0] line;
   } map_request_t;
 
@@ -593,6 +596,8 @@ module tb_fill;
                 request.lane       = 4'(lane);
                 request.generation = {4'(lane), 28'(lane_sequence[lane])};
                 request.line       = lpa[31:3];
+                // Ask for a random set of words, never none
+                request.mask       = 8'($urandom) | (8'd1 << lpa[2:0]);
                 lane_to_send[lane].push_back(request);
                 lane_open_lines[lane]++;
                 lane_line_known[lane] = 1'b1;
@@ -619,6 +624,7 @@ module tb_fill;
         if (lane_to_send[lane].size() > 0) begin
           ml_valid[lane] <= 1'b1;
           ml_line[lane*29 +: 29]       <= lane_to_send[lane][0].line;
+          ml_mask[lane*8 +: 8]         <= lane_to_send[lane][0].mask;
           ml_generation[lane*32 +: 32] <= lane_to_send[lane][0].generation;
         end
 
@@ -709,12 +715,14 @@ module tb_fill;
               fail($sformatf("fill port %0d record %h wrong for line %h", j, record, request.line));
             if (fill_seen[j])
               fail($sformatf("fill port %0d sent twice for one line", j));
+            if (!request.mask[j])
+              fail($sformatf("fill port %0d sent a word that line %h did not ask for", j, request.line));
             fill_seen[j] = 1'b1;
             fills_checked++;
           end
         end
       end
-      if (fill_seen == 8'hFF) begin
+      if (fill_expected.size() > 0 && fill_seen == fill_expected[0].mask) begin
         map_request_t request;
         request = fill_expected.pop_front();
         if (lane_requests[request.lane].size() <= lane_filled[request.lane] ||

@@ -135,7 +135,6 @@ module ginan_lane_tb;
   logic         ml_done;
   wire          bank_req_valid;
   logic         bank_req_ready;
-  logic [4:0]   reserve_landed;
   wire  [111:0] bank_req_data;
   logic         bank_rsp_valid;
   logic [81:0]  bank_rsp_data;
@@ -186,7 +185,6 @@ module ginan_lane_tb;
     .ml_done        (ml_done),
     .bank_req_valid (bank_req_valid),
     .bank_req_ready (bank_req_ready),
-    .reserve_landed (reserve_landed),
     .bank_req_data  (bank_req_data),
     .bank_rsp_valid (bank_rsp_valid),
     .bank_rsp_data  (bank_rsp_data),
@@ -531,6 +529,8 @@ module ginan_lane_tb;
           cache.delete(op.lpa);
           evict_after_reserve.delete(op.lpa);
         end
+        // Answer the reserve, which lets the lane request its map line
+        responses.push_back({op.id, 2'd2, 2'd0, op.lpa, 32'd0});
       end
 
       0: begin
@@ -634,9 +634,6 @@ module ginan_lane_tb;
     bank_op_t op;
 
     bank_req_ready <= perf != 0 || !chance(20);
-
-    // Report each reserve as landed when the bank model enters it
-    reserve_landed <= (bank_req_valid && bank_req_ready && bank_req_data[111:110] == 2'd2) ? 5'd1 : 5'd0;
 
     if (bank_req_valid && bank_req_ready) begin
       if (bank_req_data[13:10] != 4'(LANE))

@@ -239,6 +239,7 @@ module ginan_map_tb;
   } expect_t;
 
   expect_t expected [int];
+  int      reserve_expected [int];
   int      directed [int];
 
   function automatic int classify(logic [56:0] entry, logic [23:0] tag);
@@ -294,6 +295,14 @@ module ginan_map_tb;
       end
       default: ;
     endcase
+
+    // Reserves are answered too, with an id that may repeat
+    if (kind == OP_RESERVE && id[13:10] < LANES) begin
+      if (reserve_expected.exists(id))
+        reserve_expected[id]++;
+      else
+        reserve_expected[id] = 1;
+    end
 
     if ((kind == OP_LOOKUP || kind == OP_CAS) && id[13:10] < LANES) begin
       expect_t record;
@@ -488,6 +497,14 @@ module ginan_map_tb;
           responses++;
           if (id[13:10] != l) begin
             fail($sformatf("lane %0d got response id %h", l, id));
+          end else if (data[67:66] == OP_RESERVE) begin
+            if (!reserve_expected.exists(id)) begin
+              fail($sformatf("lane %0d got an answer to no reserve, id %h", l, id));
+            end else begin
+              reserve_expected[id]--;
+              if (reserve_expected[id] == 0)
+                reserve_expected.delete(id);
+            end
           end else if (!expected.exists(id)) begin
             fail($sformatf("lane %0d got unexpected response id %h", l, id));
           end else begin
@@ -587,7 +604,7 @@ module ginan_map_tb;
     int quiet = 0;
     while (quiet < 24) begin
       bit busy = (host_queue.size() != 0) || (host_sent.size() != 0) || (sent.num() != 0) ||
-                 (expected.num() != 0) || inject_arm;
+                 (expected.num() != 0) || (reserve_expected.num() != 0) || inject_arm;
       for (int source = 0; source < SOURCES; source++)
         busy = busy || (source_queue[source].size() != 0);
       quiet = busy ? 0 : quiet + 1;
