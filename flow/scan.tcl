@@ -183,6 +183,12 @@ proc stitch_scan_chains {} {
     if {$chain < [llength $::partition_chains]} {
       lassign [lindex $::partition_chains $chain] port_chain instance_name instance_chain
       set instance [$block findInst $instance_name]
+      if {$instance eq "NULL"} {
+        set instance [$block findInst [string map {[ \\[ ] \\]} $instance_name]]
+      }
+      if {$instance eq "NULL"} {
+        error "scan: no partition instance $instance_name"
+      }
       set chain_in [$instance findITerm "scan_in\[$instance_chain\]"]
       set chain_out [$instance findITerm "scan_out\[$instance_chain\]"]
       foreach iterm [list $chain_in $chain_out] {

@@ -22,6 +22,14 @@ proc add_spare_kit {number x y} {
     lappend cells $inst
   }
 
+  # Join the fence that holds the point
+  set group [fence_at $x $y]
+  if {$group ne ""} {
+    foreach inst $cells {
+      $group addInst $inst
+    }
+  }
+
   # Line the cells up around the point for detailed placement to legalize
   set width 0
   foreach inst $cells {
@@ -41,8 +49,9 @@ proc add_spare_kit {number x y} {
   }
 }
 
-# Tell whether a point lies clear of every macro and its halo
-proc in_free_row {x y macro_boxes} {
+# Tell whether a point lies clear of every macro and its halo, and of every
+# fence unless fences are allowed
+proc in_free_row {x y macro_boxes {fences_allowed 0}} {
   global macro_halo
   set margin [expr {$macro_halo + 2.0}]
   foreach box $macro_boxes {
@@ -51,7 +60,38 @@ proc in_free_row {x y macro_boxes} {
       return 0
     }
   }
+  if {!$fences_allowed && [fence_at $x $y] ne ""} {
+    return 0
+  }
   return 1
+}
+
+# Find the fence group that holds a point, if any
+proc fence_at {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] / double($dbu) && $x <= [$box xMax] / double($dbu) &&
+          $y >= [$box yMin] / double($dbu) && $y <= [$box yMax] / double($dbu)} {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return ""
+}
+
+# Find the nearest point to a given one that is clear of macros, stepping out
+# sideways first
+proc free_point {x y macro_boxes} {
+  foreach step {0 2 4 6 8 10 12 14 16 18 20} {
+    foreach dx [list $step -$step 0 0] dy [list 0 0 $step -$step] {
+      if {[in_free_row [expr {$x + $dx}] [expr {$y + $dy}] $macro_boxes 1]} {
+        return [list [expr {$x + $dx}] [expr {$y + $dy}]]
+      }
+    }
+  }
+  return [list $x $y]
 }
 
 # Find the distance from a point to the nearest kit in the neighbouring bins
@@ -137,19 +177,37 @@ proc insert_spare_kits {} {
     set pitch [expr {$pitch * 0.95}]
   }
   set kits [concat $kits $points]
+
+  # Line every fence with kits at the reach, because its cells spread along
+  # it only at legalization, after the cover below is measured
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set bottom [expr {[$box yMin] / double($dbu)}]
+      set top [expr {[$box yMax] / double($dbu)}]
+      for {set y [expr {$bottom + $spare_reach / 2}]} {$y < $top} {set y [expr {$y + $spare_reach}]} {
+        lappend kits [list $x $y]
+      }
+    }
+  }
   set bins [dict create]
   foreach kit $kits {
     dict lappend bins [expr {int([lindex $kit 0] / $spare_reach)}],[expr {int([lindex $kit 1] / $spare_reach)}] $kit
   }
 
   # Cover cells that the grid leaves out of reach, such as those deep in a
-  # macro channel, keeping a fifth of the reach for legalization.
+  # macro channel or a fence, keeping a fifth of the reach for legalization.
+  # Move such a kit off any macro that its cell sits against, and put it in
+  # the fence of its cell, because legalization would otherwise carry it far
+  # off.
   set added 0
   foreach entry $logic {
     lassign $entry inst x y
     if {[nearest_kit $bins $x $y] > 0.8 * $spare_reach} {
-      lappend kits [list $x $y]
-      dict lappend bins [expr {int($x / $spare_reach)}],[expr {int($y / $spare_reach)}] [list $x $y]
+      set point [free_point $x $y $macro_boxes]
+      lappend kits $point
+      dict lappend bins [expr {int([lindex $point 0] / $spare_reach)}],[expr {int([lindex $point 1] / $spare_reach)}] $point
       incr added
     }
   }
@@ -184,10 +242,15 @@ proc report_spare_reach {} {
     }
   }
   set worst 0.0
+  set worst_point {0 0}
   foreach point $cells {
-    set worst [expr {max($worst, [nearest_kit $bins {*}$point])}]
+    set distance [nearest_kit $bins {*}$point]
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_point $point
+    }
   }
-  puts [format "spares: farthest cell %.1f um from a kit (limit %.1f)" $worst $spare_reach]
+  puts [format "spares: farthest cell %.1f um from a kit, at (%.1f, %.1f) um (limit %.1f)" $worst {*}$worst_point $spare_reach]
   if {$worst > $spare_reach} {
     error "a cell lies [format %.1f $worst] um from the nearest spare kit"
   }

@@ -258,12 +258,13 @@ switch -- $view {
     compare_names $design.lef $pins $ports
 
     # Take one arc from each corner
-    set arcs {
-      "clk to wbus_out[0], late"  {wbus_out[0] rising_edge cell_rise 1}
-      "clk to wbus_out[0], early" {wbus_out[0] rising_edge cell_rise 0}
-      "wbus_in[0] setup"          {wbus_in[0] setup_rising rise_constraint 1}
-      "wbus_in[0] hold"           {wbus_in[0] hold_rising rise_constraint 1}
-    }
+    set output_late "clk to $view_arc_output, late"
+    set output_early "clk to $view_arc_output, early"
+    set arcs [dict create \
+      $output_late                [list $view_arc_output rising_edge cell_rise 1] \
+      $output_early               [list $view_arc_output rising_edge cell_rise 0] \
+      "$view_arc_input setup"     [list $view_arc_input setup_rising rise_constraint 1] \
+      "$view_arc_input hold"      [list $view_arc_input hold_rising rise_constraint 1]]
     set values {}
     foreach corner {ss tt ff} {
       set file [open $views_dir/${design}_$corner.lib]
@@ -284,7 +285,7 @@ switch -- $view {
     }
 
     # A view that was written with another corner loaded breaks this order
-    foreach label {"clk to wbus_out[0], late" "clk to wbus_out[0], early"} {
+    foreach label [list $output_late $output_early] {
       lassign [dict values [dict get $values $label]] slow typical fast
       if {!($slow > $typical && $typical > $fast)} {
         error "views: $label is $slow, $typical and $fast ps at ss, tt and ff, not slowest at ss and fastest at ff"

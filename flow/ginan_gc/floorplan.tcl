@@ -15,7 +15,7 @@ set heap_banks {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "ginan_slice"} {
-    if {![regexp {g_slice\[([0-9]+)\]} [$inst getName] -> number]} {
+    if {![regexp {g_slice\\?\[([0-9]+)\\?\]} [$inst getName] -> number]} {
       error "slice [$inst getName] has no index"
     }
     lappend slices [list $number $inst]

@@ -44,8 +44,10 @@ for {set slice 0} {$slice < 8} {incr slice} {
 # Placement
 set place_density 0.65
 set spare_anchors {*u_copy_issue*credit* *u_register_file*sticky*}
+# The north and south pins sit over a slice row, with no rows beside them, so
+# their registers stay in the band and their wires cross the row on M7.
 set port_pull_depth 1.0
-set port_register_exempt {clk pclk scan_en scan_in* scan_out* wbus_*}
+set port_register_exempt {clk pclk scan_en scan_in* scan_out* wbus_* axi_* apb_* rst_n presetn cpy_* cmp_*}
 
 # Clock tree
 set clock_cluster_size 12
@@ -66,3 +68,7 @@ set eco_hold_margin 6
 set eco_route_rounds 3
 set pass_bus_layer M6
 set pass_bus_span 10.0
+
+# Hand-off views: one output and one input whose arcs show each corner
+set view_arc_output {wbus_out[0]}
+set view_arc_input {wbus_in[0]}

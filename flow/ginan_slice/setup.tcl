@@ -54,3 +54,7 @@ set slew_margin 15
 set eco_setup_margin 12
 set eco_hold_margin 10
 set eco_route_rounds 3
+
+# Hand-off views: one output and one input whose arcs show each corner
+set view_arc_output {request_valid}
+set view_arc_input {beat_data[0]}
