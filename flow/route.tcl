@@ -34,6 +34,22 @@ detailed_placement
 global_route -end_incremental
 global_connect
 
+# Stop here when only the global route is asked for, to judge a change
+# before detailed routing
+if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
+  estimate_parasitics -global_routing
+  file mkdir $build_dir/groute
+  set timing_report $build_dir/groute/timing.rpt
+  report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $timing_report
+  report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded >> $timing_report
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_design_area
+  save_design groute
+  exit
+}
+
 # Detailed route
 detailed_route \
   -output_drc $build_dir/route/drc.rpt \
