@@ -3,10 +3,10 @@ Ginan-GC design review
 
 The plan was reviewed before design work started, by working concrete cases through it: ordinary
 operation, limits with errors and mode changes, and the budgets. Later cases came from the protocol
-models and from the unit benches. Each row gives the failing case, its severity, what was done, and the
-test or run that covers it. Bench runs are named by their plusargs (``test=race`` is the run
-``+test=race`` of the top-level testbench). Unit benches are ``tests/unit/*/run.sh``, and the models
-run with ``make model``.
+models, the unit benches and the testbench. Each row gives the failing case, its severity, what was
+done, and the test or run that covers it. Bench runs are named by their plusargs (``test=race`` is the
+run ``+test=race`` of the top-level testbench). Unit benches are ``tests/unit/*/run.sh``, and the
+models run with ``make model``.
 
 Findings on the plan
 --------------------
@@ -137,7 +137,8 @@ Cases found later
        buffer.
      - Serious
      - An operation is admitted only with a slot guaranteed, six slots stay free for host updates, and
-       the buffer has eight entries.
+       the buffer has eight entries. It has ten since the workload run needed more slots for lane
+       operations (``runs/throughput.rst``).
      - ``make model`` (bank_overflow, bank_host_margin), map unit bench (flooded host port)
    * - 18
      - A word drained from the buffer after an operation's read is not forwarded, so C answers MISS
@@ -167,5 +168,86 @@ Cases found later
      - The design at eight lanes synthesizes to about 291,000 cells, three to five times the plan's
        unit budgets, and more than one sign-off run fits on the machine.
      - Serious
-     - ``LANES`` is set to 2 by the cell count. The unit sizes are listed as open.
-     - ``runs/`` (trial synthesis)
+     - ``LANES`` was set to 2 by the cell count. Eight lanes are now built as eight hardened slices
+       under the top, so that each level fits one run (rows 24 to 29).
+     - ``runs/`` (trial synthesis), synthesis of both levels (runs R22 and T01)
+   * - 23
+     - A read that a newer write in W or in the write buffer replaces still counts the corrected error
+       of its SRAM word, and the next read of that index counts it again, so one error is counted
+       twice.
+     - Moderate
+     - The bank counts an error in stage C, and only where the word read was used.
+     - ``test=ecc`` (a single-bit error at each of the 64 bits in each of the 16 banks, and forwarded
+       host updates, which never count a correction)
+
+Findings on the hierarchy
+-------------------------
+
+The change from one flat level at two lanes to eight hardened slices under the top was reviewed in the
+same way, by working cases between the levels through the plan: operation, limits, resets and mode
+changes, and the area, pin, timing and power budgets. The last row came from sizing the two
+floorplans.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - 24
+     - The slices and channels do not fit the core width. Four 96 um slices take 384 of the 395 um,
+       which leaves 11 um for a central channel and two bus channels, while the four heap SRAMs alone
+       need 2,808 um2 in a channel of at most 1,430 um2.
+     - Serious
+     - No central channel. The top's logic and the heap sit in a band between the two slice rows, with
+       two bus channels, first 5 um and now 6 um wide.
+     - The top floorplan, which stops when the core width cannot hold four slices and two channels,
+       and the floorplan check. Run T01 (channels at 0.250 and 0.750 of the width). Global route of
+       the top not yet run.
+   * - 25
+     - Stage A split across the slice edge loses a request. A bank's input register holds a host update
+       and a compare-and-swap, and A takes the update. The registered stall reaches the top a cycle
+       late, when the top has already moved the next request into the same register. At the target
+       load that is about once in 16 cycles, and each loss leaks a tracker slot or leaves an entry
+       reserved forever.
+     - Serious
+     - Every handshake across the slice edge runs on credits, into a buffer on the receiving side
+       (4 entries for lane requests, 3 for bank requests and responses, 1 elsewhere). Stage A keeps
+       host priority, and the refused request waits in the buffer.
+     - ``make model`` (bank_credit, bank_credit_delay, bank_credit_data, and bank_late_ready, which
+       fails as expected without credits), ``tests/cases/model_slice_late_ready.txt``,
+       ``test=race`` (collision sweep)
+   * - 26
+     - The chains cannot be within 15% of each other, because the ``pclk`` chain holds only the APB
+       bridge's flops (under 150 against about 2,270 a chain).
+     - Minor
+     - The 15% bound covers the 31 ``clk`` chains. The chain count of each level follows its
+       synthesized flops (three a slice, seven of the top's own, one for ``pclk``).
+     - Chain sizes at placement (runs R22 and T01), the floorplan check and the scan shift simulation
+       at both levels (not yet run at eight lanes)
+   * - 27
+     - SRAM power is under-counted. 1.35 pJ at 1.2 GHz is 1.62 mW, so an SRAM clocked every cycle
+       takes 3.75 mW with leakage and the specification's 2 mW, not 3.4 mW, which leaves the grid 9%
+       low.
+     - Minor
+     - Strap pitches are derived from at least 3.75 mW a SRAM. The plan counts the Liberty's energy on
+       both clock edges (5.4 mW), which covers it.
+     - Sign-off power and static drop at each level (not yet run at eight lanes)
+   * - 28
+     - The cell ceilings (154,000 at the top, 56,000 in the slice) lie above what one sign-off run
+       fits and what the outlines hold, so a level can pass its ceiling and still not run or place.
+     - Minor
+     - No change. The ceiling bounds synthesis only, the outline is derived from the synthesized area,
+       and the plan states the run capacity of about 110,000 cells a level, which is the tighter
+       bound.
+     - Synthesis cell counts of both levels in the runs table (37,608 in run R22, 104,552 in run T01)
+   * - 29
+     - Slices filled to 62% leave a band of 41 um between the slice rows, which cannot hold a 42 um
+       heap SRAM and its two 1 um halos.
+     - Serious
+     - The slices are filled to 65% of their own core, which leaves a band of 54.5 um. The block still
+       starts at 62% counted flat over the top's core.
+     - The top floorplan's band check and the floorplan check. Run T01 (band 54.54 um).

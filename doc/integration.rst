@@ -1,10 +1,14 @@
 Ginan-GC integration notes
 ==========================
 
-Ginan-GC is one flat hard block, ``ginan_gc``, placed between the host front end (west), the flash
-channels (east), the DRAM controller's interconnect (north) and the flash back end (south). It carries
-the neighbour's 576-bit write-data bus straight across. This page lists what the rest of the
-controller must do for the block to work as the interface document describes.
+Ginan-GC is one hard block, ``ginan_gc``, placed between the host front end (west), the flash channels
+(east), the DRAM controller's interconnect (north) and the flash back end (south). It carries the
+neighbour's 576-bit write-data bus straight across. Inside, the top level holds eight hardened lane
+slices (``ginan_slice``), which are built and checked by sign-off as blocks of their own and placed
+as macros. You
+integrate ``ginan_gc`` alone, and the slices come with it. This page lists what the rest of the
+controller must do for the block to work as the interface document describes, and what each level
+hands over.
 
 System rules
 ------------
@@ -43,7 +47,9 @@ least two victim pages a cycle when these hold:
 
 * The LPAs of a block's valid pages come in runs of 16 or more consecutive LPAs, as sequential host
   writes leave them. A map line then serves eight pages. With scattered LPAs every valid page needs a
-  map line of its own, and the AXI read channel limits the engine to about 1.6 pages a cycle.
+  map line of its own. The AXI read channel would then allow about 1.6 pages a cycle, but the fill
+  engine's 32-entry map-line queue holds the engine to about 0.66 (0.655 in ``test=scattered, seed
+  1``), because map lines return in order and each entry lives about 97 cycles.
 * The copy round trip (command to completion) is at most 200 cycles. Each lane has 16 tracker slots,
   and a slot is held from issue to its last commit.
 * The DRAM read latency is at most about 200 cycles, and ``axi_arready`` and ``axi_rvalid`` keep up
@@ -51,23 +57,170 @@ least two victim pages a cycle when these hold:
 * Firmware pops the deferred queue. At the target load it holds only rare conflicts and one entry for
   each finished victim.
 
+Resets
+------
+
+``rst_n`` is the core reset, on ``clk``, and it must also reset the link partners named in the system
+rules above. ``presetn`` is the APB reset, on ``pclk``. Each is synchronized by two flops at the top
+level, and the minimum lengths are in the interface document (section Resets).
+
+Each slice takes the top's synchronized core reset at its ``rst`` pin, registers it once and uses only
+that copy. The ``rst`` pin is an ordinary synchronous input with the budget of every other slice pin,
+and a slice leaves reset one cycle after the top. No slice sees ``presetn`` or ``pclk``.
+
 Clocking
 --------
 
-``clk`` enters at the north edge, centre. Every register of the core, and the clock gate of every
-SRAM, is on its tree. ``pclk`` enters at the north edge, east of centre, and clocks only the APB
-bridge. The two clocks are asynchronous. The only crossings are the bridge's toggle handshake with
-held data and the reset synchronizers.
+``clk`` enters at the north edge, centre, on M7. Every register of the top, the clock gate of every
+heap SRAM and the ``clk`` pin of every slice are on its tree. Inside a slice, the slice's own tree
+drives every register and the clock gate of every SRAM. ``pclk`` enters at the north edge, east of
+the AXI pins, and clocks only the APB bridge and its reset synchronizer at the top. The two clocks are
+asynchronous. The only crossings are the bridge's toggle handshake with held data and the reset
+synchronizers.
 
 In scan shift mode both clocks run at 10 ns and ``scan_en`` is high. The ``pclk`` flops form a chain
-of their own, so no chain mixes clocks.
+of their own (chain 31), so no chain mixes clocks.
+
+Port budgets
+------------
+
+The block's own ports take the specification's budgets, counted from the mean clock arrival at the
+block's port registers. Every input is timed as driven by ``BUFx4_ASAP7_75t_L``, and every output
+drives 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge and layer
+     - Input and output delay, maximum
+   * - ``wbus_in``, ``wbus_out``
+     - west and east, M6, at matching heights
+     - 375 ps
+   * - ``hup_*``
+     - west, M4, near the middle of the height
+     - 335 ps
+   * - ``cpy_*``, ``cmp_*``
+     - south centre, M7
+     - 415 ps
+   * - ``axi_*``
+     - north centre, M7, on both sides of ``clk``
+     - 455 ps
+   * - ``apb_*``
+     - north, east of the AXI pins, M7
+     - 4 ns
+   * - ``rst_n``, ``presetn``
+     - north, beside the AXI and the APB pins, M7
+     - to the synchronizer within one period of its clock (833 ps, 10 ns)
+   * - ``scan_*``
+     - north, west of the AXI pins, M7
+     - 4 ns in shift mode
+
+Every minimum delay is 0. Inside the block, every slice pin meets a register at each end, and the
+period is split between the levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice pins
+     - Maximum delay outside the slice
+     - Minimum delay outside the slice
+   * - Inputs
+     - 583 ps (70% of the period)
+     - 15 ps
+   * - Outputs
+     - 583 ps
+     - 0 ps
+   * - All, shift mode
+     - 4 ns
+     - 0 ps
+
+The 15 ps minimum is a fast clock-to-output of the top register that drives each slice input, which
+holds only while that register is clocked no earlier than the slice's own registers.
+
+Clock insertion and skew at the slice pins
+------------------------------------------
+
+A slice's Liberty models are written from the routed slice with its clock tree propagated, so every
+arc counts from the slice's ``clk`` pin and includes the slice's insertion delay (200.7 to 211.5 ps
+at the clock-tree stage of run R22). The top's tree must therefore reach each slice ``clk`` pin
+earlier than the top's own registers by that delay, so that the registers at both ends of every slice
+pin are clocked together and the budgets above hold. The first top tree (run T01) does not do this
+yet, and the flat timing of both levels together, which checks every edge between them, has not been
+run.
+
+The same holds one level up. The block's own models include the insertion delay from its ``clk`` pin,
+and its port budgets count from the mean clock arrival at its port registers, so the chip's tree
+should reach the block's ``clk`` pin early by the block's insertion delay.
+
+Static drop
+-----------
+
+The specification's 3% static drop limit is shared between the levels, because a slice's drop adds
+to the top's drop at the slice's supply pins. The top may take 2.0% from the block's M7 supply straps
+to every cell of its own and to each slice's M5 straps, and a slice may take 1.0% from its M5 straps.
+Each level's sign-off checks its own share. The drop of the chip's grid up to the block's M7 straps is
+outside this limit and is yours to budget. Neither level's drop has been analysed at eight lanes yet.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the level that ``DESIGN`` names into ``build/<level>/views``. Both
+levels hand over the same set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Written
+   * - Abstract
+     - ``<level>.lef``
+     - from the routed layout after the ECO, with every used layer blocked whole
+   * - Timing model, one a corner
+     - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - each in a session of its own with one corner loaded, from the functional constraints without
+       ``set_driving_cell``
+   * - Layout
+     - ``<level>.gds``
+     - the layout after the ECO, merged with the cell layouts (and, at the top, the slices' GDS)
+   * - Netlists
+     - ``<level>.v``, ``<level>_pg.v``
+     - without and with supplies
+   * - Parasitics
+     - ``<level>.spef``
+     - from the routed layout after the ECO
+   * - Constraints
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - the constraints of both modes, resolved against the routed clock tree
+
+Each timing model is written in a session with only its corner loaded, because with several corners
+loaded a fast model was seen to carry the slow clock-to-output, which hides hold misses at the level
+above. The driving cell is left out of the model's constraints, because it would be counted into
+every arc of the model, and the level above adds its own driver. The views check (``make views``)
+reads every view back, compares the abstract's size and pins and the models' pins with the layout, and
+fails unless each model's clock-to-output is slowest at SS and fastest at FF.
+
+The top uses the slice's views in every step:
+
+* Synthesis boxes the slice by its Liberty and LEF, and the equivalence check boxes the same slice.
+* The floorplan, placement, clock tree and routing read the slice's LEF and its SS and FF models.
+  The top floorplan also reads the slice's floorplan record for the flat area count.
+* The GDS merge puts the slice's GDS under each of the eight instances.
+* The top's sign-off reads the slice's LEF, GDS and its SS, TT and FF models. The testbench
+  simulates the slice as RTL.
+
+The top's stages make the slice's views first, so ``make DESIGN=ginan_gc`` rebuilds a slice whose
+inputs changed before it uses it.
 
 Pin order
 ---------
 
-The pin order is generated by the floorplan script from the port list, and the committed pin-order
-file in ``doc/`` is written from the placed design. ``wbus_in[i]`` on the west edge and
-``wbus_out[i]`` on the east edge are at the same height, so the bus runs straight across on M6.
+The pin order of each level is generated by its floorplan script from the port list, and the
+committed pin-order files (``doc/pin_order_ginan_gc.csv`` and ``doc/pin_order_ginan_slice.csv``) are
+written from the placed layout. ``wbus_in[i]`` on the west edge and ``wbus_out[i]`` on the east edge
+are at the same height, so the bus runs straight across on M6. Nothing of the block is above M7, and
+its M7 straps are its supply pins.
 
 Committed mappings
 ------------------

@@ -3,22 +3,64 @@ Ginan-GC implementation plan
 
 Ginan-GC is the garbage-collection engine of an enterprise SSD controller's flash translation layer.
 One engine serves every flash channel. It is built in ASAP7 for a core clock of 1.2 GHz at the slow
-corner (SS, 0.63 V, 100 C). The top level ``ginan_gc`` holds one hardened partition ``ginan_slice``
-for each relocation lane and keeps the shared units itself. At the planned size of eight relocation
-lanes it holds 36 SRAM macros. The interface document (``doc/interface.rst``) gives what you see at the
-ports and registers, and the integration notes give the system rules. This page gives the structure,
-the sizes and margins, the floorplan and the clocking.
+corner (SS, 0.63 V, 100 C). The design has two levels. The top level ``ginan_gc`` keeps the units that
+every lane shares, and it instantiates eight hardened lane slices ``ginan_slice`` (instances
+``g_slice[i].u_slice``), each holding one relocation lane and its two map banks. The block holds 36
+SRAM macros, four in each slice and the heap's four at the top. The interface document gives what you
+see at the ports and registers, and the integration notes give the system rules and what chip
+integration needs. This page gives the structure, the sizes and margins, the floorplan, the power
+grid, the clocking and the scan of both levels.
 
 Size parameter
 --------------
 
-``LANES`` sets the number of relocation lanes. It is 8 by default and accepted from 4 to 10. Each lane
-brings one bitmap SRAM (``fakeram7_64x256``), one reverse-map buffer (``fakeram7_256x32``) and two map
-banks (``fakeram_256x64``). The heap adds four ``fakeram_256x64``, so the block has ``4 * LANES + 4``
-macros.
+``LANES`` sets the number of relocation lanes and is 8. Each lane brings one bitmap SRAM
+(``fakeram7_64x256``), one reverse-map buffer (``fakeram7_256x32``) and two map banks
+(``fakeram_256x64``). The heap adds four ``fakeram_256x64``, so the block has ``4 * LANES + 4``
+macros. The RTL accepts 4 to 10 lanes, but the top floorplan is drawn for eight slices in two rows of
+four and stops on any other count.
 
 Units
 -----
+
+The top level holds one copy of each of these units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Function
+   * - Reset synchronizers
+     - Two flops for ``rst_n`` on ``clk`` and two for ``presetn`` on ``pclk``.
+   * - APB bridge
+     - ``pclk`` side of APB. Holds the transfer and passes it to the register file by a toggle
+       handshake through two-flop synchronizers.
+   * - Register file
+     - Control, table bases, status and counters, on ``clk``.
+   * - Deferred queue
+     - 16 entries, popped by firmware over APB.
+   * - Victim selector
+     - 4-ary max-heap of up to 1,024 candidates in four SRAM banks, so that one read fetches the four
+       children of a node. One pipelined cross-multiplying comparator.
+   * - Fill engine
+     - AXI4 read master. Reads block lists, bitmaps, reverse-map beats and map lines, steers each
+       beat by its ID, and turns each map line into eight fill operations.
+   * - Crossbar
+     - Requests from the lanes and the eight fill ports to the banks, round-robin per bank, and
+       responses back to the lanes, round-robin per lane. Registered at both ends.
+   * - Host ingress
+     - Takes ``hup_*``, selects the bank and routes the update to it ahead of lane traffic.
+   * - Copy issue
+     - Round-robin over lanes with a command ready, gated by the credit count.
+   * - Completion router
+     - Returns each completion to its lane by tag.
+   * - Pass-through bus
+     - ``wbus_in`` to ``wbus_out`` through two register stages.
+   * - Link ends
+     - The top's end of every credit link to a slice (section Slice boundary).
+
+Each slice holds these units:
 
 .. list-table::
    :header-rows: 1
@@ -27,48 +69,18 @@ Units
    * - Unit
      - Copies
      - Function
-   * - APB bridge
-     - 1
-     - ``pclk`` side of APB. Holds the transfer and passes it to the register file by a toggle
-       handshake through two-flop synchronizers.
-   * - Register file
-     - 1
-     - Control, table bases, status, counters and the 16-entry deferred queue, on ``clk``.
-   * - Victim selector
-     - 1
-     - 4-ary max-heap of up to 1,024 candidates in four banks, so that one read fetches the four
-       children of a node. One pipelined cross-multiplying comparator.
-   * - Fill engine
-     - 1
-     - AXI4 read master. Reads block lists, bitmaps, reverse-map beats and map lines, steers each
-       beat by its ID, and turns each map line into eight fill operations.
    * - Relocation lane
-     - ``LANES``
+     - 1
      - Window fill and reservation, scan of the valid bits, lookups, pairing, a tracker of 16
-       commands, and commits.
-   * - Crossbar
-     - 1
-     - Requests from the lanes and the eight fill ports to the banks, round-robin per bank, and
-       responses back to the lanes, round-robin per lane. Registered at both ends.
+       commands, and commits. Holds the bitmap and reverse-map SRAMs.
    * - Map bank
-     - ``2 * LANES``
-     - One 256-entry SRAM and its five-stage pipeline.
-   * - Host ingress
+     - 2
+     - Banks ``2i`` and ``2i + 1`` of slice ``i``. One 256-entry SRAM and its five-stage pipeline.
+   * - Link ends and pin registers
      - 1
-     - Takes ``hup_*``, selects the bank and routes the update to it ahead of lane traffic.
-   * - Copy issue
-     - 1
-     - Round-robin over lanes with a command ready, gated by the credit count.
-   * - Completion router
-     - 1
-     - Returns each completion to its lane by tag.
-   * - Pass-through bus
-     - 1
-     - ``wbus_in`` to ``wbus_out`` through two register stages.
-   * - Slice
-     - ``LANES``
-     - One relocation lane and its two map banks (banks ``2i`` and ``2i + 1`` of lane ``i``), with
-       four SRAMs. Hardened once and instantiated without parameters.
+     - The slice's end of every credit link, and a register at every other pin.
+
+A slice is hardened once and instantiated eight times without parameters.
 
 Slice boundary
 --------------
@@ -252,149 +264,356 @@ testbench's DRAM latency of 20 to 100 cycles. The scattered run therefore reache
 Resets
 ------
 
-Each reset is synchronized in its own domain by two flops and used as a synchronous reset, so every
-flop is a plain scan flop. No port accepts a transfer while the logic behind it is in reset.
+Each reset is synchronized in its own domain by two flops at the top and used as a synchronous reset,
+so every flop is a plain scan flop. A slice takes the top's synchronized core reset at its ``rst`` pin,
+registers it once and uses only that copy, so a slice enters and leaves reset one cycle after the
+top. No port accepts a transfer while the logic behind it is in reset.
 
 The core reset ``rst_n`` must last at least 4 ``pclk`` periods and 8 ``clk`` cycles (47 ns), and
-``presetn`` at least 4 ``pclk`` periods (40 ns). The interface document gives what each port does around a reset.
+``presetn`` at least 4 ``pclk`` periods (40 ns). The interface document gives what each port does around
+a reset.
 
-Lane count
-----------
+Cell counts
+-----------
 
-The first synthesis of the complete RTL gave 291,247 cells at eight lanes, 154,176 at four and
-91,153 at two (``runs/size.rst``). One sign-off run fits on the machine up to about 110,000 synthesized
-cells, so ``LANES`` is 2, below its range, as the requirements allow in that case. The units are three
-to five times the plan's cell budgets, mostly in storage that the plan fixes (tracker, write buffers,
-pipeline registers and the crossbar's request multiplexers). At two lanes the block holds 12 SRAM
-macros: two bitmaps, two reverse-map buffers, four map banks and four heap banks.
+The first synthesis of the complete flat RTL gave 291,247 cells at eight lanes, 154,176 at four and
+91,153 at two (``runs/size.rst``). One sign-off run fits on the machine up to about 110,000
+synthesized cells in one level, so the flat block was first built at two lanes. The hierarchy brings
+the full eight lanes back, because each level now fits one run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Macros
+     - Ceiling
+     - Run
+   * - ``ginan_slice``
+     - 37,608
+     - 10,652
+     - 4 SRAMs
+     - 56,000
+     - R22
+   * - ``ginan_gc``, slices as boxes
+     - 104,552
+     - 26,485
+     - 8 slices, 4 SRAMs
+     - 154,000
+     - T01 (estimate)
+
+Run T01 synthesized the top before the last RTL merge, so its figures are estimates. Counted flat,
+the block has about 405,000 standard cells. The ceilings bound synthesis only. The run capacity of
+about 110,000 cells a level is the tighter bound, and the outline of each level is derived from its
+synthesized area.
 
 Floorplan
 ---------
 
-The core is sized from the synthesized cell area at 62% starting utilization. The floorplan script
-adds the area that scan flops, spare kits and taps will take before it divides by 0.62:
+The top floorplan places the eight slices in two rows of four, with their pins facing a band across
+the middle of the die. The band holds the top's own logic and the heap SRAMs. Two full-height bus
+channels hold the pass-through stages, and the bus crosses the die on M6 over the slices.
+
+.. code-block:: text
+
+                north: scan, rst_n and AXI, clk, AXI, APB (M7)
+          +---------+---+---------+----+---------+---+---------+
+          |         |   |         |    |         |   |         |
+          | slice 0 |   | slice 1 |    | slice 2 |   | slice 3 |   R0, pins south
+          |         | b |         |    |         | b |         |
+          +---------+ u +---------+----+---------+ u +---------+
+  wbus_in |           s       [H][H]  [H][H]       s          | wbus_out
+  hup_*   |           top logic and heap in the band           |
+          +---------+   +---------+----+---------+   +---------+
+          |         |   |         |    |         |   |         |
+          | slice 4 |   | slice 5 |    | slice 6 |   | slice 7 |   MX, pins north
+          |         |   |         |    |         |   |         |
+          +---------+---+---------+----+---------+---+---------+
+                south: copy and completion links (M7)
+
+Slice
+~~~~~
+
+The slice's core width is fixed at 101.952 um, so that four slices, their halos and the two bus
+channels fit the top's core width. Its height follows from its area at 65% utilization. The floorplan
+script adds the area that scan flops, spare kits and taps will take before it divides:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (um2), run R07
+     - Area (um2), run R22
    * - Standard cells after synthesis
-     - 14,443
+     - 5,734
    * - Growth from the swap to scan flops
-     - 1,890
-   * - Spare kits (2% of instances)
-     - 324
+     - 777
+   * - Spare kits (166 kits)
+     - 126
    * - Taps
-     - 318
-   * - SRAM macros (2 x 1,556, 2 x 351, 8 x 702)
-     - 9,432
-   * - Total, over 0.62
-     - 42,592
+     - 213
+   * - SRAM macros (1,556, 351 and 2 x 702)
+     - 3,312
+   * - Total, over 0.65
+     - 15,632
 
-At 1.25:1 with a core margin of 1.08 um, the core is 230.74 x 184.14 um and the die 232.90 x
-186.30 um. Placement with repair ends at 63.6%.
+The height is rounded up to an even number of rows, which gives a core of 101.952 x 153.360 um and,
+with a 0.54 um margin, a die of 103.032 x 154.440 um at 65.0%.
 
-The macros are placed by query on their roles:
+The slice is filled to 65% rather than 62% so that the band between the slice rows can hold the
+heap SRAMs and the crossbar's wiring. With the slices at 62%, the band of run T01 would have been
+41 um tall, less than the 44 um that a 42 um heap SRAM and its two 1 um halos need. At 65% it is
+54.5 um. Counted flat over the top's core, the block still starts at 62%, because the top's own
+logic fills what the slices leave.
 
-* Lane 0's bitmap and reverse-map SRAMs sit in the north-west corner, pins facing each other across a
-  12 um channel that holds the lane's buffer logic. Lane 1's pair sits in the south-east corner. With
-  one lane a row, the lanes go outside the bus columns, so the middle stays free for the banks.
-* The four heap banks form a 2 x 2 cluster in the middle of the north edge, under the AXI pins, their
-  pins facing a 12 um channel.
-* The four map banks form one tier of two mirrored pairs under the heap, centred between the bus
-  columns, each pair's pins facing a 12 um channel that holds both banks' pipelines. The crossbar and
-  host ingress place around them.
-* Two full-height columns 8 um wide, at 55.6 um and 167.1 um (0.26 and 0.74 of the width), hold no
-  macro. Each pass-through stage is fenced into one of them, so every bus bit runs straight on M6 at
-  its pin's height.
+Inside the slice the bitmap and reverse-map SRAMs sit at the outer edge, and the two map banks stand
+12 um above the band edge, which leaves a strip for the pin registers. Every SRAM has its pins on one
+vertical edge (M4), and each faces the middle of the slice, where the lane and the bank pipelines
+are placed. Placement keeps the 5 um in front of each SRAM's pin edge at half density, because the
+SRAM pins, their hold buffers and the pin strip's routing meet there.
 
-Every ASAP7 SRAM has its pins on one vertical edge (M4), and every one faces logic. The bus pins are on
-M6 on the west and east edges at equal heights. The host-update pins are on M4 at the west centre, the
-AXI and ``clk`` pins on M5 and M7 at the north centre with APB east and scan west of them, and the copy
-and completion pins on M5 at the south centre.
+.. code-block:: text
+
+          outer edge
+          +------------------------------------------------+
+          | bitmap (MY) |                   | reverse map  |
+          |             |    lane logic     | (R0)         |
+          |             |                   |              |
+          | map bank    |  bank pipelines   | map bank     |
+          | 2i (MY)     |  and link ends    | 2i + 1 (R0)  |
+          |        pin registers, 12 um strip              |
+          +------------------------------------------------+
+          band edge: every pin on M3 and M5, clk at the centre
+
+Every slice pin is on the band edge. ``clk``, ``rst``, ``slice_id`` and the scan pins take its middle
+on M5, and the other pins follow in port order on both sides, alternating between M3 and M5. The
+slice routes on M2 to M5, which leaves M6 and M7 over it to the top.
+
+Top
+~~~
+
+The top's floorplan counts its own content and reads each slice's content from the slice's floorplan
+record, then sizes the core for 62% of the flat sum at 1.25:1 with a 1.08 um core margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2), run T01
+   * - Top's own content (cells, scan growth, spares, taps, heap SRAMs)
+     - 21,524
+   * - Eight slices
+     - 80,265
+   * - Flat total
+     - 101,789
+
+The core is 453.492 x 362.340 um and the die 455.652 x 364.500 um, at 61.9% counted flat.
+
+Across the width a slice takes 104.112 um with its 0.54 um halos. Four slices and two 6 um bus
+channels take 428.448 um, and the 25.044 um left over goes half to the middle between the two inner
+columns, which holds the clock and the heap's pins, and a quarter to each edge. The bus channels
+then lie at 110.37 and 337.12 um, 0.250 and 0.750 of the width. Each pass-through stage (576
+registers) is fenced into one of them, the first stage west, so every bus bit runs straight across
+on M6 at its pin height.
+
+Down the height the band is what the two slice rows leave, 362.340 - 2 x (152.820 + 1.080) = 54.54 um
+in run T01. Note that T01 read a slice abstract 152.82 um tall, from before run R22. With R22's
+slice (154.44 um tall, 10,161 um2) the same derivation gives a core of 455.490 x 363.960 um and a
+band of 52.92 um, which has not been run yet. The floorplan stops if the band cannot hold a heap
+SRAM with its halos.
+
+The heap's four SRAMs sit at the middle of the band in two mirrored pairs, each pair's pins facing its
+own 8 um channel. The group is 90.88 um wide and leaves 6.27 um of the band above and below it. The
+north row of slices is placed as drawn and the south row is flipped about the x-axis, so that every
+slice's pins face the band.
+
+The bus pins are on M6 on the west and east edges at equal heights over the whole edge. The host-update
+pins are on M4 on the west edge at the band's middle height. The north pins (``clk`` at the centre,
+``rst_n`` and AXI on both sides of it, APB east and scan west) and the south pins (copy and completion
+links at the centre) are on M7, because their wires cross a slice row. Their port registers stay in the
+band.
 
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 vertical straps (0.12 um at 5.4 um), M6 horizontal straps (0.288 um
-at 5.4 um) and M7 vertical straps (0.544 um at 10.8 um), which are the block's supply pins, so nothing
-is above M7. Each SRAM's M4 supply pins are joined by a macro grid of M5 straps (0.216 um at 2.7 um).
-The M7 straps are centred on the core so that the SRAMs at the east and west edges lie under a pair.
+Each level has its own grid, and the two meet where the top's M6 straps cross a slice's M5 straps.
 
-The pitch was first derived for eight lanes. Each SRAM takes 1.35 pJ a clock edge at 1.2 GHz on both
-edges, plus 0.13 mW of leakage and the specification's 2 mW, which is 5.4 mW, or 194 mW for 36 SRAMs.
-With about 80 mW of logic the block draws 274 mW, 435 mA a rail, and the 3% limit is 18.9 mV. The drop
-analysis of the routed eight-lane layout, with that power set by hand on each instance, read 1.55%
-(run R04, an estimate).
+.. list-table::
+   :header-rows: 1
 
-At two lanes sign-off's own power is 105.3 mW, and with M6 straps at 10.8 um its drop analysis read
-4.67% (run R09). The worst points lay in the top rows, above the last M6 strap, which were fed from
-one side only through the M5 straps, under the hold and port buffers of the north pins. With the M6
-pitch halved to 5.4 um the drop is 1.93% on VDD and 1.13% on VSS (run R10). The sign-off power and
-drop are estimates, because the SRAMs' power is only what their Liberty and the specification give.
+   * - Layer
+     - Slice
+     - Top
+   * - M1 and M2 rails
+     - 0.018 um at 0.54 um
+     - 0.018 um at 0.54 um, where the top has rows
+   * - M5 straps
+     - 0.12 um at 5.4 um, the slice's supply pins
+     - 0.12 um at 5.4 um where the top has rows, 0.216 um at 2.7 um over each heap SRAM
+   * - M6 straps
+     - none
+     - 0.288 um at 5.4 um over the whole die, slices included
+   * - M7 straps
+     - none
+     - 0.544 um at 10.8 um, the block's supply pins
 
-Port drivers and loads
-----------------------
+Each SRAM's M4 supply pins are joined to the M5 straps that cross it. The M6 to M7 cuts are placed at
+a 0.08 um pitch, because the default via array breaks the cut spacing rule.
 
-Every input is driven by ``BUFx4_ASAP7_75t_L``, which stands for a mid-size buffer at the neighbour's
-output. Every output drives 4 fF: one ``BUFx4`` input (0.53 fF) and 20 um of route at the platform's
-average 0.173 fF/um (3.46 fF). Port budgets count from the mean clock arrival at the registers.
+By its Liberty an SRAM takes 1.345 pJ on each clock edge, which is 3.23 mW at 1.2 GHz when it is
+clocked every cycle. With 0.13 mW of leakage and the 2 mW that the specification adds, that is
+5.4 mW a SRAM, or 21.6 mW for the four SRAMs of a slice, 21.6 mW for the heap and 194 mW for all 36.
+Counting one edge only gives 3.75 mW, the figure that the design review checks the grid against,
+so the grid is sized for the larger figure. The logic's power at eight lanes has not been measured
+yet.
+
+The static drop limit of 3% is shared between the levels, because a slice's drop adds to the drop of
+the top's grid at the slice's supply pins. The slice may take 1.0% and the top 2.0%, and each level's
+sign-off checks its own share, the slice on the functional workload of the top-level testbench. The
+M5 and M6 pitches come from the flat block at two lanes, whose drop read 4.67% with the M6 straps at
+10.8 um (run R09) and 1.93% on VDD and 1.13% on VSS at 5.4 um (run R10). Those figures are
+estimates, because the SRAMs' power is only what their Liberty and the specification give. Neither
+level's drop has been analysed at eight lanes yet.
+
+Port drivers and budgets
+------------------------
+
+At both levels every input is driven by ``BUFx4_ASAP7_75t_L``, which stands for a mid-size buffer at
+the neighbour's output, and every output drives 4 fF: one ``BUFx4`` input (0.53 fF) and 20 um of
+route at the platform's average 0.173 fF/um (3.46 fF). Port budgets count from the mean clock arrival
+at the level's own registers.
+
+The top's budgets are the specification's: 375 ps for the pass-through bus, 335 ps for host updates,
+415 ps for the copy and completion links, 455 ps for AXI4 and 4 ns for APB.
+
+Every slice pin meets a register, so the top's side of a slice pin gets 70% of the period (583 ps) in
+both directions, and the slice keeps 250 ps for its own clock-to-output or setup and its short wire
+to the pin. A top register clocked with the slice's registers drives every slice input, so an input
+changes no earlier than a fast clock-to-output after the edge, and the minimum input delay is 15 ps.
+The minimum output delay is 0. In shift mode every port of either level gets 4 ns of the 10 ns period.
 
 Clock
 -----
 
-``clk`` enters at the north centre. Each SRAM is clocked through its own clock gate, enabled by its
-access, which gives each 25 fF SRAM clock pin its own driver. The gates are sinks of the register tree
-from the start and are balanced with the registers. The gate is ``ICGx8DC``, the smallest that keeps
-the 25 fF pin under the 60 ps clock slew limit at the slow corner. Leaves hold at most 12 sinks within
-20 um. The tree is routed on M4 and above. ``pclk`` has its own small tree. Both trees are built by
-``flow/cts.tcl``.
+Each SRAM is clocked through its own clock gate, enabled by its access, which gives each 25 fF SRAM
+clock pin its own driver. The gates are sinks of the register tree from the start and are balanced
+with the registers. The gate is ``ICGx8DC``, the smallest that keeps the 25 fF pin under the 60 ps
+clock slew limit at the slow corner, and placement puts it at its SRAM's clock pin. At both levels
+leaves hold at most 12 sinks within 20 um, and the skew is bounded at 25 ps.
 
-The flow can hang each SRAM's gate one level up the tree, so that the SRAM is clocked about 30 ps
-early, which helps hold into the SRAM inputs and setup out of them. The raised gate loads a net that
-already drives other leaves, and at the slow corner that net and the gate's clock pin broke the slew
-limit (63.5 ps, run R13). The gates are therefore not raised (``sram_clock_levels`` 0), and the SRAM
-clocks arrive within 2 ps of the register mean (run R14).
+In the slice, ``clk`` enters at the middle of the band edge on M5 and drives the slice's own tree,
+which ``flow/ginan_slice/clock.tcl`` builds from the ``clk`` pin and routes on M4 and M5. In run R22
+the tree has 10,656 sinks, with an insertion delay of 200.7 to 211.5 ps and 10.8 ps of skew at the
+clock-tree stage.
+
+At the top, ``clk`` enters at the north centre on M7. Its tree, built by ``flow/ginan_gc/clock.tcl``
+and routed on M4 to M7, drives the top's registers, the heap SRAMs' clock gates and the eight slice
+``clk`` pins. A slice ``clk`` pin is a sink whose own insertion delay counts, so the tree reaches it
+earlier by that delay and the slice's registers are clocked with the top's. The slice's port budgets
+rest on this. The first top tree, built on the placement of run T01, does not meet it yet: the tree
+builder reports a latency of 278.7 to 519.9 ps and 241.2 ps of skew on ``clk``.
+
+``pclk`` is used at the top only. It enters at the north edge east of the AXI pins and has its own
+small tree to the 93 flops of the APB bridge and its reset synchronizer.
 
 Scan
 ----
 
 After the floorplan every flop is swapped for ``SDFHx*``, which has only an inverted output, so each
-chain inverts at every flop. After a first global placement the flops are stitched into 32 chains by
-location. Chain 31 holds the ``pclk`` flops alone, so no chain mixes clocks, and no chain ends on the
-first stage of a synchronizer. ``scan_en`` reaches the flops through a buffer tree and is the test
-enable of every SRAM clock gate.
+chain inverts at every flop. After a first global placement the flops of each level are stitched into
+chains by location. No chain mixes clocks, and no chain ends on the first stage of a synchronizer.
+``scan_en`` reaches the flops through a buffer tree and is the test enable of every SRAM clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Contents
+     - Flops a chain
+     - Run
+   * - Slice, 0 to 2
+     - the slice's flops
+     - 3,550 to 3,551
+     - R22
+   * - Top, 0 to 23
+     - one slice chain each, three a slice
+     - 3,550 to 3,551
+     - R22, T01
+   * - Top, 24 to 30
+     - the top's own ``clk`` flops
+     - 3,770 to 3,771
+     - T01
+   * - Top, 31
+     - the ``pclk`` flops
+     - 93
+     - T01
+
+The chain counts follow each level's synthesized flops. The block has 8 x 10,652 + 26,392 = 111,608
+``clk`` flops, about 3,600 for each of the 31 ``clk`` chains, which gives three chains a slice and
+seven at the top. The 15% balance bound covers the 31 ``clk`` chains, which lie within 6.2% of each
+other. The ``pclk`` chain holds only the APB bridge's flops and cannot come near them.
+
+The top's 32 chain ports carry all of these chains. In the RTL the top ties the slices' ``scan_in``
+pins to 0 and leaves their ``scan_out`` pins open, and the layout connects them.
 
 Spare cells
 -----------
 
-Spare kits of NAND2, NOR2, inverter, AO22 and an SDFH scan flop, with a tie cell, are placed after
-global placement on a 7.8 um grid, so that no placed cell is farther than 30 um from a kit. Run R07
-placed 495 kits for 105,198 logic cells, and its farthest cell is 23.7 um from a kit. One kit sits
-beside the copy-issue credit logic and one beside the status register. The gates are marked
-dont_touch. The spare flops are left free, because a dont_touch flop stops the tree builder.
+Spare kits of NAND2, NOR2, inverter, AO22 and an SDFH scan flop, with a tie cell, are placed at both
+levels after global placement, on a square grid refined until it holds the target count for 2% of the
+instances, and more kits are added where a cell is still out of reach. The top also lines each
+bus-stage fence with kits at the reach, because the stage registers spread along the fence only at
+legalization, and it keeps one kit beside the copy-issue credit logic and one beside the status
+register. The gates are marked dont_touch. The spare flops are left free, because a dont_touch flop
+stops the tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Kits
+     - Logic cells
+     - Farthest cell from a kit
+     - Run
+   * - Slice
+     - 176
+     - 39,465
+     - 10.7 um
+     - R22
+   * - Top
+     - 680
+     - 129,538
+     - 23.8 um
+     - T01
 
 Timing closure
 --------------
 
-The layout stages read ``constraints/ginan_gc_flow.sdc``, which is the functional constraints with
-``scan_en`` and the chain inputs freed. The flow then repairs hold on the shift paths as well, which
-the sign-off modes hold apart by case analysis. The chain inputs get a budget of 200 ps, because shift
-runs at 100 MHz and only their hold matters here. The same file limits the clock-path slew to 60 ps.
+The layout stages of each level read ``constraints/<level>_flow.sdc``, which is the functional
+constraints with ``scan_en`` and the chain inputs freed. The flow then repairs hold on the shift paths
+as well, which the sign-off modes hold apart by case analysis. The chain inputs get a budget of
+200 ps, because shift runs at 100 MHz and only their hold matters here. The same file limits the
+clock-path slew to 60 ps.
 
 Every port is buffered right after placement, and the net between each port and its buffer is held,
-because timing repair otherwise removed some of the buffers again (``axi_rdata[189]``, run R13). The
-repairs before routing aim at 15 ps of setup and 12 ps of hold margin, and slew repair at 15% below
-the Liberty limit, because detailed routing and extraction move setup and hold by about 10 ps either
-way (runs R10 to R14).
+because timing repair otherwise removed some of the buffers again (``axi_rdata[189]``, run R13).
+Placement pulls the first and last register of every port to its pin. The repairs before routing aim
+at 15 ps of setup margin at both levels, and 16 ps of hold margin in the slice and 12 ps at the top.
+Slew repair aims 15% below the Liberty limit, because detailed routing and extraction move setup and
+hold by about 10 ps either way (runs R10 to R14).
 
-Routing uses M2 to M7. The pass-through bus nets that span 10 um or more, from each west pin through
-both stages to its east pin, are kept on M6 at their pin height.
+The slice routes on M2 to M5 and the top on M2 to M7. At the top, the pass-through bus nets that span
+10 um or more, from each west pin through both stages to its east pin, are kept on M6 at their pin
+height. The routing stage can stop after global routing (``GLOBAL_ONLY=1``), to judge a change before
+detailed routing.
 
 The last violations are mended by a scripted ECO on the routed database (``flow/eco.tcl``, ``make
-eco``). It times the extracted layout at both corners, repairs slew, then setup with 8 ps and hold
-with 6 ps of margin while every placed cell is locked, and reroutes only the nets whose pins changed
-or moved. On run R14 it took setup from -0.9 to +16.0 ps and hold from -0.9 to +6.0 ps with 104 slew
-and 349 hold buffers, and rerouted 1,232 nets without a router violation. Sign-off judges the
-database after the ECO.
+eco``). It times the extracted layout at both corners, repairs slew, then setup with 12 ps and hold
+with 10 ps (slice) or 6 ps (top) of margin while every placed cell is locked, and reroutes only the
+nets whose pins changed or moved, in at most three rounds. Sign-off judges each level's database
+after the ECO.
+
+Run R22 routed the slice without a router violation, with +25.9 ps of setup at SS and +9.2 ps of hold
+at FF by the flow's own extraction, before its ECO. Paths through an SRAM rest on the SRAMs'
+typical-only views, so these figures are estimates. The top has not been through detailed routing at
+eight lanes.

@@ -98,6 +98,33 @@ proc output_net {iterm} {
   return $net
 }
 
+# Remove the cells that drove a net that nothing reads any more, back to the tie cell
+proc remove_unread_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      return
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # Stitch the chains by location: any pclk flops form the last chain, the
 # core flops are cut into vertical strips of equal count, one chain a strip.
 # A level may hand some chain ports to the chains of its partitions first
@@ -194,17 +221,7 @@ proc stitch_scan_chains {} {
       foreach iterm [list $chain_in $chain_out] {
         set old [$iterm getNet]
         $iterm disconnect
-        if {$old eq "NULL" || [llength [$old getBTerms]]} {
-          continue
-        }
-        foreach other [$old getITerms] {
-          if {[string match TIE* [[[$other getInst] getMaster] getName]]} {
-            odb::dbInst_destroy [$other getInst]
-          }
-        }
-        if {[llength [$old getITerms]] == 0} {
-          odb::dbNet_destroy $old
-        }
+        remove_unread_driver $old
       }
       $chain_in connect $previous
       regsub -all {[^A-Za-z0-9_]} $instance_name _ safe_name
@@ -213,21 +230,13 @@ proc stitch_scan_chains {} {
       lappend flops $instance
     }
 
-    # Hand scan_out from its tie cell to the tail
+    # Hand scan_out from its constant driver to the tail, and remove the
+    # driver, because a buffer left on the old net drives a net of the
+    # port's name that sign-off reads as a second driver
     set output [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$output getNet]
     $output disconnect
-    if {$old_net ne "NULL"} {
-      foreach iterm [$old_net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} {
-          odb::dbInst_destroy $inst
-        }
-      }
-      if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-        odb::dbNet_destroy $old_net
-      }
-    }
+    remove_unread_driver $old_net
     $output connect $previous
     puts $record "$chain [lmap flop $flops {$flop getName}]"
     puts "scan: chain $chain has [llength $flops] flops"

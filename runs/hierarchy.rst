@@ -1,0 +1,107 @@
+First layouts of the hierarchy
+==============================
+
+Runs R19 to R27 took the lane slice and the top level through the flow for the first time at eight
+lanes. Each run used 4 threads. Timing figures are the flow's own, at SS for setup and FF for hold,
+and rest on the SRAMs' typical-only views, so paths through an SRAM are estimates.
+
+Slice
+-----
+
+R19 placed the slice at 65% of a 101.95 um wide core and stopped in detailed routing with 163
+violations after eleven rounds. The global route had warned of the same place:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 134% near (19.4, 9.1) um
+   [WARNING DRT-9910] 163 violations are left after 11 rounds; this call does not close the route.
+
+Nearly every marker lay where a map bank's pin edge met the pin strip (around 18, 10 um and 82, 10
+um). The banks were moved 12 um above the band edge and the 5 um in front of every SRAM pin edge was
+held to half density. R20 then routed with no violations, but missed setup by 38 ps on two
+lane-response inputs. Each input had three hold buffers in front of its port register, which padded
+the minimum input delay of 0 ps:
+
+.. code-block:: text
+
+   583.00  787.71 ^ input external delay
+    37.62  845.33 ^ hold15437/Y (BUFx2_ASAP7_75t_R)
+    79.37  924.70 ^ hold15438/Y (BUFx2_ASAP7_75t_R)
+    80.99 1005.70 ^ hold15439/Y (BUFx2_ASAP7_75t_R)
+           -38.22   slack (VIOLATED)
+
+A top register clocked with the slice's own registers drives every slice input, so the slice's
+constraints now give inputs a minimum delay of 15 ps, a fast clock-to-output. R21 reached -7.3 ps
+before its ECO. R22 took the RTL that answers every reserve and met setup by 25.9 ps and hold by
+9.2 ps after routing.
+
+Top level
+---------
+
+R24 stopped in placement: a cell in the east bus channel had no spare kit within 30 um, because the
+stage registers spread along their fence only at legalization, after the kits had been placed
+against their global positions. The fences are now lined with kits at the reach. R25 placed, with
+the registers of the north and south ports pulled to their pins. Those pins stand over a slice row
+with no rows beside them, so the registers landed up to 52 um away and the paths behind them crossed
+the row twice (-1,501 ps with ideal clocks). R26 left those registers in the band. It reached -270 ps
+after the clock tree and timing repair, on crossbar paths from a slice's response link to a lane's
+response register and from a lane's request queue to a far bank's arbiter. The top's registers were
+within 35 ps of each other, with the slices' clock pins 200 ps earlier for their own insertion delay.
+
+R27 stopped in global routing:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 37% of the die asks for more than detailed routing can fill, up to 587% near (270.2, 167.6) um.
+   [WARNING GRT-1285] 9888 nets must cross the edge of the area from (194.9, 153.3) to (311.8, 210.3) um,
+     but at these settings the router counts 6076 tracks across it
+
+The area is the middle of the 54.5 um band, where the heap SRAMs blocked M1 to M4 over 42 um of its
+height while the crossbar's east-west wiring and the pins of the four middle slices met there.
+4,299 signal nets crossed the middle of the die. The fix for the next run moves the heap SRAMs to
+the east end of the band and makes the band taller: the slices are 106.92 um wide and filled to
+68% of their own core, which leaves about 78 um between the rows. The block still starts at 62%
+counted flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Change
+     - Result
+   * - R19
+     - slice
+     - first layout, 65% of a 101.95 um core
+     - 163 router violations after 11 rounds
+   * - R20
+     - slice
+     - map banks 12 um up, half density before SRAM pins
+     - no violations, setup -38.2 ps
+   * - R21
+     - slice
+     - 15 ps minimum input delay
+     - setup -7.3 ps, hold +8.1 ps
+   * - R22
+     - slice
+     - RTL that answers every reserve
+     - setup +25.9 ps, hold +9.2 ps
+   * - R24
+     - top
+     - first placement
+     - a cell in a bus channel 30 um or more from any kit
+   * - R25
+     - top
+     - kits along the fences
+     - -1,501 ps with ideal clocks
+   * - R26
+     - top
+     - north and south port registers in the band
+     - -270 ps after the clock tree
+   * - R27
+     - top
+     - global route
+     - 37% of the die over capacity, stopped
+
+Not run: the ECO and the views of R21 and R22, which were stopped for the next change, and any
+sign-off on these layouts.
