@@ -11,10 +11,12 @@ ifeq ($(DESIGN),ginan_slice)
 DESIGN_JSON := designs/ginan_slice.json
 PARAMETERS :=
 PARTITIONS :=
+EQUIV_CLOCKS := 'clk'
 else
 DESIGN_JSON := design.json
 PARAMETERS := LANES=8
 PARTITIONS := ginan_slice
+EQUIV_CLOCKS := 'clk', 'pclk'
 endif
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -221,7 +223,8 @@ endif
 	tclsh tools/hooks/drop_port.tcl $(EQUIV_DIR)/netlist.v $(EQUIV_DIR)/in/net.v scan_out
 	$(call logged,$(call EQUIV_REFERENCE,$(EQUIV_DIR)/in,$(RTL)),$(EQUIV_DIR)/reference.log)
 	cp -r $(BUILD_DIR)/synth/stages $(EQUIV_DIR)/in/stages
-	sed -e 's/@DESIGN@/$(DESIGN)/g' -e 's|@PARTITION_LIBS@|$(foreach lib,$(PARTITION_LIBS),$(abspath $(lib)))|' \
+	sed -e 's/@DESIGN@/$(DESIGN)/g' -e 's/@CLOCKS@/$(EQUIV_CLOCKS)/' \
+	  -e 's|^@PARTITION_LIBS@$$|$(foreach lib,$(PARTITION_LIBS),  - '"'"'$(abspath $(lib))'"'"'\n)|' \
 	  tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
 	@echo "equivalence of the $(EQUIV_STAGE) netlist of $(DESIGN) with the RTL"
 	$(call logged,$(call EQUIV_CHECK,$(EQUIV_DIR)),$(abspath $(EQUIV_DIR))/run.log)

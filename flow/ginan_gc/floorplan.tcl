@@ -95,15 +95,20 @@ for {set column 0} {$column < $slice_columns} {incr column} {
   put_macro [lindex $slices [expr {$column + $slice_columns}]] $x $slice_halo MX
 }
 
-# Put the heap's four SRAMs at the middle of the band in two mirrored pairs,
-# each pair facing its own channel
+# Put the heap's four SRAMs at the east end of the band in two mirrored
+# pairs, each pair facing its own channel. The middle of the band carries the
+# crossbar's east-west wiring and the pins of the middle slices, which the
+# SRAMs' blocked lower layers would narrow.
 set bank_width [expr {[[[lindex $heap_banks 0] getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[[lindex $heap_banks 0] getMaster] getHeight] / double($dbu)}]
 if {$band_height < $bank_height + 2 * $macro_halo} {
   error [format "band of %.1f um cannot hold the %.1f um heap SRAMs" $band_height $bank_height]
 }
-set heap_width [expr {4 * $bank_width + 2 * $heap_channel + $heap_channel}]
-set heap_x [expr {$core_width / 2 - $heap_width / 2}]
+set heap_width [expr {4 * $bank_width + 3 * $heap_channel}]
+set heap_x [expr {$core_width - $heap_width - $heap_edge_clearance}]
+if {$heap_x < [lindex $bus_columns 1] + $bus_column_width + $heap_channel} {
+  error [format "the heap SRAMs at %.1f um reach into the east bus channel" $heap_x]
+}
 set heap_y [expr {$band_bottom + ($band_height - $bank_height) / 2}]
 put_macro [lindex $heap_banks 0] $heap_x $heap_y MY
 put_macro [lindex $heap_banks 1] [expr {$heap_x + $bank_width + $heap_channel}] $heap_y R0

@@ -13,6 +13,7 @@ set core_margin 1.08
 set macro_halo 1.0
 set slice_halo 0.54
 set heap_channel 8.0
+set heap_edge_clearance 6.0
 set bus_column_width 6.0
 set bus_stages {*u_pass_bus.wbus_stage* *u_pass_bus.wbus_out*}
 set slice_columns 4

@@ -5,12 +5,12 @@ source [file join [file dirname [info script]] .. common.tcl]
 
 # Floorplan
 # The core width is a quarter of the top's core less the bus channels and
-# halos, and the height follows from the area. The slice is filled to 65% of
+# halos, and the height follows from the area. The slice is filled to 68% of
 # its own core, so that the band between the slice rows keeps room for the
-# heap SRAMs and the crossbar's wiring while the whole block starts at 62%
-# (plan, section Floorplan).
-set core_utilization 0.65
-set core_width 101.952
+# crossbar's wiring while the whole block starts at 62% (plan, section
+# Floorplan).
+set core_utilization 0.68
+set core_width 106.92
 set core_margin 0.54
 set macro_halo 1.0
 set port_strip 12.0
