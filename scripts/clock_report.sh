@@ -5,11 +5,12 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 router=${ROUTER:?set ROUTER to the router command, as the Makefile does}
 : "${BUILD_DIR:?BUILD_DIR must name the build folder}"
-summary=${CLOCK_REPORT:-$BUILD_DIR/final/clock_report.txt}
+summary=${CLOCK_REPORT:-$BUILD_DIR/clock/clock_report.txt}
 logs=${summary%.txt}
 mkdir -p "$logs"
-database=${CLOCK_DATABASE:-$BUILD_DIR/final/ginan_gc.odb}
-spef=${CLOCK_SPEF:-$BUILD_DIR/final/ginan_gc.spef}
+design=${DESIGN:?DESIGN must name the level}
+database=${CLOCK_DATABASE:-$BUILD_DIR/eco/$design.odb}
+spef=${CLOCK_SPEF:-$BUILD_DIR/eco/$design.spef}
 time_limit=${CLOCK_TIME_LIMIT:-600}
 failed=0
 rows=""
@@ -20,7 +21,7 @@ for mode in func shift; do
   for corner in SS TT FF; do
     log="$logs/${mode}_$corner.log"
     echo "clock report: $mode $corner"
-    MODE=$mode CORNER=$corner CLOCK_DATABASE="$database" CLOCK_SPEF="$spef" \
+    DESIGN=$design MODE=$mode CORNER=$corner CLOCK_DATABASE="$database" CLOCK_SPEF="$spef" \
       timeout "$time_limit" $router scripts/clock_report.tcl > "$log" 2>&1
     status=$?
 
@@ -39,8 +40,8 @@ for mode in func shift; do
       if [ -z "$line" ]; then
         broken="no figures for $clock"
       elif ! awk '{
-          if (NF != 24) exit 1
-          for (i = 5; i <= 23; i++) if ($i != "-" && $i !~ /^-?[0-9]+(\.[0-9]+)?$/) exit 1
+          if (NF != 28) exit 1
+          for (i = 5; i <= 27; i++) if ($i != "-" && $i !~ /^-?[0-9]+(\.[0-9]+)?$/) exit 1
         }' <<< "$line"; then
         broken="figures for $clock can't be parsed"
       fi
@@ -74,34 +75,36 @@ for mode in func shift; do
       fi
     done <<< "$results"
     if [ -z "$results" ]; then
-      rows+="result $mode $corner - - - - - - - - - - - - - - - - - - - - - broken"$'\n'
+      rows+="result $mode $corner - - - - - - - - - - - - - - - - - - - - - - - - - broken"$'\n'
     fi
   done
 done
 
 # Write the summary table
-format='%-5s %-6s %-5s | %5s %6s %6s %6s %6s %9s | %4s %6s %6s %6s | %4s %6s %6s %6s | %5s %6s %6s %5s %5s | %s\n'
+format='%-5s %-6s %-5s | %5s %6s %6s %6s %6s %9s | %4s %6s %6s %6s | %4s %6s %6s %6s | %5s %6s %6s %6s | %5s %6s %6s %5s %5s | %s\n'
 {
-  echo "Clock tree report"
+  echo "Clock tree report of $design"
   echo
   echo "Database: $database"
   echo "Parasitics: $spef"
   echo
   echo "Arrivals are in ps at the rising edge, midway between early and late."
   echo "Skew and deviation from the mean are taken over the flop clock pins."
+  echo "Slice gives the arrival at the partitions' clock pins, without their own trees."
   echo "Slew is the worst over every pin of the tree, and Over counts the pins"
   echo "above the limit, all of them and the flop clock pins alone."
   echo
-  printf "$format" "" "" "" Flops "" "" "" "" "" SRAM "" "" "" Gate "" "" "" Slew "" "" Over ""  ""
-  printf "$format" Mode Corner Clock Pins Min Mean Max Skew Deviation Pins Min Mean Max Pins Min Mean Max Pins Worst Limit All Flops Verdict
+  printf "$format" "" "" "" Flops "" "" "" "" "" SRAM "" "" "" Gate "" "" "" Slice "" "" "" Slew "" "" Over ""  ""
+  printf "$format" Mode Corner Clock Pins Min Mean Max Skew Deviation Pins Min Mean Max Pins Min Mean Max \
+    Pins Min Mean Max Pins Worst Limit All Flops Verdict
   while read -r _ mode corner clock figures; do
     [ -n "$mode" ] || continue
     set -- $figures
-    printf "$format" "$mode" "$corner" "$clock" "${@:1:19}" "${21}"
+    printf "$format" "$mode" "$corner" "$clock" "${@:1:23}" "${25}"
   done <<< "$rows"
   echo
   echo "Worst pin of each run:"
-  awk 'NF && $24 != "-" { print "  " $2 " " $3 " " $4 ": " $20 " ps at " $24 }' <<< "$rows"
+  awk 'NF && $28 != "-" { print "  " $2 " " $3 " " $4 ": " $24 " ps at " $28 }' <<< "$rows"
   if [ -n "$notes" ]; then
     echo
     echo "Runs without figures:"

@@ -1,6 +1,6 @@
 # Ginan-GC clock tree report
 
-source [file dirname [info script]]/../flow/setup.tcl
+source [file dirname [info script]]/../flow/$::env(DESIGN)/setup.tcl
 
 # Stop the run on an input that can't be used
 proc stop {message} {
@@ -43,8 +43,11 @@ puts "clock report: $database_file"
 # Read the corner's Liberty
 # Take the slow corner's list from the setup and swap the process, so every
 # corner reads the same cells in the same order. The SRAM views carry no
-# process in their names and serve each corner unchanged.
-set library_files [lmap file $liberty_files(slow) {string map [list _SS_ _${corner}_] $file}]
+# process in their names and serve each corner unchanged. A partition's
+# views end in the corner's name.
+set library_files [lmap file $liberty_files(slow) {
+  string map [list _SS_ _${corner}_ _ss.lib _[string tolower $corner].lib] $file
+}]
 foreach file $library_files {
   if {![file readable $file]} {
     stop "input: Liberty $file is missing"
@@ -112,9 +115,11 @@ if {![string is double -strict $unit] || $unit <= 0} {
 }
 
 # Walk a clock tree from its source through buffers, inverters and clock
-# gates, and sort every pin on the way
+# gates, and sort every pin on the way. A partition's clock pin ends the walk
+# as a sink.
 proc walk_tree {clock} {
-  set tree [dict create flop {} sram {} gate {} buffer {} other {}]
+  global block_masters
+  set tree [dict create flop {} sram {} slice {} gate {} buffer {} other {}]
   set frontier {}
   foreach source [get_property $clock sources] {
     lappend frontier [list [get_nets -of_objects $source] 0]
@@ -130,7 +135,10 @@ proc walk_tree {clock} {
       dict set seen [get_full_name $net] 1
       foreach pin [get_pins -of_objects $net -filter "direction == input"] {
         set inst [$pin instance]
-        if {[get_property $inst is_macro] || [get_property $inst is_memory]} {
+        if {[get_property $inst ref_name] in $block_masters} {
+          set kind [expr {[get_property $pin is_clock] || [get_property $pin name] eq "clk" ? "slice" : "other"}]
+          dict lappend tree $kind [list $pin $inverted]
+        } elseif {[get_property $inst is_macro] || [get_property $inst is_memory]} {
           set kind [expr {[get_property $pin is_register_clock] ? "sram" : "other"}]
           dict lappend tree $kind [list $pin $inverted]
         } elseif {[get_property $inst is_clock_gate]} {
@@ -229,13 +237,13 @@ foreach name $clocks {
     puts "FAIL pins $name: [llength [dict get $tree other]] pins on the clock are neither tree cells nor register clocks ([join $names {, }])"
     incr failures
   }
-  puts [format "clock %s: %d flops, %d SRAMs, %d clock gates, %d buffer pins" $name \
-    [llength [dict get $tree flop]] [llength [dict get $tree sram]] \
+  puts [format "clock %s: %d flops, %d SRAMs, %d slices, %d clock gates, %d buffer pins" $name \
+    [llength [dict get $tree flop]] [llength [dict get $tree sram]] [llength [dict get $tree slice]] \
     [expr {[llength [dict get $tree gate]] / 2}] [llength [dict get $tree buffer]]]
 
   # Insertion delay by kind of sink
   set unparsed {}
-  foreach kind {flop sram gate} {
+  foreach kind {flop sram slice gate} {
     set times {}
     foreach item [dict get $tree $kind] {
       lassign $item pin inverted
@@ -250,7 +258,10 @@ foreach name $clocks {
       }
     }
     lassign [spread $times] count($kind) low($kind) mean($kind) high($kind)
-    puts [format "clock %s: %-4s insertion %s / %s / %s ps (min / mean / max) over %d pins" \
+    if {$kind eq "slice" && ![llength $block_masters]} {
+      continue
+    }
+    puts [format "clock %s: %-5s insertion %s / %s / %s ps (min / mean / max) over %d pins" \
       $name $kind [ps $low($kind)] [ps $mean($kind)] [ps $high($kind)] $count($kind)]
   }
 
@@ -280,7 +291,7 @@ foreach name $clocks {
   set worst 0.0
   set worst_pin -
   set pins 0
-  foreach kind {buffer gate flop sram} {
+  foreach kind {buffer gate flop sram slice} {
     set kind_worst 0.0
     set kind_over($kind) 0
     foreach item [dict get $tree $kind] {
@@ -329,6 +340,7 @@ foreach name $clocks {
     $count(flop) [ps $low(flop)] [ps $mean(flop)] [ps $high(flop)] [ps $skew] [ps $deviation] \
     $count(sram) [ps $low(sram)] [ps $mean(sram)] [ps $high(sram)] \
     $count(gate) [ps $low(gate)] [ps $mean(gate)] [ps $high(gate)] \
+    $count(slice) [ps $low(slice)] [ps $mean(slice)] [ps $high(slice)] \
     $pins [ps $worst] [ps $limit] [llength $over] $kind_over(flop) $worst_pin]]
 }
 

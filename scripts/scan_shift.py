@@ -45,6 +45,8 @@ class Netlist:
         self.loads = {}
         self.drivers = {}
         self.alias = {}
+        self.buses = {}
+        self.partitions = {}
         self.read(path)
 
     def net(self, name):
@@ -76,6 +78,8 @@ class Netlist:
                 for name in found.group(4).split(","):
                     width = 1 if found.group(2) is None else abs(int(found.group(2)) - int(found.group(3))) + 1
                     self.ports[name.strip()] = (keyword, width)
+                    if found.group(2) is not None:
+                        self.buses[name.strip()] = (int(found.group(2)), int(found.group(3)))
                 continue
             if keyword in ("wire", "supply0", "supply1", "tri"):
                 continue
@@ -93,9 +97,15 @@ class Netlist:
             instances.append((name, dict(pin.findall(found.group(3)))))
         self.instances = instances
 
-    def connect(self, library):
+    def connect(self, library, partitions=None):
+        self.partitions = partitions or {}
         for name, pins in self.instances:
-            directions = library.directions(self.cells[name])
+            partition = self.partitions.get(self.cells[name])
+            if partition:
+                pins = partition.pin_bits(pins)
+                directions = {pin_name: partition.ports[re.sub(r"\[\d+\]$", "", pin_name)][0] for pin_name in pins}
+            else:
+                directions = library.directions(self.cells[name])
             self.pins[name] = {}
             for pin_name, net in pins.items():
                 if not net or net.startswith("{") or "'" in net:
@@ -109,13 +119,40 @@ class Netlist:
         for port, target in self.alias.items():
             self.loads.setdefault(self.net(target), []).append((None, port))
 
+    def pin_bits(self, pins):
+        """Split the bus connections of an instance of this module into bits"""
+        bits = {}
+        for pin_name, value in pins.items():
+            if pin_name not in self.ports:
+                raise CheckError(f"{self.top} has no port {pin_name}")
+            if pin_name not in self.buses:
+                bits[pin_name] = value
+                continue
+            high, low = self.buses[pin_name]
+            order = list(range(high, low - 1, -1)) if high >= low else list(range(high, low + 1))
+            if value.startswith("{"):
+                parts = [part.strip() for part in value.strip("{}").split(",")]
+            elif value:
+                parts = [f"{value}[{bit}]" for bit in order]
+            else:
+                parts = []
+            if parts and len(parts) != len(order):
+                raise CheckError(f"{len(parts)} nets on the {len(order)} bits of {self.top} port {pin_name}")
+            for bit, part in zip(order, parts):
+                bits[f"{pin_name}[{bit}]"] = part
+        return bits
+
+    def is_partition(self, name):
+        return self.cells.get(name) in self.partitions
+
     def chain_count(self):
         if "scan_in" not in self.ports or "scan_out" not in self.ports:
             raise CheckError("the netlist has no scan_in or scan_out port")
         return self.ports["scan_in"][1]
 
     def next_stops(self, net):
-        """Follow a net through buffers and inverters to every scan input or scan_out bit"""
+        """Follow a net through buffers and inverters to every scan input, partition
+        chain input or scan_out bit, as (name, inversions, partition chain)"""
         stops = []
         pending = [(self.net(net), 0)]
         seen = set()
@@ -127,11 +164,16 @@ class Netlist:
             for inst, pin_name in self.loads.get(net, []):
                 if inst is None:
                     if pin_name.startswith("scan_out["):
-                        stops.append((pin_name, inversions))
+                        stops.append((pin_name, inversions, None))
+                    continue
+                if self.is_partition(inst):
+                    found = re.fullmatch(r"scan_in\[(\d+)\]", pin_name)
+                    if found:
+                        stops.append((inst, inversions, int(found.group(1))))
                     continue
                 base = cell_base(self.cells[inst])
                 if is_flop(base) and pin_name == "SI":
-                    stops.append((inst, inversions))
+                    stops.append((inst, inversions, None))
                 elif pin_name == "A" and re.match(r"(BUF|HB|INV|CKINV)", base):
                     output = self.pins[inst].get("Y")
                     if output:
@@ -290,46 +332,98 @@ def read_record(path, chains):
 
 
 def trace_chains(netlist):
-    """Walk each chain of the netlist from scan_in through SI and QN to scan_out"""
+    """Walk each chain of the netlist from scan_in through SI and QN, and
+    through partition chains, to scan_out"""
     chains = {}
     for chain in range(netlist.chain_count()):
-        flops = []
+        elements = []
         net = f"scan_in[{chain}]"
         while True:
             stops = netlist.next_stops(net)
             if len(stops) != 1:
-                raise CheckError(f"chain {chain} splits or ends after {len(flops)} flops: {stops[:4]}")
-            stop = stops[0][0]
+                raise CheckError(f"chain {chain} splits or ends after {len(elements)} elements: {stops[:4]}")
+            stop, _, inner = stops[0]
             if stop.startswith("scan_out["):
                 if stop != f"scan_out[{chain}]":
                     raise CheckError(f"chain {chain} ends at {stop}")
                 break
-            if stop in flops:
+            if stop in elements and inner is None:
                 raise CheckError(f"chain {chain} loops at {stop}")
-            flops.append(stop)
-            net = netlist.pins[stop].get("QN")
+            elements.append(stop)
+            net = netlist.pins[stop].get("QN" if inner is None else f"scan_out[{inner}]")
             if net is None:
-                raise CheckError(f"flop {stop} has no QN net")
-        chains[chain] = flops
+                raise CheckError(f"{stop} has no output net on chain {chain}")
+        chains[chain] = elements
     return chains
 
 
-def compare_with_netlist(netlist, record, chain):
-    """Inversions of each recorded link, and the first link that the netlist lacks"""
-    flops = record[chain]
+def partition_chain(netlist, element, source, following):
+    """The chain of a partition instance that the record names: the one whose
+    input the previous link reaches, or else the one whose output reaches the
+    next element"""
+    stops = netlist.next_stops(source) if source else []
+    for stop, _, inner in stops:
+        if stop == element and inner is not None:
+            return inner
+    for pin_name, net in netlist.pins.get(element, {}).items():
+        found = re.fullmatch(r"scan_out\[(\d+)\]", pin_name)
+        if found and following in [stop for stop, _, _ in netlist.next_stops(net)]:
+            return int(found.group(1))
+    return None
+
+
+def expand_chain(netlist, record, chain, partition_chains):
+    """Flops of a chain in shift order, each as its instance path, with the
+    inversions into each flop and into scan_out, and the first position whose
+    link the netlist lacks. A partition instance of the record stands for the
+    flops of its own chain."""
+    elements = record[chain]
+    paths = []
     inversions = []
     first_break = None
-    sources = [f"scan_in[{chain}]"] + [netlist.pins[flop].get("QN", "") for flop in flops]
-    targets = flops + [f"scan_out[{chain}]"]
-    for position, (net, target) in enumerate(zip(sources, targets)):
-        stops = dict(netlist.next_stops(net)) if net else {}
-        if target in stops and len(stops) == 1:
-            inversions.append(stops[target] % 2)
+    carried = 0
+    used = []
+    source = f"scan_in[{chain}]"
+    for index, element in enumerate(elements + [f"scan_out[{chain}]"]):
+        last = index == len(elements)
+        following = elements[index + 1] if index + 1 < len(elements) else f"scan_out[{chain}]"
+        inner = None
+        if not last and netlist.is_partition(element):
+            inner = partition_chain(netlist, element, source, following)
+            if inner is None:
+                raise CheckError(f"chain {chain}: no chain of {element} joins its neighbours")
+            used.append((element, inner))
+        stops = netlist.next_stops(source) if source else []
+        matches = [count for stop, count, stop_inner in stops if stop == element and stop_inner == inner]
+        if matches and len(stops) == 1:
+            link = matches[0]
         else:
-            inversions.append(0)
+            link = 0
             if first_break is None:
-                first_break = position
-    return inversions, first_break
+                first_break = len(paths)
+        if last:
+            inversions.append((carried + link) % 2)
+        elif inner is None:
+            paths.append((element,))
+            inversions.append((carried + link) % 2)
+            carried = 0
+            source = netlist.pins[element].get("QN", "")
+        else:
+            inner_paths, inner_inversions, inner_break = partition_chains[(netlist.cells[element], inner)]
+            if inner_break is not None and first_break is None:
+                first_break = len(paths) + inner_break
+            for position, path in enumerate(inner_paths):
+                paths.append((element,) + path)
+                inversions.append(((carried + link if position == 0 else 0) + inner_inversions[position]) % 2)
+            carried = inner_inversions[-1]
+            if not inner_paths:
+                carried += link
+            source = netlist.pins[element].get(f"scan_out[{inner}]", "")
+    return paths, inversions, first_break, used
+
+
+def path_name(path):
+    return "/".join(path)
 
 
 # Patterns
@@ -396,7 +490,8 @@ def write_bench(out, netlist, record, patterns):
     (out / "expected.mem").write_text("\n".join(expected_lines) + "\n")
     (out / "checked.mem").write_text("\n".join(checked_lines) + "\n")
 
-    # Tie every other input low, which also holds both resets asserted
+    # Tie every other input low, and drive the clocks that the level has
+    clocks = [f"    .{port}({port})," for port in ("clk", "pclk") if port in netlist.ports]
     ties = [f"    .{port}({width}'d0)," for port, (direction, width) in sorted(netlist.ports.items())
             if direction == "input" and port not in ("clk", "pclk", "scan_en", "scan_in")]
     outputs = [f"    .{port}()," for port, (direction, _) in sorted(netlist.ports.items())
@@ -413,8 +508,7 @@ def write_bench(out, netlist, record, patterns):
         f"  wire [{count - 1}:0] scan_out;",
         "",
         f"  {netlist.top} dut (",
-        "    .clk(clk),",
-        "    .pclk(pclk),",
+        *clocks,
         "    .scan_en(1'b1),",
         "    .scan_in(scan_in),",
         *ties,
@@ -481,7 +575,7 @@ def write_bench(out, netlist, record, patterns):
     for chain in chains:
         flops = record[chain]
         length = len(flops)
-        references = ",\n".join(f"        dut.{verilog_name(flop)}.QN" for flop in reversed(flops))
+        references = ",\n".join("        dut." + ".".join(verilog_name(name) for name in path) + ".QN" for path in reversed(flops))
         lines += [
             f"      if (flop_first[{chain}] < 0) begin",
             f"        chain_{chain}_held = {{\n{references}}};",
@@ -538,18 +632,71 @@ def write_bench(out, netlist, record, patterns):
 
 # Commands
 
-def command_trace(arguments):
+def read_netlists(arguments):
+    """The level's netlist, connected with those of its partitions"""
+    partitions = {}
+    for path, _ in arguments.partition or []:
+        say(f"reading {path}")
+        partition = Netlist(path)
+        partitions[partition.top] = partition
     say(f"reading {arguments.netlist}")
     netlist = Netlist(arguments.netlist)
-    library = Library(set(netlist.cells.values()))
-    netlist.connect(library)
+    cells_used = set()
+    for each in [netlist, *partitions.values()]:
+        cells_used |= {cell for cell in each.cells.values() if cell not in partitions}
+    library = Library(cells_used)
+    for partition in partitions.values():
+        partition.connect(library)
+    netlist.connect(library, partitions)
+    missing = sorted({cell for cell in netlist.cells.values() if cell not in cells_used and cell not in partitions})
+    if missing:
+        raise CheckError(f"no netlist for {' '.join(missing)}")
+    return netlist, partitions, library, cells_used
+
+
+def command_trace(arguments):
+    netlist, _, _, _ = read_netlists(arguments)
     chains = trace_chains(netlist)
     with open(arguments.record, "w") as record:
-        for chain, flops in chains.items():
-            record.write(" ".join([str(chain)] + [record_name(flop) for flop in flops]) + "\n")
-            say(f"chain {chain} has {len(flops)} flops")
+        for chain, elements in chains.items():
+            record.write(" ".join([str(chain)] + [record_name(element) for element in elements]) + "\n")
+            say(f"chain {chain} has {len(elements)} elements")
     say(f"wrote {arguments.record}")
     return 0
+
+
+def check_record(netlist, record, count, what):
+    """Problems of a chain record against its netlist"""
+    problems = []
+    for chain in range(count):
+        if chain not in record:
+            problems.append(f"{what} chain {chain} is missing from the record")
+    owner = {}
+    for chain, elements in sorted(record.items()):
+        if not elements:
+            problems.append(f"{what} chain {chain} has no flops in the record")
+        for element in elements:
+            if element not in netlist.cells:
+                problems.append(f"{what} chain {chain}: {element} is not in the netlist")
+            elif netlist.is_partition(element):
+                continue
+            elif not is_flop(cell_base(netlist.cells[element])):
+                problems.append(f"{what} chain {chain}: {element} is a {netlist.cells[element]}, not a scan flop")
+            elif element in owner:
+                problems.append(f"{what} chain {chain}: {element} is also on chain {owner[element]}")
+            owner[element] = chain
+    return problems, len(owner)
+
+
+def unchained_flops(netlist, chained):
+    """Scan flops outside the chains whose clock is not tied off, as spares' clocks are"""
+    clocked = []
+    for name, cell in netlist.cells.items():
+        if is_flop(cell_base(cell)) and name not in chained:
+            driver = netlist.drivers.get(netlist.pins[name].get("CLK"))
+            if driver is None or not cell_base(netlist.cells[driver]).startswith("TIE"):
+                clocked.append(name)
+    return clocked
 
 
 def command_run(arguments):
@@ -557,65 +704,79 @@ def command_run(arguments):
     out.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
 
-    # Read the netlist and check that every cell has a model
-    say(f"reading {arguments.netlist}")
-    netlist = Netlist(arguments.netlist)
-    cells_used = set(netlist.cells.values())
-    library = Library(cells_used)
-    netlist.connect(library)
+    # Read the netlists and check that every cell has a model
+    netlist, partitions, library, cells_used = read_netlists(arguments)
     library.write_wrappers(out / "cells.v")
-    say(f"{len(netlist.cells)} cells of {len(cells_used)} kinds, {len(library.wrappers)} threshold twins written")
+    cell_count = len(netlist.cells) + sum(len(partition.cells) for partition in partitions.values())
+    say(f"{cell_count} cells of {len(cells_used)} kinds in {1 + len(partitions)} netlists, "
+        f"{len(library.wrappers)} threshold twins written")
 
-    # Check the record against the netlist
+    # Check each partition's record and expand its chains
+    problems = []
+    partition_chains = {}
+    partition_paths = {}
+    for (path, record_path), partition in zip(arguments.partition or [], partitions.values()):
+        inner_count = partition.chain_count()
+        inner_record = read_record(record_path, inner_count)
+        found, flops = check_record(partition, inner_record, inner_count, partition.top)
+        problems += found
+        if found:
+            continue
+        for chain in range(inner_count):
+            paths, inversions, first_break, _ = expand_chain(partition, inner_record, chain, {})
+            partition_chains[(partition.top, chain)] = (paths, inversions, first_break)
+            if first_break is not None:
+                say(f"FAIL {partition.top} chain {chain}: the netlist link into position {first_break} differs from the record")
+                problems.append(f"{partition.top} chain {chain} is broken in its own netlist")
+        partition_paths[partition.top] = {path[0] for chain in range(inner_count) for path in partition_chains[(partition.top, chain)][0]}
+        clocked = unchained_flops(partition, partition_paths[partition.top])
+        if clocked:
+            say(f"note: {len(clocked)} clocked scan flops of {partition.top} are on no chain, such as {clocked[0]}")
+        say(f"{partition.top}: record of {inner_count} chains and {flops} flops from {record_path}")
+
+    # Check the level's record against its netlist
     count = netlist.chain_count()
     record = read_record(arguments.record, count)
-    problems = []
-    for chain in range(count):
-        if chain not in record:
-            problems.append(f"chain {chain} is missing from the record")
-    owner = {}
-    for chain, flops in sorted(record.items()):
-        if not flops:
-            problems.append(f"chain {chain} has no flops in the record")
-        for flop in flops:
-            if flop not in netlist.cells:
-                problems.append(f"chain {chain}: {flop} is not in the netlist")
-            elif not is_flop(cell_base(netlist.cells[flop])):
-                problems.append(f"chain {chain}: {flop} is a {netlist.cells[flop]}, not a scan flop")
-            elif flop in owner:
-                problems.append(f"chain {chain}: {flop} is also on chain {owner[flop]}")
-            owner[flop] = chain
+    found, flops = check_record(netlist, record, count, "")
+    problems += [problem.strip() for problem in found]
+    if not problems:
+        expanded = {}
+        inversions = {}
+        breaks = {}
+        owner = {}
+        for chain in sorted(record):
+            expanded[chain], inversions[chain], breaks[chain], used = expand_chain(netlist, record, chain, partition_chains)
+            for key in used:
+                if key in owner:
+                    problems.append(f"chain {chain}: chain {key[1]} of {key[0]} is also on chain {owner[key]}")
+                owner[key] = chain
+        for inst, cell in netlist.cells.items():
+            if cell in partitions:
+                for chain in range(partitions[cell].chain_count()):
+                    if (inst, chain) not in owner:
+                        problems.append(f"chain {chain} of {inst} is on no chain of the level")
     if problems:
         for problem in problems[:20]:
             say(f"FAIL {problem}")
         if len(problems) > 20:
             say(f"FAIL and {len(problems) - 20} more")
         raise CheckError("the record does not fit the netlist")
-    say(f"record of {count} chains and {len(owner)} flops")
+    say(f"record of {count} chains, {flops} flops and {len(owner)} partition chains, "
+        f"{sum(len(paths) for paths in expanded.values())} flops in all")
 
-    # Spare flops have their clock tied off and stay outside the chains
-    clocked = []
-    for name, cell in netlist.cells.items():
-        if is_flop(cell_base(cell)) and name not in owner:
-            driver = netlist.drivers.get(netlist.pins[name].get("CLK"))
-            if driver is None or not cell_base(netlist.cells[driver]).startswith("TIE"):
-                clocked.append(name)
+    clocked = unchained_flops(netlist, {element for elements in record.values() for element in elements})
     if clocked:
         say(f"note: {len(clocked)} clocked scan flops are on no chain, such as {clocked[0]}")
-
-    inversions = {}
-    breaks = {}
-    for chain in sorted(record):
-        inversions[chain], breaks[chain] = compare_with_netlist(netlist, record, chain)
-    say(f"{sum(sum(values) for values in inversions.values())} inverters on the chains")
+    say(f"{sum(sum(values) for values in inversions.values())} inversions on the chains")
 
     # Write patterns and testbench
-    patterns = build_patterns(record, inversions, arguments.extra, arguments.seed)
-    write_bench(out, netlist, record, patterns)
+    patterns = build_patterns(expanded, inversions, arguments.extra, arguments.seed)
+    write_bench(out, netlist, expanded, patterns)
     sources = [
         "--top scan_tb",
         *[f"-v {path}" for path in library.sources(cells_used)],
         str(out / "cells.v"),
+        *[str(Path(path).resolve()) for path, _ in arguments.partition or []],
         str(Path(arguments.netlist).resolve()),
         str(out / "scan_tb.v"),
     ]
@@ -646,7 +807,7 @@ def command_run(arguments):
             timer.cancel()
     say(f"simulation ended ({status}) after {time.monotonic() - sim_started:.0f} s")
 
-    return judge(log_path, status, record, breaks, count, time.monotonic() - started)
+    return judge(log_path, status, expanded, breaks, count, time.monotonic() - started)
 
 
 def judge(log_path, status, record, breaks, count, seconds):
@@ -672,7 +833,7 @@ def judge(log_path, status, record, breaks, count, seconds):
             if unknown:
                 notes.append(f"{unknown} unknown scan_out bits")
             if flop >= 0:
-                notes.append(f"flop {flop} ({record[chain][flop]}) at cycle {flop_cycle}")
+                notes.append(f"flop {flop} ({path_name(record[chain][flop])}) at cycle {flop_cycle}")
         if breaks.get(chain) is not None:
             notes.append(f"the netlist link into position {breaks[chain]} differs from the record")
         passed += not notes
@@ -688,6 +849,10 @@ def judge(log_path, status, record, breaks, count, seconds):
         say(f"FAIL the simulation did not finish, see {log_path}")
         failed = True
     say(f"{passed} of {count} chains pass, {seconds:.0f} s in all")
+
+    # Keep the verdict beside the testbench
+    verdict = "passed" if not failed else "FAILED"
+    (log_path.parent / "verdict.txt").write_text(f"{passed} of {count} chains pass, {verdict}\n")
     return 1 if failed else 0
 
 
@@ -698,12 +863,16 @@ def main():
     trace = commands.add_parser("trace", help="write the chain record that the netlist holds")
     trace.add_argument("--netlist", required=True)
     trace.add_argument("--record", required=True)
+    trace.add_argument("--partition", nargs=2, action="append", metavar=("NETLIST", "RECORD"),
+                       help="netlist and chain record of a partition that the level instantiates")
 
     run = commands.add_parser("run", help="simulate a shift through every chain")
     run.add_argument("--netlist", required=True)
     run.add_argument("--record", required=True)
     run.add_argument("--out", required=True)
     run.add_argument("--simulator", required=True, help="simulator command, given the source list last")
+    run.add_argument("--partition", nargs=2, action="append", metavar=("NETLIST", "RECORD"),
+                     help="netlist and chain record of a partition that the level instantiates")
     run.add_argument("--extra", type=int, default=16, help="bits shifted beyond the longest chain")
     run.add_argument("--seed", type=int, default=1)
     run.add_argument("--timeout", type=int, default=3600, help="seconds")

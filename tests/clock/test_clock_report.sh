@@ -5,11 +5,19 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 router=${ROUTER:?set ROUTER to the router command, as the Makefile does}
 : "${BUILD_DIR:?BUILD_DIR must name the build folder}"
-good=${CLOCK_DATABASE:-$BUILD_DIR/final/ginan_gc.odb}
-spef=${CLOCK_SPEF:-$BUILD_DIR/final/ginan_gc.spef}
+design=${DESIGN:?DESIGN must name the level}
+good=${CLOCK_DATABASE:-$BUILD_DIR/eco/$design.odb}
+spef=${CLOCK_SPEF:-$BUILD_DIR/eco/$design.spef}
 cases=${CLOCK_TEST_DIR:-$BUILD_DIR/clock_test}
 mkdir -p "$cases"
 failed=0
+
+# Clocks of the level, and a reset port that reaches no clock pin
+case $design in
+  ginan_slice) clocks="clk"; reset_port=rst ;;
+  *) clocks="clk pclk"; reset_port=rst_n ;;
+esac
+last_clock=${clocks##* }
 
 for file in "$good" "$spef"; do
   if [ ! -f "$file" ]; then
@@ -22,7 +30,7 @@ done
 run_report() {
   local log=$1
   shift
-  env MODE=func CORNER=TT CLOCK_DATABASE="$good" CLOCK_SPEF="$spef" "$@" \
+  env DESIGN="$design" MODE=func CORNER=TT CLOCK_DATABASE="$good" CLOCK_SPEF="$spef" "$@" \
     $router scripts/clock_report.tcl > "$log" 2>&1
 }
 
@@ -37,17 +45,17 @@ broken() {
   failed=1
 }
 
-# The routed design gives figures for both clocks
-echo "test: routed design"
+# The routed design gives figures for every clock
+echo "test: routed $design"
 run_report "$cases/routed.log"
 routed_status=$?
-for clock in clk pclk; do
+for clock in $clocks; do
   if [ -z "$(field "$cases/routed.log" $clock 4)" ]; then
     broken "routed design gave no figures for $clock"
   fi
 done
-routed_over=$(field "$cases/routed.log" clk 22)
-echo "test: routed design exits $routed_status, clk worst slew $(field "$cases/routed.log" clk 20) ps, ${routed_over:-no} pins over"
+routed_over=$(field "$cases/routed.log" clk 26)
+echo "test: routed design exits $routed_status, clk worst slew $(field "$cases/routed.log" clk 24) ps, ${routed_over:-no} pins over"
 
 # A clock leaf buffer swapped to a far weaker one
 # Take the kit's weakest buffer, because BUFx2 still drives the largest leaf
@@ -87,8 +95,8 @@ else
   grep '^weakening' "$cases/weak_leaf.edit.log"
   run_report "$cases/weak_leaf.log" CLOCK_DATABASE="$cases/weak_leaf.odb"
   status=$?
-  over=$(field "$cases/weak_leaf.log" clk 22)
-  worst_pin=$(field "$cases/weak_leaf.log" clk 24)
+  over=$(field "$cases/weak_leaf.log" clk 26)
+  worst_pin=$(field "$cases/weak_leaf.log" clk 28)
   if [ "$status" -eq 0 ]; then
     broken "weak leaf PASSED the report, but must fail"
   elif ! grep -q '^FAIL slew clk' "$cases/weak_leaf.log"; then
@@ -109,31 +117,37 @@ run_report "$cases/low_limit.log" CLOCK_SLEW_LIMIT=10
 status=$?
 if [ "$status" -eq 0 ]; then
   broken "low limit PASSED the report, but must fail"
-elif ! grep -q '^FAIL slew clk' "$cases/low_limit.log" || ! grep -q '^FAIL slew pclk' "$cases/low_limit.log"; then
-  grep '^FAIL' "$cases/low_limit.log"
-  broken "low limit did not fail both clocks on slew"
 else
-  echo "test: low limit fails as expected: $(grep '^FAIL slew pclk' "$cases/low_limit.log" | cut -c1-160)"
+  missed=""
+  for clock in $clocks; do
+    grep -q "^FAIL slew $clock" "$cases/low_limit.log" || missed="$missed $clock"
+  done
+  if [ -n "$missed" ]; then
+    grep '^FAIL' "$cases/low_limit.log"
+    broken "low limit did not fail$missed on slew"
+  else
+    echo "test: low limit fails as expected: $(grep "^FAIL slew $last_clock" "$cases/low_limit.log" | cut -c1-160)"
+  fi
 fi
 
 # A clock-path limit in the constraints replaces the default
 echo "test: constraint limit"
-cp constraints/ginan_gc_func.sdc "$cases/clock_path_limit.sdc"
-echo "set_max_transition -clock_path 30 [get_clocks pclk]" >> "$cases/clock_path_limit.sdc"
+cp constraints/${design}_func.sdc "$cases/clock_path_limit.sdc"
+echo "set_max_transition -clock_path 30 [get_clocks $last_clock]" >> "$cases/clock_path_limit.sdc"
 run_report "$cases/clock_path_limit.log" CLOCK_SDC="$cases/clock_path_limit.sdc"
-if ! grep -q '^FAIL slew pclk: .* over 30.0 ps' "$cases/clock_path_limit.log"; then
+if ! grep -q "^FAIL slew $last_clock: .* over 30.0 ps" "$cases/clock_path_limit.log"; then
   grep '^FAIL\|limit' "$cases/clock_path_limit.log"
-  broken "a 30 ps clock-path limit on pclk was not applied"
-elif ! grep -q 'limit 60.0 ps from the default' "$cases/clock_path_limit.log"; then
-  broken "the pclk limit leaked to clk"
+  broken "a 30 ps clock-path limit on $last_clock was not applied"
+elif [ "$last_clock" != clk ] && ! grep -q 'limit 60.0 ps from the default' "$cases/clock_path_limit.log"; then
+  broken "the $last_clock limit leaked to clk"
 else
-  echo "test: constraint limit fails as expected: $(grep '^FAIL slew pclk' "$cases/clock_path_limit.log" | cut -c1-160)"
+  echo "test: constraint limit fails as expected: $(grep "^FAIL slew $last_clock" "$cases/clock_path_limit.log" | cut -c1-160)"
 fi
 
 # A clock on a port that reaches no flop
 echo "test: clock without a tree"
-cat > "$cases/no_tree.sdc" <<'EOF'
-create_clock -name clk -period 833 [get_ports rst_n]
+cat > "$cases/no_tree.sdc" <<EOF
+create_clock -name clk -period 833 [get_ports $reset_port]
 EOF
 run_report "$cases/no_tree.log" CLOCK_SDC="$cases/no_tree.sdc"
 status=$?
@@ -156,7 +170,7 @@ fi
 
 # The driver fails on runs without figures
 echo "test: driver without SPEF"
-CLOCK_DATABASE="$good" CLOCK_SPEF="$cases/missing.spef" CLOCK_REPORT="$cases/driver/clock_report.txt" \
+DESIGN="$design" CLOCK_DATABASE="$good" CLOCK_SPEF="$cases/missing.spef" CLOCK_REPORT="$cases/driver/clock_report.txt" \
   scripts/clock_report.sh > "$cases/driver.log" 2>&1
 status=$?
 missing=$(grep -c 'no clocks named' "$cases/driver/clock_report.txt" 2>/dev/null)
