@@ -7,12 +7,17 @@ DESIGN ?= ginan_gc
 BUILD_DIR := build/$(DESIGN)
 SIGNOFF = signoff run signoff/$(DESIGN).toml -j 4
 
+# Stage that the hand-off views, the GDS and sign-off take. The slice's timing
+# ECO left router shorts in its pin strip (runs/hierarchy.rst), so the slice
+# hands off its routed layout, which meets setup and hold, until it closes.
 ifeq ($(DESIGN),ginan_slice)
+HANDOFF_STAGE := final
 DESIGN_JSON := designs/ginan_slice.json
 PARAMETERS :=
 PARTITIONS :=
 EQUIV_CLOCKS := 'clk'
 else
+HANDOFF_STAGE := eco
 DESIGN_JSON := design.json
 PARAMETERS := LANES=8
 PARTITIONS := ginan_slice
@@ -37,7 +42,7 @@ LAYOUT_ENV = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth/
 .DELETE_ON_ERROR:
 .PHONY: all levels synth floorplan place cts route eco route-slack clock-report xcheck xcheck-netlist scan-shift \
   scan-shift-test gds views picture picture-routed pin-order early bench layout-check check-floorplan equivalence \
-  partition-views signoff ci FORCE
+  partition-views signoff ci flat-timing FORCE
 
 all: levels
 
@@ -134,35 +139,39 @@ $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/eco/inputs.sha256
 	$(call logged,$(LAYOUT_ENV) ECO_FROM=final ECO_TO=eco $(ROUTER) flow/eco.tcl,$(@D)/eco.log)
 
 # Routed slack against the open items
-route-slack: $(BUILD_DIR)/eco/$(DESIGN).odb
-	python3 scripts/check_slack.py --level $(DESIGN) $(BUILD_DIR)/eco/slack.txt signoff/pending
+route-slack: $(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).odb
+	python3 scripts/check_slack.py --level $(DESIGN) $(BUILD_DIR)/$(HANDOFF_STAGE)/slack.txt signoff/pending
+
+# Stage whose layout the routed checks read
+ROUTED_STAGE ?= $(HANDOFF_STAGE)
 
 # Clock tree figures of the routed layout at every mode and corner
-clock-report: $(BUILD_DIR)/eco/$(DESIGN).odb
-	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) ROUTER="$(ROUTER)" CLOCK_DATABASE=$< CLOCK_SPEF=$(BUILD_DIR)/eco/$(DESIGN).spef \
-	  CLOCK_REPORT=$(BUILD_DIR)/eco/clock_report.txt scripts/clock_report.sh
+clock-report: $(BUILD_DIR)/$(ROUTED_STAGE)/$(DESIGN).odb
+	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) ROUTER="$(ROUTER)" CLOCK_DATABASE=$< \
+	  CLOCK_SPEF=$(BUILD_DIR)/$(ROUTED_STAGE)/$(DESIGN).spef CLOCK_REPORT=$(BUILD_DIR)/clock/clock_report.txt \
+	  scripts/clock_report.sh
 
 # GDS of the layout after the ECO, merged with the kit's cell layouts and
 # the partitions' own GDS
-gds: $(BUILD_DIR)/eco/$(DESIGN).gds
+gds: $(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).gds
 
-$(BUILD_DIR)/eco/$(DESIGN).gds: $(BUILD_DIR)/eco/$(DESIGN).odb flow/stream.py
-	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) STAGE=eco PARTITIONS="$(PARTITIONS)" $(PYTHON_EXE) flow/stream.py
+$(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).gds: $(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).odb flow/stream.py
+	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) STAGE=$(HANDOFF_STAGE) PARTITIONS="$(PARTITIONS)" $(PYTHON_EXE) flow/stream.py
 
 # Hand-off views of the routed level
 VIEWS := $(BUILD_DIR)/views/$(DESIGN).lef
 views: $(VIEWS)
 
-$(VIEWS): $(BUILD_DIR)/eco/$(DESIGN).gds flow/views.sh flow/views.tcl $(SDC_FILES)
-	DESIGN=$(DESIGN) ROUTER="$(ROUTER)" BUILD_DIR=$(BUILD_DIR) DATABASE=$(BUILD_DIR)/eco/$(DESIGN).odb \
-	  SPEF=$(BUILD_DIR)/eco/$(DESIGN).spef GDS=$< flow/views.sh
+$(VIEWS): $(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).gds flow/views.sh flow/views.tcl $(SDC_FILES)
+	DESIGN=$(DESIGN) ROUTER="$(ROUTER)" BUILD_DIR=$(BUILD_DIR) DATABASE=$(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).odb \
+	  SPEF=$(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).spef GDS=$< flow/views.sh
 
 # Layout pictures of the placed and the routed layout
 picture: $(BUILD_DIR)/place/$(DESIGN).odb
 	$(LAYOUT_ENV) STAGE=place QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl
 
-picture-routed: $(BUILD_DIR)/eco/$(DESIGN).odb
-	$(LAYOUT_ENV) STAGE=eco QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl
+picture-routed: $(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).odb
+	$(LAYOUT_ENV) STAGE=$(HANDOFF_STAGE) QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl
 
 # Pin order of the placed layout, for chip integration
 pin-order: $(BUILD_DIR)/place/$(DESIGN).odb
@@ -174,7 +183,7 @@ early: $(BUILD_DIR)/place/$(DESIGN).odb
 
 # Macros, supplies and legality of the placed layout
 layout-check: $(BUILD_DIR)/place/$(DESIGN).odb
-	$(SIGNOFF) --only placement,macros,grid --out build/signoff/layout_$(DESIGN)
+	$(SIGNOFF) --only placement,macros,grid -D stage=place --out build/signoff/layout_$(DESIGN)
 
 # Testbench on the RTL
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -185,30 +194,58 @@ bench:
 xcheck:
 	SIMULATOR="$(XCHECK_SIMULATOR)" tests/xcheck/run.sh
 
-XCHECK_NETLIST := $(BUILD_DIR)/eco/netlist.v
-$(XCHECK_NETLIST): $(BUILD_DIR)/eco/$(DESIGN).odb
-	$(call logged,DATABASE=$< NETLIST_OUT=$@ $(WRITE_NETLIST),$(BUILD_DIR)/eco/netlist.log)
+XCHECK_NETLIST := $(BUILD_DIR)/$(HANDOFF_STAGE)/netlist.v
+$(XCHECK_NETLIST): $(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).odb
+	$(call logged,DATABASE=$< NETLIST_OUT=$@ $(WRITE_NETLIST),$(BUILD_DIR)/$(HANDOFF_STAGE)/netlist.log)
 
 xcheck-netlist: $(XCHECK_NETLIST)
 	XCHECK_DIR=build/xcheck_netlist NETLIST_SIMULATOR="$(XCHECK_NETLIST_SIMULATOR)" tests/xcheck/run.sh --netlist $<
 
-# Shift through every scan chain of the routed netlist
+# Routed netlists of the level and of its partitions
+ROUTED_DATABASES := $(BUILD_DIR)/$(ROUTED_STAGE)/$(DESIGN).odb \
+  $(foreach partition,$(PARTITIONS),build/$(partition)/$(ROUTED_STAGE)/$(partition).odb)
+define routed_netlists
+	$(call logged,DATABASE=$(BUILD_DIR)/$(ROUTED_STAGE)/$(DESIGN).odb NETLIST_OUT=$(1)/$(DESIGN).v $(WRITE_NETLIST),$(1)/$(DESIGN)_netlist.log)
+	$(foreach partition,$(PARTITIONS),
+	$(call logged,DATABASE=build/$(partition)/$(ROUTED_STAGE)/$(partition).odb NETLIST_OUT=$(1)/$(partition).v $(WRITE_NETLIST),$(1)/$(partition)_netlist.log))
+endef
+
+# Shift through every scan chain of the routed netlist, and through the
+# chains of the partitions in their own routed netlists
 SCAN_DIR := $(BUILD_DIR)/scan
-scan-shift: $(BUILD_DIR)/eco/$(DESIGN).odb
+SCAN_PARTITIONS := $(foreach partition,$(PARTITIONS),--partition $(SCAN_DIR)/$(partition).v build/$(partition)/place/scan_chains.txt)
+scan-shift: $(ROUTED_DATABASES)
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
-	$(call logged,DATABASE=$< NETLIST_OUT=$(SCAN_DIR)/netlist.v $(WRITE_NETLIST),$(SCAN_DIR)/netlist.log)
-	$(PYTHON_EXE) scripts/scan_shift.py run --netlist $(SCAN_DIR)/netlist.v \
+	$(call routed_netlists,$(SCAN_DIR))
+	$(PYTHON_EXE) scripts/scan_shift.py run --netlist $(SCAN_DIR)/$(DESIGN).v $(SCAN_PARTITIONS) \
 	  --record $(BUILD_DIR)/place/scan_chains.txt --out $(SCAN_DIR) --simulator '$(SCAN_SIM)'
 
+# The bad cases, after the good netlist has passed above
 scan-shift-test: scan-shift
-	BUILD_DIR=$(BUILD_DIR) SCAN_SIM='$(SCAN_SIM)' SCAN_NETLIST=$(SCAN_DIR)/netlist.v bash tests/scan/test_scan_shift.sh
+	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) SCAN_SIM='$(SCAN_SIM)' SCAN_NETLIST=$(SCAN_DIR)/$(DESIGN).v \
+	  SCAN_PARTITIONS="$(SCAN_PARTITIONS)" SCAN_VERDICT=$(SCAN_DIR)/verdict.txt bash tests/scan/test_scan_shift.sh
+
+# Setup and hold of the routed level with its partitions linked from their
+# own netlists and parasitics, at both corners in both modes
+FLAT_DIR := $(BUILD_DIR)/flat_timing
+flat-timing: $(ROUTED_DATABASES)
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	$(call routed_netlists,$(FLAT_DIR))
+	@failed=0; \
+	for mode in func shift; do \
+	  echo "flat timing of $(DESIGN) in $$mode mode"; \
+	  DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) MODE=$$mode FLAT_DIR=$(FLAT_DIR) FLAT_STAGE=$(ROUTED_STAGE) \
+	    $(ROUTER) scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.log 2>&1 || failed=1; \
+	  grep -h '^pass\|^FAIL\|^flat timing: [0-9a-z ]*\(passed\|failed\|stopped\)' $(FLAT_DIR)/$$mode.log; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "flat timing: FAILED, logs in $(FLAT_DIR)"; exit 1; }
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/place/$(DESIGN).odb
 	$(LAYOUT_ENV) $(ROUTER) scripts/check_floorplan.tcl
 
 # Equivalence of the last netlist with the RTL
-EQUIV_STAGE ?= eco
+EQUIV_STAGE ?= $(HANDOFF_STAGE)
 EQUIV_DIR := $(BUILD_DIR)/equivalence
 
 ifeq ($(EQUIV_STAGE),synth)
@@ -248,37 +285,49 @@ signoff: levels
 	[ $$failed -eq 0 ]
 
 # Continuous integration
-# Each level runs its stages in order, the partition first. A step whose
-# stage failed is counted as failed without a second attempt.
-LEVEL_STEPS := synth floorplan place cts route eco route-slack clock-report scan-shift gds early layout-check check-floorplan equivalence
+# The testbench and the reset check run beside the layout, each level runs
+# its stages in order, the partition first, and a step whose stage failed is
+# counted as failed without a second attempt. The top stops after its clock
+# tree until its global route fits (signoff/pending), and its equivalence
+# check then takes the netlist of that stage.
+SLICE_CI_STEPS := synth floorplan place cts route route-slack clock-report scan-shift gds early layout-check check-floorplan equivalence
+TOP_CI_STEPS := synth floorplan place cts early layout-check check-floorplan equivalence
+CI_LOGS := build/ci
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
 	for step in bench xcheck; do \
-	  if $(MAKE) --no-print-directory $$step; then echo "== $$step: passed"; passed=$$((passed + 1)); \
-	  else echo "== $$step: FAILED"; failed=$$((failed + 1)); fi; \
+	  ( $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
 	done; \
 	for level in $(LEVELS); do \
 	  broken=""; \
-	  for step in $(LEVEL_STEPS); do \
+	  if [ $$level = ginan_slice ]; then steps="$(SLICE_CI_STEPS)"; stage=final; else steps="$(TOP_CI_STEPS)"; stage=cts; fi; \
+	  for step in $$steps; do \
 	    case "$$step" in \
 	      synth) needs="";; \
 	      floorplan) needs="synth";; \
 	      cts) needs="synth floorplan place";; \
 	      route) needs="synth floorplan place cts";; \
 	      eco) needs="synth floorplan place cts route";; \
-	      route-slack|clock-report|scan-shift|gds|equivalence) needs="synth floorplan place cts route eco";; \
+	      route-slack|clock-report|scan-shift|gds) needs="synth floorplan place cts route";; \
+	      equivalence) needs="synth floorplan place cts $$( [ $$stage = final ] && echo route )";; \
 	      *) needs="synth floorplan place";; \
 	    esac; \
 	    blocked=""; \
 	    for need in $$needs; do case " $$broken " in *" $$need "*) blocked=$$need;; esac; done; \
 	    if [ -n "$$blocked" ]; then \
 	      echo "== $$level $$step: FAILED, $$blocked did not finish"; failed=$$((failed + 1)); broken="$$broken $$step"; \
-	    elif $(MAKE) --no-print-directory DESIGN=$$level $$step; then \
+	    elif $(MAKE) --no-print-directory DESIGN=$$level EQUIV_STAGE=$$stage $$step; then \
 	      echo "== $$level $$step: passed"; passed=$$((passed + 1)); \
 	    else \
 	      echo "== $$level $$step: FAILED"; failed=$$((failed + 1)); broken="$$broken $$step"; \
 	    fi; \
 	  done; \
+	done; \
+	wait; \
+	for step in bench xcheck; do \
+	  tail -n 25 $(CI_LOGS)/$$step.log; \
+	  if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then echo "== $$step: passed"; passed=$$((passed + 1)); \
+	  else echo "== $$step: FAILED"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -90,7 +90,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_64x256",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "ginan_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -13,6 +13,11 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max 200 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 
+# Data slew
+# Aim 40 ps under the 320 ps that sign-off holds every pin to at SS, because
+# the flow's repair otherwise leaves long scan and enable nets just over it.
+set_max_transition 280 [current_design]
+
 # Clock tree slew
 # Hold clock pins to the specification's 60 ps at every corner the flow loads,
 # which leaves margin at the typical corner where it is judged.

@@ -26,7 +26,9 @@ set core [at_mean_arrival clk]
 
 # Every port
 # The chains and the still functional ports all get 4 ns of the 10 ns period,
-# so that every endpoint stays constrained.
+# so that every endpoint stays constrained. A top register drives every input,
+# as in the functional mode, so an input changes no earlier than 15 ps after
+# the edge.
 set shift_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {[get_full_name $port] ne "scan_en"} {
@@ -34,6 +36,6 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 set_input_delay {*}$core -max 4000 $shift_inputs
-set_input_delay {*}$core -min 0 $shift_inputs
+set_input_delay {*}$core -min 15 $shift_inputs
 set_output_delay {*}$core -max 4000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

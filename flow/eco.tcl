@@ -44,9 +44,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew on the routed parasitics, then setup and hold on the paths
-# that fail by less than the margins
+# that fail by less than the margins. Repair only real slew misses here,
+# because a margin buffered some 170 nets of a slice that met its limits, and
+# the patch then left shorts in the pin strip that six rounds could not clear.
+set eco_slew_margin 0
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
@@ -75,7 +78,9 @@ global_route -end_incremental
 
 # Route the changed nets. Where the router leaves a violation, take the
 # wires off the nets it names and route them again, because the patch can
-# knot a neighbour that the first pass kept.
+# knot a neighbour that the first pass kept. A slice ECO was seen to leave
+# two markers after three such rounds.
+set eco_route_rounds 6
 for {set round 1} {1} {incr round} {
   detailed_route \
     -output_drc $build_dir/$stage/drc.rpt \

@@ -1,7 +1,7 @@
 Ginan-GC runs
 =============
 
-Each row is one run of the flow or of synthesis alone. Setup slack is at the slow corner (SS, 0.63 V,
+Each row is one run of the flow or of synthesis alone, of the flat block at LANES = 2 up to R18 and of one level of the hierarchy at eight lanes from R19 on. Setup slack is at the slow corner (SS, 0.63 V,
 100 C) and hold at the fast one (FF), with 5% derates and 25 ps of setup uncertainty. Before the clock
 tree, clocks are ideal. From R10 on, the figures are the flow's own after its extraction of the
 routed layout, and after the ECO where the stage is the timing ECO. Sign-off's own figures are in the
@@ -13,7 +13,7 @@ this folder explains each run that decided something.
    :widths: 6 8 12 10 10 10 8 6 14 16
 
    * - Run
-     - LANES
+     - Level
      - Stage reached
      - WNS (ps)
      - TNS (ps)
@@ -23,7 +23,7 @@ this folder explains each run that decided something.
      - Area
      - Record
    * - R01
-     - 8
+     - flat, 8 lanes
      - synthesis
      - -118 (estimate)
      - 
@@ -33,7 +33,7 @@ this folder explains each run that decided something.
      - 291,247 cells, 72,444 um2
      - `size <size.rst>`_
    * - R02
-     - 4
+     - flat, 4 lanes
      - synthesis
      - -190 (estimate)
      - 
@@ -43,7 +43,7 @@ this folder explains each run that decided something.
      - 154,176 cells
      - `size <size.rst>`_
    * - R03
-     - 2
+     - flat, 2 lanes
      - synthesis
      - -240 (estimate)
      - 
@@ -53,7 +53,7 @@ this folder explains each run that decided something.
      - 91,153 cells
      - `size <size.rst>`_
    * - R04
-     - 8
+     - flat, 8 lanes
      - detailed route
      - -8.8
      - 
@@ -63,7 +63,7 @@ this folder explains each run that decided something.
      - die 399.6 x 319.7 um
      - `first route <first_route.rst>`_
    * - R05
-     - 2
+     - flat, 2 lanes
      - placement
      - -99.2
      - -1,169
@@ -73,7 +73,7 @@ this folder explains each run that decided something.
      - die 229.5 x 183.6 um
      - `placement <placement.rst>`_
    * - R06
-     - 2
+     - flat, 2 lanes
      - synthesis
      - -115.5 (estimate)
      - -3,120
@@ -83,7 +83,7 @@ this folder explains each run that decided something.
      - 97,131 cells
      - `placement <placement.rst>`_
    * - R07
-     - 2
+     - flat, 2 lanes
      - placement
      - -20.9
      - -99.7
@@ -93,7 +93,7 @@ this folder explains each run that decided something.
      - die 232.9 x 186.3 um, 63.6%
      - `placement <placement.rst>`_
    * - R08
-     - 2
+     - flat, 2 lanes
      - detailed route
      - -3.6
      - -5.2
@@ -103,7 +103,7 @@ this folder explains each run that decided something.
      - 27,916 um2, 66%
      - `whole sign-off <signoff_r09.rst>`_
    * - R09
-     - 2
+     - flat, 2 lanes
      - whole sign-off of R08
      - -5.6
      - -8.1
@@ -113,7 +113,7 @@ this folder explains each run that decided something.
      - 
      - `whole sign-off <signoff_r09.rst>`_
    * - R10
-     - 2
+     - flat, 2 lanes
      - detailed route
      - +12.0
      - 0
@@ -123,7 +123,7 @@ this folder explains each run that decided something.
      - 27,866 um2, 66%
      - `closure <closure.rst>`_
    * - R11
-     - 2
+     - flat, 2 lanes
      - detailed route
      - -3.3
      - -3.3
@@ -133,7 +133,7 @@ this folder explains each run that decided something.
      - 
      - `closure <closure.rst>`_
    * - R12
-     - 2
+     - flat, 2 lanes
      - detailed route
      - +7.6
      - 0
@@ -143,7 +143,7 @@ this folder explains each run that decided something.
      - 
      - `closure <closure.rst>`_
    * - R13
-     - 2
+     - flat, 2 lanes
      - detailed route
      - +8.6
      - 0
@@ -153,7 +153,7 @@ this folder explains each run that decided something.
      - 
      - `closure <closure.rst>`_
    * - R14
-     - 2
+     - flat, 2 lanes
      - timing ECO
      - +16.0
      - 0
@@ -163,7 +163,7 @@ this folder explains each run that decided something.
      - 
      - `closure <closure.rst>`_
    * - R15
-     - 2
+     - flat, 2 lanes
      - timing ECO
      - +3.6
      - 0
@@ -173,7 +173,7 @@ this folder explains each run that decided something.
      - 
      - `closure <closure.rst>`_
    * - R16
-     - 2
+     - flat, 2 lanes
      - timing ECO
      - +6.2
      - 0
@@ -183,7 +183,7 @@ this folder explains each run that decided something.
      - 65.7% placed cells
      - `closure <closure.rst>`_
    * - R16
-     - 2
+     - flat, 2 lanes
      - whole sign-off of R16
      - -0.2
      - -0.2
@@ -193,7 +193,7 @@ this folder explains each run that decided something.
      - 18,328 um2 of cells
      - `sign-off of R16 <signoff_r16.rst>`_
    * - R18
-     - 2
+     - flat, 2 lanes
      - timing ECO
      - +22.5
      - 0
@@ -202,6 +202,116 @@ this folder explains each run that decided something.
      - 0
      - 
      - `closure <closure.rst>`_
+   * - R19
+     - slice
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 163
+     - 
+     - `hierarchy <hierarchy.rst>`_
+   * - R20
+     - slice
+     - detailed route
+     - -38.2
+     - -55.0
+     - +4.8
+     - 0
+     - 0
+     - 70% placed
+     - `hierarchy <hierarchy.rst>`_
+   * - R21
+     - slice
+     - detailed route
+     - -7.3
+     - -8.1
+     - +8.1
+     - 0
+     - 0
+     - 
+     - `hierarchy <hierarchy.rst>`_
+   * - R22
+     - slice
+     - detailed route
+     - +25.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 70% placed
+     - `hierarchy <hierarchy.rst>`_
+   * - R23
+     - slice
+     - timing ECO
+     - -7.8
+     - -12.4
+     - +13.1
+     - 0
+     - 0
+     - 68% start, 73% routed
+     - `hierarchy <hierarchy.rst>`_
+   * - R24
+     - top
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped on spare reach
+     - `hierarchy <hierarchy.rst>`_
+   * - R25
+     - top
+     - placement
+     - -1,501 (ideal clocks)
+     - -2,693,435
+     - 
+     - 
+     - 
+     - 
+     - `hierarchy <hierarchy.rst>`_
+   * - R26
+     - top
+     - clock tree
+     - -269.5
+     - -65,749
+     - +1.8
+     - 
+     - 
+     - 
+     - `hierarchy <hierarchy.rst>`_
+   * - R27
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - 37% of the die
+     - 
+     - 
+     - `hierarchy <hierarchy.rst>`_
+   * - R28
+     - slice
+     - detailed route
+     - +12.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - ECO left 2 shorts
+     - `hierarchy <hierarchy.rst>`_
+   * - R29
+     - top
+     - global route
+     - -441 (after the tree)
+     - -104,146
+     - +0.9
+     - 26% of the die
+     - 
+     - 
+     - `hierarchy <hierarchy.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

@@ -2,10 +2,11 @@
 include = "signoff/ginan_slice.limits.toml"
 design = "designs/ginan_slice.json"
 
-# Build folder and layout stage judged, the last one that the flow reaches
+# Build folder and layout stage judged: the routed layout, until the timing
+# ECO routes clean (runs/hierarchy.rst)
 [vars]
 build = "build/ginan_slice"
-stage = "eco"
+stage = "final"
 
 [files]
 synth = "$build/synth/ginan_slice.v"
@@ -50,8 +51,10 @@ load_ff = 4
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.015, 4.0]
 output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
 
 # Scan chains are swapped in and stitched during layout
 [[inserted]]

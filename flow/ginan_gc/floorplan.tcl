@@ -96,7 +96,7 @@ for {set column 0} {$column < $slice_columns} {incr column} {
 }
 
 # Put the heap's four SRAMs at the east end of the band in two mirrored
-# pairs, each pair facing its own channel. The middle of the band carries the
+# pairs, each pair facing its own channel and the pairs back to back. The middle of the band carries the
 # crossbar's east-west wiring and the pins of the middle slices, which the
 # SRAMs' blocked lower layers would narrow.
 set bank_width [expr {[[[lindex $heap_banks 0] getMaster] getWidth] / double($dbu)}]
@@ -104,16 +104,17 @@ set bank_height [expr {[[[lindex $heap_banks 0] getMaster] getHeight] / double($
 if {$band_height < $bank_height + 2 * $macro_halo} {
   error [format "band of %.1f um cannot hold the %.1f um heap SRAMs" $band_height $bank_height]
 }
-set heap_width [expr {4 * $bank_width + 3 * $heap_channel}]
+set heap_width [expr {4 * $bank_width + 2 * $heap_channel + $heap_back_gap}]
 set heap_x [expr {$core_width - $heap_width - $heap_edge_clearance}]
 if {$heap_x < [lindex $bus_columns 1] + $bus_column_width + $heap_channel} {
   error [format "the heap SRAMs at %.1f um reach into the east bus channel" $heap_x]
 }
 set heap_y [expr {$band_bottom + ($band_height - $bank_height) / 2}]
+set second_pair [expr {$heap_x + 2 * $bank_width + $heap_channel + $heap_back_gap}]
 put_macro [lindex $heap_banks 0] $heap_x $heap_y MY
 put_macro [lindex $heap_banks 1] [expr {$heap_x + $bank_width + $heap_channel}] $heap_y R0
-put_macro [lindex $heap_banks 2] [expr {$heap_x + 2 * $bank_width + 2 * $heap_channel}] $heap_y MY
-put_macro [lindex $heap_banks 3] [expr {$heap_x + 3 * $bank_width + 3 * $heap_channel}] $heap_y R0
+put_macro [lindex $heap_banks 2] $second_pair $heap_y MY
+put_macro [lindex $heap_banks 3] [expr {$second_pair + $bank_width + $heap_channel}] $heap_y R0
 set macros [fix_macros]
 
 # Stop on a macro in a bus channel

@@ -12,7 +12,8 @@ set aspect_ratio 1.25
 set core_margin 1.08
 set macro_halo 1.0
 set slice_halo 0.54
-set heap_channel 8.0
+set heap_channel 10.0
+set heap_back_gap 2.5
 set heap_edge_clearance 6.0
 set bus_column_width 6.0
 set bus_stages {*u_pass_bus.wbus_stage* *u_pass_bus.wbus_out*}
@@ -66,7 +67,6 @@ set routing_adjustment 0.25
 set slew_margin 15
 set eco_setup_margin 12
 set eco_hold_margin 6
-set eco_route_rounds 3
 set pass_bus_layer M6
 set pass_bus_span 10.0
 

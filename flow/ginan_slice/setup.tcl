@@ -52,8 +52,7 @@ set top_layer M5
 set routing_adjustment 0.25
 set slew_margin 15
 set eco_setup_margin 12
-set eco_hold_margin 10
-set eco_route_rounds 3
+set eco_hold_margin 4
 
 # Hand-off views: one output and one input whose arcs show each corner
 set view_arc_output {request_valid}
