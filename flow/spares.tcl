@@ -197,14 +197,16 @@ proc insert_spare_kits {} {
   }
 
   # Cover cells that the grid leaves out of reach, such as those deep in a
-  # macro channel or a fence, keeping a fifth of the reach for legalization.
+  # macro channel, a fence or a narrow strip at the core edge, keeping 40% of
+  # the reach for legalization, which stacks a kit's cells in a strip
+  # narrower than the kit.
   # Move such a kit off any macro that its cell sits against, and put it in
   # the fence of its cell, because legalization would otherwise carry it far
   # off.
   set added 0
   foreach entry $logic {
     lassign $entry inst x y
-    if {[nearest_kit $bins $x $y] > 0.8 * $spare_reach} {
+    if {[nearest_kit $bins $x $y] > 0.6 * $spare_reach} {
       set point [free_point $x $y $macro_boxes]
       lappend kits $point
       dict lappend bins [expr {int([lindex $point 0] / $spare_reach)}],[expr {int([lindex $point 1] / $spare_reach)}] $point

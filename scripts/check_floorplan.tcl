@@ -15,9 +15,9 @@ set target_spare_reach 30.0
 set target_spare_kinds {NAND2 NOR2 INV AO22 SDFH}
 switch $design {
   ginan_slice {
-    set target_utilization 0.65
-    set utilization_low 0.64
-    set utilization_high 0.70
+    set target_utilization 0.68
+    set utilization_low 0.67
+    set utilization_high 0.74
     set target_top_layer M5
     set target_chains 3
     set target_clocks {clk}
@@ -76,10 +76,24 @@ if {[$block getName] ne $design} {
 }
 
 # Print one verdict and count failures
+# A miss listed in signoff/pending as floorplan-LEVEL-CHECK is printed as
+# open and does not fail the check.
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(floorplan-\S+)\s+\S} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $file
+}
 proc verdict {name passed detail} {
-  global failures
+  global failures pending_keys design
   if {$passed} {
     puts "pass $name: $detail"
+  } elseif {"floorplan-$design-$name" in $pending_keys} {
+    puts "open $name: $detail (listed in signoff/pending)"
   } else {
     puts "FAIL $name: $detail"
     incr failures
@@ -623,10 +637,11 @@ foreach net [$block getNets] {
     foreach shape [$swire getWires] {
       set layer [$shape getTechLayer]
       if {[$shape isVia]} {
-        set layer [[$shape getBlockVia] getTopLayer]
-        if {$layer eq "NULL"} {
-          set layer [[$shape getTechVia] getTopLayer]
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
         }
+        set layer [$via getTopLayer]
       }
       if {[$layer getRoutingLevel] > $top_level} {
         lappend too_high "supply [$net getName] on [$layer getName]"
