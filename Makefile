@@ -261,7 +261,7 @@ endif
 	$(call logged,$(call EQUIV_REFERENCE,$(EQUIV_DIR)/in,$(RTL)),$(EQUIV_DIR)/reference.log)
 	cp -r $(BUILD_DIR)/synth/stages $(EQUIV_DIR)/in/stages
 	sed -e 's/@DESIGN@/$(DESIGN)/g' -e 's/@CLOCKS@/$(EQUIV_CLOCKS)/' \
-	  -e 's|^@PARTITION_LIBS@$$|$(foreach lib,$(PARTITION_LIBS),  - '"'"'$(abspath $(lib))'"'"'\n)|' \
+	  -e 's|^@PARTITION_LIBS@$$|$(foreach lib,$(PARTITION_LIBS),  - '"'"'$(realpath $(lib))'"'"'\n)|' \
 	  tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
 	@echo "equivalence of the $(EQUIV_STAGE) netlist of $(DESIGN) with the RTL"
 	$(call logged,$(call EQUIV_CHECK,$(EQUIV_DIR)),$(abspath $(EQUIV_DIR))/run.log)

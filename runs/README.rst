@@ -312,6 +312,16 @@ this folder explains each run that decided something.
      - 
      - 
      - `hierarchy <hierarchy.rst>`_
+   * - R30
+     - top
+     - clock tree
+     - -256.7
+     - -141,644
+     - +2.4
+     - 
+     - 
+     - 62.0% flat at the floorplan
+     - `hierarchy <hierarchy.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

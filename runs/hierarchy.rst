@@ -103,5 +103,61 @@ counted flat.
      - global route
      - 37% of the die over capacity, stopped
 
+The band and the slice's hand-off
+---------------------------------
+
+R28 rebuilt the slice 106.92 um wide at 68% of its own core, with the heap SRAMs moved to the band's
+east end, a 280 ps data slew aim in the flow and a 15 ps minimum input delay in shift mode too. It
+routed with no violations, met setup by 12.6 ps and hold by 7.5 ps after routing, and leaves a band
+of 79.4 um at the top. Its timing ECO buffered 110 nets for slew and padded hold, and left two
+shorts on M2 in the pin strip (22.3 to 22.8 um, 1.5 and 6.4 um) that six rounds of rerouting could
+not clear:
+
+.. code-block:: text
+
+   eco: round 3 left 2 violations, rerouting 4 nets
+   eco: round 5 left 3 violations, rerouting 6 nets
+   [WARNING DRT-9910] 2 violations are left after 12 rounds; this call does not close the route.
+
+The slice therefore hands off its routed layout, which meets its timing, and the ECO stays a make
+target until it routes clean.
+
+R29 routed the top globally against the taller band. The overflow fell from 37% of the die to 26%,
+and the peak from 587% to 240%, but the route still cannot finish:
+
+.. code-block:: text
+
+   [WARNING GRT-1285] 8791 nets must cross the edge of the area from (119.1, 142.5) to (199.5, 224.6) um,
+     but at these settings the router counts 7628 tracks across it
+
+That area is the band under the second slice column, where the slices' pins meet the crossbar's
+east-west wiring. Easing the upper layers' adjustment to 0.1 gave 29% (not kept). The crossbar sends
+every source's 112-bit request past every bank's arbiter and every bank's 82-bit response past every
+lane, about 3,100 wires along the whole band, and the band and the M6 tracks over the slices hold
+about as many. The next change is to the crossbar itself, for example a pipelined two-level
+arrangement that sends each request once toward its bank, before the top is routed again. R30
+placed the top again with kits along the core's edge strips. Its clock tree reached -256.7 ps of
+setup on crossbar paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Change
+     - Result
+   * - R28
+     - slice
+     - 68% of a 106.92 um core, 280 ps slew aim
+     - routed clean, setup +12.6 ps, hold +7.5 ps; ECO left 2 shorts
+   * - R29
+     - top
+     - band 79.4 um, heap SRAMs at its east end
+     - 26% of the die over capacity in global routing
+   * - R30
+     - top
+     - kits along the edge strips
+     - placed and clock tree built, setup -256.7 ps
+
 Not run: the ECO and the views of R21 and R22, which were stopped for the next change, and any
 sign-off on these layouts.

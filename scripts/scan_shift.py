@@ -119,6 +119,20 @@ class Netlist:
         for port, target in self.alias.items():
             self.loads.setdefault(self.net(target), []).append((None, port))
 
+        # Count an output port that a cell drives straight, such as a port
+        # buffer, as a load of its own net
+        for port, (direction, width) in self.ports.items():
+            if direction != "output":
+                continue
+            if port in self.buses:
+                high, low = self.buses[port]
+                bits = [f"{port}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+            else:
+                bits = [port]
+            for bit in bits:
+                if bit not in self.alias and bit in self.drivers:
+                    self.loads.setdefault(bit, []).append((None, bit))
+
     def pin_bits(self, pins):
         """Split the bus connections of an instance of this module into bits"""
         bits = {}
