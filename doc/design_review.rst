@@ -170,7 +170,7 @@ Cases found later
      - Serious
      - ``LANES`` was set to 2 by the cell count. Eight lanes are now built as eight hardened slices
        under the top, so that each level fits one run (rows 24 to 29).
-     - ``runs/`` (trial synthesis), synthesis of both levels (runs R22 and T01)
+     - ``runs/`` (trial synthesis), synthesis of both levels (runs R22 and R26)
    * - 23
      - A read that a newer write in W or in the write buffer replaces still counts the corrected error
        of its SRAM word, and the next read of that index counts it again, so one error is counted
@@ -205,7 +205,7 @@ floorplans.
      - No central channel. The top's logic and the heap sit in a band between the two slice rows, with
        two bus channels, first 5 um and now 6 um wide.
      - The top floorplan, which stops when the core width cannot hold four slices and two channels,
-       and the floorplan check. Run T01 (channels at 0.250 and 0.750 of the width). Global route of
+       and the floorplan check. Run R26 (channels at 0.250 and 0.750 of the width). Global route of
        the top not yet run.
    * - 25
      - Stage A split across the slice edge loses a request. A bank's input register holds a host update
@@ -226,7 +226,7 @@ floorplans.
      - Minor
      - The 15% bound covers the 31 ``clk`` chains. The chain count of each level follows its
        synthesized flops (three a slice, seven of the top's own, one for ``pclk``).
-     - Chain sizes at placement (runs R22 and T01), the floorplan check and the scan shift simulation
+     - Chain sizes at placement (runs R22 and R26), the floorplan check and the scan shift simulation
        at both levels (not yet run at eight lanes)
    * - 27
      - SRAM power is under-counted. 1.35 pJ at 1.2 GHz is 1.62 mW, so an SRAM clocked every cycle
@@ -243,11 +243,11 @@ floorplans.
      - No change. The ceiling bounds synthesis only, the outline is derived from the synthesized area,
        and the plan states the run capacity of about 110,000 cells a level, which is the tighter
        bound.
-     - Synthesis cell counts of both levels in the runs table (37,608 in run R22, 104,552 in run T01)
+     - Synthesis cell counts of both levels in the runs table (37,608 in run R22, 104,552 in run R26)
    * - 29
      - Slices filled to 62% leave a band of 41 um between the slice rows, which cannot hold a 42 um
        heap SRAM and its two 1 um halos.
      - Serious
-     - The slices are filled to 65% of their own core, which leaves a band of 54.5 um. The block still
+     - The slices are filled to 68% of their own core, which leaves a band of 79.4 um (65% left 54.5 um, whose global route overflowed in run R27). The block still
        starts at 62% counted flat over the top's core.
-     - The top floorplan's band check and the floorplan check. Run T01 (band 54.54 um).
+     - The top floorplan's band check and the floorplan check. Runs R26 (band 54.54 um) and R30 (band 79.38 um).

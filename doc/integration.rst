@@ -145,7 +145,7 @@ A slice's Liberty models are written from the routed slice with its clock tree p
 arc counts from the slice's ``clk`` pin and includes the slice's insertion delay (200.7 to 211.5 ps
 at the clock-tree stage of run R22). The top's tree must therefore reach each slice ``clk`` pin
 earlier than the top's own registers by that delay, so that the registers at both ends of every slice
-pin are clocked together and the budgets above hold. The first top tree (run T01) does not do this
+pin are clocked together and the budgets above hold. The first top tree (run R26) does not do this
 yet, and the flat timing of both levels together, which checks every edge between them, has not been
 run.
 

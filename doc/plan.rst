@@ -301,9 +301,9 @@ the full eight lanes back, because each level now fits one run.
      - 26,485
      - 8 slices, 4 SRAMs
      - 154,000
-     - T01 (estimate)
+     - R26 (estimate)
 
-Run T01 synthesized the top before the last RTL merge, so its figures are estimates. Counted flat,
+Run R26 synthesized the top before the last RTL merge, so its figures are estimates. Counted flat,
 the block has about 405,000 standard cells. The ceilings bound synthesis only. The run capacity of
 about 110,000 cells a level is the tighter bound, and the outline of each level is derived from its
 synthesized area.
@@ -335,15 +335,15 @@ channels hold the pass-through stages, and the bus crosses the die on M6 over th
 Slice
 ~~~~~
 
-The slice's core width is fixed at 101.952 um, so that four slices, their halos and the two bus
-channels fit the top's core width. Its height follows from its area at 65% utilization. The floorplan
+The slice's core width is fixed at 106.920 um, so that four slices, their halos and the two bus
+channels fit the top's core width. Its height follows from its area at 68% utilization. The floorplan
 script adds the area that scan flops, spare kits and taps will take before it divides:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (um2), run R22
+     - Area (um2), run R31
    * - Standard cells after synthesis
      - 5,734
    * - Growth from the swap to scan flops
@@ -351,20 +351,20 @@ script adds the area that scan flops, spare kits and taps will take before it di
    * - Spare kits (166 kits)
      - 126
    * - Taps
-     - 213
+     - 227
    * - SRAM macros (1,556, 351 and 2 x 702)
      - 3,312
-   * - Total, over 0.65
-     - 15,632
+   * - Total, over 0.68
+     - 14,943
 
-The height is rounded up to an even number of rows, which gives a core of 101.952 x 153.360 um and,
-with a 0.54 um margin, a die of 103.032 x 154.440 um at 65.0%.
+The height is rounded up to an even number of rows, which gives a core of 106.920 x 140.400 um and,
+with a 0.54 um margin, a die of 108.000 x 141.480 um at 67.8%.
 
-The slice is filled to 65% rather than 62% so that the band between the slice rows can hold the
-heap SRAMs and the crossbar's wiring. With the slices at 62%, the band of run T01 would have been
-41 um tall, less than the 44 um that a 42 um heap SRAM and its two 1 um halos need. At 65% it is
-54.5 um. Counted flat over the top's core, the block still starts at 62%, because the top's own
-logic fills what the slices leave.
+The slice is filled to 68% rather than 62% so that the band between the slice rows can carry the
+crossbar's wiring. At 62% the band would be about 41 um tall, less than the 44 um that a 42 um heap
+SRAM and its two 1 um halos need, and at 65% (run R27) the global route overflowed in the band. At
+68% it is 79.4 um. Counted flat over the top's core, the block still starts at 62%, because the top's
+own logic fills what the slices leave.
 
 Inside the slice the bitmap and reverse-map SRAMs sit at the outer edge, and the two map banks stand
 12 um above the band edge, which leaves a strip for the pin registers. Every SRAM has its pins on one
@@ -399,33 +399,29 @@ record, then sizes the core for 62% of the flat sum at 1.25:1 with a 1.08 um cor
    :header-rows: 1
 
    * - Item
-     - Area (um2), run T01
+     - Area (um2), run R30
    * - Top's own content (cells, scan growth, spares, taps, heap SRAMs)
-     - 21,524
+     - 21,775
    * - Eight slices
-     - 80,265
+     - 81,398
    * - Flat total
-     - 101,789
+     - 103,173
 
-The core is 453.492 x 362.340 um and the die 455.652 x 364.500 um, at 61.9% counted flat.
+The core is 456.192 x 364.500 um and the die 458.352 x 366.660 um, at 62.0% counted flat.
 
-Across the width a slice takes 104.112 um with its 0.54 um halos. Four slices and two 6 um bus
-channels take 428.448 um, and the 25.044 um left over goes half to the middle between the two inner
-columns, which holds the clock and the heap's pins, and a quarter to each edge. The bus channels
-then lie at 110.37 and 337.12 um, 0.250 and 0.750 of the width. Each pass-through stage (576
-registers) is fenced into one of them, the first stage west, so every bus bit runs straight across
-on M6 at its pin height.
+Across the width a slice takes 109.080 um with its 0.54 um halos. Four slices and two 6 um bus
+channels take 448.320 um, and the 7.872 um left over goes half to the middle between the two inner
+columns and a quarter to each edge. The bus channels then lie at 111.05 and 339.14 um, 0.250 and
+0.750 of the width. Each pass-through stage (576 registers) is fenced into one of them, the first
+stage west, so every bus bit runs straight across on M6 at its pin height.
 
-Down the height the band is what the two slice rows leave, 362.340 - 2 x (152.820 + 1.080) = 54.54 um
-in run T01. Note that T01 read a slice abstract 152.82 um tall, from before run R22. With R22's
-slice (154.44 um tall, 10,161 um2) the same derivation gives a core of 455.490 x 363.960 um and a
-band of 52.92 um, which has not been run yet. The floorplan stops if the band cannot hold a heap
-SRAM with its halos.
+Down the height the band is what the two slice rows leave, 364.500 - 2 x (141.480 + 1.080) = 79.38 um
+in run R30. The floorplan stops if the band cannot hold a heap SRAM with its halos.
 
-The heap's four SRAMs sit at the middle of the band in two mirrored pairs, each pair's pins facing its
-own 8 um channel. The group is 90.88 um wide and leaves 6.27 um of the band above and below it. The
-north row of slices is placed as drawn and the south row is flipped about the x-axis, so that every
-slice's pins face the band.
+The heap's four SRAMs sit at the east end of the band, clear of the middle, where the crossbar's
+wiring and the middle slices' pins meet. They form two mirrored pairs, each pair's pins facing its own
+10 um channel and the pairs back to back 2.5 um apart. The north row of slices is placed as drawn and
+the south row is flipped about the x-axis, so that every slice's pins face the band.
 
 The bus pins are on M6 on the west and east edges at equal heights over the whole edge. The host-update
 pins are on M4 on the west edge at the band's middle height. The north pins (``clk`` at the centre,
@@ -510,7 +506,7 @@ At the top, ``clk`` enters at the north centre on M7. Its tree, built by ``flow/
 and routed on M4 to M7, drives the top's registers, the heap SRAMs' clock gates and the eight slice
 ``clk`` pins. A slice ``clk`` pin is a sink whose own insertion delay counts, so the tree reaches it
 earlier by that delay and the slice's registers are clocked with the top's. The slice's port budgets
-rest on this. The first top tree, built on the placement of run T01, does not meet it yet: the tree
+rest on this. The first top tree, built on the placement of run R26, does not meet it yet: the tree
 builder reports a latency of 278.7 to 519.9 ps and 241.2 ps of skew on ``clk``.
 
 ``pclk`` is used at the top only. It enters at the north edge east of the AXI pins and has its own
@@ -538,15 +534,15 @@ chains by location. No chain mixes clocks, and no chain ends on the first stage 
    * - Top, 0 to 23
      - one slice chain each, three a slice
      - 3,550 to 3,551
-     - R22, T01
+     - R22, R26
    * - Top, 24 to 30
      - the top's own ``clk`` flops
      - 3,770 to 3,771
-     - T01
+     - R26
    * - Top, 31
      - the ``pclk`` flops
      - 93
-     - T01
+     - R26
 
 The chain counts follow each level's synthesized flops. The block has 8 x 10,652 + 26,392 = 111,608
 ``clk`` flops, about 3,600 for each of the 31 ``clk`` chains, which gives three chains a slice and
@@ -584,7 +580,7 @@ stops the tree builder.
      - 680
      - 129,538
      - 23.8 um
-     - T01
+     - R26
 
 Timing closure
 --------------
