@@ -289,8 +289,8 @@ signoff: levels
 # its stages in order, the partition first, and a step whose stage failed is
 # counted as failed without a second attempt. The top stops after its clock
 # tree until its global route fits (signoff/pending), and its equivalence
-# check takes the synthesized netlist, because the check of its placed
-# netlist ran past half an hour.
+# check takes the synthesized netlist, because its placed netlist differs at
+# the slices' scan inputs, which the chains drive (signoff/pending).
 SLICE_CI_STEPS := synth floorplan place cts route route-slack clock-report scan-shift gds early layout-check check-floorplan equivalence
 TOP_CI_STEPS := synth floorplan place cts early layout-check check-floorplan equivalence
 CI_LOGS := build/ci
