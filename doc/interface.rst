@@ -508,3 +508,47 @@ bridge sees the reset flag through a synchronizer, so accesses for up to 3 ``pcl
 the first access can wait up to about 9 ``pclk`` periods with ``apb_pready`` low while the bridge and
 the core agree that no transfer is open. An APB transfer is never executed twice and never reported
 as done without being executed. ``wbus_out`` keeps following ``wbus_in`` through every reset.
+
+Metal-only respin
+-----------------
+
+The metal-only respin changes two things and leaves every other port, register and rule of this
+document as it is.
+
+Copy credit reserve
+~~~~~~~~~~~~~~~~~~~
+
+The engine keeps two credits for the back end's host writes. It issues a command only when it holds at
+least three credits, so at least two remain after every command, and it stops with two credits held
+where the base design issues to the last credit. ``CREDITS`` reads 2 while the engine waits for a
+credit. Each credit that arrives above the reserve lets one command go. The decision is registered as
+in the base design, so the engine may issue at most one cycle after a credit arrives.
+
+Corrected-read status bit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit 5 of ``STATUS``, reserved in the base design, is the sticky flag of corrected map reads. It is set
+by a read that corrects a single-bit error in any of the ``2 * LANES`` map banks, which is every read
+that ``CORRECTED`` counts, and it is set no later than that count increments. An uncorrectable read
+never sets it and sets bit 6 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Access or event
+     - Effect on ``STATUS`` bit 5
+   * - Read
+     - Returns 1 if a corrected read was seen since the bit was last cleared, else 0. The read does
+       not clear it.
+   * - Write with bit 5 set
+     - Clears the bit.
+   * - Write with bit 5 clear
+     - No effect on the bit.
+   * - Corrected read in the same cycle as a write that clears the bit
+     - The bit stays set, so that no corrected read is lost. Bits 6 to 8 follow the same rule.
+   * - Core reset
+     - Clears the bit.
+
+You can test the bit with the error injection registers: a single-bit injection into an entry that is
+then read sets it, and a double-bit injection does not.
