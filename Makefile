@@ -16,12 +16,14 @@ DESIGN_JSON := designs/ginan_slice.json
 PARAMETERS :=
 PARTITIONS :=
 EQUIV_CLOCKS := 'clk'
+EQUIV_RESET := rst: 1
 else
 HANDOFF_STAGE := eco
 DESIGN_JSON := design.json
 PARAMETERS := LANES=8
 PARTITIONS := ginan_slice
 EQUIV_CLOCKS := 'clk', 'pclk'
+EQUIV_RESET := rst_n: 0, presetn: 0
 endif
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -48,6 +50,7 @@ all: levels
 
 include tools/tools.mk
 -include model/model.mk
+-include eco/respin.mk
 
 # Every level through its GDS, views and pictures
 levels:
@@ -260,7 +263,7 @@ endif
 	tclsh tools/hooks/drop_port.tcl $(EQUIV_DIR)/netlist.v $(EQUIV_DIR)/in/net.v scan_out
 	$(call logged,$(call EQUIV_REFERENCE,$(EQUIV_DIR)/in,$(RTL)),$(EQUIV_DIR)/reference.log)
 	cp -r $(BUILD_DIR)/synth/stages $(EQUIV_DIR)/in/stages
-	sed -e 's/@DESIGN@/$(DESIGN)/g' -e 's/@CLOCKS@/$(EQUIV_CLOCKS)/' \
+	sed -e 's/@DESIGN@/$(DESIGN)/g' -e 's/@CLOCKS@/$(EQUIV_CLOCKS)/' -e 's/@RESET@/$(EQUIV_RESET)/' \
 	  -e 's|^@PARTITION_LIBS@$$|$(foreach lib,$(PARTITION_LIBS),  - '"'"'$(realpath $(lib))'"'"'\n)|' \
 	  tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
 	@echo "equivalence of the $(EQUIV_STAGE) netlist of $(DESIGN) with the RTL"

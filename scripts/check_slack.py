@@ -39,7 +39,7 @@ def main():
     except OSError as error:
         print(f"FAIL slack: {error}")
         return 1
-    listed = re.search(rf"^{re.escape(level)}:slack\s+\S", pending, re.MULTILINE) is not None
+    listed = re.search(rf"^route-slack-{re.escape(level)}\s+\S", pending, re.MULTILINE) is not None
 
     # Judge each check
     failed = False

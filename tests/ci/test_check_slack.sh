@@ -28,11 +28,11 @@ expect() {
 expect met pass "setup 3.1\nhold 1.2\n" "# nothing open\n"
 expect setup_unlisted fail "setup -5.6\nhold 1.2\n" "ginan_gc:ir   4.67%\n"
 expect hold_unlisted fail "setup 3.1\nhold -1.1\n" ""
-expect listed pass "setup -5.6\nhold -1.1\n" "ginan_gc:slack   setup -5.6 ps\n"
+expect listed pass "setup -5.6\nhold -1.1\n" "route-slack-ginan_gc   setup -5.6 ps\n"
 expect unreadable fail "setup about zero\nhold 1.2\n" ""
 expect missing_hold fail "setup 3.1\n" ""
-expect other_level fail "setup -2.0\nhold 1.2\n" "ginan_gc:slack   setup -5.6 ps\n" ginan_slice
-expect slice_listed pass "setup -2.0\nhold 1.2\n" "ginan_slice:slack   setup -2.0 ps\n" ginan_slice
+expect other_level fail "setup -2.0\nhold 1.2\n" "route-slack-ginan_gc   setup -5.6 ps\n" ginan_slice
+expect slice_listed pass "setup -2.0\nhold 1.2\n" "route-slack-ginan_slice   setup -2.0 ps\n" ginan_slice
 
 rm -rf "$cases"
 if [ "$failed" -ne 0 ]; then
