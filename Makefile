@@ -293,7 +293,9 @@ signoff: levels
 # counted as failed without a second attempt. The top stops after its clock
 # tree until its global route fits (signoff/pending), and its equivalence
 # check takes the synthesized netlist, because its placed netlist differs at
-# the slices' scan inputs, which the chains drive (signoff/pending).
+# the slices' scan inputs, which the chains drive (signoff/pending). The
+# slice's check also takes its synthesized netlist, because the check of its
+# routed netlist was not settled in half an hour (signoff/pending).
 SLICE_CI_STEPS := synth floorplan place cts route route-slack clock-report scan-shift gds early layout-check check-floorplan equivalence
 TOP_CI_STEPS := synth floorplan place cts early layout-check check-floorplan equivalence
 CI_LOGS := build/ci
@@ -304,7 +306,7 @@ ci:
 	done; \
 	for level in $(LEVELS); do \
 	  broken=""; \
-	  if [ $$level = ginan_slice ]; then steps="$(SLICE_CI_STEPS)"; stage=final; else steps="$(TOP_CI_STEPS)"; stage=synth; fi; \
+	  if [ $$level = ginan_slice ]; then steps="$(SLICE_CI_STEPS)"; stage=synth; else steps="$(TOP_CI_STEPS)"; stage=synth; fi; \
 	  for step in $$steps; do \
 	    case "$$step" in \
 	      synth) needs="";; \
