@@ -12,9 +12,11 @@
     "rtl/ginan_round_robin.v",
     "rtl/ginan_copy_issue.v",
     "rtl/ginan_crossbar_hash.v",
+    "rtl/ginan_weighted_round_robin.v",
+    "rtl/ginan_crossbar_stop.v",
     "rtl/ginan_crossbar.v",
     "rtl/ginan_deferred_queue.v",
-    "rtl/ginan_fill_skid.v",
+    "rtl/ginan_skid_buffer.v",
     "rtl/ginan_fill_engine.v",
     "rtl/ginan_host_ingress.v",
     "rtl/ginan_lane_blocks.v",

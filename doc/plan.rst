@@ -47,8 +47,9 @@ The top level holds one copy of each of these units:
      - AXI4 read master. Reads block lists, bitmaps, reverse-map beats and map lines, steers each
        beat by its ID, and turns each map line into eight fill operations.
    * - Crossbar
-     - Requests from the lanes and the eight fill ports to the banks, round-robin per bank, and
-       responses back to the lanes, round-robin per lane. Registered at both ends.
+     - Requests from the lanes and the eight fill ports to the banks, and responses back to the
+       lanes, over a line of stops along the band (section Crossbar). Weighted round-robin at every
+       output, registered at every hop.
    * - Host ingress
      - Takes ``hup_*``, selects the bank and routes the update to it ahead of lane traffic.
    * - Copy issue
@@ -211,6 +212,61 @@ one-cycle-late ready loses the request that A holds behind a host update (``bank
 model has one crossbar register for each bank and one input register ahead of the queue, and it
 leaves out the round-robin over lanes, the response path, the host path across the edge and the
 queue's pointers. Its edge runs use one index, a two-stage host ingress and a two-entry queue.
+
+Crossbar
+--------
+
+The crossbar is a line of stops along the band, one for each column of slices and one for the fill
+engine between the two middle columns. Slice ``i`` stands in column ``i mod 4``, so a column holds
+two lanes and four banks. A request travels east or west from its source's stop to its bank's stop,
+and a response from its bank's stop to its lane's stop, the one-dimensional case of XY routing
+("Implementation of NoC Router", section 3.1.3). The band then carries a few trunks at every cut in
+place of every source's request, which the first all-to-all crossbar sent past every bank and which
+did not fit the band (run R29).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Network
+     - Stops
+     - Trunks each way
+     - Flit
+     - Sources at a stop
+     - Sinks at a stop
+   * - Requests
+     - 5 (4 columns and the fill stop)
+     - 2, picked by the bank's lowest bit
+     - 112-bit record, 4-bit bank, 3-bit stop
+     - the column's two lanes, or the eight fill ports
+     - the column's four bank registers
+   * - Responses
+     - 4 (the columns)
+     - 1
+     - 82-bit response, 4-bit lane, 2-bit stop
+     - the column's four bank response links
+     - the column's two lane response registers
+
+Each stop lands an arriving trunk in a two-entry skid buffer with a registered ready, so a hop is
+one cycle and the wire between stops has a flop at each end. Every output of a stop (a sink
+register or a trunk to the next stop) has its own round-robin arbiter over the stop's sources and
+arriving trunks ("Implementation of NoC Router", section 3.2.2). An arriving trunk is weighted by
+the number of sources behind it, so that each source gets an equal share of a busy bank or lane, as
+it did in the all-to-all crossbar: the arbiter keeps granting a trunk for as many cycles in a row
+as it has sources behind it. Every flit can take exactly one output at a stop, so no flit is granted
+twice.
+
+All flits from one source to one sink take the same stops and the same trunk, and every buffer on
+the way is first in, first out, so the bank sees one source's requests in the order sent and a lane
+sees one bank's responses in order. The order between sources is free, as before. The networks
+cannot deadlock: requests drain into the banks, a bank's responses drain into the lanes, which take
+one every cycle, and no path turns back. A response for a lane that does not exist (a fill word's)
+is dropped before the response network.
+
+A lane request to a bank of its own column takes one cycle less than in the all-to-all crossbar,
+and each further stop adds one. A request from column 0 to column 3 takes four hops. The lane and
+fill sources keep the registers they had (a two-entry queue a lane, one register a fill port). The
+network adds about 3,750 flops to the top (30,523 flops and 122,877 cells at the first synthesis,
+against 26,773 and 107,041 in run R30).
 
 Throughput
 ----------

@@ -664,7 +664,7 @@ module ginan_fill_engine #(
   // every bit there loads on the late axi_arready.
   assign axi_arlen = {5'd0, address_length};
 
-  ginan_fill_skid #(
+  ginan_skid_buffer #(
     .WIDTH (4 + 3 + 40)
   ) u_address_skid (
     .clk       (clk),
@@ -679,7 +679,7 @@ module ginan_fill_engine #(
 
   // Read data channel
 
-  ginan_fill_skid #(
+  ginan_skid_buffer #(
     .WIDTH (4 + 1 + 256)
   ) u_data_skid (
     .clk       (clk),

@@ -65,8 +65,8 @@ echo "test: host updates two cycles late"
 if broken_copy host_late ginan_host_ingress.v "      select_valid <= ingress_valid; =>       select_valid <= ingress_late[1];\n  end\n\n  reg [1:0] ingress_late;\n  always @(posedge clk) begin\n    ingress_late <= {ingress_late[0], ingress_valid};"; then
   sources=()
   for file in ginan_map_bank.v ginan_secded_encode.v ginan_secded_decode.v ginan_crossbar.v \
-    ginan_crossbar_hash.v ginan_host_ingress.v ginan_fifo.v ginan_round_robin.v ginan_sram_256x64.v \
-    ginan_clock_gate.v; do
+    ginan_crossbar_stop.v ginan_crossbar_hash.v ginan_skid_buffer.v ginan_host_ingress.v ginan_fifo.v \
+    ginan_round_robin.v ginan_weighted_round_robin.v ginan_sram_256x64.v ginan_clock_gate.v; do
     sources+=("$out/host_late/rtl/$file")
   done
   verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \

@@ -19,7 +19,7 @@ fi
 
 # Take only the units under test and the shared modules they use
 sources=()
-for name in ginan_fill_engine ginan_fill_skid ginan_victim_selector ginan_heap_compare \
+for name in ginan_fill_engine ginan_skid_buffer ginan_victim_selector ginan_heap_compare \
     ginan_fifo ginan_round_robin ginan_sram_256x64 ginan_clock_gate; do
   sources+=("$rtl/$name.v")
 done

@@ -1,6 +1,6 @@
 // Two-entry skid buffer
 
-module ginan_fill_skid #(
+module ginan_skid_buffer #(
   parameter WIDTH = 32
 ) (
   input  wire             clk,
