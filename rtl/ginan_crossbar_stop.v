@@ -202,10 +202,30 @@ module ginan_crossbar_stop #(
         end
       end
 
-      // Check that every flit has somewhere to go
-      always @(posedge clk)
-        if (!rst && candidate_valid[index])
-          assert ((here && SINKS > 0) || (east && may_east && HAS_EAST) || (west && may_west && HAS_WEST));
+      // Collect the sinks that want this candidate
+      reg [SINKS:0] taken;
+      integer       sink;
+
+      always @(*) begin
+        taken = {(SINKS + 1){1'b0}};
+        for (sink = 0; sink < SINKS; sink = sink + 1)
+          taken[sink] = request[sink*CANDIDATES + index];
+      end
+
+      // Check that every flit has somewhere to go, from a reset held over two
+      // clock edges on, because a layout that powers up at random holds
+      // flits before its first reset. Nothing reads the flags, so synthesis
+      // drops them.
+      reg reset_before = 1'b0;
+      reg reset_seen   = 1'b0;
+
+      always @(posedge clk) begin
+        reset_before <= rst;
+        if (rst && reset_before)
+          reset_seen <= 1'b1;
+        if (!rst && reset_seen && candidate_valid[index])
+          assert ((here && |taken) || (east && may_east && HAS_EAST) || (west && may_west && HAS_WEST));
+      end
     end
   endgenerate
 

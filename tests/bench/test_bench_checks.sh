@@ -85,6 +85,31 @@ else
   failed=1
 fi
 
+# Bank 5 routed one column too far: the stop that it reaches has no such bank
+echo "test: crossbar that sends bank 5 to the wrong stop"
+if broken_copy wrong_stop ginan_crossbar.v "          index = request_stop(bank_column(candidate)); =>           index = request_stop((bank_column(candidate) + (candidate == 5 ? 1 : 0)) % COLUMNS);"; then
+  sources=()
+  for file in ginan_map_bank.v ginan_secded_encode.v ginan_secded_decode.v ginan_crossbar.v \
+    ginan_crossbar_stop.v ginan_crossbar_hash.v ginan_skid_buffer.v ginan_host_ingress.v ginan_fifo.v \
+    ginan_round_robin.v ginan_weighted_round_robin.v ginan_sram_256x64.v ginan_clock_gate.v; do
+    sources+=("$out/wrong_stop/rtl/$file")
+  done
+  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module ginan_map_tb -GLANES=8 -Mdir "$out/wrong_stop/obj" -o bench \
+    "${sources[@]}" rtl/models/fakeram_256x64.v rtl/models/ICGx1_ASAP7_75t_L.v tests/unit/map/ginan_map_tb.sv \
+    > "$out/wrong_stop/build.log" 2>&1
+  if [ $? -ne 0 ]; then
+    tail -5 "$out/wrong_stop/build.log"
+    echo "test: wrong_stop did not build"
+    failed=1
+  else
+    "$out/wrong_stop/obj/bench" +seed=1 > "$out/wrong_stop/run.log" 2>&1
+    expect_message wrong_stop "$out/wrong_stop/run.log" "ginan_crossbar_stop.v:[0-9]*: Assertion failed"
+  fi
+else
+  failed=1
+fi
+
 # Build the top-level testbench on a broken copy and run one bench run that must fail on a message
 top_case() {
   local name=$1 run=$2 message=$3
