@@ -34,7 +34,7 @@ PLACE_SCRIPTS := $(FLOW_LIBRARY) flow/place.tcl flow/scan.tcl flow/spares.tcl fl
 CTS_SCRIPTS := $(FLOW_LIBRARY) flow/$(DESIGN)/clock.tcl
 ROUTE_SCRIPTS := $(FLOW_LIBRARY) flow/route.tcl flow/bus_nets.tcl $(ROUTE_HOOKS)
 ECO_SCRIPTS := $(FLOW_LIBRARY) flow/eco.tcl
-SYNTH_SDC := constraints/$(DESIGN)_func.sdc
+SYNTH_SDC := $(firstword $(wildcard constraints/$(DESIGN)_synth.sdc) constraints/$(DESIGN)_func.sdc)
 FLOW_SDC := constraints/$(DESIGN)_flow.sdc
 SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(FLOW_SDC)
 LAYOUT_ENV = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth/$(DESIGN).v SDC=$(FLOW_SDC) $(LAYOUT_HOOKS)
@@ -81,7 +81,7 @@ synth: $(BUILD_DIR)/synth/$(DESIGN).v
 
 $(BUILD_DIR)/synth/inputs.sha256: FORCE
 	@if [ -n "$(PARTITIONS)" ]; then $(MAKE) --no-print-directory partition-views; fi
-	$(call refresh_hash,$(DESIGN_JSON) $(RTL) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(PARTITION_VIEWS))
+	$(call refresh_hash,$(DESIGN_JSON) $(RTL) tools/synth.tcl tools/tools.mk $(sort $(SYNTH_SDC) constraints/$(DESIGN)_func.sdc) $(PARTITION_VIEWS))
 
 $(BUILD_DIR)/synth/$(DESIGN).v: $(BUILD_DIR)/synth/inputs.sha256
 	@echo "synthesis of $(DESIGN)"

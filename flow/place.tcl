@@ -9,6 +9,16 @@ load_design floorplan
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Release the thin strips along the slices' pin edges once the cells are
+# spread, because the row taps stand in them
+if {[info exists slice_pin_density]} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] == $slice_pin_density} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
+
 # Port registers beside their pins
 pull_port_registers
 

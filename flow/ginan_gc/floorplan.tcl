@@ -95,6 +95,28 @@ for {set column 0} {$column < $slice_columns} {incr column} {
   put_macro [lindex $slices [expr {$column + $slice_columns}]] $x $slice_halo MX
 }
 
+# Keep the cells thin along each slice's pin edge, where the slice's pins,
+# their link registers and the band's routing meet. Stop short of the slice's
+# sides, where the row-end caps stand.
+set cap_clearance [expr {round(($slice_halo + 1.0) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $block_masters} {
+    continue
+  }
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] + $cap_clearance}]
+  set right [expr {[$box xMax] - $cap_clearance}]
+  if {[$inst getOrient] eq "MX"} {
+    set bottom [expr {[$box yMax] + round($slice_halo * $dbu)}]
+    set top [expr {$bottom + round($slice_pin_keepout * $dbu)}]
+  } else {
+    set top [expr {[$box yMin] - round($slice_halo * $dbu)}]
+    set bottom [expr {$top - round($slice_pin_keepout * $dbu)}]
+  }
+  set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
+  $blockage setMaxDensity $slice_pin_density
+}
+
 # Put the heap's four SRAMs at the east end of the band in two mirrored
 # pairs, each pair facing its own channel and the pairs back to back. The middle of the band carries the
 # crossbar's east-west wiring and the pins of the middle slices, which the
@@ -172,25 +194,26 @@ place_pin_row $host M4 west [track_run [open_tracks M4 $edge_low [expr {$die_hei
 
 # North: clock at the centre, reset and AXI on both sides of it, APB east of
 # them and scan west. The north and south pins are on M7, because their wires
-# cross a slice row, which keeps M1 to M5 for itself.
+# cross a slice row, which keeps M1 to M5 for itself. They stand four tracks
+# apart, because at two the wires over the slices crowded M7 at the pins (run R32).
 set north_tracks [open_tracks M7 $edge_low [expr {$die_width - $edge_low}]]
 set centre [expr {$die_width / 2}]
 set clock_position [track_run $north_tracks $centre 1 1]
 place_pin_row clk M7 north $clock_position
 set axi [port_bits {rst_n axi_arid axi_araddr axi_arlen axi_arvalid axi_arready axi_rid axi_rdata axi_rresp axi_rlast axi_rvalid axi_rready}]
 set half [expr {[llength $axi] / 2}]
-set axi_west [track_run $north_tracks [expr {$clock_position - 0.2}] $half 2 before]
-set axi_east [track_run $north_tracks [expr {$clock_position + 0.2}] [expr {[llength $axi] - $half}] 2 after]
+set axi_west [track_run $north_tracks [expr {$clock_position - 0.2}] $half 4 before]
+set axi_east [track_run $north_tracks [expr {$clock_position + 0.2}] [expr {[llength $axi] - $half}] 4 after]
 place_pin_row [lrange $axi 0 [expr {$half - 1}]] M7 north $axi_west
 place_pin_row [lrange $axi $half end] M7 north $axi_east
 set apb [port_bits {pclk presetn apb_paddr apb_psel apb_penable apb_pwrite apb_pwdata apb_prdata apb_pready apb_pslverr}]
-place_pin_row $apb M7 north [track_run $north_tracks [expr {[lindex $axi_east end] + 4.0}] [llength $apb] 2 after]
+place_pin_row $apb M7 north [track_run $north_tracks [expr {[lindex $axi_east end] + 4.0}] [llength $apb] 4 after]
 set scan [port_bits {scan_en scan_in scan_out}]
-place_pin_row $scan M7 north [track_run $north_tracks [expr {[lindex $axi_west 0] - 4.0}] [llength $scan] 2 before]
+place_pin_row $scan M7 north [track_run $north_tracks [expr {[lindex $axi_west 0] - 4.0}] [llength $scan] 4 before]
 
 # South: copy commands and completions at the centre
 set links [port_bits {cpy_valid cpy_data cpy_credit cpy_link_up cmp_valid cmp_ready cmp_data}]
-place_pin_row $links M7 south [track_run [open_tracks M7 $edge_low [expr {$die_width - $edge_low}]] $centre [llength $links] 2]
+place_pin_row $links M7 south [track_run [open_tracks M7 $edge_low [expr {$die_width - $edge_low}]] $centre [llength $links] 4]
 check_pins
 
 # Cut rows around the macros and add taps

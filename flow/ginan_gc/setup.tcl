@@ -6,8 +6,12 @@ source [file join [file dirname [info script]] .. common.tcl]
 
 # Floorplan
 # The core holds every level's cells, spares, taps and SRAMs at the starting
-# utilization, counted flat (plan, section Floorplan).
-set core_utilization 0.62
+# utilization, counted flat (plan, section Floorplan). At 62% the band was
+# 84.8 um tall and its global route overflowed on east-west wiring (runs R29,
+# R32). At 57% the band is 100 um and 4% of the die overflowed (run R33),
+# and 55% did no better (run R34), where the peaks moved to the slices' pin
+# edges. The outline is drawn at 57%, and the pin edges are kept thin.
+set core_utilization 0.57
 set aspect_ratio 1.25
 set core_margin 1.08
 set macro_halo 1.0
@@ -45,6 +49,8 @@ for {set slice 0} {$slice < 8} {incr slice} {
 
 # Placement
 set place_density 0.65
+set slice_pin_keepout 6.0
+set slice_pin_density 50
 set spare_anchors {*u_copy_issue*credit* *u_register_file*sticky*}
 # The north and south pins sit over a slice row, with no rows beside them, so
 # their registers stay in the band and their wires cross the row on M7.
