@@ -16,12 +16,17 @@ DESIGN_JSON := designs/ginan_slice.json
 PARAMETERS :=
 PARTITIONS :=
 EQUIV_CLOCKS := 'clk'
+EQUIV_HELD :=
 else
 HANDOFF_STAGE := eco
 DESIGN_JSON := design.json
 PARAMETERS := LANES=8
 PARTITIONS := ginan_slice
 EQUIV_CLOCKS := 'clk', 'pclk'
+# The layout hands scan chains 0 to 23 straight to the slices' chain pins,
+# which the RTL ties to 0, so the equivalence job holds these scan inputs at 0.
+# The slice's own job leaves its scan inputs free, so this hides no function.
+EQUIV_HELD := $(foreach bit,$(shell seq 0 23),scan_in[$(bit)])
 endif
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -42,7 +47,7 @@ LAYOUT_ENV = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth/
 .DELETE_ON_ERROR:
 .PHONY: all levels synth floorplan place cts route eco route-slack clock-report xcheck xcheck-netlist scan-shift \
   scan-shift-test gds views picture picture-routed pin-order early bench layout-check check-floorplan equivalence \
-  partition-views signoff ci flat-timing FORCE
+  equivalence-test partition-views signoff ci flat-timing FORCE
 
 all: levels
 
@@ -262,11 +267,17 @@ endif
 	$(call logged,$(call EQUIV_REFERENCE,$(EQUIV_DIR)/in,$(RTL)),$(EQUIV_DIR)/reference.log)
 	cp -r $(BUILD_DIR)/synth/stages $(EQUIV_DIR)/in/stages
 	sed -e 's/@DESIGN@/$(DESIGN)/g' -e 's/@CLOCKS@/$(EQUIV_CLOCKS)/' \
+	  -e "s/@HELD@/$(foreach name,$(EQUIV_HELD),, '$(name)': 0)/" \
 	  -e 's|^@PARTITION_LIBS@$$|$(foreach lib,$(PARTITION_LIBS),  - '"'"'$(realpath $(lib))'"'"'\n)|' \
 	  tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
 	@echo "equivalence of the $(EQUIV_STAGE) netlist of $(DESIGN) with the RTL"
 	$(call logged,$(call EQUIV_CHECK,$(EQUIV_DIR)),$(abspath $(EQUIV_DIR))/run.log)
 	@grep -h "Verdict" $(EQUIV_DIR)/run.log
+
+# The bad cases, after make equivalence has passed: a netlist with one gate
+# changed and a budget too short to settle must both fail
+equivalence-test:
+	DESIGN=$(DESIGN) EQUIV_DIR=$(EQUIV_DIR) bash tools/equivalence_test.sh
 
 # Whole sign-off of every level after its ECO, then the project's own checks
 # of what sign-off does not measure. Every step runs, and any failure fails.
@@ -289,11 +300,12 @@ signoff: levels
 # The testbench and the reset check run beside the layout, each level runs
 # its stages in order, the partition first, and a step whose stage failed is
 # counted as failed without a second attempt. The top stops after its clock
-# tree until its global route fits (signoff/pending). The equivalence checks
-# stay out of CI while they do not settle in its time (signoff/pending); make
-# equivalence runs them.
-SLICE_CI_STEPS := synth floorplan place cts route route-slack clock-report scan-shift gds early layout-check check-floorplan
-TOP_CI_STEPS := synth floorplan place cts early layout-check check-floorplan
+# tree until its global route fits (signoff/pending), so its equivalence
+# check reads the netlist after the clock tree. The top's bad equivalence
+# cases stay out, because its changed netlist runs to the job's budget.
+SLICE_CI_STEPS := synth floorplan place cts route route-slack clock-report scan-shift equivalence equivalence-test gds \
+  early layout-check check-floorplan
+TOP_CI_STEPS := synth floorplan place cts equivalence early layout-check check-floorplan
 CI_LOGS := build/ci
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
@@ -302,7 +314,7 @@ ci:
 	done; \
 	for level in $(LEVELS); do \
 	  broken=""; \
-	  if [ $$level = ginan_slice ]; then steps="$(SLICE_CI_STEPS)"; stage=synth; else steps="$(TOP_CI_STEPS)"; stage=synth; fi; \
+	  if [ $$level = ginan_slice ]; then steps="$(SLICE_CI_STEPS)"; stage=final; else steps="$(TOP_CI_STEPS)"; stage=cts; fi; \
 	  for step in $$steps; do \
 	    case "$$step" in \
 	      synth) needs="";; \
@@ -312,6 +324,7 @@ ci:
 	      eco) needs="synth floorplan place cts route";; \
 	      route-slack|clock-report|scan-shift|gds) needs="synth floorplan place cts route";; \
 	      equivalence) needs="synth floorplan place cts $$( [ $$stage = final ] && echo route )";; \
+	      equivalence-test) needs="synth floorplan place cts $$( [ $$stage = final ] && echo route ) equivalence";; \
 	      *) needs="synth floorplan place";; \
 	    esac; \
 	    blocked=""; \

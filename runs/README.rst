@@ -326,3 +326,6 @@ this folder explains each run that decided something.
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so
 paths through an SRAM are estimates.
+
+The equivalence checks of the slice's routed netlist (R31) and the top's netlist after its clock
+tree (R30) are recorded in `equivalence <equivalence.rst>`_.
