@@ -156,8 +156,10 @@ Cases found later
      - Scattered LPAs need one map line per valid page, which limits the engine to about 1.6 pages a
        cycle.
      - Moderate
-     - Not fixed. The integration notes state the locality that full rate needs.
-     - ``test=scattered``. Still open.
+     - Map lines are read on four IDs with 16 lines in flight on each, and each fill port has a
+       register of its own, so scattered LPAs reach about 1.3 pages a cycle. The integration notes
+       state the locality that full rate needs.
+     - ``test=scattered``, fill unit bench
    * - 21
      - An APB reset alone, while the core acknowledges, returns the request toggle to zero and the
        core executes the transfer again, once every three ``pclk`` periods.

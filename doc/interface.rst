@@ -172,7 +172,7 @@ takes beats of one ID in order and beats of different IDs in any interleaving.
    * - 0 to LANES-1
      - Reverse-map beat for that lane
      - 1 beat
-   * - 13
+   * - 10 to 13
      - Map line
      - 1 beat
    * - 14
@@ -184,7 +184,9 @@ takes beats of one ID in order and beats of different IDs in any interleaving.
 
 A response other than OKAY on ``axi_rresp`` sets sticky status bit 8, and the beat is used as returned.
 ``axi_rready`` is low while the engine is in reset and may be low at other times. The engine keeps at
-most four reverse-map beats in flight for each lane.
+most four reverse-map beats in flight for each lane, and at most 16 map lines in flight on each of
+the four map-line IDs. Map-line reads rotate over those IDs, skipping an ID that has 16 in flight,
+so map lines can return in another order than they were read.
 
 Operation
 ---------

@@ -45,7 +45,7 @@ The top level holds one copy of each of these units:
        children of a node. One pipelined cross-multiplying comparator.
    * - Fill engine
      - AXI4 read master. Reads block lists, bitmaps, reverse-map beats and map lines, steers each
-       beat by its ID, and turns each map line into eight fill operations.
+       beat by its ID, and turns each map line into a fill operation for each word its run needs.
    * - Crossbar
      - Requests from the lanes and the eight fill ports to the banks, round-robin per bank, and
        responses back to the lanes, round-robin per lane. Registered at both ends.
@@ -256,10 +256,11 @@ cycle. That is one valid page a cycle, and half a command a cycle since commands
 The map-line count assumes LPAs in runs of 16 or more, so that one map line serves several pages.
 With scattered LPAs every valid page needs its own map line: 32 reverse-map bits, 1 bitmap bit and
 0.5 x 256 map bits come to 161 bits a victim page, which limits a 256-bit channel to 1.59 pages a
-cycle. The integration notes state this condition. Map lines are read with one ID, so they return in
-order, and the fill engine's 32-entry map-line queue covers only about 0.33 lines a cycle at the
-testbench's DRAM latency of 20 to 100 cycles. The scattered run therefore reaches 0.655 pages a cycle
-(``test=scattered, seed 1``). With 64 entries it reaches 1.168 in the same run.
+cycle. The integration notes state this condition. The fill engine reads map lines on four IDs, each
+with a 16-entry queue, so a line waits only behind the older lines of its own ID, and each fill port
+has a register of its own, so a word that waits for a busy port does not hold the read data channel.
+The scattered run reaches 1.308 pages a cycle (``test=scattered, seed 1``), with the 64 entries in
+use for most of the run and the read data channel carrying a beat in 83% of the cycles.
 
 Resets
 ------

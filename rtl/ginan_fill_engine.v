@@ -1,9 +1,11 @@
 // Fill engine and victim control
 
 module ginan_fill_engine #(
-  parameter LANES     = 8,
-  parameter MAP_DEPTH = 32,
-  parameter BEATS     = 4
+  parameter LANES       = 8,
+  parameter MAP_IDS     = 4,
+  parameter MAP_DEPTH   = 16,
+  parameter FILL_GROUPS = 2,
+  parameter BEATS       = 4
 ) (
   input  wire                 clk,
   input  wire                 rst,
@@ -72,7 +74,7 @@ module ginan_fill_engine #(
   output wire [8*112-1:0]     fill_request
 );
 
-  localparam [3:0] ID_MAP    = 4'hD;
+  localparam [3:0] ID_MAP    = 4'hA;
   localparam [3:0] ID_BITMAP = 4'hE;
   localparam [3:0] ID_LIST   = 4'hF;
 
@@ -93,7 +95,8 @@ module ginan_fill_engine #(
   localparam WALK_ASSIGN      = 3'd7;
 
   localparam MAP_WIDTH  = 4 + 8 + 29;
-  localparam MAP_COUNT  = $clog2(MAP_DEPTH + 1);
+  localparam MAP_COUNT  = $clog2(MAP_IDS * MAP_DEPTH + 1);
+  localparam ID_BITS    = (MAP_IDS > 1) ? $clog2(MAP_IDS) : 1;
   localparam REQUESTERS = LANES + 2;
   localparam BEAT_COUNT = $clog2(BEATS + 1);
 
@@ -109,7 +112,7 @@ module ginan_fill_engine #(
 
   wire beat_is_list   = (beat_id == ID_LIST);
   wire beat_is_bitmap = (beat_id == ID_BITMAP);
-  wire beat_is_map    = (beat_id == ID_MAP);
+  wire beat_is_map    = (beat_id >= ID_MAP) && (beat_id < ID_MAP + MAP_IDS);
   wire beat_is_lane   = (beat_id < LANES);
 
   // Victim tags
@@ -428,16 +431,16 @@ module ginan_fill_engine #(
   wire [LANES*MAP_COUNT-1:0] lane_lines;
   wire [LANES-1:0]       map_grant;
   wire                   map_granted;
-  wire                   map_queue_full;
-  wire [MAP_COUNT-1:0]   map_queue_count;
-  wire                   map_queue_empty;
-  wire [MAP_WIDTH-1:0]   map_head;
+  wire [MAP_IDS-1:0]     map_room;
+  wire [MAP_IDS-1:0]     map_id_grant;
+  reg  [ID_BITS-1:0]     map_id_index;
+  wire [MAP_IDS*MAP_WIDTH-1:0] map_heads;
+  reg  [MAP_WIDTH-1:0]   map_head;
   wire                   map_pop;
 
-  // Take the next request in the cycle the pending one issues, unless the
-  // queue could then overflow, so that map reads can issue every cycle
-  wire map_room = (map_queue_count < MAP_DEPTH - 1);
-  wire map_open = !map_pending ? !map_queue_full : (map_granted && map_room);
+  // Take the next request in the cycle the pending one issues, so that map
+  // reads can issue every cycle
+  wire map_open = !map_pending || map_granted;
   wire map_take = map_open && (|ml_valid);
 
   assign ml_ready = map_grant & {LANES{map_open}};
@@ -497,10 +500,10 @@ module ginan_fill_engine #(
       map_pending <= 1'b0;
   end
 
-  // The queue keeps one generation per lane. A request with a new generation
+  // The queues keep one generation per lane. A request with a new generation
   // waits until every older line of its lane is filled, because the fills
   // would otherwise carry the wrong generation.
-  wire map_issue = map_pending && (map_pending_same || map_lane_idle);
+  wire map_issue = map_pending && (map_pending_same || map_lane_idle) && (|map_room);
 
   generate
     for (g = 0; g < LANES; g = g + 1) begin : gen_lines
@@ -528,21 +531,62 @@ module ginan_fill_engine #(
     end
   endgenerate
 
-  // Queue lines in read order until their beats are filled
-  ginan_fifo #(
-    .WIDTH (MAP_WIDTH),
-    .DEPTH (MAP_DEPTH)
-  ) u_map_queue (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (map_granted),
-    .push_data ({map_pending_lane, map_pending_mask, map_pending_line}),
-    .pop       (map_pop),
-    .pop_data  (map_head),
-    .empty     (map_queue_empty),
-    .full      (map_queue_full),
-    .count     (map_queue_count)
+  // Spread map reads over the map IDs that have room
+  // Beats of different IDs may return in any order, so a line waits only
+  // behind the older lines of its own ID.
+  ginan_round_robin #(
+    .N (MAP_IDS)
+  ) u_id_arbiter (
+    .clk     (clk),
+    .rst     (rst),
+    .request (map_room),
+    .advance (map_granted),
+    .grant   (map_id_grant)
   );
+
+  always @(*) begin : encode_id
+    integer index;
+    map_id_index = {ID_BITS{1'b0}};
+    for (index = 0; index < MAP_IDS; index = index + 1) begin
+      if (map_id_grant[index])
+        map_id_index = map_id_index | index[ID_BITS-1:0];
+    end
+  end
+
+  // Queue each ID's lines in read order until their beats are filled
+  wire [ID_BITS-1:0] beat_map_index = beat_id[ID_BITS-1:0] - ID_MAP[ID_BITS-1:0];
+
+  generate
+    for (g = 0; g < MAP_IDS; g = g + 1) begin : gen_map_queue
+      wire full;
+
+      ginan_fifo #(
+        .WIDTH (MAP_WIDTH),
+        .DEPTH (MAP_DEPTH)
+      ) u_queue (
+        .clk       (clk),
+        .rst       (rst),
+        .push      (map_granted && map_id_grant[g]),
+        .push_data ({map_pending_lane, map_pending_mask, map_pending_line}),
+        .pop       (map_pop && beat_map_index == g),
+        .pop_data  (map_heads[g*MAP_WIDTH +: MAP_WIDTH]),
+        .empty     (),
+        .full      (full),
+        .count     ()
+      );
+
+      assign map_room[g] = !full;
+    end
+  endgenerate
+
+  always @(*) begin : select_head
+    integer index;
+    map_head = {MAP_WIDTH{1'b0}};
+    for (index = 0; index < MAP_IDS; index = index + 1) begin
+      if (beat_map_index == index)
+        map_head = map_head | map_heads[index*MAP_WIDTH +: MAP_WIDTH];
+    end
+  end
 
   // Read address channel
 
@@ -598,7 +642,7 @@ module ginan_fill_engine #(
       end
     end
     if (read_grant[LANES]) begin
-      next_id     = next_id | ID_MAP;
+      next_id     = next_id | (ID_MAP + {{(4-ID_BITS){1'b0}}, map_id_index});
       next_base   = next_base | BASE_MAP;
       next_offset = next_offset | {map_pending_line, 5'd0};
     end
@@ -707,9 +751,9 @@ module ginan_fill_engine #(
   reg  [LANES-1:0] beat_lane;
 
   wire lane_taken = |(rm_valid & rm_ready);
-  wire fill_free  = !(|(fill_valid & ~fill_ready));
+  wire map_fits;
 
-  assign beat_accept = beat_is_map ? fill_free :
+  assign beat_accept = beat_is_map ? map_fits :
                        beat_is_lane ? lane_taken : 1'b1;
 
   always @(*) begin : decode_lane
@@ -733,11 +777,26 @@ module ginan_fill_engine #(
   end
 
   // Turn each map beat into a fill for every word that its run needs
-  reg  [3:0]   fill_lane;
-  reg  [28:0]  fill_line;
-  reg  [31:0]  fill_generation;
-  reg  [255:0] fill_words;
-  reg  [31:0]  head_generation;
+  // Each word waits in a register of its own port, and the words of one beat
+  // form a group that keeps the line, generation and lane. A word held at a
+  // busy port then stops only a beat that needs the same port, where a
+  // stopped beat would hold the read data of every ID.
+  localparam GROUP_BITS = (FILL_GROUPS > 1) ? $clog2(FILL_GROUPS) : 1;
+
+  reg  [31:0]            head_generation;
+  wire [7:0]             head_mask = map_head[36:29];
+  wire [3:0]             head_lane = map_head[40:37];
+  wire [7:0]             port_free = ~fill_valid | fill_ready;
+  wire [7:0]             port_taken = fill_valid & fill_ready;
+  wire [8*GROUP_BITS-1:0] port_group;
+  wire [FILL_GROUPS-1:0] group_valid;
+  wire [FILL_GROUPS-1:0] group_done;
+  wire [FILL_GROUPS-1:0] group_free = ~group_valid | group_done;
+  wire [FILL_GROUPS*4-1:0] group_lane;
+  wire [FILL_GROUPS*29-1:0] group_line;
+  wire [FILL_GROUPS*32-1:0] group_generation;
+  reg  [GROUP_BITS-1:0]  free_group;
+  reg                    lane_open;
 
   assign map_pop = beat_take && beat_is_map;
 
@@ -745,41 +804,109 @@ module ginan_fill_engine #(
     integer lane;
     head_generation = 32'd0;
     for (lane = 0; lane < LANES; lane = lane + 1) begin
-      if (map_head[40:37] == lane)
+      if (head_lane == lane)
         head_generation = head_generation | lane_generation[lane*32 +: 32];
     end
   end
 
-  always @(posedge clk) begin
-    if (map_pop) begin
-      {fill_lane, fill_line} <= {map_head[40:37], map_head[28:0]};
-      fill_generation        <= head_generation;
-      fill_words             <= beat_data;
+  // Find a free group, and hold a beat whose lane has a group open
+  // Two groups of one lane could finish in one cycle, and ml_done carries
+  // only one pulse a lane a cycle.
+  always @(*) begin : pick_group
+    integer group;
+    free_group = {GROUP_BITS{1'b0}};
+    lane_open  = 1'b0;
+    for (group = FILL_GROUPS - 1; group >= 0; group = group - 1) begin
+      if (group_free[group])
+        free_group = group[GROUP_BITS-1:0];
+      if (group_valid[group] && !group_done[group] && group_lane[group*4 +: 4] == head_lane)
+        lane_open = 1'b1;
     end
   end
 
+  assign map_fits = (|group_free) && !lane_open && (&(port_free | ~head_mask));
+
+  generate
+    for (g = 0; g < FILL_GROUPS; g = g + 1) begin : gen_group
+      reg        valid;
+      reg [3:0]  lane;
+      reg [28:0] line;
+      reg [31:0] generation;
+      reg [7:0]  waiting;
+      reg [7:0]  member;
+
+      wire start = map_pop && free_group == g;
+
+      // Mark the ports that hold a word of this group
+      always @(*) begin : find_members
+        integer port;
+        for (port = 0; port < 8; port = port + 1)
+          member[port] = port_group[port*GROUP_BITS +: GROUP_BITS] == g;
+      end
+
+      assign group_done[g] = valid && ((waiting & ~(port_taken & member)) == 8'd0);
+      assign group_valid[g] = valid;
+      assign group_lane[g*4 +: 4] = lane;
+      assign group_line[g*29 +: 29] = line;
+      assign group_generation[g*32 +: 32] = generation;
+
+      always @(posedge clk) begin
+        if (rst)
+          valid <= 1'b0;
+        else if (start)
+          valid <= 1'b1;
+        else if (group_done[g])
+          valid <= 1'b0;
+      end
+
+      always @(posedge clk) begin
+        if (start) begin
+          lane       <= head_lane;
+          line       <= map_head[28:0];
+          generation <= head_generation;
+          waiting    <= head_mask;
+        end else begin
+          waiting <= waiting & ~(port_taken & member);
+        end
+      end
+    end
+
+    for (g = 0; g < 8; g = g + 1) begin : gen_fill
+      localparam [2:0] WORD = g;
+      reg [31:0]           word;
+      reg [GROUP_BITS-1:0] group;
+
+      wire load = map_pop && head_mask[g];
+
+      always @(posedge clk) begin
+        if (load) begin
+          word  <= beat_data[g*32 +: 32];
+          group <= free_group;
+        end
+      end
+
+      assign port_group[g*GROUP_BITS +: GROUP_BITS] = group;
+      assign fill_request[g*112 +: 112] = {OP_FILL, group_line[group*29 +: 29], WORD, word,
+                                           group_generation[group*32 +: 32], 14'd0};
+    end
+  endgenerate
+
   always @(posedge clk) begin : fill_control
     integer lane;
+    integer group;
     if (rst) begin
       fill_valid <= 8'd0;
       ml_done    <= {LANES{1'b0}};
     end else begin
-      if (map_pop)
-        fill_valid <= map_head[36:29];
-      else
-        fill_valid <= fill_valid & ~fill_ready;
-
-      for (lane = 0; lane < LANES; lane = lane + 1)
-        ml_done[lane] <= (|fill_valid) && fill_free && fill_lane == lane;
+      fill_valid <= (fill_valid & ~fill_ready) | ({8{map_pop}} & head_mask);
+      for (lane = 0; lane < LANES; lane = lane + 1) begin
+        ml_done[lane] <= 1'b0;
+        for (group = 0; group < FILL_GROUPS; group = group + 1) begin
+          if (group_done[group] && group_lane[group*4 +: 4] == lane)
+            ml_done[lane] <= 1'b1;
+        end
+      end
     end
   end
-
-  generate
-    for (g = 0; g < 8; g = g + 1) begin : gen_fill
-      localparam [2:0] WORD = g;
-      assign fill_request[g*112 +: 112] = {OP_FILL, fill_line, WORD, fill_words[g*32 +: 32],
-                                           fill_generation, 14'd0};
-    end
-  endgenerate
 
 endmodule

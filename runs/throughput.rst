@@ -195,3 +195,145 @@ Not checked: synthesis, timing and cell count of the change. The crossbar's new 
 (the pop of a source, a bank compare and the arbiter in one cycle) and the lane's run counts are
 unchecked against 1.2 GHz. Seeds other than 1, ``make model`` and the workload with added latency
 were not run.
+
+Third round, scattered LPAs
+===========================
+
+The scattered run (``test=scattered``) gives every valid page an LPA of its own, so each valid page
+needs a map line. At eight lanes it retired 0.655 pages a cycle at seed 1 and did not finish its
+victim within 100,000 cycles at seeds 2 and 3, against the range of 1.2 to 2.4 that the testbench
+checks.
+
+Cause
+-----
+
+The fill engine and every lane were watched through hierarchical reads in a scratch copy of the
+testbench. Every lane spent most of the run with its drain stopped on a full map-line queue, waiting
+for the fill engine to take a line. The fill engine's queue held 30.9 of its 32 entries on average,
+so it took a new line only when a beat came back:
+
+.. code-block:: text
+
+   mapq avg 30.87 full 0.520
+   R take 0.412 (map 0.328 lane 0.082 bitmap 0.0026) rvalid&!rready 0.046
+   map_take 0.328 ; ml_valid any 0.986 blocked 0.658
+   lane 0 ... go 8192 ... mlfull 77844 ... ml-wait-ready 87770   (of 99,866 cycles)
+
+Every map line was read with ID 13, so a line returned only after every older line, and each entry
+lived about 94 cycles where the DRAM latency averages 60. A deeper queue alone moved the bound to the
+read data channel. With 128 entries on one ID, the R channel carried a beat in 78% of the cycles and
+held one that the engine refused in another 20%:
+
+.. code-block:: text
+
+   mapq avg 122.12 full 0.081
+   R take 0.781 (map 0.620 lane 0.155 bitmap 0.0049) rvalid&!rready 0.196
+   head stall map 0.196 ; fill stall 0.223
+
+The engine refused a map beat until every word of the previous beat had entered its crossbar fill
+port. A fill port takes a word at most every third cycle, so a word of the previous line that met a
+busy port held the read data of every ID, the reverse-map beats included.
+
+Fix
+---
+
+* Map lines are read on IDs 10 to 13. The read takes the next ID with room in turn, and each ID has
+  its own 16-entry queue, so 64 lines can be in flight and a line waits only behind the older lines
+  of its own ID. IDs 10 to 13 stay clear of the lane IDs up to ten lanes.
+* Each fill port has a register of its own, and the words of one map beat form a group that holds
+  the line, generation and lane. A beat is taken when a group is free, when the ports that its words
+  need are free or being emptied, and when no other group of its lane is open. One group a lane
+  keeps ``ml_done`` at one pulse a lane a cycle. A line is still done only once all its words have
+  entered the crossbar.
+* The testbench's DRAM model takes map lines on IDs 10 to 13, releases a held line on any of them,
+  and fails a run that puts a 17th line in flight on one ID. The fill unit bench checks the words of
+  each port in the order the beats were taken, and that all four IDs are used.
+
+The interface document gives the new IDs and the limit of 16 map lines in flight on each ID.
+
+The top gains 1,451 flops: 1,348 in the map-line queues (four queues of 16 entries of 41 bits with
+their pointers and counts, against one queue of 32), 4 in the ID arbiter, 91 in the fill stage (two
+groups of 74 flops and eight port registers of 33 flops, against the 329 flops of the single beat
+register) and 8 in the per-lane line counts, which are one bit wider.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``test=scattered``, seed 1
+     - Seeds 2 and 3
+     - ``test=workload``, seed 1
+   * - Before, one map ID, 32 entries
+     - 0.655, fails
+     - victim not done at 100,000 cycles, fails
+     - 2.136
+   * - One ID, 64 entries (scratch)
+     - 1.168, fails
+     - not run
+     - not run
+   * - One ID, 128 entries (scratch)
+     - 1.237
+     - not run
+     - not run
+   * - Four IDs, 8 entries each (scratch)
+     - 0.740, fails
+     - not run
+     - not run
+   * - Four IDs, 16 entries each
+     - 1.248
+     - not run
+     - 2.151
+   * - Four IDs, 16 entries each, port registers
+     - 1.308
+     - 1.306 and 1.301
+     - 2.160
+
+The rows marked scratch were built from a scratch copy of the RTL and are not kept. The row with four
+IDs and no port registers still refused a map beat in 16% of the cycles. With the port registers the
+scattered run at seed 1 reads:
+
+.. code-block:: text
+
+   mapq avg 62.17 full 0.177
+   R take 0.826 (map 0.656 lane 0.164 bitmap 0.0051) rvalid&!rready 0.049
+   head stall map 0.051 ; fill stall 0.231
+
+Every run of the testbench passes (``tb/run.sh``, under 30 s for the eight runs), and so does the
+fill unit bench at four, five, eight and ten lanes. Sign-off's design, bench and coverage checks pass
+at both levels, with 99.7% of lines and 98.7% of branches covered at the top and 99.4% and 98.5% in
+the slice. Its mutants check at the top caught 26 of 30 mutants drawn over all modules and 20 of 20
+in control logic. The four survivors lie outside this change: the reset value of the read data skid
+buffer's valid flag, a count bit of a lane's lookup queue, the pair preference of one crossbar bank
+pair, and the completion router's empty flag. In the slice it caught 25 of 30, one short of the bar,
+and 20 of 20 in control logic.
+
+The new checks were seen to fail on broken copies of the RTL. With 24 entries an ID the DRAM model
+reports a 17th line in flight, map reads on ID 10 alone fail the unit bench's ID check, a fill word
+that takes the generation of the beat at the head fails its record check, and without the
+one-group-a-lane rule the unit bench's stalled run times out with no victim done.
+
+Open items
+----------
+
+The scattered run is now bound by the 64 map lines in flight. The queues have no room for a new line
+in 18% of the cycles, and each line lives about 95 cycles, so the lanes still wait on their map-line
+queues (lane 0 in 29,290 of 49,866 cycles). The read channel would allow about 1.6 pages a cycle.
+
+The slice fails sign-off's mutants check with 25 of 30 caught. Its survivors are bit 41 of a map
+bank's forwarded write-buffer word, the reset value of a bank's write shift, bit 1 of a bank's tail
+slot index, a bank init port stuck at 1 and one bit of the tracker's round-robin mask. They were not
+examined further.
+
+The fill engine was synthesized alone, before and after the change, with 200 ps on every port. It
+grew from 22,883 to 28,088 cells and from 4,726 to 6,177 registers, so the top grows by about 5,200
+cells, or 5% of its 107,041. Before any repair, two new register paths miss 0.833 ns at SS: the read
+arbiter to the per-lane line counts by 13.3 ps, and the beat ID through the queue heads to a group's
+generation by 8.8 ps. The worst register path of the old engine missed by 17.6 ps.
+
+Not checked: synthesis and timing of the top with the change. The map beat's accept decision now
+passes through the queue head of its ID and the port registers' state before it reaches the read
+data skid buffer. ``make model`` still models one in-order map-line queue and one fill beat at a time.
+The respin bench (``make respin-bench``) was not run again.

@@ -26,6 +26,9 @@ module ginan_gc_tb_dram (
     bit held;
   } beat_t;
 
+  localparam int MAP_ID_FIRST = 10;
+  localparam int MAP_ID_LAST = 13;
+
   // Settings driven by the test
   int latency_min;
   int latency_max;
@@ -39,6 +42,7 @@ module ginan_gc_tb_dram (
   longint unsigned last_request_cycle;
   int requests;
   int lane_outstanding[16];
+  int map_outstanding[16];
 
   beat_t pending[16][$];
   bit [3:0] pick;
@@ -66,6 +70,7 @@ module ginan_gc_tb_dram (
     axi_rlast = 0;
     foreach (lane_outstanding[i]) begin
       lane_outstanding[i] = 0;
+      map_outstanding[i] = 0;
     end
   end
 
@@ -91,14 +96,21 @@ module ginan_gc_tb_dram (
 
   // Map-line beat that waits at the head of its ID for the test to release it
   function automatic bit line_waiting(bit [28:0] line);
-    return pending[13].size() > 0 && pending[13][0].held && pending[13][0].line == line;
+    for (int id = MAP_ID_FIRST; id <= MAP_ID_LAST; id++) begin
+      if (pending[id].size() > 0 && pending[id][0].held && pending[id][0].line == line) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   function automatic void release_line(bit [28:0] line);
-    for (int i = 0; i < pending[13].size(); i++) begin
-      if (pending[13][i].held && pending[13][i].line == line) begin
-        pending[13][i].held = 0;
-        pending[13][i].due = cycle;
+    for (int id = MAP_ID_FIRST; id <= MAP_ID_LAST; id++) begin
+      for (int i = 0; i < pending[id].size(); i++) begin
+        if (pending[id][i].held && pending[id][i].line == line) begin
+          pending[id][i].held = 0;
+          pending[id][i].due = cycle;
+        end
       end
     end
   endfunction
@@ -168,11 +180,15 @@ module ginan_gc_tb_dram (
             error_beats--;
           end
         end
-        4'hD: begin
+        4'hA, 4'hB, 4'hC, 4'hD: begin
           offset = address - maptable_base;
           if (length != 0 || offset[39:34] != 0) begin
             bench_error($sformatf("map-line read at %010h length %0d", address, length));
           end
+          if (map_outstanding[id] >= 16) begin
+            bench_error($sformatf("map-line ID %0d has a 17th line in flight", id));
+          end
+          map_outstanding[id]++;
           data = maptable_beat(offset[33:5]);
           held = take_hold(offset[33:5]);
           line_reads[offset[33:5]] = line_reads.exists(offset[33:5]) ? line_reads[offset[33:5]] + 1 : 1;
@@ -210,11 +226,14 @@ module ginan_gc_tb_dram (
       end
       foreach (lane_outstanding[i]) begin
         lane_outstanding[i] = 0;
-        end
+        map_outstanding[i] = 0;
+      end
     end else begin
       if (axi_rvalid && axi_rready) begin
         if (int'(axi_rid) < lane_count) begin
           lane_outstanding[axi_rid]--;
+        end else if (int'(axi_rid) >= MAP_ID_FIRST && int'(axi_rid) <= MAP_ID_LAST) begin
+          map_outstanding[axi_rid]--;
         end
         void'(pending[axi_rid].pop_front());
       end

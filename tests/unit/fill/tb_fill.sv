@@ -220,7 +220,13 @@ module tb_fill;
     int           beats;
     int           sent;
     longint       due;
+    map_request_t request;
   } read_t;
+
+  // Map lines use IDs 10 to 13
+  function automatic bit map_id(logic [3:0] id);
+    return id >= 4'hA && id <= 4'hD;
+  endfunction
 
   // Size arrays of queues to a power of two, because the simulator mixes up
   // the queues of a five-element array.
@@ -241,7 +247,9 @@ module tb_fill;
   int           victims_started [$];
   block_t       walk_expected [$];
   block_t       lane_expected [QUEUES][$];
-  map_request_t fill_expected [$];
+  map_request_t lines_returned [$];
+  int           lines_waiting [$];
+  int           port_expected [8][$];
   map_request_t map_read_expected [$];
   map_request_t lane_requests [QUEUES][$];
   map_request_t lane_to_send [QUEUES][$];
@@ -254,7 +262,9 @@ module tb_fill;
   bit           slot_held [LANES][16];
   int           in_flight [LANES];
   longint       last_read [LANES];
-  bit [7:0]     fill_seen;
+  bit [7:0]     lines_open [$];
+  bit [15:0]    map_ids_used;
+  map_request_t bus_request;
 
   task automatic fail(string message);
     $display("FAIL fill: %s (cycle %0d)", message, cycle);
@@ -390,14 +400,15 @@ module tb_fill;
         fail($sformatf("bitmap read of block %h out of order, expected %h", offset[28:7], walk_expected.size() ? walk_expected[0].number : 0));
       else
         void'(walk_expected.pop_front());
-    end else if (axi_arid == 4'hD) begin
+    end else if (map_id(axi_arid)) begin
       offset = axi_araddr - MAPTABLE_BASE;
       if (axi_arlen != 8'd0 || offset[4:0] != 5'd0)
         fail($sformatf("bad map-line read %h len %0d", axi_araddr, axi_arlen));
       if (map_read_expected.size() == 0 || offset[33:5] != map_read_expected[0].line)
         fail($sformatf("map-line read %h not in request order", axi_araddr));
       else
-        void'(map_read_expected.pop_front());
+        read.request = map_read_expected.pop_front();
+      map_ids_used[axi_arid] = 1'b1;
     end else if (axi_arid < LANES) begin
       offset = axi_araddr - REVMAP_BASE;
       if (axi_arlen != 8'd0 || offset[4:0] != 5'd0)
@@ -419,6 +430,8 @@ module tb_fill;
         rstall_cycles <= rstall_cycles + 1;
       if (axi_rvalid && axi_rready && axi_rresp != 2'd0)
         error_beats <= error_beats + 1;
+      if (axi_rvalid && axi_rready && map_id(axi_rid))
+        take_map_beat(bus_request);
       if (axi_error)
         error_flags <= error_flags + 1;
 
@@ -435,6 +448,7 @@ module tb_fill;
           id = choices[$urandom_range(choices.size() - 1, 0)];
           read = pending[id].pop_front();
           axi_rid    <= 4'(id);
+          bus_request <= read.request;
           axi_rdata  <= beat_contents(read.id, read.address, read.sent);
           axi_rlast  <= (read.sent == read.beats - 1);
           axi_rresp  <= ($urandom_range(error_rate - 1, 0) == 0) ? 2'b10 : 2'b00;
@@ -457,7 +471,7 @@ module tb_fill;
     end else if (id == 4'hE) begin
       offset = address - BITMAP_BASE;
       data = bitmap_beat(offset[28:7], beat);
-    end else if (id == 4'hD) begin
+    end else if (map_id(id)) begin
       offset = address - MAPTABLE_BASE;
       for (int j = 0; j < 8; j++)
         data[j*32 +: 32] = map_ppa({offset[33:5], 3'(j)});
@@ -616,7 +630,6 @@ module tb_fill;
           if (lane_requests[lane].size() > 0 && lane_requests[lane][$].generation != request.generation)
             generation_changes++;
           lane_requests[lane].push_back(request);
-          fill_expected.push_back(request);
           map_read_expected.push_back(request);
           map_lines++;
         end
@@ -696,6 +709,18 @@ module tb_fill;
     end
   end
 
+  // Expect each word of a taken map beat on its own port, in the order the beats were taken
+  task automatic take_map_beat(map_request_t request);
+    int line;
+    line = lines_returned.size();
+    lines_returned.push_back(request);
+    lines_open.push_back(request.mask);
+    lines_waiting.push_back(line);
+    for (int j = 0; j < 8; j++)
+      if (request.mask[j])
+        port_expected[j].push_back(line);
+  endtask
+
   // Crossbar fill ports
   always @(posedge clk) begin
     if (!rst) begin
@@ -703,33 +728,31 @@ module tb_fill;
         if (fill_valid[j] && fill_ready[j]) begin
           logic [111:0] record;
           record = fill_request[j*112 +: 112];
-          if (fill_expected.size() == 0) begin
-            fail("fill without a map-line request");
+          if (port_expected[j].size() == 0) begin
+            fail($sformatf("fill on port %0d without a map line that asked for it", j));
           end else begin
             map_request_t request;
             logic [31:0] lpa;
-            request = fill_expected[0];
+            int line;
+            line = port_expected[j].pop_front();
+            request = lines_returned[line];
             lpa = {request.line, 3'(j)};
             if (record[111:110] != 2'd3 || record[109:78] != lpa || record[77:46] != map_ppa(lpa) ||
                 record[45:14] != request.generation || record[13:0] != 14'd0)
               fail($sformatf("fill port %0d record %h wrong for line %h", j, record, request.line));
-            if (fill_seen[j])
-              fail($sformatf("fill port %0d sent twice for one line", j));
-            if (!request.mask[j])
-              fail($sformatf("fill port %0d sent a word that line %h did not ask for", j, request.line));
-            fill_seen[j] = 1'b1;
+            lines_open[line][j] = 1'b0;
             fills_checked++;
           end
         end
       end
-      if (fill_expected.size() > 0 && fill_seen == fill_expected[0].mask) begin
-        map_request_t request;
-        request = fill_expected.pop_front();
-        if (lane_requests[request.lane].size() <= lane_filled[request.lane] ||
-            lane_requests[request.lane][lane_filled[request.lane]] != request)
-          fail($sformatf("map line %h filled out of lane order", request.line));
-        lane_filled[request.lane]++;
-        fill_seen = 8'h00;
+
+      // A line is filled once every word it asked for has gone
+      for (int k = 0; k < lines_waiting.size(); k++) begin
+        if (lines_open[lines_waiting[k]] == 8'h00) begin
+          lane_filled[lines_returned[lines_waiting[k]].lane]++;
+          lines_waiting.delete(k);
+          k--;
+        end
       end
       fill_ready <= stall ? 8'($urandom) : 8'hFF;
     end
@@ -756,8 +779,10 @@ module tb_fill;
           fail("busy still high after the last victim");
         if (!heap_empty)
           fail("heap not empty");
-        if (fill_expected.size() != 0 || map_lines == 0)
+        if (lines_waiting.size() != 0 || map_lines == 0)
           fail("map lines left unfilled");
+        if (map_ids_used != 16'h3C00)
+          fail($sformatf("map lines read with IDs %h, expected 10 to 13", map_ids_used));
         if (blocks_assigned != 64 * VICTIMS)
           fail($sformatf("%0d blocks assigned", blocks_assigned));
         if (error_flags != error_beats)
