@@ -11,6 +11,15 @@ unset_case_analysis [get_ports {scan_in[*]}]
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
+# Time scan_en's setup over the shift period of 10 ns (12 core periods) and
+# keep its hold at the launch edge. scan_en is held low in functional mode and
+# changes only between shift and capture, which the shift mode clocks at
+# 10 ns, where sign-off times these paths. Timed at the core clock, its
+# 31,000 loads across the die took hundreds of repair buffers for no path
+# that exists (runs R35, R36).
+set_multicycle_path -setup 12 -from [get_ports scan_en]
+set_multicycle_path -hold 11 -from [get_ports scan_en]
+
 # Give the chain inputs a short budget, because shift runs at 100 MHz and the
 # flow only needs their hold paths. The minimum matches the shift mode.
 set core_chain_inputs {}

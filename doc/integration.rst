@@ -80,7 +80,9 @@ asynchronous. The only crossings are the bridge's toggle handshake with held dat
 synchronizers.
 
 In scan shift mode both clocks run at 10 ns and ``scan_en`` is high. The ``pclk`` flops form a chain
-of their own (chain 31), so no chain mixes clocks.
+of their own (chain 31), so no chain mixes clocks. ``scan_en`` must be held low in functional
+operation and may change only while the clocks run at the shift period, because its paths are timed
+over 10 ns, not over the core period.
 
 Port budgets
 ------------

@@ -15,14 +15,18 @@ if {[info exists bus_stages]} {
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $build_dir/route
-global_route -congestion_report_file $build_dir/route/congestion.rpt
+set route_options {}
+if {[info exists allow_congestion] && $allow_congestion} {
+  lappend route_options -allow_congestion
+}
+global_route -congestion_report_file $build_dir/route/congestion.rpt {*}$route_options
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental {*}$route_options
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -31,7 +35,7 @@ repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental {*}$route_options
 global_connect
 
 # Stop here when only the global route is asked for, to judge a change

@@ -69,7 +69,12 @@ set clock_ports {clk pclk}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
-set routing_adjustment 0.25
+# The band's east-west wiring fills its tracks evenly, so the global route
+# keeps a fifth of each layer in reserve rather than a quarter, and ends with
+# the few gcells one or two tracks over that the detailed router resolves
+# (runs R35 to R37).
+set routing_adjustment 0.20
+set allow_congestion 1
 set slew_margin 15
 set eco_setup_margin 12
 set eco_hold_margin 6
