@@ -420,8 +420,8 @@ with a 0.54 um margin, a die of 108.000 x 141.480 um at 67.8%.
 The slice is filled to 68% rather than 62% so that the band between the slice rows can carry the
 crossbar's wiring. At 62% the band would be about 41 um tall, less than the 44 um that a 42 um heap
 SRAM and its two 1 um halos need, and at 65% (run R27) the global route overflowed in the band. At
-68% it is 79.4 um. Counted flat over the top's core, the block still starts at 62%, because the top's
-own logic fills what the slices leave.
+68% it is 79.4 um with a 62% top, and 100.4 um with the 57% top that routing needed (section Top). The
+top's own logic fills what the slices leave.
 
 Inside the slice the bitmap and reverse-map SRAMs sit at the outer edge, and the two map banks stand
 12 um above the band edge, which leaves a strip for the pin registers. Every SRAM has its pins on one
@@ -450,30 +450,37 @@ Top
 ~~~
 
 The top's floorplan counts its own content and reads each slice's content from the slice's floorplan
-record, then sizes the core for 62% of the flat sum at 1.25:1 with a 1.08 um core margin:
+record, then sizes the core for 57% of the flat sum at 1.25:1 with a 1.08 um core margin:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (um2), run R30
+     - Area (um2), run R35
    * - Top's own content (cells, scan growth, spares, taps, heap SRAMs)
-     - 21,775
+     - 24,675
    * - Eight slices
      - 81,398
    * - Flat total
-     - 103,173
+     - 106,073
 
-The core is 456.192 x 364.500 um and the die 458.352 x 366.660 um, at 62.0% counted flat.
+The core is 482.490 x 385.560 um and the die 484.650 x 387.720 um, at 57.0% counted flat.
+
+The first outline, at the plan's 62%, left a band of 84.8 um, and its global route overflowed on the
+band's east-west wiring (runs R29 and R32, runs/hierarchy.rst). At 57% the band is 100.4 um, and
+the overflow fell to 4% of the die. At 55% it did no better, so the outline is drawn at 57%.
 
 Across the width a slice takes 109.080 um with its 0.54 um halos. Four slices and two 6 um bus
-channels take 448.320 um, and the 7.872 um left over goes half to the middle between the two inner
-columns and a quarter to each edge. The bus channels then lie at 111.05 and 339.14 um, 0.250 and
-0.750 of the width. Each pass-through stage (576 registers) is fenced into one of them, the first
-stage west, so every bus bit runs straight across on M6 at its pin height.
+channels take 448.320 um, and what is left over goes half to the middle between the two inner
+columns and a quarter to each edge. The bus channels then lie at a quarter and three quarters of the
+width. Each pass-through stage (576 registers) is fenced into one of them, the first stage west, so
+every bus bit runs straight across on M6 at its pin height.
 
-Down the height the band is what the two slice rows leave, 364.500 - 2 x (141.480 + 1.080) = 79.38 um
-in run R30. The floorplan stops if the band cannot hold a heap SRAM with its halos.
+Down the height the band is what the two slice rows leave, 385.560 - 2 x (141.480 + 1.080) = 100.44 um
+in run R35. The floorplan stops if the band cannot hold a heap SRAM with its halos. During global
+placement a 6 um strip along each slice's pin edge is held at half density, because the slice's
+pins, the link registers that meet them and the band's routing crowd there (run R34). The strips are
+released before legalization, since the row taps stand in them.
 
 The heap's four SRAMs sit at the east end of the band, clear of the middle, where the crossbar's
 wiring and the middle slices' pins meet. They form two mirrored pairs, each pair's pins facing its own
@@ -483,8 +490,8 @@ the south row is flipped about the x-axis, so that every slice's pins face the b
 The bus pins are on M6 on the west and east edges at equal heights over the whole edge. The host-update
 pins are on M4 on the west edge at the band's middle height. The north pins (``clk`` at the centre,
 ``rst_n`` and AXI on both sides of it, APB east and scan west) and the south pins (copy and completion
-links at the centre) are on M7, because their wires cross a slice row. Their port registers stay in the
-band.
+links at the centre) are on M7, four tracks apart, because their wires cross a slice row. Their port
+registers stay in the band.
 
 Power grid
 ----------

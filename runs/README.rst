@@ -322,6 +322,46 @@ this folder explains each run that decided something.
      - 
      - 62.0% flat at the floorplan
      - `hierarchy <hierarchy.rst>`_
+   * - R32
+     - top
+     - global route
+     - -158.5 (after the tree)
+     - -12,055
+     - +1.4
+     - 19% of the die
+     - 
+     - 122,877 cells, 61.9% flat
+     - `hierarchy <hierarchy.rst>`_
+   * - R33
+     - top
+     - global route
+     - -181.8 (after the tree)
+     - -8,069
+     - +1.5
+     - 4% of the die
+     - 
+     - 57.0% flat
+     - `hierarchy <hierarchy.rst>`_
+   * - R34
+     - top
+     - global route
+     - -308.4 (after the tree)
+     - -33,413
+     - +3.8
+     - 8% of the die
+     - 
+     - 123,141 cells, 55.0% flat
+     - `hierarchy <hierarchy.rst>`_
+   * - R35
+     - top
+     - global route
+     - -127.4 (after the tree)
+     - -3,354
+     - +12.0
+     - 4% of the die
+     - 
+     - 123,141 cells, 57.0% flat
+     - `hierarchy <hierarchy.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

@@ -161,3 +161,71 @@ setup on crossbar paths.
 
 Not run: the ECO and the views of R21 and R22, which were stopped for the next change, and any
 sign-off on these layouts.
+
+The crossbar network and the band
+---------------------------------
+
+R29 showed that the all-to-all crossbar could not be routed in the band: every source's 112-bit
+request ran past every bank's arbiter. The crossbar is now a line of stops along the band (plan,
+section Crossbar), and each request crosses only the columns between its source and its bank. The
+top synthesizes to 122,877 cells and 30,523 flops with it (107,041 and 26,773 before), and
+``test=workload`` gives 2.048 pages a cycle (2.136 before, ``seed 1``).
+
+R32 placed and routed the top globally at the old outline. The overflow fell from 26% of the die to
+19%, and the peak from 240% to 163%, but the band under the second column still could not hold its
+wires:
+
+.. code-block:: text
+
+   [WARNING GRT-1285] 7962 nets must cross the edge of the area from (120.8, 142.5) to (201.2, 229.1) um,
+     but at these settings the router counts 7349 tracks across it
+
+A count of the nets that cross that area's west and east edges gave 4,185 and 3,954. The placement
+also showed the band packed to its target density all along, so that the column stops were pushed
+away from their columns (the second column's stop sat under the first column), and the north pins,
+two M7 tracks apart, crowded M7 at the top edge (163% near (239, 357) um).
+
+R33 drew the outline at 57% flat utilization instead of 62%, which makes the band 100.4 um tall,
+and spread the north and south pins to four tracks. R34 went on to 55% (a band of 107.5 um) with
+the top synthesized against 125 ps of setup uncertainty, and R35 went back to 57% with a 6 um strip
+at half density along every slice's pin edge during global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outline
+     - Band (um)
+     - Global route
+     - Setup after the tree (ps), TNS (ps)
+   * - R32
+     - 62%, 465.1 x 372.1 um die
+     - 84.8
+     - 19% of the die over, peak 163%
+     - -158.5, -12,055
+   * - R33
+     - 57%, 484.7 x 387.7 um
+     - 100.4
+     - 4% over, peak 134% (band, east of the middle)
+     - -181.8, -8,069
+   * - R34
+     - 55%, 493.5 x 394.7 um, synthesis margin
+     - 107.5
+     - 8% over, peak 156% (at the north slices' pin edge)
+     - -308.4, -33,413
+   * - R35
+     - 57%, synthesis margin, thin pin edges
+     - 100.4
+     - 4% over, peak 123%, 4 gcell edges short
+     - -127.4, -3,354
+
+The worst setup paths after the tree are from ``scan_en`` to the pass-through stages, which only the
+flow's constraints time at the core clock (sign-off holds ``scan_en`` in functional mode and shifts
+at 10 ns). Without them, R34's worst functional paths were the pass-through bus between its two
+channels (-128.9 ps with placement parasitics), the heap comparator's 17 x 4 partial products
+(-68.5 ps) and the fill engine's map-line compare (-68.2 ps). The heap comparator's carry chains had
+cost -158.5 ps in R32, which the synthesis margin took away.
+
+In R35 the remaining overflow is spread evenly over the band's height, from 130 to 250 um, with its
+largest share between 280 and 340 um across, west of the heap SRAMs, where the wires to the east
+column pass the SRAMs.
