@@ -90,9 +90,17 @@ module ginan_link_receive #(
       credit_port_q <= pop;
   end
 
-  // Check that the sender kept to its credits
-  always @(posedge clk)
-    if (!rst)
+  // Check that the sender kept to its credits, from a reset held over two
+  // clock edges on, as in the sender
+  reg reset_before = 1'b0;
+  reg reset_seen   = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= rst;
+    if (rst && reset_before)
+      reset_seen <= 1'b1;
+    if (!rst && reset_seen)
       assert (!push || !full);
+  end
 
 endmodule

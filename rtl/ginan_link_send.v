@@ -86,8 +86,19 @@ module ginan_link_send #(
   endgenerate
 
   // Check that the receiver never returns more credits than it was given
-  always @(posedge clk)
-    if (!rst)
+  // The check waits for a reset held over two clock edges, because a netlist
+  // that powers up at random returns credit before its first reset, and the
+  // reset synchronizer's own power-up can give a one-cycle pulse. Both flags
+  // start clear in simulation and nothing reads them, so synthesis drops them.
+  reg reset_before = 1'b0;
+  reg reset_seen   = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= rst;
+    if (rst && reset_before)
+      reset_seen <= 1'b1;
+    if (!rst && reset_seen)
       assert (!credit_back || count != CREDITS[COUNT_BITS-1:0] || take);
+  end
 
 endmodule
