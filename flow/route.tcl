@@ -11,6 +11,34 @@ if {[info exists bus_stages]} {
   source [file join [file dirname [info script]] bus_nets.tcl]
 }
 
+# Size up the scan flops where routes detour
+# Global routing leads many nets out of a crowded pin strip round the nearest
+# SRAM, at three to five times their placed length, and does so again after
+# each repair. Where a level names such an area, its x1 scan flops become the
+# stronger twin, which drives a detour within the slew limit for one more
+# site. This is done here, because the tree stage's repair sizes them down.
+if {[info exists detour_area]} {
+  lassign $detour_area left bottom right top
+  set dbu [$block getDefUnits]
+  set strong_masters [dict map {weak strong} $detour_flop_sizes {[ord::get_db] findMaster $strong}]
+  set sized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $strong_masters $master] || [$inst isDoNotTouch]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+      $inst swapMaster [dict get $strong_masters $master]
+      incr sized
+    }
+  }
+  detailed_placement
+  puts "sized up $sized scan flops in the detour area"
+}
+
 # Global route
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -32,6 +60,19 @@ repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# Repair slew on the routes that the last update gave, for the rounds that
+# the level asks for, because that update leads nets round congestion after
+# the repair above has sized their drivers
+if {[info exists final_slew_rounds]} {
+  for {set round 1} {$round <= $final_slew_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $slew_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+  }
+}
 global_connect
 
 # Stop here when only the global route is asked for, to judge a change

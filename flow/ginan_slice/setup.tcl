@@ -51,6 +51,13 @@ set clock_layers M4-M5
 set top_layer M5
 set routing_adjustment 0.25
 set slew_margin 15
+set final_slew_rounds 1
+
+# The west end of the pin strip, below and beside the west map bank's SRAM,
+# holds both banks' request and response pins, and its routes detour round
+# that SRAM (die coordinates in um)
+set detour_area {0 0 32 20}
+set detour_flop_sizes {SDFHx1_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set eco_setup_margin 12
 set eco_hold_margin 4
 
