@@ -603,6 +603,12 @@ The slice routes on M2 to M5 and the top on M2 to M7. At the top, the pass-throu
 height. The routing stage can stop after global routing (``GLOBAL_ONLY=1``), to judge a change before
 detailed routing.
 
+The west end of the slice's pin strip holds the request and response pins of both banks, below the
+west map bank's SRAM, and global routing leads many of its nets round that SRAM at three to five
+times their placed length. The slice's routing stage therefore gives the x1 scan flops of that area
+(up to 32 um across and 20 um up) their x3 twin before global routing, and repairs slew once more on
+the routes of the last update before detailed routing (run R41).
+
 The last violations are mended by a scripted ECO on the routed database (``flow/eco.tcl``, ``make
 eco``). It times the extracted layout at both corners, repairs slew, then setup with 12 ps and hold
 with 10 ps (slice) or 6 ps (top) of margin while every placed cell is locked, and reroutes only the

@@ -322,6 +322,26 @@ this folder explains each run that decided something.
      - 
      - 62.0% flat at the floorplan
      - `hierarchy <hierarchy.rst>`_
+   * - R40
+     - slice
+     - timing ECO on R31's layout
+     - 
+     - 
+     - 
+     - 
+     - 88, then 985
+     - stopped after two rounds of rerouting
+     - `signoff_r42 <signoff_r42.rst>`_
+   * - R41
+     - slice
+     - detailed route
+     - +22.6
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 10,987 um2, with 497 pin-strip flops at x3
+     - `signoff_r42 <signoff_r42.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so
