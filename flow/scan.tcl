@@ -157,9 +157,35 @@ proc stitch_scan_chains {} {
   set record [open $::build_dir/place/scan_chains.txt w]
 
   set own_chains [expr {$scan_chains - [llength $::partition_chains] - ([llength $apb_flops] > 0)}]
+
+  # Put the level's own flops nearest each partition's chain pins in front of
+  # that chain, so that every core chain comes out about as long
   set chains {}
+  set extra 0
+  if {[llength $::partition_chains] && [info exists ::partition_chain_length]} {
+    set total [expr {[llength $core_flops] + [llength $::partition_chains] * $::partition_chain_length}]
+    set target [expr {$total / ([llength $::partition_chains] + $own_chains)}]
+    set extra [expr {max(0, $target - $::partition_chain_length)}]
+  }
   foreach entry $::partition_chains {
-    lappend chains {}
+    lassign $entry port_chain instance_name instance_chain
+    set instance [$block findInst $instance_name]
+    if {$instance eq "NULL"} {
+      set instance [$block findInst [string map {[ \\[ ] \\]} $instance_name]]
+    }
+    if {$instance eq "NULL" || $extra == 0} {
+      lappend chains {}
+      continue
+    }
+    set pin [[$instance findITerm "scan_in\[$instance_chain\]"] getBBox]
+    set pin_x [expr {[$pin xCenter] / double($dbu)}]
+    set pin_y [expr {[$pin yCenter] / double($dbu)}]
+    set by_distance [lsort -real -index 3 [lmap entry $core_flops {
+      lassign $entry inst x y
+      list $inst $x $y [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    }]]
+    lappend chains [strip_order [lmap entry [lrange $by_distance 0 [expr {$extra - 1}]] {lrange $entry 0 2}]]
+    set core_flops [lmap entry [lrange $by_distance $extra end] {lrange $entry 0 2}]
   }
   set by_x [lsort -real -index 1 $core_flops]
   set count [llength $by_x]
