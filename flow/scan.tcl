@@ -158,7 +158,7 @@ proc stitch_scan_chains {} {
 
   set own_chains [expr {$scan_chains - [llength $::partition_chains] - ([llength $apb_flops] > 0)}]
 
-  # Put the level's own flops nearest each partition's chain pins in front of
+  # Put the level's own flops nearest each partition's chain pins behind
   # that chain, so that every core chain comes out about as long
   set chains {}
   set extra 0
@@ -225,14 +225,11 @@ proc stitch_scan_chains {} {
       set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
       $input connect $previous
     }
-    foreach flop $flops {
-      [$flop findITerm SI] disconnect
-      [$flop findITerm SI] connect $previous
-      set previous [output_net [$flop findITerm QN]]
-    }
 
-    # Pass the chain through a partition's own chain, whose scan pins the
-    # synthesized netlist leaves tied
+    # Enter a partition's own chain first, whose scan pins the synthesized
+    # netlist leaves tied, and put the level's flops behind it. Its scan input
+    # then stays the port's, which functional mode holds.
+    set members {}
     if {$chain < [llength $::partition_chains]} {
       lassign [lindex $::partition_chains $chain] port_chain instance_name instance_chain
       set instance [$block findInst $instance_name]
@@ -253,8 +250,16 @@ proc stitch_scan_chains {} {
       regsub -all {[^A-Za-z0-9_]} $instance_name _ safe_name
       set previous [odb::dbNet_create $block "scan_${safe_name}_$instance_chain"]
       $chain_out connect $previous
-      lappend flops $instance
+      lappend members $instance
     }
+
+    foreach flop $flops {
+      [$flop findITerm SI] disconnect
+      [$flop findITerm SI] connect $previous
+      set previous [output_net [$flop findITerm QN]]
+      lappend members $flop
+    }
+    set flops $members
 
     # Hand scan_out from its constant driver to the tail, and remove the
     # driver, because a buffer left on the old net drives a net of the
