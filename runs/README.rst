@@ -382,6 +382,56 @@ this folder explains each run that decided something.
      - 0
      - 10,987 um2, with 497 pin-strip flops at x3
      - `signoff_r42 <signoff_r42.rst>`_
+   * - R36
+     - top
+     - global route, stopped after repair
+     - 
+     - 
+     - 
+     - 15% of the die (GRT-0232)
+     - 
+     - 
+     - `hierarchy <hierarchy.rst>`_
+   * - R37
+     - top
+     - global route
+     - -108.4 (after the tree)
+     - -464
+     - +3.9
+     - 6% of the die
+     - 
+     - 57.0% flat
+     - `hierarchy <hierarchy.rst>`_
+   * - R38
+     - top
+     - detailed route, stopped
+     - -201.8 (global route)
+     - -11,527
+     - +11.9
+     - crowded by choice
+     - 8,031 at iteration 8
+     - 
+     - `hierarchy <hierarchy.rst>`_
+   * - R43
+     - top
+     - clock tree
+     - -139.7
+     - -2,575
+     - +4.5
+     - 
+     - 
+     - 128,363 cells, 31,974 flops, 57.9% flat placed
+     - `hierarchy <hierarchy.rst>`_
+   * - R44
+     - top
+     - clock tree
+     - -122.9
+     - -718
+     - +5.6
+     - 
+     - 
+     - 128,363 cells, 31,974 flops, 57.9% flat placed
+     - `hierarchy <hierarchy.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

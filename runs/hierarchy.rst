@@ -229,3 +229,64 @@ cost -158.5 ps in R32, which the synthesis margin took away.
 In R35 the remaining overflow is spread evenly over the band's height, from 130 to 250 um, with its
 largest share between 280 and 340 um across, west of the heap SRAMs, where the wires to the east
 column pass the SRAMs.
+
+Detailed routing of the top
+---------------------------
+
+R36 ran the route stage on R35's clock tree with a fifth of each layer held in reserve rather than a
+quarter. The first global route passed, but the timing repair on its parasitics spent most of its
+buffers on paths from ``scan_en``, which the flow's constraints timed at the core clock, and the
+last incremental route then overflowed (15% of the die, ``GRT-0232``). R37 times ``scan_en`` over the
+shift period (a multicycle of 12 in the flow's constraints only, with the reason beside it), which
+took the clock tree stage's TNS from -3,354 ps to -464 ps, and its global route ended with 6% of the
+die over and 5 gcell edges short of tracks.
+
+R38 routed R37 with the global route allowed to end slightly crowded. Detailed routing started from
+383,691 violations and was down to 8,031 after eight iterations and 40 minutes, falling by less than
+10% an iteration, so it was stopped:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 383691.
+   [INFO DRT-0199]   Number of violations = 116140.
+   [INFO DRT-0199]   Number of violations = 35199.
+   [INFO DRT-9983] At work: pass 561 of this start (iteration 8), 8031 violations before it
+
+Two causes stand out in its log. The slew and wire-length repair on the first global route inserted
+44,963 buffers in 41,164 nets (``RSZ-0038``), about a third more cells in the band, and the overflow
+rose from 8% to 15% of the die through the repairs. The pass-through bus missed setup by 201.8 ps
+between its two channels, where the 241 um from one channel to the other has room for repeaters only
+in the gap between the two middle columns.
+
+R43 took the map-line IDs and fill registers of the fill engine and the slice of R41, and put the
+top's own flops nearest each slice chain in front of it, so that the 31 ``clk`` chains hold 3,776
+to 3,780 flops (22.5% apart in R37). It synthesizes to 128,363 cells with 31,974 flops. The slices'
+chain inputs then carried top flops, which the RTL ties, so its equivalence check was stopped, and
+R44 puts the top's flops behind each slice chain instead. R44 is the top as committed: after the
+clock tree it misses setup by 122.9 ps (TNS -718 ps) on the pass-through bus alone, with hold at
++5.6 ps, the floorplan check passes, and its netlist is proved equal to the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - R36
+     - a fifth of each layer in reserve
+     - first global route passes, last one overflows after repair (15%)
+   * - R37
+     - ``scan_en`` timed over the shift period
+     - clock tree stage -108.4 ps, TNS -464 ps; 6% of the die over
+   * - R38
+     - global route may end crowded, detailed route
+     - 8,031 violations after eight iterations, stopped
+   * - R43
+     - fill engine, slice R41, top flops in front of the slice chains
+     - clock tree stage -139.7 ps, TNS -2,575 ps; equivalence stopped
+   * - R44
+     - top flops behind the slice chains
+     - clock tree stage -122.9 ps, TNS -718 ps; floorplan and equivalence checks pass
+
+The next changes are to the band's repair, which buffers every long net of the band, and to the bus
+between its channels. Not run: the detailed route of R44, the top's ECO, views and sign-off.
