@@ -48,7 +48,7 @@ least two victim pages a cycle when these hold:
 * The LPAs of a block's valid pages come in runs of 16 or more consecutive LPAs, as sequential host
   writes leave them. A map line then serves eight pages. With scattered LPAs every valid page needs a
   map line of its own. The AXI read channel then allows about 1.6 pages a cycle, and the engine's 64
-  map lines in flight hold it to about 1.3 at a DRAM latency of 20 to 100 cycles (1.308 in
+  map lines in flight hold it to about 1.3 at a DRAM latency of 20 to 100 cycles (1.311 in
   ``test=scattered, seed 1``). That rate needs an interconnect that keeps all 64 in flight, 16 on
   each of IDs 10 to 13.
 * The copy round trip (command to completion) is at most 200 cycles. Each lane has 16 tracker slots,

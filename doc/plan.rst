@@ -280,7 +280,7 @@ cycle. That is one valid page a cycle, and half a command a cycle since commands
    * - Resource
      - Capacity
      - Load at the target
-     - Measured (``test=workload, seed 1``, 2.136 pages a cycle)
+     - Measured (``test=workload, seed 1``, 2.136 pages a cycle, before the crossbar network)
    * - Copy link, completion link
      - 1 command a cycle, 2 pages each
      - 0.5 a cycle
@@ -315,8 +315,9 @@ With scattered LPAs every valid page needs its own map line: 32 reverse-map bits
 cycle. The integration notes state this condition. The fill engine reads map lines on four IDs, each
 with a 16-entry queue, so a line waits only behind the older lines of its own ID, and each fill port
 has a register of its own, so a word that waits for a busy port does not hold the read data channel.
-The scattered run reaches 1.308 pages a cycle (``test=scattered, seed 1``), with the 64 entries in
-use for most of the run and the read data channel carrying a beat in 83% of the cycles.
+The scattered run reaches 1.308 pages a cycle (``test=scattered, seed 1``), and 1.311 with the
+crossbar network, with the 64 entries in use for most of the run and the read data channel carrying a
+beat in 83% of the cycles.
 
 Resets
 ------
