@@ -9,12 +9,8 @@ Slice
 -----
 
 R19 placed the slice at 65% of a 101.95 um wide core and stopped in detailed routing with 163
-violations after eleven rounds. The global route had warned of the same place:
-
-.. code-block:: text
-
-   [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 134% near (19.4, 9.1) um
-   [WARNING DRT-9910] 163 violations are left after 11 rounds; this call does not close the route.
+violations after eleven rounds. The global route had warned of the same place.
+The router's lines are in ``tools/log_excerpts.rst``.
 
 Nearly every marker lay where a map bank's pin edge met the pin strip (around 18, 10 um and 82, 10
 um). The banks were moved 12 um above the band edge and the 5 um in front of every SRAM pin edge was
@@ -48,13 +44,7 @@ after the clock tree and timing repair, on crossbar paths from a slice's respons
 response register and from a lane's request queue to a far bank's arbiter. The top's registers were
 within 35 ps of each other, with the slices' clock pins 200 ps earlier for their own insertion delay.
 
-R27 stopped in global routing:
-
-.. code-block:: text
-
-   [WARNING GRT-9012] 37% of the die asks for more than detailed routing can fill, up to 587% near (270.2, 167.6) um.
-   [WARNING GRT-1285] 9888 nets must cross the edge of the area from (194.9, 153.3) to (311.8, 210.3) um,
-     but at these settings the router counts 6076 tracks across it
+R27 stopped in global routing. The router's lines are in ``tools/log_excerpts.rst``.
 
 The area is the middle of the 54.5 um band, where the heap SRAMs blocked M1 to M4 over 42 um of its
 height while the crossbar's east-west wiring and the pins of the four middle slices met there.
@@ -111,24 +101,14 @@ east end, a 280 ps data slew aim in the flow and a 15 ps minimum input delay in 
 routed with no violations, met setup by 12.6 ps and hold by 7.5 ps after routing, and leaves a band
 of 79.4 um at the top. Its timing ECO buffered 110 nets for slew and padded hold, and left two
 shorts on M2 in the pin strip (22.3 to 22.8 um, 1.5 and 6.4 um) that six rounds of rerouting could
-not clear:
-
-.. code-block:: text
-
-   eco: round 3 left 2 violations, rerouting 4 nets
-   eco: round 5 left 3 violations, rerouting 6 nets
-   [WARNING DRT-9910] 2 violations are left after 12 rounds; this call does not close the route.
+not clear. The router's lines are in ``tools/log_excerpts.rst``.
 
 The slice therefore hands off its routed layout, which meets its timing, and the ECO stays a make
 target until it routes clean.
 
 R29 routed the top globally against the taller band. The overflow fell from 37% of the die to 26%,
-and the peak from 587% to 240%, but the route still cannot finish:
-
-.. code-block:: text
-
-   [WARNING GRT-1285] 8791 nets must cross the edge of the area from (119.1, 142.5) to (199.5, 224.6) um,
-     but at these settings the router counts 7628 tracks across it
+and the peak from 587% to 240%, but the route still cannot finish.
+The router's lines are in ``tools/log_excerpts.rst``.
 
 That area is the band under the second slice column, where the slices' pins meet the crossbar's
 east-west wiring. Easing the upper layers' adjustment to 0.1 gave 29% (not kept). The crossbar sends
@@ -173,12 +153,7 @@ top synthesizes to 122,877 cells and 30,523 flops with it (107,041 and 26,773 be
 
 R32 placed and routed the top globally at the old outline. The overflow fell from 26% of the die to
 19%, and the peak from 240% to 163%, but the band under the second column still could not hold its
-wires:
-
-.. code-block:: text
-
-   [WARNING GRT-1285] 7962 nets must cross the edge of the area from (120.8, 142.5) to (201.2, 229.1) um,
-     but at these settings the router counts 7349 tracks across it
+wires. The router's lines are in ``tools/log_excerpts.rst``.
 
 A count of the nets that cross that area's west and east edges gave 4,185 and 3,954. The placement
 also showed the band packed to its target density all along, so that the column stops were pushed
@@ -243,14 +218,7 @@ die over and 5 gcell edges short of tracks.
 
 R38 routed R37 with the global route allowed to end slightly crowded. Detailed routing started from
 383,691 violations and was down to 8,031 after eight iterations and 40 minutes, falling by less than
-10% an iteration, so it was stopped:
-
-.. code-block:: text
-
-   [INFO DRT-0199]   Number of violations = 383691.
-   [INFO DRT-0199]   Number of violations = 116140.
-   [INFO DRT-0199]   Number of violations = 35199.
-   [INFO DRT-9983] At work: pass 561 of this start (iteration 8), 8031 violations before it
+10% an iteration, so it was stopped. The router's lines are in ``tools/log_excerpts.rst``.
 
 Two causes stand out in its log. The slew and wire-length repair on the first global route inserted
 44,963 buffers in 41,164 nets (``RSZ-0038``), about a third more cells in the band, and the overflow
