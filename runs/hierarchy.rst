@@ -221,8 +221,9 @@ R38 routed R37 with the global route allowed to end slightly crowded. Detailed r
 10% an iteration, so it was stopped. The router's lines are in ``tools/log_excerpts.rst``.
 
 Two causes stand out in its log. The slew and wire-length repair on the first global route inserted
-44,963 buffers in 41,164 nets (``RSZ-0038``), about a third more cells in the band, and the overflow
-rose from 8% to 15% of the die through the repairs. The pass-through bus missed setup by 201.8 ps
+44,963 buffers in 41,164 nets, about a third more cells in the band, and the overflow rose from 8% to
+15% of the die through the repairs. The repair counted 3,887 slew misses and 4,691 long wires, but
+38,500 nets into or over the slices, for which it aims at sharper edges than the limits ask. The pass-through bus missed setup by 201.8 ps
 between its two channels, where the 241 um from one channel to the other has room for repeaters only
 in the gap between the two middle columns.
 
