@@ -251,5 +251,23 @@ floorplans.
        heap SRAM and its two 1 um halos.
      - Serious
      - The slices are filled to 68% of their own core, which leaves a band of 79.4 um (65% left 54.5 um, whose global route overflowed in run R27). The block still
-       starts at 62% counted flat over the top's core.
+       starts at 62% counted flat over the top's core (57% since row 31).
      - The top floorplan's band check and the floorplan check. Runs R26 (band 54.54 um) and R30 (band 79.38 um).
+   * - 30
+     - The crossbar sends every source's 112-bit request past every bank's arbiter and every bank's
+       response past every lane, about 3,100 wires along the whole band, which the band and the M6
+       tracks over the slices cannot hold.
+     - Serious
+     - The crossbar is a line of stops along the band, one a column and one for the fill engine, and
+       each request crosses only the columns between its source and its bank on two trunks a
+       direction (plan, section Crossbar).
+     - Global route of the top (runs R29 and R32 before, R33 to R37 after), the testbench and the map
+       unit bench at 8 and 10 lanes, and a bench check that routes one bank to the wrong stop
+   * - 31
+     - At 62% counted flat the top's band is 84.8 um tall, and its global route still overflows on
+       the band's east-west wiring with the crossbar network (19% of the die in run R32).
+     - Serious
+     - The top is drawn at 57% counted flat, which makes the band 100.4 um, with a half-density strip
+       along every slice's pin edge during global placement (plan, section Top).
+     - The floorplan check at 57% and the global route of runs R33 to R37 (4% to 8% of the die over);
+       the top is not yet routed
