@@ -18,7 +18,7 @@ include tools/scan.mk
 
 # Router commands that OpenROAD lacks, sourced by the layout scripts
 ROUTE_HOOKS := tools/hooks/bus_layer.tcl
-LAYOUT_HOOKS := BUS_LAYER_HOOK=tools/hooks/bus_layer.tcl
+LAYOUT_HOOKS := BUS_LAYER_HOOK=tools/hooks/bus_layer.tcl NOISE_CURES_HOOK=tools/hooks/noise_cures.tcl
 
 # Netlist of a layout stage: database, netlist
 WRITE_NETLIST = laypnr -threads $(THREADS) -no_splash -exit tools/hooks/write_netlist.tcl
