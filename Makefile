@@ -17,6 +17,7 @@ PARAMETERS :=
 PARTITIONS :=
 EQUIV_CLOCKS := 'clk'
 EQUIV_HELD :=
+LEVEL_HOOKS :=
 else
 HANDOFF_STAGE := eco
 DESIGN_JSON := design.json
@@ -27,6 +28,7 @@ EQUIV_CLOCKS := 'clk', 'pclk'
 # which the RTL ties to 0, so the equivalence job holds these scan inputs at 0.
 # The slice's own job leaves its scan inputs free, so this hides no function.
 EQUIV_HELD := $(foreach bit,$(shell seq 0 23),scan_in[$(bit)])
+LEVEL_HOOKS := tools/hooks/noise_cures.tcl
 endif
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -34,7 +36,7 @@ PARTITION_VIEWS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(
   $(foreach corner,ss tt ff,build/$(partition)/views/$(partition)_$(corner).lib) build/$(partition)/views/$(partition).gds)
 PARTITION_LIBS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition)_ss.lib)
 FLOW_LIBRARY := flow/common.tcl flow/$(DESIGN)/setup.tcl
-FLOORPLAN_SCRIPTS := $(FLOW_LIBRARY) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/grid.tcl flow/pins.tcl flow/outline.tcl flow/scan.tcl
+FLOORPLAN_SCRIPTS := $(FLOW_LIBRARY) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/grid.tcl flow/pins.tcl flow/outline.tcl flow/scan.tcl $(LEVEL_HOOKS)
 PLACE_SCRIPTS := $(FLOW_LIBRARY) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/ports.tcl
 CTS_SCRIPTS := $(FLOW_LIBRARY) flow/$(DESIGN)/clock.tcl
 ROUTE_SCRIPTS := $(FLOW_LIBRARY) flow/route.tcl flow/bus_nets.tcl $(ROUTE_HOOKS)

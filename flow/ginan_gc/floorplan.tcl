@@ -229,4 +229,10 @@ source [file join [file dirname [info script]] grid.tcl]
 swap_scan_flops
 global_connect
 
+# Leave out the repair's crosstalk cures, which no limit asks for and which
+# filled the band with buffers for the nets into and over the slices
+if {[info exists ::env(NOISE_CURES_HOOK)]} {
+  source $::env(NOISE_CURES_HOOK)
+}
+
 save_design floorplan
