@@ -1,7 +1,7 @@
 # Tool commands for the Makefile
 
 PLATFORM_LIB := /opt/orfs/flow/platforms/asap7/lib/NLDM
-THREADS := 4
+THREADS ?= 4
 PYTHON_EXE ?= python3
 
 # Versions that go into each stage's input hash
