@@ -29,6 +29,8 @@ EQUIV_CLOCKS := 'clk', 'pclk'
 # The slice's own job leaves its scan inputs free, so this hides no function.
 EQUIV_HELD := $(foreach bit,$(shell seq 0 23),scan_in[$(bit)])
 LEVEL_HOOKS := tools/hooks/noise_cures.tcl
+# The top's layout runs on six threads, on which its routed result repeats
+THREADS := 6
 endif
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -152,6 +154,8 @@ route-slack: $(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).odb
 
 # Stage whose layout the routed checks read
 ROUTED_STAGE ?= $(HANDOFF_STAGE)
+# The partitions' stage: the slice hands off its routed layout
+PARTITION_STAGE ?= final
 
 # Clock tree figures of the routed layout at every mode and corner
 clock-report: $(BUILD_DIR)/$(ROUTED_STAGE)/$(DESIGN).odb
@@ -211,11 +215,11 @@ xcheck-netlist: $(XCHECK_NETLIST)
 
 # Routed netlists of the level and of its partitions
 ROUTED_DATABASES := $(BUILD_DIR)/$(ROUTED_STAGE)/$(DESIGN).odb \
-  $(foreach partition,$(PARTITIONS),build/$(partition)/$(ROUTED_STAGE)/$(partition).odb)
+  $(foreach partition,$(PARTITIONS),build/$(partition)/$(PARTITION_STAGE)/$(partition).odb)
 define routed_netlists
 	$(call logged,DATABASE=$(BUILD_DIR)/$(ROUTED_STAGE)/$(DESIGN).odb NETLIST_OUT=$(1)/$(DESIGN).v $(WRITE_NETLIST),$(1)/$(DESIGN)_netlist.log)
 	$(foreach partition,$(PARTITIONS),
-	$(call logged,DATABASE=build/$(partition)/$(ROUTED_STAGE)/$(partition).odb NETLIST_OUT=$(1)/$(partition).v $(WRITE_NETLIST),$(1)/$(partition)_netlist.log))
+	$(call logged,DATABASE=build/$(partition)/$(PARTITION_STAGE)/$(partition).odb NETLIST_OUT=$(1)/$(partition).v $(WRITE_NETLIST),$(1)/$(partition)_netlist.log))
 endef
 
 # Shift through every scan chain of the routed netlist, and through the
@@ -242,7 +246,7 @@ flat-timing: $(ROUTED_DATABASES)
 	@failed=0; \
 	for mode in func shift; do \
 	  echo "flat timing of $(DESIGN) in $$mode mode"; \
-	  DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) MODE=$$mode FLAT_DIR=$(FLAT_DIR) FLAT_STAGE=$(ROUTED_STAGE) \
+	  DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) MODE=$$mode FLAT_DIR=$(FLAT_DIR) FLAT_STAGE=$(ROUTED_STAGE) FLAT_PARTITION_STAGE=$(PARTITION_STAGE) \
 	    $(ROUTER) scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.log 2>&1 || failed=1; \
 	  grep -h '^pass\|^FAIL\|^flat timing: [0-9a-z ]*\(passed\|failed\|stopped\)' $(FLAT_DIR)/$$mode.log; \
 	done; \
@@ -301,13 +305,14 @@ signoff: levels
 # Continuous integration
 # The testbench and the reset check run beside the layout, each level runs
 # its stages in order, the partition first, and a step whose stage failed is
-# counted as failed without a second attempt. The top stops after its clock
-# tree until its global route fits (signoff/pending), so its equivalence
-# check reads the netlist after the clock tree. The top's bad equivalence
-# cases stay out, because its changed netlist runs to the job's budget.
+# counted as failed without a second attempt. The top runs through routing
+# and its timing ECO, its equivalence check reads the ECO's netlist, and flat
+# timing reads both levels' routed layouts. The top's clock report stays out
+# while its clock slew misses (signoff/pending), and its bad equivalence cases
+# stay out, because its changed netlist runs to the job's budget.
 SLICE_CI_STEPS := synth floorplan place cts route route-slack clock-report scan-shift equivalence equivalence-test gds \
   early layout-check check-floorplan
-TOP_CI_STEPS := synth floorplan place cts equivalence early layout-check check-floorplan
+TOP_CI_STEPS := synth floorplan place cts route eco route-slack equivalence flat-timing early layout-check check-floorplan
 CI_LOGS := build/ci
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
@@ -316,7 +321,7 @@ ci:
 	done; \
 	for level in $(LEVELS); do \
 	  broken=""; \
-	  if [ $$level = ginan_slice ]; then steps="$(SLICE_CI_STEPS)"; stage=final; else steps="$(TOP_CI_STEPS)"; stage=cts; fi; \
+	  if [ $$level = ginan_slice ]; then steps="$(SLICE_CI_STEPS)"; stage=final; else steps="$(TOP_CI_STEPS)"; stage=eco; fi; \
 	  for step in $$steps; do \
 	    case "$$step" in \
 	      synth) needs="";; \
@@ -325,7 +330,8 @@ ci:
 	      route) needs="synth floorplan place cts";; \
 	      eco) needs="synth floorplan place cts route";; \
 	      route-slack|clock-report|scan-shift|gds) needs="synth floorplan place cts route";; \
-	      equivalence) needs="synth floorplan place cts $$( [ $$stage = final ] && echo route )";; \
+	      equivalence) needs="synth floorplan place cts $$( [ $$stage = final ] && echo route ) $$( [ $$stage = eco ] && echo route eco )";; \
+	      flat-timing) needs="synth floorplan place cts route eco";; \
 	      equivalence-test) needs="synth floorplan place cts $$( [ $$stage = final ] && echo route ) equivalence";; \
 	      *) needs="synth floorplan place";; \
 	    esac; \
