@@ -432,6 +432,36 @@ this folder explains each run that decided something.
      - 
      - 128,363 cells, 31,974 flops, 57.9% flat placed
      - `hierarchy <hierarchy.rst>`_
+   * - R45
+     - top
+     - detailed route
+     - -12.5
+     - -21.6
+     - -0.8
+     - none
+     - 0
+     - 151,927 um2 with the slices and SRAMs
+     - `hierarchy <hierarchy.rst>`_
+   * - R46
+     - top
+     - timing ECO
+     - +7.4
+     - 0
+     - +6.1
+     - 
+     - 0
+     - 152,120 um2 with the slices and SRAMs
+     - `hierarchy <hierarchy.rst>`_
+   * - R47
+     - top
+     - timing ECO, six threads
+     - +7.4
+     - 0
+     - +6.1
+     - 
+     - 0
+     - 152,120 um2; flat timing passes with the slice of R41
+     - `hierarchy <hierarchy.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

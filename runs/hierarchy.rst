@@ -257,5 +257,79 @@ clock tree it misses setup by 122.9 ps (TNS -718 ps) on the pass-through bus alo
      - top flops behind the slice chains
      - clock tree stage -122.9 ps, TNS -718 ps; floorplan and equivalence checks pass
 
-The next changes are to the band's repair, which buffers every long net of the band, and to the bus
-between its channels. Not run: the detailed route of R44, the top's ECO, views and sign-off.
+The first routed top
+--------------------
+
+Scratch trials of the repair on R44's first global route showed where its buffers came from: it
+found 3,052 slew misses and 4,625 long wires but buffered 37,523 nets into or over the slices for
+crosstalk, and inserted 42,668 buffers. With those cures off it inserted 122. No limit of the
+specification asks for the cures, and sign-off does not analyse crosstalk noise, so the top's flow
+now turns them off (``tools/README.rst``) and the slice keeps them.
+
+R45 is the committed flow with the cures off. Placement inserted 3,327 buffers, the repair on the
+first global route 343, the global route ended with no gcell edge short of tracks, and detailed
+routing fell from 261,255 violations to none in nine iterations and 6 minutes. By the flow's own
+extraction the routed top misses setup by 12.5 ps on three paths from the fill stop's arbiters to
+the skid buffers of the neighbouring stops (TNS -21.6 ps) and hold by 0.8 ps. The router's lines are
+in ``tools/log_excerpts.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup (ps), TNS (ps)
+     - Hold (ps)
+     - Router violations
+   * - R45
+     - clock tree
+     - -156.3, -7,895 (pass-through bus to its output pins)
+     - +2.6
+     -
+   * - R45
+     - detailed route
+     - -12.5, -21.6
+     - -0.8
+     - 0
+
+Without the cures the placement and clock tree stages read worse (the pass-through bus's long nets
+over the slices had taken repeaters from them), and the route stage's repair took that back.
+
+R46 ran the timing ECO on R45's routed layout: it resized 3 cells, added 3 buffers and 515 hold
+buffers, rerouted 3,177 nets, and left no router violation. By the flow's extraction the top then
+meets setup by 7.4 ps and hold by 6.1 ps (TNS 0). R47 is the same ECO on the six threads that the
+top's layout is pinned to, with the same figures. Its netlist is proved equal to the RTL, and flat
+timing across both levels (the top of R47 with the slice of R41, each netlist with its own
+parasitics) passes in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Setup at FF (ps)
+     - Hold at FF (ps)
+   * - func
+     - +16.1
+     - +12.4
+     - +155.5
+     - +5.9
+   * - shift
+     - +375.9
+     - +12.4
+     - +613.4
+     - +5.9
+
+Flat timing on R45 before the ECO had missed setup by 12.5 ps and hold by 2.5 ps at FF, 1.4 ps more
+on hold than the top alone.
+
+The top's clock report fails on clock slew: 117 of 39,345 clock pins are over 60 ps at SS, the worst
+138.7 ps at the pass-through stages in the bus channels, whose fences leave the tree's buffers
+outside. The tree's latency at the top's flops is 447 to 503 ps at SS with 56.4 ps of skew, and
+the slices' clock pins are reached 278.8 to 291.1 ps after the root, ahead by the slice's own
+insertion delay.
+
+Not run on the routed top: the whole sign-off (a run of the top's 155,000 cells may not fit in
+memory with one job), its hand-off views and GDS merge, and the scan shift simulation, which was
+still running at this record.
