@@ -330,6 +330,9 @@ outside. The tree's latency at the top's flops is 447 to 503 ps at SS with 56.4 
 the slices' clock pins are reached 278.8 to 291.1 ps after the root, ahead by the slice's own
 insertion delay.
 
+The scan shift simulation (``make DESIGN=ginan_gc scan-shift``) shifted patterns through all 32
+chains of R46's netlist, with each slice's routed netlist of R41 inside, without error in 1,423 s,
+which is too long for CI.
+
 Not run on the routed top: the whole sign-off (a run of the top's 155,000 cells may not fit in
-memory with one job), its hand-off views and GDS merge, and the scan shift simulation, which was
-still running at this record.
+memory with one job), and its hand-off views and GDS merge.
