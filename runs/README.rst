@@ -329,3 +329,6 @@ paths through an SRAM are estimates.
 
 The equivalence checks of the slice's routed netlist (R31) and the top's netlist after its clock
 tree (R30) are recorded in `equivalence <equivalence.rst>`_.
+
+The slice's surviving mutants and the testbench checks that answer them are recorded in
+`mutants <mutants.rst>`_.

@@ -1180,6 +1180,85 @@ module ginan_gc_tb;
              cycle, corrected);
   endtask
 
+  // Send host updates to entries of the single-bit sweep in one bank, back to back, and let them drain
+  task automatic burst_updates(int bank, int positions[$], ref int serial);
+    foreach (positions[i]) begin
+      u_host.push(sweep_entry_lpa(bank, positions[i]), {HOST_SALT, 26'(16 * serial + i)});
+    end
+    serial++;
+    while (u_host.waiting.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_cycles(30);
+  endtask
+
+  // Bursts of host updates through each bank's write buffer, with an injection armed on entry 0 of the
+  // single-bit sweep. A burst of ten from its first write is the longest that reaches a bank with no gap.
+  task automatic sweep_buffer_bursts();
+    int positions[$];
+    int serial;
+    bit [31:0] entry_lpa;
+    serial = 0;
+    for (int bank = 0; bank < 2 * lane_count; bank++) begin
+      entry_lpa = sweep_entry_lpa(bank, 0);
+      u_apb.write_ok(ADDR_INJECT_ADDR, {19'b0, 5'(bank), entry_lpa[7:0]});
+
+      // Write the same index in every other bank first, which must leave the injection armed
+      u_apb.write_ok(ADDR_INJECT_CTRL, {18'b0, 1'b0, 6'b0, 6'(bank), 1'b1});
+      for (int other = 0; other < 2 * lane_count; other++) begin
+        if (other != bank) begin
+          u_host.push(sweep_entry_lpa(other, 0), {HOST_SALT, 26'(16 * serial + other)});
+        end
+      end
+      burst_updates(bank, '{}, serial);
+      u_apb.expect_read(ADDR_INJECT_CTRL, 32'h1, 32'h1,
+                        $sformatf("INJECT_CTRL.arm after writes of entry 0 in the banks other than %0d", bank));
+
+      // Update entry 0 twice with 0 to 8 other entries between. A trailing update keeps the bank busy, so
+      // that the second update finds the first in W or in buffer slots 0 to 5, and without it (8 between)
+      // the first is being drained. The first stores the injected bit, and the second must overwrite it.
+      for (int between = 0; between <= 8; between++) begin
+        positions = '{0};
+        for (int i = 1; i <= between; i++) begin
+          positions.push_back(i);
+        end
+        positions.push_back(0);
+        if (between < 8) begin
+          positions.push_back(9);
+        end
+        u_apb.write_ok(ADDR_INJECT_CTRL, {18'b0, 1'b0, 6'b0, 6'(7 * between + bank), 1'b1});
+        burst_updates(bank, positions, serial);
+        u_apb.expect_read(ADDR_INJECT_CTRL, 32'h0, 32'h1,
+                          $sformatf("INJECT_CTRL.arm after a burst in bank %0d", bank));
+        burst_updates(bank, '{0}, serial);
+        u_apb.expect_read(ADDR_CORRECTED, expected_corrected, '1,
+                          $sformatf("CORRECTED after entry 0 of bank %0d was updated twice with %0d writes between",
+                                    bank, between));
+      end
+
+      // Put entry 0 at each place of a burst of ten, so that the buffer drains it from each depth. Only
+      // entry 0 may take the injected bit, and the next update of it corrects the bit.
+      for (int place = 0; place < 10; place++) begin
+        positions = '{};
+        for (int i = 1; i < 10; i++) begin
+          positions.push_back(i);
+        end
+        positions.insert(place, 0);
+        u_apb.write_ok(ADDR_INJECT_CTRL, {18'b0, 1'b0, 6'b0, 6'(5 * place + bank), 1'b1});
+        burst_updates(bank, positions, serial);
+        u_apb.expect_read(ADDR_INJECT_CTRL, 32'h0, 32'h1,
+                          $sformatf("INJECT_CTRL.arm after a burst in bank %0d with entry 0 at place %0d", bank,
+                                    place));
+        burst_updates(bank, '{0}, serial);
+        expected_corrected++;
+        u_apb.expect_read(ADDR_CORRECTED, expected_corrected, '1,
+                          $sformatf("CORRECTED after entry 0 of bank %0d was drained from place %0d of ten",
+                                    bank, place));
+      end
+      $display("ecc: write-buffer bursts in bank %0d done at cycle %0d", bank, cycle);
+    end
+  endtask
+
   // Error injection in every field, on the lookup and on the commit
   task automatic test_ecc();
     int bit_a[10] = '{5, 40, 56, 60, 3, 33, 56, 57, 9, 9};
@@ -1201,6 +1280,7 @@ module ginan_gc_tb;
     bring_up();
     u_apb.write_ok(ADDR_CTRL, 32'h1);
     sweep_single_errors();
+    sweep_buffer_bursts();
     for (int c = 0; c < 10; c++) begin
       is_double = bit_b[c] != 0;
       on_commit = c >= 8;

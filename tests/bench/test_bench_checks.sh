@@ -145,6 +145,32 @@ else
   failed=1
 fi
 
+# Bit 41 of the word forwarded from buffer slot 5 inverted: an update of an entry with seven writes
+# since its last update is dropped, and the injected earlier word stays in the bank
+echo "test: bank that corrupts a word forwarded from buffer slot 5"
+if broken_copy forward_slot5 ginan_map_bank.v "        slot_entry = slot_entry | slot_word[forward_slot][56:0]; =>         slot_entry = slot_entry | (slot_word[forward_slot][56:0] ^ ((forward_slot == 5) ? (57'd1 << 41) : 57'd0));"; then
+  top_case forward_slot5 ecc "CORRECTED after entry 0 of bank [0-9]* was updated twice with 7 writes between"
+else
+  failed=1
+fi
+
+# Injection compare of the tail read from buffer slot 3 where slot 1 drains: the injected bit misses the
+# first write of the armed entry
+echo "test: injection compare that reads the wrong buffer slot"
+if broken_copy inject_slot1 ginan_map_bank.v "        tail_target <= (slot_index[tail_slot] == inject_index); =>         tail_target <= (slot_index[(tail_slot == 1) ? 3 : tail_slot] == inject_index);"; then
+  top_case inject_slot1 ecc "CORRECTED after entry 0 of bank [0-9]* was updated twice with 4 writes between"
+else
+  failed=1
+fi
+
+# Bank 14 that ignores the bank of an armed injection: it takes the bit when the same index is written there
+echo "test: injection taken by another bank"
+if broken_copy inject_other_bank ginan_map_bank.v "inject_arm && !inject_used && (inject_bank == bank_number) && => inject_arm && !inject_used && ((inject_bank == bank_number) || (bank_number == 5'd14)) &&"; then
+  top_case inject_other_bank ecc "INJECT_CTRL.arm after writes of entry 0 in the banks other than 0"
+else
+  failed=1
+fi
+
 # Heap that always takes an even child: the heaps of 21 put the best child at each place
 echo "test: heap that never takes an odd child"
 if broken_copy heap_even_child ginan_victim_selector.v "best <= scan[1:0]; => best <= {scan[1], 1'b0};"; then

@@ -1,0 +1,166 @@
+Surviving mutants of the lane slice
+===================================
+
+The slice is tested where it stands, by the top's testbench, so sign-off's mutants check draws its
+mutants in ``dut.g_slice[0].u_slice`` and judges them at the top's ports. After the map-line change
+(``runs/throughput.rst``) the check caught 25 of the 30 mutants drawn over all modules, one short of
+the bar of 26, and 20 of 20 in control logic. Each survivor was traced through the RTL to what it
+changes at the ports and registers, and compared with the interface document.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 32 30
+
+   * - Survivor
+     - Mutant
+     - What it changes
+     - Seen at the ports
+   * - 1
+     - Bit 41 of the word that bank 0 forwards from write-buffer slot 6 inverted
+       (``ginan_map_bank.v:266``)
+     - Tag bit 9 of the entry that an operation in D takes from slot 6, so that a host update
+       forwarded from there is dropped
+     - Never, because no operation in D finds a seventh kept slot (below)
+   * - 16
+     - Bank 0's ``init_done`` port register stuck at 1 (``ginan_port_register.v:14``,
+       ``g_bank[0].u_init_port``)
+     - ``bank_init_done[0]`` of the slice is 1 at all times
+     - Never. The top takes the AND of all 16 banks' flags, and every bank clears its 256 entries in
+       the same cycles after the same reset, with no operation admitted before its flag rises.
+   * - 19
+     - Bit 15 of the tracker's round-robin mask inverted (``ginan_lane_tracker.v:187``)
+     - Tracker entry 15 is passed over unless it alone wants the bank, and is taken twice in a row
+       when it wants two pages
+     - Only as another order of a lane's commits and deferred-queue pushes, which the interface
+       document leaves free. No fairness bound is specified that a test could hold it to.
+   * - 22
+     - Reset value of bank 1's write-shift flag set to 1 (``ginan_map_bank.v:350``)
+     - The buffer shifts during reset and in the first cycle after it
+     - Never. ``buffer_count`` is 0 in those cycles, and no slot beyond the count is matched or
+       drained, so only slots that no read uses are moved.
+   * - 28
+     - The injection compare of bank 1 reads slot 3 where slot 1 is the tail
+       (``ginan_map_bank.v:416``)
+     - An armed entry that drains while two entries are kept is missed, and another entry can take
+       the injected bit instead
+     - Yes. The injected bit goes into a later write of the armed entry or of another entry, or the
+       arm stays set, which ``CORRECTED`` and ``INJECT_CTRL.arm`` show
+
+Survivor 1 needs an operation in D while the buffer keeps seven entries. The bank's ``pending`` count
+holds every operation from R to the buffer. A host update reaches stage A five cycles after the bank's
+``host_slot_ok`` allowed it (``hup_ready`` and the four registers to A), which needs a count of at most
+4, and a lane request is taken only with a count of at most 3. Over the six cycles that bring an
+operation into D with another in R, the count can therefore rise to at most 10, and the operations in
+R, D, C and W take 4 of that, so at most 6 entries are kept. With R empty the cycle drains an entry
+and the bound is again 6. Slots 6 to 9 are never matched from the top's ports. The proof that sign-off
+tries works on the slice alone, where the host port is free, and so cannot use this bound. A scratch
+copy of the bank that reports the most entries kept with an operation in D saw 6 in ``test=ecc`` with
+the sweeps below, at most 2 in every other run, and never 7.
+
+Tests added
+-----------
+
+Both sweeps run in ``test=ecc`` after the single-bit sweep, in every bank, on the 64 entries that the
+sweep leaves valid. Each burst is a run of host updates to one bank that arrive on consecutive cycles.
+From its first write, a burst of ten is the longest that reaches a bank with no gap and therefore no
+drain. Before each burst an injection is armed on entry 0.
+
+* Other banks. With the injection armed on entry 0 of one bank, entry 0 of each other bank (the same
+  index) is updated once. ``INJECT_CTRL.arm`` must still be set afterwards.
+
+* Forwarding sweep. Entry 0 is updated, then 0 to 8 other entries, then entry 0 again, followed by
+  one more update that keeps the bank busy. The second update of entry 0 finds the first in W, in
+  buffer slots 0 to 5, or, with 8 between and no trailing update, in the word being drained. The first
+  write takes the injected bit and the second must overwrite it. The testbench checks that
+  ``INJECT_CTRL.arm`` has cleared after the burst, and that ``CORRECTED`` does not move when entry 0
+  is updated once more.
+* Drain sweep. Entry 0 is placed at each of the ten places of a burst of ten, so that the buffer
+  drains it at each depth. After the burst ``INJECT_CTRL.arm`` must have cleared, and the next update of
+  entry 0 must add exactly one to ``CORRECTED``, which it can only do if entry 0 took the bit.
+
+The interface document supports both: every operation on a bank sees all those accepted before it, a
+host update of a valid entry with the same tag writes it, and an armed injection goes into the next
+write of its entry, in its own bank, and then clears. The sweeps add 304 armed bursts, each followed
+by a single update of entry 0, and ``test=ecc`` grows from 252,741 to about 330,000 cycles (8 to 9 s).
+The check on the other banks was added last, for survivor 5 of the top's draw (below).
+
+Three cases in ``tests/bench/test_bench_checks.sh`` break a copy of the RTL. Each was built and run
+from a scratch copy outside the repository with the same change, the first two before the check on
+the other banks was added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Broken copy
+     - First message of ``test=ecc``
+   * - Bit 41 inverted in the word forwarded from slot 5
+     - ``CORRECTED after entry 0 of bank 0 was updated twice with 7 writes between reads 00000401,
+       expected 00000400``
+   * - Injection compare of the tail read from slot 3 where slot 1 drains (survivor 28 in every bank)
+     - ``CORRECTED after entry 0 of bank 0 was updated twice with 4 writes between reads 00000401,
+       expected 00000400``
+   * - Bank 14 takes an armed injection whatever its bank (survivor 5 of the top)
+     - ``INJECT_CTRL.arm after writes of entry 0 in the banks other than 0 reads 00000000, expected
+       00000001``
+
+A first version of the forwarding sweep had no trailing update. Its second update of entry 0 was
+always the last of the burst and met the drain of the first, so it never reached a buffer slot, and a
+copy with slot 6 broken passed it. That led to the bound above. On that version the second broken copy
+failed first in the drain sweep, with ``INJECT_CTRL.arm after a burst in bank 0 with entry 0 at place 8
+reads 00000051, expected 00000000``. Once one count is wrong, every later ``CORRECTED`` check of the
+run fails too, until the run stops at 20 errors.
+
+Results
+-------
+
+Sign-off's checks were run at both levels with ``--only lock,design,bench,coverage,mutants``, two jobs
+and an ``--out`` folder under ``build/signoff``, after the forwarding and drain sweeps were in place
+and before the check on the other banks. The slice's check then passed at 26 of 30. Its run reported ``FAIL`` only because nothing failed any
+longer under the pending row ``ginan_slice:mutants``, which is now removed. ``lock`` had nothing to
+compare (no locked copy in this checkout), and ``design``, ``bench`` and ``coverage`` passed at both
+levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Level
+     - Before
+     - After the two sweeps
+     - Survivors after
+   * - ``ginan_slice``
+     - 25 of 30 (83.3%), fails; 20 of 20 in control logic
+     - 26 of 30 (86.7%), passes; 20 of 20 in control logic, 1 more proved equivalent
+     - 1, 16, 19 and 22 above; 28 is caught by ``test=ecc``
+   * - ``ginan_gc``
+     - 25 of 30 (83.3%), fails; 19 of 20 in control logic
+     - 25 of 30 (83.3%), fails; 19 of 20 in control logic
+     - 4, 5, 9, 15, 19 and 94 (control)
+   * - ``ginan_gc``, with the check on the other banks
+     - 
+     - 26 of 30 (86.7%), passes; 19 of 20 in control logic
+     - 4, 9, 15, 19 and 94 (control)
+
+The top's "before" is a ``--only mutants`` run on an unchanged export of the repository's head, because
+the earlier top result (26 of 30, ``runs/throughput.rst``) was drawn over the all-to-all crossbar,
+which the line of stops has since replaced. The sweeps changed no outcome at the top, where the draw
+holds none of the write-buffer mutants. Its survivor 5 lets bank 14 take an injection armed for any
+bank, which the check on the other banks now catches. That last run was ``--only mutants`` with three
+jobs, and the slice's check was not run again after it. The top's remaining survivors are a bit of a
+crossbar response's lane number that ``target >= LANES`` does not read at eight lanes (4), the full
+flag of lane 2's lookup queue (9), the completion router's empty flag on its PPA path (15), and two
+stop arbiters' round-robin state (19 and 94), none examined further.
+
+Open items
+----------
+
+Survivors 1, 16 and 22 cannot be seen at the top's ports and survivor 19 changes only an order that
+the interface document leaves free. They stay listed in ``signoff/pending``. The sweeps hold entry 0 of
+each bank and one seed, and do not mix lane requests into the bursts. The slice's ``bench``,
+``coverage`` and ``mutants`` checks were not run again after the check on the other banks was added,
+and neither were the top's ``bench`` and ``coverage``. The whole of ``tests/bench/test_bench_checks.sh``
+was not run, only its three new cases from scratch copies.
