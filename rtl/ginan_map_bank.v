@@ -518,18 +518,31 @@ module ginan_map_bank #(
     end
   end
 
+  // The checks below wait for a reset held over two clock edges, as the link
+  // checks do, because a netlist or RTL that powers up at random breaks them
+  // before its first reset. Both flags start clear in simulation and nothing
+  // reads them, so synthesis drops them.
+  reg reset_before = 1'b0;
+  reg reset_seen   = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= rst;
+    if (rst && reset_before)
+      reset_seen <= 1'b1;
+  end
+
   // A host update must enter R straight from A with a slot free. The ingress
   // path is four registers up to A, so this holds its latency to five cycles.
   always @(posedge clk)
-    if (!rst)
+    if (!rst && reset_seen)
       assert (!host_valid || (init_done && pending < BUFFER_DEPTH));
 
   always @(posedge clk)
-    if (!rst)
+    if (!rst && reset_seen)
       assert (!push || drain || buffer_count < BUFFER_DEPTH);
 
   always @(posedge clk)
-    if (!rst)
+    if (!rst && reset_seen)
       assert (!response_push || !response_full);
 
 endmodule

@@ -457,8 +457,19 @@ module ginan_slice (
   endgenerate
 
   // Check that a reverse-map beat always finds room, because it has no ready
-  always @(posedge clk)
-    if (!slice_reset)
+  // The check waits for a reset held over two clock edges, as the link checks
+  // do, because the slice powers up at random before its first reset. Both
+  // flags start clear in simulation and nothing reads them, so synthesis
+  // drops them.
+  reg reset_before = 1'b0;
+  reg reset_seen   = 1'b0;
+
+  always @(posedge clk) begin
+    reset_before <= slice_reset;
+    if (slice_reset && reset_before)
+      reset_seen <= 1'b1;
+    if (!slice_reset && reset_seen)
       assert (!revmap_valid_q || rm_ready);
+  end
 
 endmodule
