@@ -14,7 +14,8 @@ ginan_gc,setup_slack_ns,-0.000193
 ginan_gc,synth_cells,97119
 ginan_gc,timed_endpoints,107626
 ginan_gc,wire_length_um,1.08413e+06
-ginan_slice,bench_retired_pages_per_cycle,2.136
+ginan_slice,bench_retired_pages_per_cycle,2.064
+ginan_slice,bench_retired_pages_per_cycle_scattered,1.311
 ginan_slice,cell_area_um2,7624.52
 ginan_slice,core_area_um2,15011.6
 ginan_slice,die_area_um2,15279.8
@@ -22,7 +23,7 @@ ginan_slice,excepted_endpoints,3
 ginan_slice,exceptions,4
 ginan_slice,hold_slack_ns,0.013103
 ginan_slice,period_ns,0.833
-ginan_slice,power_mw,42.5492
+ginan_slice,power_mw,42.3309
 ginan_slice,setup_slack_ns,0.022463
 ginan_slice,synth_cells,37604
 ginan_slice,timed_endpoints,44610
