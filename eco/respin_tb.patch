@@ -1,6 +1,6 @@
 --- a/tb/ginan_gc_tb.sv
 +++ b/tb/ginan_gc_tb.sv
-@@ -579,7 +579,7 @@
+@@ -593,7 +593,7 @@
      u_apb.expect_read(ADDR_VICTIMS_DONE, finished.size(), '1, "VICTIMS_DONE");
      u_apb.expect_read(ADDR_CREDITS, u_backend.credits_held, '1, "CREDITS");
      u_apb.expect_read(ADDR_DEFQ_STATUS, 0, 32'h1F, "DEFQ_STATUS");
@@ -9,7 +9,7 @@
    endtask
  
    task automatic check_epoch();
-@@ -1048,6 +1048,7 @@
+@@ -1076,6 +1076,7 @@
      u_apb.write_ok(ADDR_INJECT_CTRL, {18'b0, 1'b0, 6'b0, 6'(position), 1'b1});
      u_host.push(lpa, page);
      expected_corrected++;
@@ -17,7 +17,7 @@
    endtask
  
    // Release a held command once its host updates have been taken and stored
-@@ -1142,7 +1143,7 @@
+@@ -1170,7 +1171,7 @@
      u_apb.expect_read(ADDR_INJECT_CTRL, 32'h0, 32'h1, "INJECT_CTRL.arm after the sweep");
      u_apb.expect_read(ADDR_CORRECTED, expected_corrected, '1, "CORRECTED after the single-bit sweep");
      u_apb.expect_read(ADDR_UNCORRECTABLE, expected_uncorrectable, '1, "UNCORRECTABLE after the single-bit sweep");
@@ -26,7 +26,7 @@
  
      // Update every swept entry twice in a row, so that the second update takes the first from the
      // bank pipeline. The corrected entries were written back clean, and nothing was injected, so the
-@@ -1245,15 +1246,16 @@
+@@ -1353,15 +1354,16 @@
          expected_sticky[6] = 1;
        end else begin
          expected_corrected++;
@@ -45,7 +45,7 @@
      expected_sticky = '0;
      u_apb.expect_read(ADDR_STATUS, 32'h5, 32'h1FF, "STATUS after write-one-to-clear");
    endtask
-@@ -1284,7 +1286,7 @@
+@@ -1392,7 +1394,7 @@
      end
      u_apb.expect_read(ADDR_CREDITS, 0, '1, "CREDITS after pulses before link-up");
  
@@ -54,7 +54,7 @@
      first_victim = fresh_superblock();
      for (int i = 0; i < 40; i++) begin
        void'(plain_page(first_victim, i % 8, 3 + 50 * (i / 8)));
-@@ -1295,19 +1297,29 @@
+@@ -1403,19 +1405,29 @@
      if (u_backend.commands != 0) begin
        bench_error($sformatf("%0d copy commands with no credit", u_backend.commands));
      end
@@ -97,7 +97,7 @@
      u_backend.grant_enable = 1;
      serve_until_done(1, 60000, done_cycle);
  
-@@ -1631,7 +1643,7 @@
+@@ -1739,7 +1751,7 @@
      // Write-one-to-clear touches only its own bit
      u_apb.write_ok(ADDR_STATUS, 32'h0);
      u_apb.expect_read(ADDR_STATUS, 32'h89, 32'h1FF, "STATUS after writing zero");
@@ -106,25 +106,28 @@
      u_apb.expect_read(ADDR_STATUS, 32'h89, 32'h1FF, "STATUS after writing read-only bits");
      u_apb.write_ok(ADDR_STATUS, 32'h80);
      u_apb.expect_read(ADDR_STATUS, 32'h09, 32'h1FF, "STATUS after clearing bit 7");
-@@ -1728,6 +1740,198 @@
+@@ -1836,6 +1848,275 @@
                       500 + 13 * place);
    endfunction
  
-+  // Cycles at which the register file took a correction and a clearing write of STATUS bit 5.
-+  // They only sort the collision sweep's points, and the verdict is read through APB.
++  // Cycles at which hup took the reads of the clear sweep
++  bit [31:0] sweep_corrected_lpa;
++  bit [31:0] sweep_uncorrectable_lpa;
 +  longint unsigned corrected_taken_cycle;
-+  longint unsigned clear_taken_cycle;
++  longint unsigned uncorrectable_taken_cycle;
 +  initial begin
++    sweep_corrected_lpa = '1;
++    sweep_uncorrectable_lpa = '1;
 +    corrected_taken_cycle = 0;
-+    clear_taken_cycle = 0;
++    uncorrectable_taken_cycle = 0;
 +  end
 +
 +  always @(posedge clk) begin
-+    if (dut.u_register_file.event_any[4]) begin
++    if (hup_valid && hup_ready && hup_data[63:32] == sweep_corrected_lpa) begin
 +      corrected_taken_cycle = cycle;
 +    end
-+    if (dut.u_register_file.status_write && dut.u_register_file.access_data[5]) begin
-+      clear_taken_cycle = cycle;
++    if (hup_valid && hup_ready && hup_data[63:32] == sweep_uncorrectable_lpa) begin
++      uncorrectable_taken_cycle = cycle;
 +    end
 +  end
 +
@@ -154,61 +157,121 @@
 +    wait_cycles(30);
 +  endtask
 +
-+  // STATUS bit 5 against a clearing write swept across the correction. Each point corrupts the
-+  // entry, then from one pclk edge starts the write of one and sends the update that reads the entry
-+  // a varying number of cycles later. The write starts on the next pclk edge, so the sweep reaches
-+  // both sides of the clear. A correction taken in the same cycle as the clear, or later, must leave
-+  // the bit set.
-+  task automatic sweep_corrected_clear(bit [31:0] page, bit [31:0] lpa);
++  // STATUS bits 5 and 6 against one write that clears both, swept across their reads. Each paired
++  // point puts one bit in error into the bank 0 entry and two into a fresh bank 1 entry, starts the
++  // write on a pclk edge and, a varying number of cycles after the edge before it, sends both reads,
++  // which hup takes on consecutive cycles, the uncorrectable one first. Both banks sit in slice 0, so the two events
++  // reach the status bits one cycle apart, and a point that clears bit 6 and keeps bit 5 is one where
++  // the correction met the clear in its own cycle and won. Single corrections then reach past the
++  // end of the write.
++  localparam int PAIRED_DELAYS = 24;
++
++  task automatic sweep_corrected_clear(bit [31:0] page, bit [31:0] lpa, bit [31:0] double_pages[$],
++                                       bit [31:0] double_lpas[$]);
 +    bit [31:0] status;
-+    bit expected;
-+    int same;
-+    int earlier;
-+    int later;
-+    same = 0;
-+    earlier = 0;
-+    later = 0;
-+    for (int delay = 0; delay < 48; delay++) begin
-+      u_apb.write_ok(ADDR_STATUS, 32'h20);
-+      corrupt_entry(page, lpa, (5 * delay + 1) % 64, -1);
++    bit paired;
++    int delays[$];
++    int pairs;
++    int outcomes[4];
++    int after_write;
++    longint unsigned write_start;
++    longint unsigned write_done;
++
++    // Two passes over the paired delays, then single corrections every fourth cycle
++    for (int pass = 0; pass < 2; pass++) begin
++      for (int delay = 0; delay < PAIRED_DELAYS; delay++) begin
++        delays.push_back(delay);
++      end
++    end
++    for (int delay = PAIRED_DELAYS; delay <= 96; delay += 4) begin
++      delays.push_back(delay);
++    end
++    pairs = 0;
++    after_write = 0;
++    foreach (outcomes[i]) begin
++      outcomes[i] = 0;
++    end
++
++    foreach (delays[point]) begin
++      paired = delays[point] < PAIRED_DELAYS && pairs < double_pages.size();
++      u_apb.write_ok(ADDR_STATUS, 32'h60);
++      corrupt_entry(page, lpa, (5 * point + 1) % 64, -1);
++      if (paired) begin
++        corrupt_entry(double_pages[pairs], double_lpas[pairs], (3 * point) % 56, (3 * point) % 56 + 7);
++      end
++      u_apb.expect_read(ADDR_STATUS, 32'h0, 32'h60, "STATUS bits 5 and 6 before a sweep point");
++      sweep_corrected_lpa = lpa;
++      sweep_uncorrectable_lpa = paired ? double_lpas[pairs] : '1;
 +      corrected_taken_cycle = 0;
-+      clear_taken_cycle = 0;
++      uncorrectable_taken_cycle = 0;
++
++      // Step off the pclk edge, so that the write starts on the next one and the reads count from this one
 +      @(posedge pclk);
++      #1;
 +      fork
-+        u_apb.write_ok(ADDR_STATUS, 32'h20);
 +        begin
-+          wait_cycles(delay);
-+          read_entry(page, lpa);
++          write_start = cycle;
++          u_apb.write_ok(ADDR_STATUS, 32'h60);
++          write_done = cycle;
++        end
++        begin
++          wait_cycles(delays[point]);
++          if (paired) begin
++            u_host.push(double_lpas[pairs], double_pages[pairs]);
++          end
++          u_host.push(lpa, page);
++          wait_host_updates();
 +        end
 +      join
 +      wait_cycles(10);
 +      expected_corrected++;
-+      if (corrected_taken_cycle == 0 || clear_taken_cycle == 0) begin
-+        bench_error($sformatf("sweep point %0d: correction at cycle %0d, clear at cycle %0d", delay,
-+                              corrected_taken_cycle, clear_taken_cycle));
-+        continue;
-+      end
-+      expected = corrected_taken_cycle >= clear_taken_cycle;
-+      if (corrected_taken_cycle == clear_taken_cycle) begin
-+        same++;
-+      end else if (corrected_taken_cycle < clear_taken_cycle) begin
-+        earlier++;
-+      end else begin
-+        later++;
-+      end
 +      u_apb.read_ok(ADDR_STATUS, status);
-+      if (status[5] != expected) begin
-+        bench_error($sformatf("STATUS bit 5 reads %0d with the correction %0d cycles after the clear", status[5],
-+                              int'(corrected_taken_cycle) - int'(clear_taken_cycle)));
++
++      // A read taken after the write has ended must leave its bit set
++      if (corrected_taken_cycle > write_done) begin
++        after_write++;
++        if (!status[5]) begin
++          bench_error($sformatf("STATUS bit 5 reads 0 with the correction taken %0d cycles after %s",
++                                corrected_taken_cycle - write_done, "the clearing write ended"));
++        end
 +      end
++      if (paired) begin
++        expected_uncorrectable++;
++        if (uncorrectable_taken_cycle + 1 != corrected_taken_cycle) begin
++          bench_error($sformatf("sweep point %0d: hup took the two reads at cycles %0d and %0d", point,
++                                uncorrectable_taken_cycle, corrected_taken_cycle));
++        end
++        if (uncorrectable_taken_cycle > write_done && !status[6]) begin
++          bench_error("STATUS bit 6 reads 0 with the uncorrectable read taken after the clearing write ended");
++        end
++        if (status[6] && !status[5]) begin
++          bench_error($sformatf("STATUS bit 5 lost the correction taken a cycle after %s (delay %0d)",
++                                "an uncorrectable read that bit 6 kept", delays[point]));
++        end
++        outcomes[{status[5], status[6]}]++;
++        pairs++;
++      end
++      $display("corrected: point %0d, reads %0d cycles after a pclk edge, write at cycles %0d to %0d, %s %0d%0d",
++               point, delays[point], write_start, write_done, "bits 5 and 6 read", status[5], status[6]);
 +    end
-+    $display("corrected: clear swept across the correction, taken %0d times earlier, %0d in the same cycle, %0d later",
-+             earlier, same, later);
-+    if (same == 0 || earlier == 0 || later == 0) begin
-+      bench_error("the clear sweep does not cover the correction's cycle; move its delays");
++    sweep_corrected_lpa = '1;
++    sweep_uncorrectable_lpa = '1;
++
++    $display("corrected: %0d pairs, both bits cleared %0d times, bit 5 alone kept %0d, both kept %0d",
++             pairs, outcomes[0], outcomes[2], outcomes[3]);
++    $display("corrected: %0d corrections taken after the clearing write ended", after_write);
++    if (outcomes[0] == 0 || outcomes[3] == 0) begin
++      bench_error("the paired sweep does not reach both sides of the clear; move its delays");
 +    end
-+    u_apb.write_ok(ADDR_STATUS, 32'h20);
-+    expected_sticky[5] = 0;
++    if (outcomes[2] == 0) begin
++      bench_error({"no pair cleared bit 6 and kept bit 5, so a correction in the cycle of its clear was lost ",
++                   "or never met"});
++    end
++    if (after_write == 0) begin
++      bench_error("no correction was taken after the clearing write ended; move the sweep's delays");
++    end
++    u_apb.write_ok(ADDR_STATUS, 32'h60);
++    expected_sticky[6:5] = '0;
 +  endtask
 +
 +  // STATUS bit 5: set by a single-bit correction in every bank, held, cleared only by a write of
@@ -219,6 +282,8 @@
 +    bit [31:0] pages[$];
 +    bit [31:0] double_lpa;
 +    bit [31:0] double_page;
++    bit [31:0] paired_lpas[$];
++    bit [31:0] paired_pages[$];
 +    int banks;
 +    longint unsigned deadline;
 +    bit all_held;
@@ -238,6 +303,14 @@
 +    double_lpa = sweep_entry_lpa(0, 9);
 +    double_page = add_page(superblock, banks, 300, double_lpa, 1 << OUT_COMMIT_DEFER, 1);
 +    u_backend.hold_page.push_back(double_page);
++
++    // Bank 1 entries for the uncorrectable reads of the clear sweep, one for each paired point
++    for (int point = 0; point < 2 * PAIRED_DELAYS; point++) begin
++      paired_lpas.push_back(sweep_entry_lpa(1, 16 + point));
++      paired_pages.push_back(add_page(superblock, 20 + point % 24, 400 + point, paired_lpas[point],
++                                      (1 << OUT_SWAP) | (1 << OUT_COMMIT_DEFER), 1));
++      u_backend.hold_page.push_back(paired_pages[point]);
++    end
 +    insert_victims('{candidate(superblock, 100, 100, 100)});
 +    u_apb.write_ok(ADDR_CTRL, 32'h1);
 +
@@ -248,6 +321,9 @@
 +      all_held = u_backend.is_held(double_page);
 +      foreach (pages[i]) begin
 +        all_held &= u_backend.is_held(pages[i]);
++      end
++      foreach (paired_pages[i]) begin
++        all_held &= u_backend.is_held(paired_pages[i]);
 +      end
 +    end while (!all_held && cycle < deadline);
 +    if (!all_held) begin
@@ -290,8 +366,9 @@
 +    expected_sticky[6] = 0;
 +    u_apb.expect_read(ADDR_STATUS, 32'h0, 32'h1E0, "STATUS after clearing bit 6");
 +
-+    sweep_corrected_clear(pages[0], lpas[0]);
++    sweep_corrected_clear(pages[0], lpas[0], paired_pages, paired_lpas);
 +    u_apb.expect_read(ADDR_CORRECTED, expected_corrected, '1, "CORRECTED after the clear sweep");
++    u_apb.expect_read(ADDR_UNCORRECTABLE, expected_uncorrectable, '1, "UNCORRECTABLE after the clear sweep");
 +
 +    // Let the victim finish and check every page
 +    u_backend.hold_page.delete();
@@ -305,7 +382,7 @@
    initial begin
      #0.5;
      if (test_name != "workload" && test_name != "scattered") begin
-@@ -1749,6 +1953,7 @@
+@@ -1857,6 +2138,7 @@
        "reset_sweep": test_reset_sweep();
        "reset_traffic": test_reset_traffic();
        "apb": test_apb();

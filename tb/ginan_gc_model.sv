@@ -17,6 +17,7 @@ package ginan_gc_model;
   int unsigned run_seed;
   int lane_count;
   bit scattered;
+  int lpa_run;
   bit sparse;
   int valid_percent;
   int stale_percent;
@@ -82,6 +83,7 @@ package ginan_gc_model;
     run_seed = seed;
     lane_count = 8;
     scattered = 0;
+    lpa_run = 0;
     sparse = 0;
     valid_percent = 50;
     stale_percent = 3;
@@ -105,6 +107,57 @@ package ginan_gc_model;
     h = h * 32'h846CA68B;
     h = h ^ (h >> 16);
     return h;
+  endfunction
+
+  // LPA runs at unrelated addresses
+  // A run of lpa_run consecutive LPAs holds consecutive valid pages of one window, and each run starts at
+  // a scrambled address. The scramble multiplies by odd constants and folds the high half onto the
+  // low half, so that it can be undone to find the page of an LPA.
+  localparam bit [31:0] SCRAMBLE_FIRST = 32'h9E3779B1;
+  localparam bit [31:0] SCRAMBLE_SECOND = 32'h85EBCA77;
+
+  function automatic int run_bits();
+    return $clog2(lpa_run);
+  endfunction
+
+  function automatic bit [31:0] odd_inverse(bit [31:0] odd);
+    bit [31:0] inverse;
+    inverse = odd;
+    repeat (5) begin
+      inverse = inverse * (32'd2 - odd * inverse);
+    end
+    return inverse;
+  endfunction
+
+  function automatic bit [31:0] scramble(bit [31:0] value, int width, bit undo);
+    bit [31:0] mask;
+    bit [31:0] salt;
+    int shift;
+    mask = (32'd1 << width) - 32'd1;
+    salt = (run_seed * 32'h2545F491) & mask;
+    shift = (width + 1) / 2;
+    if (!undo) begin
+      value = ((value ^ salt) * SCRAMBLE_FIRST) & mask;
+      value = value ^ (value >> shift);
+      value = (value * SCRAMBLE_SECOND) & mask;
+      value = value ^ (value >> shift);
+    end else begin
+      value = value ^ (value >> shift);
+      value = (value * odd_inverse(SCRAMBLE_SECOND)) & mask;
+      value = value ^ (value >> shift);
+      value = ((value * odd_inverse(SCRAMBLE_FIRST)) & mask) ^ salt;
+    end
+    return value;
+  endfunction
+
+  // The LPA of one rank of a window: 4'h6, the scrambled run and the place in the run
+  function automatic bit [31:0] run_lpa(bit [21:0] block, bit [1:0] window, bit [7:0] rank);
+    bit [31:0] run;
+    int width;
+    width = 28 - run_bits();
+    run = {victim_salt[1:0], block[15:0], window, 8'b0} >> run_bits();
+    run = run | (32'(rank) >> run_bits());
+    return {4'h6, 28'(scramble(run, width, 0) << run_bits())} | (32'(rank) & (32'(lpa_run) - 32'd1));
   endfunction
 
   // Table contents
@@ -160,6 +213,9 @@ package ginan_gc_model;
       return mix(ppa, 32'h0BAD_0001);
     end
     rank = 8'($countones(bits & ((256'd1 << ppa[7:0]) - 256'd1)));
+    if (lpa_run > 0) begin
+      return run_lpa(block, ppa[9:8], rank);
+    end
     lane = lane_of_block(block);
     upper = {victim_salt[1:0], block[15:6], block[5:0], ppa[9:8]};
     if (scattered) begin
@@ -173,11 +229,40 @@ package ginan_gc_model;
     bit [19:0] upper;
     bit [21:0] block;
     bit [255:0] bits;
+    bit [31:0] run;
+    bit [1:0] window;
+    int rank;
     int seen;
     ppa = '0;
     if (lpa_owner_override.exists(lpa)) begin
       ppa = lpa_owner_override[lpa];
       return 1;
+    end
+    if (lpa_run > 0) begin
+      if (lpa[31:28] != 4'h6) begin
+        return 0;
+      end
+
+      // Undo the scramble, then find the valid page of that rank
+      run = scramble((lpa & 32'h0FFF_FFFF) >> run_bits(), 28 - run_bits(), 1) << run_bits();
+      if (run[27:26] != victim_salt[1:0]) begin
+        return 0;
+      end
+      block = {victim_salt, run[25:10]};
+      window = run[9:8];
+      rank = int'(run[7:0]) | int'(lpa & (32'(lpa_run) - 32'd1));
+      bits = window_bits(block, window);
+      seen = 0;
+      for (int i = 0; i < 256; i++) begin
+        if (bits[i]) begin
+          if (seen == rank) begin
+            ppa = {block, window, 8'(i)};
+            return lpa_of_page(ppa) == lpa;
+          end
+          seen++;
+        end
+      end
+      return 0;
     end
     upper = lpa[31:12];
     if (scattered) begin
@@ -359,6 +444,11 @@ package ginan_gc_model;
     return text;
   endfunction
 
+  // Bank and index of an LPA's map cache entry
+  function automatic bit [15:0] cache_entry(bit [31:0] lpa);
+    return {8'((lpa[7:0] ^ lpa[15:8]) % (2 * lane_count)), lpa[7:0]};
+  endfunction
+
   // Compare every valid page of the finished victims with the prediction
   function automatic void check_victims(bit [9:0] finished[$]);
     bit used[$];
@@ -374,8 +464,36 @@ package ginan_gc_model;
     int finished_count[bit [9:0]];
     int lines_needed[bit [28:0]];
     bit window_lines[bit [28:0]];
+    bit [23:0] entry_tag[bit [15:0]];
+    bit shared_entry[bit [15:0]];
+    bit [15:0] entry;
+    int shared_pages;
+    shared_pages = 0;
     foreach (tally[i]) begin
       tally[i] = 0;
+    end
+
+    // With LPA runs, find the cache entries that two tags of these victims share, since either may
+    // evict the other and defer its page
+    if (lpa_run > 0) begin
+      foreach (finished[v]) begin
+        for (int index = 0; index < 64; index++) begin
+          for (int window = 0; window < 4; window++) begin
+            bits = window_bits(victim_block(finished[v], 6'(index)), 2'(window));
+            for (int i = 0; i < 256; i++) begin
+              if (bits[i]) begin
+                lpa = lpa_of_page({victim_block(finished[v], 6'(index)), 2'(window), 8'(i)});
+                entry = cache_entry(lpa);
+                if (!entry_tag.exists(entry)) begin
+                  entry_tag[entry] = lpa[31:8];
+                end else if (entry_tag[entry] != lpa[31:8]) begin
+                  shared_entry[entry] = 1;
+                end
+              end
+            end
+          end
+        end
+      end
     end
     used = {};
     foreach (deferred_popped[i]) begin
@@ -427,6 +545,10 @@ package ginan_gc_model;
             end else begin
               allowed = (1 << OUT_DROPPED) | (1 << OUT_SWAP) | (1 << OUT_CANCEL);
             end
+            if (lpa_run > 0 && shared_entry.exists(cache_entry(lpa))) begin
+              allowed |= (1 << OUT_LOOKUP_DEFER) | (1 << OUT_COMMIT_DEFER);
+              shared_pages++;
+            end
             if (!allowed[outcome]) begin
               bench_error($sformatf("page %08h (LPA %08h) was %s, allowed mask %0b%s", ppa, lpa,
                                     outcome_name(outcome), allowed, history(ppa, lpa)));
@@ -465,6 +587,9 @@ package ginan_gc_model;
     expected_deferred = tally[OUT_COMMIT_DEFER] + tally[OUT_LOOKUP_DEFER];
     $display("model: %0d victims, %0d pages dropped, %0d swapped, %0d cancelled, %0d deferred",
              finished.size(), tally[OUT_DROPPED], tally[OUT_SWAP], tally[OUT_CANCEL], expected_deferred);
+    if (lpa_run > 0) begin
+      $display("model: %0d valid pages on map cache entries that another tag of these victims shares", shared_pages);
+    end
   endfunction
 
   // The PPA field of a kind 2 entry is not specified, so match on the superblock alone

@@ -90,6 +90,10 @@ module ginan_gc_tb;
   int expected_uncorrectable;
   bit [8:0] expected_sticky;
   int directed_count;
+  int deferred_polls;
+  int full_polls;
+  int pops;
+  longint unsigned pop_cycles;
   bit quiet_firmware;
   bit quiet_transfer;
 
@@ -210,6 +214,10 @@ module ginan_gc_tb;
     expected_uncorrectable = 0;
     expected_sticky = '0;
     directed_count = 0;
+    deferred_polls = 0;
+    full_polls = 0;
+    pops = 0;
+    pop_cycles = 0;
     quiet_firmware = 0;
     quiet_transfer = 0;
     scan_en = 0;
@@ -481,14 +489,20 @@ module ginan_gc_tb;
     bit [31:0] status;
     bit [31:0] lpa;
     deferred_entry_t entry;
+    longint unsigned start;
+    start = cycle;
     u_apb.read_ok(ADDR_DEFQ_STATUS, status);
     entries = int'(status[4:0]);
+    deferred_polls++;
+    full_polls += entries == 16;
     if (entries > 16) begin
       bench_error($sformatf("DEFQ_STATUS reports %0d entries", entries));
     end
     if (entries > 0) begin
       u_apb.read_ok(ADDR_DEFQ_LPA, lpa);
       u_apb.read_ok(ADDR_DEFQ_PPA, entry.ppa);
+      pops++;
+      pop_cycles += cycle - start;
       entry.kind = status[9:8];
       entry.lpa = lpa;
       deferred_popped.push_back(entry);
@@ -632,13 +646,21 @@ module ginan_gc_tb;
     int victim_cycles;
     longint unsigned done_cycle;
     bit [31:0] retired;
+    bit [31:0] deferred;
     real rate;
     scattered = scattered_mode;
-    // Scattered LPAs are bound by the read channel, so allow more per victim
-    if (scattered_mode && !$test$plusargs("victims=")) begin
+    void'($value$plusargs("lpa_run=%d", lpa_run));
+    if (lpa_run < 0 || lpa_run > 256 || (lpa_run & (lpa_run - 1)) != 0) begin
+      bench_error($sformatf("lpa_run=%0d is not a power of two up to 256", lpa_run));
+      finish_run();
+    end
+
+    // Scattered LPAs are bound by the read channel, and LPA runs by firmware popping the pages that
+    // cache conflicts defer, so allow more per victim
+    if ((scattered_mode || lpa_run > 0) && !$test$plusargs("victims=")) begin
       victim_target = 1;
     end
-    victim_cycles = scattered_mode ? 100000 : 70000;
+    victim_cycles = lpa_run > 0 ? 2000000 : (scattered_mode ? 100000 : 70000);
     watchdog_cycles = longint'(victim_cycles * victim_target + 30000);
     bring_up();
 
@@ -667,7 +689,13 @@ module ginan_gc_tb;
     rate = real'(retired) / real'(done_cycle - u_dram.first_request_cycle);
     $display("%0d pages retired in %0d cycles, %0d host updates, %0d cycles with hup_ready low",
              retired, done_cycle - u_dram.first_request_cycle, u_host.sent, u_host.refused_cycles);
-    if (scattered_mode) begin
+    if (lpa_run > 0) begin
+      u_apb.read_ok(ADDR_DEFERRED, deferred);
+      $display("FIGURE retired_pages_per_cycle_lpa_runs %0.3f", rate);
+      $display("FIGURE deferred_pages_per_cycle_lpa_runs %0.4f", real'(deferred) / real'(done_cycle - u_dram.first_request_cycle));
+      $display("runs of %0d LPAs: %0d pages deferred, %0d deferred-queue pops at %0.1f cycles each, queue full at %0d of %0d polls",
+               lpa_run, deferred, pops, real'(pop_cycles) / real'(pops > 0 ? pops : 1), full_polls, deferred_polls);
+    end else if (scattered_mode) begin
       $display("FIGURE retired_pages_per_cycle_scattered %0.3f", rate);
       if (lane_count == 8 && (rate < 1.2 || rate > 2.4)) begin
         bench_error($sformatf("scattered rate %0.3f is far from the predicted 1.6 to 1.8 pages a cycle", rate));

@@ -20,6 +20,15 @@ module ctrl_tb;
     void'($value$plusargs("presetn_length=%d", PRESETN_MINIMUM));
   end
 
+  // The respin's register file, whose STATUS bit 5 flags corrected reads
+  bit respin = $test$plusargs("respin");
+  logic [31:0] corrected_bit = 0;
+
+  initial begin
+    if (respin)
+      corrected_bit = 32'h20;
+  end
+
   localparam WAIT_LIMIT = 200;
 
   // Register addresses
@@ -606,7 +615,7 @@ module ctrl_tb;
     expected_counts[4] += 1;
     expected_counts[5] += 1;
     clk_cycles(8);
-    apb_expect(A_STATUS, 32'h0000_0145);
+    apb_expect(A_STATUS, 32'h0000_0145 | corrected_bit);
     apb_write(A_STATUS, 32'h0000_0020);
     apb_expect(A_STATUS, 32'h0000_0145);
     apb_write(A_STATUS, 32'h0000_0040);
@@ -655,8 +664,80 @@ module ctrl_tb;
     clk_cycles(8);
     for (int counter = 0; counter < 7; counter++)
       apb_expect(A_RETIRED + 4 * counter, 32'(expected_counts[counter]));
-    apb_expect(A_STATUS, 32'h0000_0051);
-    apb_write(A_STATUS, 32'h0000_0040);
+    apb_expect(A_STATUS, 32'h0000_0051 | corrected_bit);
+    apb_write(A_STATUS, 32'h0000_0060);
+  endtask
+
+  // Cycles at which the register file took a sticky event and a write of one to its bit
+  longint unsigned clk_count = 0;
+  longint unsigned event_cycle;
+  longint unsigned clear_cycle;
+  int swept_bit = 6;
+
+  always @(posedge clk) begin
+    clk_count++;
+    if (u_registers.event_any[swept_bit - 1])
+      event_cycle = clk_count;
+    if (u_registers.status_write && u_registers.access_data[swept_bit])
+      clear_cycle = clk_count;
+  end
+
+  // A sticky event swept across the write that clears its bit. An event taken in the cycle of the
+  // clear, or later, must leave the bit set. The sweep runs three times, because the slow drift of
+  // pclk against clk can move the clear by a cycle between two points and skip its cycle once.
+  task automatic sweep_sticky_clear(int status_bit);
+    logic [31:0] data;
+    int earlier;
+    int same;
+    int later;
+    earlier = 0;
+    same = 0;
+    later = 0;
+    swept_bit = status_bit;
+    $display("status: bit %0d against its write-one-to-clear", status_bit);
+    for (int point = 0; point < 96; point++) begin
+      int delay = point % 32;
+      event_cycle = 0;
+      clear_cycle = 0;
+      fork
+        apb_write(A_STATUS, 32'(1) << status_bit);
+        begin
+          @(negedge pclk);
+          clk_cycles(delay);
+          @(negedge clk);
+          if (status_bit == 5)
+            corrected_extra[delay % BANKS] = 1;
+          else
+            uncorrectable_extra[delay % BANKS] = 1;
+          expected_counts[status_bit - 1] += 1;
+        end
+      join
+      clk_cycles(4);
+      apb_read(A_STATUS, data);
+      checks++;
+      if (event_cycle == 0 || clear_cycle == 0) begin
+        fail($sformatf("bit %0d, delay %0d: event at cycle %0d, clear at cycle %0d", status_bit, delay,
+                       event_cycle, clear_cycle));
+      end else begin
+        if (event_cycle < clear_cycle)
+          earlier++;
+        else if (event_cycle == clear_cycle)
+          same++;
+        else
+          later++;
+        if (data[status_bit] !== (event_cycle >= clear_cycle))
+          fail($sformatf("STATUS bit %0d reads %0b with the event %0d cycles after the clear", status_bit,
+                         data[status_bit], int'(event_cycle) - int'(clear_cycle)));
+      end
+      if (status_bit == 6 && data[5] !== 1'b0)
+        fail("an uncorrectable event set STATUS bit 5");
+      apb_write(A_STATUS, 32'(1) << status_bit);
+    end
+    $display("status: bit %0d events taken %0d times before the clear, %0d in its cycle, %0d after", status_bit,
+             earlier, same, later);
+    checks++;
+    if (earlier == 0 || same == 0 || later == 0)
+      fail($sformatf("the bit %0d sweep does not cover the clear's cycle", status_bit));
   endtask
 
   // Pop one entry and check it against what was pushed
@@ -896,6 +977,9 @@ module ctrl_tb;
     power_up();
     check_registers();
     check_status_and_counters();
+    sweep_sticky_clear(6);
+    if (respin)
+      sweep_sticky_clear(5);
     check_deferred_queue();
     check_resets();
     check_no_replay();

@@ -1,6 +1,8 @@
 #!/bin/sh
 # Build the control unit testbench and run it over several seeds.
 # Usage: tests/unit/ctrl/run.sh [seed ...]
+# CTRL_RTL names another RTL folder, and CTRL_PLUSARGS adds plusargs to every
+# run (+respin for the metal-only respin's register file).
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -26,7 +28,8 @@ fi
 failed=0
 for seed in $seeds; do
   echo "ctrl: seed $seed"
-  "$build/obj/ctrl_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$build/seed_$seed.log" 2>&1
+  # shellcheck disable=SC2086
+  "$build/obj/ctrl_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 ${CTRL_PLUSARGS:-} > "$build/seed_$seed.log" 2>&1
   grep -E "^(ctrl_tb|registers|status|heap|counters|deferred|resets|ERROR|PASS|FAIL)" "$build/seed_$seed.log" | head -n 60
   if ! grep -q "^PASS" "$build/seed_$seed.log"; then
     failed=$((failed + 1))
