@@ -337,3 +337,62 @@ Not checked: synthesis and timing of the top with the change. The map beat's acc
 passes through the queue head of its ID and the port registers' state before it reaches the read
 data skid buffer. ``make model`` still models one in-order map-line queue and one fill beat at a time.
 The respin bench (``make respin-bench``) was not run again.
+
+LPA runs at unrelated addresses
+-------------------------------
+
+The workload and scattered runs never see a cache conflict, because the model gives each lane's LPAs
+their own ``lpa[11:9]``, and the scattered run changes only tag bits. ``+test=workload +lpa_run=N``
+gives each window's valid pages runs of N consecutive LPAs, each run starting at a scrambled address.
+All else is as in the workload run, with one victim (seed 1, eight lanes, 32,724 valid pages).
+
+.. list-table::
+   :header-rows: 1
+
+   * - LPAs a run
+     - Pages a cycle
+     - Deferred pages
+     - Share of valid pages
+     - Deferred a cycle
+     - Queue full at polls
+   * - workload, for comparison
+     - 2.064
+     - 0
+     - 0%
+     - 0
+     -
+   * - 1
+     - 0.058
+     - 6,229
+     - 19.0%
+     - 0.0055
+     - 6,235 of 6,275
+   * - 16
+     - 0.083
+     - 4,335
+     - 13.2%
+     - 0.0055
+     - 4,312 of 4,383
+   * - 64
+     - 0.096
+     - 3,781
+     - 11.6%
+     - 0.0055
+     - 3,774 of 3,801
+   * - 256
+     - 0.063
+     - 5,704
+     - 17.4%
+     - 0.0055
+     - 5,691 of 5,747
+
+An entry is chosen by ``lpa[7:0]`` and its bank by the low bits of ``lpa[7:0] ^ lpa[15:8]``. Two
+aligned runs of 16 therefore share all 16 entries when their ``lpa[11:4]`` agree. A window holds about
+128 valid pages, so runs of 256 all use indices 0 to 127 and collide whenever ``lpa[11:8]`` agree,
+which is why longer runs do not help. Each pop takes three APB reads, 180 cycles, so firmware drains at
+most 0.0056 entries a cycle. All four runs deferred at that rate with the queue full, so the conflicts
+bound the rate. Two pages a cycle would need the deferred share below 0.55% of valid pages.
+
+Not checked: the share at full rate (the lanes stalled on a full queue and held their reservations
+longer), whether each deferral had a real conflict behind it (every valid page sits on a shared entry,
+so the model allows any page to be deferred), and seeds other than 1 or other lane counts.
