@@ -462,6 +462,66 @@ this folder explains each run that decided something.
      - 0
      - 152,120 um2; flat timing passes with the slice of R41
      - `hierarchy <hierarchy.rst>`_
+   * - R48
+     - top
+     - detailed route, stopped
+     - -159.3 at the clock tree
+     - -8,191 at the clock tree
+     - 
+     - none
+     - 1 left
+     - clock buffers joined the bus fences at the tree stage
+     - `clock slew <clock_slew.rst>`_
+   * - R49
+     - slice
+     - whole sign-off on R41
+     - +22.5
+     - 0
+     - +13.1
+     - 
+     - 0
+     - SIGNOFF FAIL on a pending row that no longer failed; 26 checks passed
+     - `sign-off R50 <signoff_r50.rst>`_
+   * - R50
+     - slice
+     - whole sign-off on R41
+     - +22.5
+     - 0
+     - +13.1
+     - 
+     - 0
+     - SIGNOFF PASS, 28 checks passed
+     - `sign-off R50 <signoff_r50.rst>`_
+   * - R51, R52
+     - top
+     - timing ECO
+     - -56.6
+     - -366
+     - -61.6
+     - 
+     - 0
+     - clock buffers joined the fences after the ECO's repair
+     - `clock slew <clock_slew.rst>`_
+   * - R53
+     - top
+     - timing ECO
+     - -39.8
+     - -228
+     - +2.5
+     - 
+     - 0
+     - clock buffers joined the fences in a stage before the ECO; 769 clock pins over the slew limit
+     - `clock slew <clock_slew.rst>`_
+   * - R54
+     - top
+     - fence stage, stopped
+     - -398
+     - 
+     - -473
+     - 
+     - 0
+     - clock subtrees joined the fences
+     - `clock slew <clock_slew.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so
