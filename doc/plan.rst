@@ -465,7 +465,8 @@ record, then sizes the core for 57% of the flat sum at 1.25:1 with a 1.08 um cor
    * - Flat total
      - 106,073
 
-The core is 482.490 x 385.560 um and the die 484.650 x 387.720 um, at 57.0% counted flat.
+The plan's sizes above come from run R35. With the top's cells of R43 the floorplan draws a core of
+485.190 x 387.720 um and a die of 487.350 x 389.880 um, at 56.9% counted flat.
 
 The first outline, at the plan's 62%, left a band of 84.8 um, and its global route overflowed on the
 band's east-west wiring (runs R29 and R32, runs/hierarchy.rst). At 57% the band is 100.4 um, and
