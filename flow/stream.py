@@ -20,10 +20,12 @@ technology.load(f"{platform}/KLayout/asap7.lyt")
 options = technology.load_layout_options
 config = options.lefdef_config
 lef_dir = f"{platform}/lef"
+# The reader takes a relative LEF path from the DEF's folder, so the
+# partitions' views are named by their full paths.
 config.lef_files = [f"{lef_dir}/asap7_tech_1x_201209.lef"] + \
     [f"{lef_dir}/asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("L", "R", "SL")] + \
     [f"{lef_dir}/{macro}.lef" for macro in macros] + \
-    [f"build/{partition}/views/{partition}.lef" for partition in partitions]
+    [os.path.abspath(f"build/{partition}/views/{partition}.lef") for partition in partitions]
 
 # Take the cell layouts from the kit's GDS instead of the LEF abstracts
 libraries = []

@@ -1,0 +1,190 @@
+Metal-only respin on the routed top of R47
+==========================================
+
+The respin makes the two changes of the interface document's section Metal-only respin on the
+routed top after its timing ECO (run R47), with top-level spare cells and new wiring only. Change a
+keeps two copy credits for the back end's host writes, and change b adds the corrected sticky bit,
+bit 5 of ``STATUS``. ``make respin`` runs the ECO (``eco/respin.tcl``) on whatever database
+``build/ginan_gc/eco`` holds, reroutes the touched nets and writes the database, DEF, SPEF,
+netlist and merged GDS into ``build/respin``. The figures below are from that target on R47's
+database, with four threads.
+
+Mapping the changes
+-------------------
+
+No tool computes the patch, so each change was mapped by hand from the base netlist and is found
+again on every run by tracing from register names.
+
+Change a needs no new compare. Synthesis computes the base's zero test of the next credit count
+ahead of the decrement, as an AND5 of the bits of ``t = credits + credit_seen`` (``t[7:1]`` all zero)
+and the parity of ``t[0]`` against the issue bit. A count of two or less after the decrement is
+``t[7:2]`` all zero together with two terms for the low bits, one for each value of the issue bit.
+The first term, ``t1 | t0 | !issue``, is the borrow into bit 2, which the decrement already makes.
+The second, ``!t1 | !t0 | issue``, takes one spare NOR2 and one NAND2. The AND4 input that carried
+``!t1`` now takes the NAND2, and the AND5 input that carried the parity now takes the borrow, so the
+compare keeps its gates and its place in the path.
+
+Change b takes a spare SDFH for ``corrected_sticky``. It holds the bit as every synthesized register
+does, so its QN is the complement. Its next state is made as the uncorrectable bit's (bit 6) is, from
+the same local reset and status write term, with ``g_counter[4].sources_any``, the registered OR of
+the corrected events of all banks, in place of the uncorrectable events' OR
+(``g_counter[5].sources_any``). The bit reaches the read data through a NOR2
+of QN and the status read select and an AO22 that ORs it into read value bit 5 ahead of the
+``apb_read_data[5]`` mux. The flop is clocked from its nearest leaf of ``clk``
+(``clknet_leaf_2960_clk``, whose buffer is 2.5 um away) and joins chain 29 after
+``u_register_file.inject_bit_a[5]``, with that flop's scan enable, so the chain holds 3,781 flops.
+``build/respin/scan_chains.txt`` is the chain record with the flop in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 48
+
+   * - Change
+     - Spare cells
+     - Base cells rewired
+   * - a
+     - 2 gates: ``spare_597_nor2x1``, ``spare_597_nand2x1``
+     - AND4 ``_168608_`` pin D, AND5 ``_182995_`` pin E
+   * - b
+     - 6 gates and 1 flop: ``spare_609_sdfhx1``, ``spare_609_ao22x1``, ``spare_609_nand2x1``,
+       ``spare_609_invx1``, ``spare_609_nor2x1``, ``spare_599_nor2x1``, ``spare_599_ao22x1``
+     - AO32 ``_204425_`` pin A1 (read data bit 5), SI of
+       ``g_slice[2].u_request_link.storage[2][81]`` (the next flop of the chain)
+
+Routing
+-------
+
+The ECO takes the wires off every net whose pins changed, 26 in all with the three kits' tie nets
+and the clock leaf, and routes them again over the fixed placement, fill included. The first pass of
+detailed routing left 93 violations and the second none, in 46 s. Sign-off's frozen check counts 140
+nets whose wires differ from the base, because the router moved some neighbours. The whole target
+took 1 minute 43 s to 2 minutes 6 s, the GDS merge included, and two runs of the final script wrote
+the same DEF and netlist.
+
+Timing
+------
+
+Setup is at SS and hold at FF, by the flow's own extraction before and after the ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Point
+     - Base (R47), setup / hold (ps)
+     - Respin, setup / hold (ps)
+   * - ``issue_allowed`` D (change a)
+     - +77.1 / +125.3
+     - +76.5 / +125.3
+   * - ``apb_read_data[5]`` D (change b)
+     - +72.2 / +49.5
+     - +25.0 / +49.5
+   * - ``corrected_sticky`` flop D
+     -
+     - +408.3 / +45.3
+   * - ``corrected_sticky`` flop SI
+     -
+     - +697.8 / +23.5
+   * - next flop's SI in the chain
+     -
+     - +623.4 / +44.3
+   * - worst of the design
+     - +7.44 / +6.12
+     - +7.45 / +6.12
+
+The worst path into ``issue_allowed`` still runs through the AND4's bit 4 input, not the new term.
+The read path of bit 5 loses 47 ps to the AO22 and its wire and keeps 25 ps.
+
+Checks
+------
+
+.. code-block:: text
+
+   respin-check: instances added: 0
+   respin-check: instances moved: 0
+   respin-check: change a: 2 spare cells (2 gates, 0 flops), within the limit of 30
+   respin-check: change b: 7 spare cells (6 gates, 1 flop), within the limit of 30
+   xor: passed, no difference on 12 layers below 19 in 177 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Result
+     - Bad case
+   * - Gate count and frozen instances (``make respin-check``)
+     - passed: 444,664 instances in both, none added, removed, resized, moved or turned
+     - fails with one cell moved one site, with a limit of one gate, and without its netlist
+   * - XOR below M1 (``make respin-xor``)
+     - passed: no difference on 12 layers, 177 s
+     - fails with one cell shifted one site, and without its GDS
+   * - Equivalence with the patched RTL (``make respin-equivalence``)
+     - proved equal in 54 s
+     - the base's netlist against the patched RTL ends without an answer at the 480 s budget,
+       with the two changed points open, and fails
+   * - Sign-off ``frozen``
+     - passed, 8 of 8 items, 365 s; the spare flop is the one exception of the clock tree
+     -
+   * - Sign-off ``equiv``
+     - failed on 24 of 6,716 macro inputs, 227 s
+     -
+   * - Sign-off ``structure``
+     - passed, 7 of 7 items, 81 s
+     -
+   * - Sign-off ``slack``
+     - failed on hold: 3 of 70,523 endpoints at FF, worst -7.3 ps, and 1 at TT (-0.2 ps), all at
+       scan inputs of the pass-through stages; setup +13.1 ps at SS; 1,527 s
+     -
+   * - Sign-off ``electrical``
+     - failed on slew: 7 pins over 0.32 ns at SS, worst 0.426 ns at ``rebuffer74656/A``;
+       capacitance and port buffers pass; 2,107 s
+     -
+   * - Sign-off ``routing``
+     - not judged: stopped after 4 minutes at 16.5 GB, over the memory this run could take; the
+       router's own check after the ECO found no violation
+     -
+   * - Sign-off ``rtl``
+     - failed: all 764 outputs proved equal to the patched RTL, 24 slice ``scan_in`` pins differ, and
+       1,815 registers undecided, none of them in the copy issue or the register file; 1,394 s
+     -
+
+The XOR compares the respin's GDS with the base's GDS streamed from R47's DEF by the same script.
+The GDS that came with the base copy holds no slice cells and predates R47's database, so it was not
+used. The merge itself stopped on an empty slice cell at first, because the reader takes a relative
+LEF path from the DEF's folder, so ``flow/stream.py`` now names the partitions' views by their full
+paths. That also mends the top's own ``make gds``, which had not been run.
+
+Sign-off's hold misses lie on the pass-through bus's chain, at ``u_pass_bus.wbus_out[195]`` and its
+neighbours, which the ECO leaves alone. The flow's own extraction gives that pin the same +6.12 ps of
+hold on the base and on the respin, the worst hold of both, so the miss is sign-off's reading of the
+base and not an effect of the respin.
+
+The slew misses are the base's too. The flow's own extraction gives the same slew at each of the
+seven pins on the base and on the respin (432 ps at ``rebuffer74656/A``), and none of their nets is
+among those that the ECO touched.
+
+Sign-off's ``equiv`` proves all 764 outputs and the next states of all 31,979 registers equal to the
+synthesis of the patched RTL (``make respin-synth``, 127,273 cells). It fails on the slices'
+``scan_in`` pins, which the layout joins to chains 0 to 23 while synthesis ties them to 0. That is a
+property of the base, not of the respin: the same check on R47 against its own synthesis fails on
+the same 24 pins and proves everything else (243 s). The equivalence job holds those ports at 0 for
+the same reason.
+
+Sign-off's ``rtl`` check proves every output equal to the patched RTL and every register's clock
+and reset. It fails on the same 24 ``scan_in`` pins, and reports the next states of 1,815 registers
+as undecided, with differences elsewhere. They lie in the crossbar (1,662), the slices' links (104),
+the victim selector (67) and the fill engine (6). The copy issue and the register file, where the
+changes are, have none. The base has not been through this check either.
+
+What was not run
+----------------
+
+The respin's whole sign-off was not run. Of the base's single checks only ``equiv`` was run, so the
+other failures above are laid to the base by the flow's figures and by where they lie, not by a
+sign-off run of R47. The
+patched testbench (``make respin-bench``), the scan shift through the changed chain, flat timing
+and the respin's hand-off views were not run on the respin. Sign-off's ``slack`` ran its three
+corner sessions side by side and took about 16 GB for a while, and ``electrical`` ran with ``-j 2``.
+Sign-off's ``routing`` holds every shape in one process beside a tile session of the router's
+checker, 8.3 GB each, so it was stopped, and the respin's routing rests on the router's own check.
