@@ -42,7 +42,7 @@ FLOORPLAN_SCRIPTS := $(FLOW_LIBRARY) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)
 PLACE_SCRIPTS := $(FLOW_LIBRARY) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/ports.tcl
 CTS_SCRIPTS := $(FLOW_LIBRARY) flow/$(DESIGN)/clock.tcl
 ROUTE_SCRIPTS := $(FLOW_LIBRARY) flow/route.tcl flow/bus_nets.tcl $(ROUTE_HOOKS)
-ECO_SCRIPTS := $(FLOW_LIBRARY) flow/eco.tcl
+ECO_SCRIPTS := $(FLOW_LIBRARY) flow/eco.tcl flow/eco_route.tcl
 SYNTH_SDC := $(firstword $(wildcard constraints/$(DESIGN)_synth.sdc) constraints/$(DESIGN)_func.sdc)
 FLOW_SDC := constraints/$(DESIGN)_flow.sdc
 SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(FLOW_SDC)
@@ -144,9 +144,13 @@ eco: $(BUILD_DIR)/eco/$(DESIGN).odb
 $(BUILD_DIR)/eco/inputs.sha256: $(BUILD_DIR)/final/$(DESIGN).odb FORCE
 	$(call refresh_hash,$(BUILD_DIR)/final/$(DESIGN).odb $(ECO_SCRIPTS) $(SDC_FILES))
 
+# The second pass repairs on the parasitics extracted after the first, where
+# the first pass's new nets had only estimates (run R56)
 $(BUILD_DIR)/eco/$(DESIGN).odb: $(BUILD_DIR)/eco/inputs.sha256
 	@echo "timing ECO of $(DESIGN)"
-	$(call logged,$(LAYOUT_ENV) ECO_FROM=final ECO_TO=eco $(ROUTER) flow/eco.tcl,$(@D)/eco.log)
+	@mkdir -p $(BUILD_DIR)/eco_first
+	$(call logged,$(LAYOUT_ENV) ECO_FROM=final ECO_TO=eco_first $(ROUTER) flow/eco.tcl,$(BUILD_DIR)/eco_first/eco.log)
+	$(call logged,$(LAYOUT_ENV) ECO_FROM=eco_first ECO_TO=eco $(ROUTER) flow/eco.tcl,$(@D)/eco.log)
 
 # Routed slack against the open items
 route-slack: $(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).odb

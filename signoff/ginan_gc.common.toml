@@ -44,10 +44,10 @@ output_ns = [0.0, 4.0]
 
 # Scan chains are swapped in and stitched during layout
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "scan_in[0]" = 0, "scan_in[1]" = 0, "scan_in[2]" = 0, "scan_in[3]" = 0, "scan_in[4]" = 0, "scan_in[5]" = 0, "scan_in[6]" = 0, "scan_in[7]" = 0, "scan_in[8]" = 0, "scan_in[9]" = 0, "scan_in[10]" = 0, "scan_in[11]" = 0, "scan_in[12]" = 0, "scan_in[13]" = 0, "scan_in[14]" = 0, "scan_in[15]" = 0, "scan_in[16]" = 0, "scan_in[17]" = 0, "scan_in[18]" = 0, "scan_in[19]" = 0, "scan_in[20]" = 0, "scan_in[21]" = 0, "scan_in[22]" = 0, "scan_in[23]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops become scan flops after the floorplan and the 32 chains are stitched by location after placement"
+reason = "the flops become scan flops after the floorplan and the 32 chains are stitched by location after placement; scan inputs 0 to 23 feed the slices' chain inputs, which the RTL ties to 0 and which the slice reads only with scan_en high, so functional mode holds them at 0"
 
 # Raw resets into their two-flop synchronizers
 [[crossing]]

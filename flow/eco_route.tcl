@@ -1,0 +1,160 @@
+# Ginan-GC ECO routing
+
+# Note a net's pins and their places
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+
+# Note the pins of every signal net, to find the nets that an edit touches
+proc all_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  return $pins
+}
+
+# Lock every placed cell, so that only new, resized and released cells move
+proc lock_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock_cells {locked} {
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Find the nets whose wires come within reach of a marker, in um
+proc nets_near_markers {text reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \( ?([-0-9.]+), ([-0-9.]+) ?\) - \( ?([-0-9.]+), ([-0-9.]+) ?\)} $text] {
+    lappend boxes [expr {($x0 - $reach) * $dbu}] [expr {($y0 - $reach) * $dbu}] [expr {($x1 + $reach) * $dbu}] [expr {($y1 + $reach) * $dbu}]
+  }
+  set names {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set box [$wire getBBox]
+    foreach {x0 y0 x1 y1} $boxes {
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        lappend names "net:[$net getName]"
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Route every net whose pins changed or moved since the pins noted before
+# Where the router leaves a violation, the wires come off the nets it names
+# and they are routed again, because the patch can knot a neighbour that the
+# first pass kept. From the second round the nets whose wires pass within
+# reach of a marker go too, and each round draws another seed of the router's
+# random choices, because the top's ECO left the same four pin opens in five
+# rounds of rerouting the flagged nets alone (run R51).
+proc route_changed {before drc_report {rounds 6} {reach 1.5}} {
+  global signal_layers
+  set block [ord::get_db_block]
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  puts "eco: $touched nets rerouted"
+  global_route -end_incremental
+
+  for {set round 1} {1} {incr round} {
+    detailed_route \
+      -output_drc $drc_report \
+      -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+      -top_routing_layer [lindex [split $signal_layers -] 1] \
+      -or_seed [expr {7 * ($round - 1)}] \
+      -verbose 1
+    set file [open $drc_report]
+    set text [read $file]
+    close $file
+    set markers [regexp -all {violation type} $text]
+    if {$markers == 0} {
+      break
+    }
+    if {$round == $rounds} {
+      error "detailed routing left $markers violations after $round rounds, see $drc_report"
+    }
+    set names [regexp -all -inline {net:[^ \n]+} $text]
+    if {$round > 1} {
+      set names [concat $names [nets_near_markers $text $reach]]
+    }
+    set names [lsort -unique $names]
+    global_route -start_incremental
+    foreach source $names {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    puts "eco: round $round left $markers violations, rerouting [llength $names] nets"
+  }
+  puts "detailed routing: no violations"
+}
+
+# Fill, save, extract and report a stage
+proc finish_stage {stage} {
+  global design build_dir filler_cells platform corners
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  save_design $stage
+
+  # Extract after the save, because extraction drops the router's patches
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/$stage/$design.spef
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $build_dir/$stage/$design.spef
+  }
+
+  # Timing, setup at the slow corner and hold at the fast one
+  set timing_report $build_dir/$stage/timing.rpt
+  report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded > $timing_report
+  report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded >> $timing_report
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_design_area
+  puts "timing paths in $timing_report"
+
+  # Record the worst slack for the CI gate, in ps
+  set summary [open $build_dir/$stage/slack.txt w]
+  puts $summary "setup [sta::format_time [sta::worst_slack_cmd max] 4]"
+  puts $summary "hold [sta::format_time [sta::worst_slack_cmd min] 4]"
+  close $summary
+}
