@@ -177,6 +177,26 @@ as undecided, with differences elsewhere. They lie in the crossbar (1,662), the 
 the victim selector (67) and the fill engine (6). The copy issue and the register file, where the
 changes are, have none. The base has not been through this check either.
 
+On the base of R57
+------------------
+
+R57 replaced R47 as the base (``runs/signoff_top.rst``), and the respin ran again on it (R58) with
+the committed scripts. It took the same spare cells for both changes, so the ``except`` entry of
+``signoff/ginan_gc-respin.toml`` stands. Its own checks pass:
+
+.. code-block:: text
+
+   respin-check: 445049 components in the base, 445049 after the respin
+   respin-check: instances added: 0
+   respin-check: instances moved: 0
+   respin-check: change a: 2 spare cells (2 gates, 0 flops), within the limit of 30
+   respin-check: change b: 7 spare cells (6 gates, 1 flop), within the limit of 30
+   xor: passed, no difference on 12 layers below 19 in 206 s
+   respin-equivalence: passed, see build/respin/equivalence/run.log
+
+By the flow's own extraction the respin meets setup by 7.5 ps and hold by 6.9 ps, as its base does.
+The sign-off checks of the sections above were not run again on R58.
+
 What was not run
 ----------------
 
