@@ -522,6 +522,57 @@ this folder explains each run that decided something.
      - 0
      - clock subtrees joined the fences
      - `clock slew <clock_slew.rst>`_
+   * - R55
+     - top
+     - whole sign-off on R47, lost
+     - 
+     - 
+     - 
+     - 
+     - 
+     - six checks passed before the disk filled up
+     - `sign-off of the top <signoff_top.rst>`_
+   * - R56
+     - top
+     - timing ECO, two passes
+     - +7.2
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 153,149 um2; 12,810 scan inputs padded
+     - `sign-off of the top <signoff_top.rst>`_
+   * - R57
+     - top
+     - timing ECO, two passes
+     - +7.5
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 152,153 um2; 313 fenced scan inputs padded; flat timing passes
+     - `sign-off of the top <signoff_top.rst>`_
+   * - R58
+     - respin
+     - metal-only ECO on R57
+     - +7.5
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 9 spare cells in use, no instance moved
+     - `respin <respin.rst>`_
+   * - R59
+     - top
+     - whole sign-off on R57, running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14 checks passed when recorded: lock, size, design, structure, placement, equiv, grid,
+       crossings, bench, LVS, coverage, rtl
+     - `sign-off of the top <signoff_top.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

@@ -1,0 +1,102 @@
+Sign-off of the top, runs R55 to R59
+====================================
+
+The top's first whole sign-off (R55) ran on the routed top of R47 after its GDS was merged with the
+slices for the first time (``flow/stream.py`` had stopped on an empty slice cell until then). It
+passed lock, size, structure, design, placement and crossings, and was lost with every other job
+when the disk filled up an hour in. Single checks of the respin on R47, run beside it, had already
+shown three of the base's misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss on R47
+     - Cause
+   * - ``equiv``, ``rtl``
+     - 24 of 6,716 slice inputs differ from the synthesized netlist and the RTL
+     - scan inputs 0 to 23 feed the slices' chain inputs, which the RTL ties to 0, and sign-off held
+       only ``scan_en``
+   * - ``slack``
+     - hold -7.3 ps at FF on 3 of 70,523 endpoints, all scan inputs of the pass-through stages
+       (``u_pass_bus.wbus_out[186]`` to ``wbus_out[195]``); the flow read +6.1 ps there
+     - those flops' clock pins see up to 139 ps of slew (``runs/clock_slew.rst``), and sign-off times
+       hold at FF with minimum RC
+   * - ``electrical``
+     - 7 pins over the 0.32 ns slew limit at SS, worst 0.426 ns at ``rebuffer74656/A``
+     - nets that the ECO's repair created carried only estimates during that repair; the flow's own
+       extraction afterwards showed 432 ps on the same pin
+
+Fixes
+-----
+
+Functional sign-off now holds scan inputs 0 to 23 at 0, as the equivalence job already did. The slice
+reads its chain input only with ``scan_en`` high, which its own sign-off proves.
+
+The timing ECO runs twice (R56, R57). The second pass repairs on the parasitics that the first pass
+extracted, which fixed the seven slew misses with four buffers. Each pass also gives a hold buffer,
+in the flop's own fence, to every scan input of a fenced flop that has less than 20 ps of hold.
+R56 padded every scan input under that margin, 12,774 of them, which was far more than the misses
+asked for, so R57 pads the fenced flops alone (312 in the first pass, 1 in the second). Each
+round of the ECO's reroute now draws another router seed and takes in the nets round a marker that
+stays, which cleared four pin opens that five plain rounds had left in R51.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Scan inputs padded
+     - Slew buffers, hold buffers (second pass)
+     - Setup (ps)
+     - Hold (ps)
+     - Cell area (um2)
+   * - R47
+     - none
+     - one pass only
+     - +7.4
+     - +6.1
+     - 152,120
+   * - R56
+     - 12,774 and 36
+     - 3, 1,285
+     - +7.2
+     - +6.9
+     - 153,149
+   * - R57
+     - 312 and 1
+     - 4, 139
+     - +7.5
+     - +6.9
+     - 152,153
+
+Setup and hold are the flow's own figures after extraction. Flat timing across both levels (R57
+with the slice of R41) passes in both modes, setup +16.1 ps at SS and hold +5.9 ps at FF, as on
+R47. The clock report is unchanged from R47: 117 clock pins over 60 ps at SS, worst 138.7 ps.
+Sign-off's ``equiv`` passes on R57 (108 s).
+
+The whole sign-off of R57
+-------------------------
+
+R59 is ``signoff run signoff/ginan_gc.toml -j 3 --record`` on R57, started at commit ``02df114``.
+Three jobs kept it within memory beside the other work (its largest process held 17.8 GB). These
+checks had passed when this record was written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  design       14 of 14 items passed, 126 s
+   PASS  structure    7 of 7 items passed, 129 s
+   PASS  placement    4 of 4 items passed, 131 s
+   PASS  equiv        6 of 6 items passed, 506 s
+   PASS  grid         7 of 7 items passed, 632 s
+   PASS  crossings    7 of 7 items passed, 794 s
+   PASS  bench        12 of 12 items passed, 2561 s
+   PASS  lvs          7 of 7 items passed, 2763 s
+   PASS  coverage     3 of 3 items passed, 2954 s
+   PASS  rtl          7 of 7 items passed, 3554 s
+
+LVS traced the GDS's metal to the cells' pins, with the slices traced to their pins and not inside,
+as sign-off does on ASAP7. Timing, electrical, clocks, power, drop, routing, DRC, gate-level
+simulation and mutants were still running. The clocks check is expected to fail on the clock slew
+above.
