@@ -564,14 +564,13 @@ this folder explains each run that decided something.
      - `respin <respin.rst>`_
    * - R59
      - top
-     - whole sign-off on R57, running
+     - whole sign-off on R57, not finished when recorded
      - 
      - 
+     - -4.3 at FF
      - 
      - 
-     - 
-     - 14 checks passed when recorded: lock, size, design, structure, placement, equiv, grid,
-       crossings, bench, LVS, coverage, rtl
+     - 16 checks passed when recorded; slack, electrical and ir failed
      - `sign-off of the top <signoff_top.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out

@@ -78,8 +78,8 @@ The whole sign-off of R57
 -------------------------
 
 R59 is ``signoff run signoff/ginan_gc.toml -j 3 --record`` on R57, started at commit ``02df114``.
-Three jobs kept it within memory beside the other work (its largest process held 17.8 GB). These
-checks had passed when this record was written:
+Three jobs kept it within memory beside the other work (its largest process held 17.8 GB). It had
+not finished when this record was written. These lines had been reported:
 
 .. code-block:: text
 
@@ -95,8 +95,32 @@ checks had passed when this record was written:
    PASS  lvs          7 of 7 items passed, 2763 s
    PASS  coverage     3 of 3 items passed, 2954 s
    PASS  rtl          7 of 7 items passed, 3554 s
+   PASS  power        4 of 4 items passed, 4334 s
+   FAIL  electrical   7 of 13 items passed, 4672 s
+           fail slew/func/SS: 5 pins over; worst load_slew74552/A 0.3779 ns (at most 0.32)
+           fail slew/func/TT: 4 pins over; worst rebuffer31107/A 0.3645 ns (at most 0.32)
+           fail slew/func/FF: 3 pins over; worst rebuffer31107/A 0.3682 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 4676 s
+   FAIL  slack        34 of 36 items passed, 4683 s
+           fail hold/func/FF: -0.004254 ns (at least 0), wbus_in[26] to u_pass_bus.wbus_stage[26]$_DFF_P_/D;
+             2 of 70521 endpoints miss, by 0.005967 ns in all
+   PASS  corners      11 of 11 items passed, 4683 s
+   FAIL  ir           0 of 2 items passed, 5144 s
+           fail drop/VDD: 3.1227 % (at most 2), 21.9 mV at g_slice[2].u_slice (305.772, 317.52)
+           fail drop/VSS: 3.1564 % (at most 2), 22.1 mV at g_slice[2].u_slice (305.58, 317.517)
+   PASS  macros       11 of 11 items passed, 5766 s
 
-LVS traced the GDS's metal to the cells' pins, with the slices traced to their pins and not inside,
-as sign-off does on ASAP7. Timing, electrical, clocks, power, drop, routing, DRC, gate-level
-simulation and mutants were still running. The clocks check is expected to fail on the clock slew
-above.
+The second ECO pass took R47's seven slew misses at SS down to five smaller ones, but sign-off also
+reads pins over the limit at TT and FF, where the flow, with one set of extraction rules for every
+corner, repairs at SS alone. The hold miss is an input of the pass-through bus into its first stage,
+whose flop sits in the west fence with the clock slew of ``runs/clock_slew.rst``. Both are left for
+the next ECO, which should repair slew at every corner from sign-off's own parasitics and pad the
+bus's input stage as it pads the scan links.
+
+The static drop misses the top's 2% share: 3.12% on VDD and 3.16% on VSS, worst over slice 2, with
+the supplies taken as ideal at the 45 pin shapes on M7. Power passed, with each slice counted at the
+42.33 mW of its own run. The top's grid needs more supply pins or wider straps over the slices, and
+was not changed in this session. LVS traced the GDS's metal to the cells' pins, with the slices
+traced to their pins and not inside. When this record was written, clocks, sdc, constrained,
+exceptions, routing, DRC, gate-level simulation and mutants were still running, and clocks is
+expected to fail on the clock slew above.
