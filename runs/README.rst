@@ -564,13 +564,13 @@ this folder explains each run that decided something.
      - `respin <respin.rst>`_
    * - R59
      - top
-     - whole sign-off on R57, not finished when recorded
+     - whole sign-off on R57, stopped unfinished
      - 
      - 
      - -4.3 at FF
      - 
      - 
-     - 16 checks passed when recorded; slack, electrical and ir failed
+     - 17 checks passed; slack, electrical and ir failed; clocks, routing, DRC and mutants not reported
      - `sign-off of the top <signoff_top.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out

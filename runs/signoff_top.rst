@@ -78,8 +78,8 @@ The whole sign-off of R57
 -------------------------
 
 R59 is ``signoff run signoff/ginan_gc.toml -j 3 --record`` on R57, started at commit ``02df114``.
-Three jobs kept it within memory beside the other work (its largest process held 17.8 GB). It had
-not finished when this record was written. These lines had been reported:
+Three jobs kept it within memory beside the other work (its largest process held 17.8 GB). It was
+stopped, unfinished, after 7,500 s. These lines had been reported:
 
 .. code-block:: text
 
@@ -109,6 +109,7 @@ not finished when this record was written. These lines had been reported:
            fail drop/VDD: 3.1227 % (at most 2), 21.9 mV at g_slice[2].u_slice (305.772, 317.52)
            fail drop/VSS: 3.1564 % (at most 2), 22.1 mV at g_slice[2].u_slice (305.58, 317.517)
    PASS  macros       11 of 11 items passed, 5766 s
+   PASS  gatesim      16 of 16 items passed, 7141 s
 
 The second ECO pass took R47's seven slew misses at SS down to five smaller ones, but sign-off also
 reads pins over the limit at TT and FF, where the flow, with one set of extraction rules for every
@@ -119,8 +120,7 @@ bus's input stage as it pads the scan links.
 
 The static drop misses the top's 2% share: 3.12% on VDD and 3.16% on VSS, worst over slice 2, with
 the supplies taken as ideal at the 45 pin shapes on M7. Power passed, with each slice counted at the
-42.33 mW of its own run. The top's grid needs more supply pins or wider straps over the slices, and
-was not changed in this session. LVS traced the GDS's metal to the cells' pins, with the slices
-traced to their pins and not inside. When this record was written, clocks, sdc, constrained,
-exceptions, routing, DRC, gate-level simulation and mutants were still running, and clocks is
-expected to fail on the clock slew above.
+42.33 mW of its own run. The top's grid needs more supply pins or wider straps over the slices, and is
+unchanged. LVS traced the GDS's metal to the cells' pins, with the slices
+traced to their pins and not inside. Clocks, sdc, constrained, exceptions, routing, DRC and mutants had not
+reported when the run was stopped, and clocks is expected to fail on the clock slew above.
