@@ -158,3 +158,96 @@ proc finish_stage {stage} {
   puts $summary "hold [sta::format_time [sta::worst_slack_cmd min] 4]"
   close $summary
 }
+
+# Buffer the long nets that cross a fenced channel, inside the channel
+# Over the slices there are no rows, so a net from one side of a slice to the
+# other has no repeater for 110 um or more of M6. The flow's repair puts its
+# buffers at the ends, and sign-off read five such nets over the 0.32 ns slew
+# limit at SS, up to 0.378 ns, where the flow read 0.197 to 0.345 ns (run R59).
+# A net that crosses a channel with loads on the far side and a load slew
+# above the threshold gets a buffer in the channel, in the channel's fence,
+# at the height of its driver, driving the far loads.
+proc buffer_channel_crossings {{min_span 150.0} {min_slew 180.0} {cell BUFx6f_ASAP7_75t_R}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    if {$group eq "NULL"} {
+      continue
+    }
+    set fence [lindex [$region getBoundaries] 0]
+    set fx0 [$fence xMin]
+    set fx1 [$fence xMax]
+    set candidates {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire eq "NULL"} {
+        continue
+      }
+      set box [$wire getBBox]
+      if {[$box xMin] >= $fx0 || [$box xMax] <= $fx1 || [$box dx] < $min_span * $dbu} {
+        continue
+      }
+      lappend candidates $net
+    }
+    foreach net $candidates {
+      set driver {}
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      # Skip nets with a clock on them and nets driven from inside a fence
+      if {[[$driver getInst] getGroup] ne "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] dx dy
+      set far {}
+      set worst 0
+      foreach load $loads {
+        if {[[$load getMTerm] getSigType] eq "CLOCK"} {
+          set far {}
+          break
+        }
+        lassign [[$load getInst] getLocation] lx ly
+        if {($dx < $fx0 && $lx > $fx1) || ($dx > $fx1 && $lx < $fx0)} {
+          set name [[$load getInst] getName]/[[$load getMTerm] getName]
+          set load_pin [get_pins -quiet $name]
+          if {$load_pin eq ""} {
+            continue
+          }
+          lappend far $load_pin
+          set slew [get_property $load_pin slew_max]
+          if {$slew ne "INF" && $slew > $worst} {
+            set worst $slew
+          }
+        }
+      }
+      if {[llength $far] == 0 || $worst < $min_slew} {
+        continue
+      }
+      set y [expr {min(max($dy, [$fence yMin] + $dbu), [$fence yMax] - 2 * $dbu)}]
+      set location [list [expr {($fx0 + $fx1) / 2.0 / $dbu - 0.5}] [expr {$y / double($dbu)}]]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $far -location $location \
+        -buffer_name channel_repeater -net_name channel_repeater_net]
+      if {[catch {get_full_name $buffer} name]} {
+        set name [$buffer getName]
+      }
+      $group addInst [$block findInst $name]
+      puts [format "eco: %s crosses %s with %d far loads at %.0f ps, buffered by %s" \
+        [$net getName] [$region getName] [llength $far] $worst $name]
+      incr inserted
+    }
+  }
+  puts "eco: $inserted channel crossings buffered"
+}
