@@ -5,6 +5,9 @@ include = ["signoff/ginan_gc.limits.toml", "signoff/ginan_gc.common.toml"]
 # from the project's root
 design = "build/respin/design.json"
 
+# Time-outs doubled, as for the base
+patience = 2
+
 [vars]
 build = "build/respin"
 
