@@ -39,9 +39,156 @@ global_route -start_incremental
 if {$patched} {
   clear_patched_nets
 }
+
+# Split each tree buffer whose routed net leaves a load near the clock slew
+# limit. A copy of the buffer on the same input takes the loads on the far
+# side, so every load keeps its depth in the tree. Placement estimates put
+# every clock pin of the tree under 53 ps, and one branch in the band came
+# out of routing at 96 ps (run R61).
+set eco_clock_slew 55
+set block [ord::get_db_block]
+set unit [sta::time_sta_ui 1e-12]
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {[[$inst getMaster] getName] ni [concat $clock_buffers $clock_root_buffer] || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+
+  # Find the loads and their slew
+  set loads {}
+  set worst 0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max] / $unit)}]
+    set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+    lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {$worst <= $eco_clock_slew || [llength $loads] < 2} {
+    continue
+  }
+
+  # Seed the far group with the load farthest from the driver, and the near
+  # group with the load farthest from that one
+  set box [$inst getBBox]
+  set seeds [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach step {far near} {
+    set longest -1
+    foreach load $loads {
+      lassign $load pin x y
+      set distance [expr {abs($x - [lindex $seeds end-1]) + abs($y - [lindex $seeds end])}]
+      if {$distance > $longest} {
+        set longest $distance
+        set seed [list $x $y]
+      }
+    }
+    lappend seeds {*}$seed
+  }
+  lassign [lrange $seeds 2 end] far_x far_y near_x near_y
+  set moved {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load pin x y
+    if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $near_x) + abs($y - $near_y)} {
+      lappend moved $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {![llength $moved]} {
+    continue
+  }
+
+  # Hang the copy on the same input, beside the far group
+  set name [$inst getName]_split
+  make_instance $name [[$inst getMaster] getName]
+  make_net [$net getName]_split
+  connect_pin [get_full_name [get_nets -of_objects [get_pins [$inst getName]/A]]] [get_pins $name/A]
+  connect_pin [$net getName]_split [get_pins $name/Y]
+  foreach pin $moved {
+    disconnect_pin [$net getName] $pin
+    connect_pin [$net getName]_split $pin
+  }
+  set copy [$block findInst $name]
+  set copy_net [$block findNet [$net getName]_split]
+  $copy_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $copy_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] addInst $copy
+  }
+  $copy setLocation [expr {round($sum_x / double([llength $moved]))}] [expr {round($sum_y / double([llength $moved]))}]
+  $copy setPlacementStatus PLACED
+  puts [format "eco: %s had %.1f ps of clock slew, %d of %d loads moved to %s" \
+    [$inst getName] $worst [llength $moved] [llength $loads] $name]
+}
+
+# Take out the hold buffers that setup pays for and hold no longer needs
+# Hold was padded on placement and global-route estimates. On the routed
+# layout 75 of the 80 endpoints that missed setup had such buffers on their
+# worst path and 50 to 120 ps of hold slack at FF (run R61), and the setup
+# repair takes none of them out. A hold buffer goes where every path through
+# it keeps the hold margin without its delay.
+set candidates {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set cell [get_full_name [get_cells -of_objects [get_property $point pin]]]
+    if {[string match hold* $cell] && $cell ni $candidates} {
+      lappend candidates $cell
+    }
+  }
+}
+set unpadded 0
+foreach cell $candidates {
+  set input [get_pins -of_objects [get_cells $cell] -filter "direction == input"]
+  set output [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
+  set delay [expr {min([get_property $output arrival_min_rise], [get_property $output arrival_min_fall]) -
+    min([get_property $input arrival_min_rise], [get_property $input arrival_min_fall])}]
+  if {[get_property $output slack_min] - $delay >= $eco_hold_margin} {
+    set locked [lsearch -all -inline -not -exact $locked [$block findInst $cell]]
+    remove_buffers [get_cells $cell]
+    if {[get_cells -quiet $cell] eq ""} {
+      incr unpadded
+    }
+  }
+}
+puts "eco: $unpadded of [llength $candidates] hold buffers on failing setup paths taken out"
+
 repair_design -slew_margin $eco_slew_margin
 buffer_channel_crossings
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Swap the gates of paths that still miss setup to their SLVT twins
+# The setup repair leaves a miss of a few percent of the period at its area
+# price. The victim selector's comparator missed by 16.5 ps with LVT gates,
+# where the layout of run R57 met the same path by 35 ps with SLVT gates on
+# it (run R61). The twins share the footprint, so no wire moves.
+set swapped 0
+for {set round 1} {$round <= 3} {incr round} {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -of_objects [get_property $point pin]]
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || ![regexp {^(.*_ASAP7_75t_)[LR]$} [[$inst getMaster] getName] -> stem] ||
+          [get_property $cell is_sequential] || [$inst isDoNotTouch] ||
+          [get_lib_cells -quiet */${stem}SL] eq ""} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+      incr count
+    }
+  }
+  incr swapped $count
+  if {$count == 0} {
+    break
+  }
+}
+puts "eco: $swapped gates on paths that miss setup swapped to SLVT"
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Pad the fenced flops' scan inputs that are short of the scan hold margin
