@@ -184,17 +184,31 @@ proc buffer_channel_crossings {{min_span 150.0} {min_slew 180.0} {cell BUFx6f_AS
       if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
         continue
       }
+      # Span the net by its wire, or by its pins where the repair has just
+      # made it and it has no wire yet (run R62 missed such a net)
       set wire [$net getWire]
-      if {$wire eq "NULL"} {
+      if {$wire ne "NULL"} {
+        set box [$wire getBBox]
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+      } else {
+        set xs {}
+        foreach iterm [$net getITerms] {
+          lappend xs [lindex [[$iterm getInst] getLocation] 0]
+        }
+        if {[llength $xs] < 2} {
+          continue
+        }
+        set x0 [tcl::mathfunc::min {*}$xs]
+        set x1 [tcl::mathfunc::max {*}$xs]
+      }
+      if {$x0 >= $fx0 || $x1 <= $fx1 || $x1 - $x0 < $min_span * $dbu} {
         continue
       }
-      set box [$wire getBBox]
-      if {[$box xMin] >= $fx0 || [$box xMax] <= $fx1 || [$box dx] < $min_span * $dbu} {
-        continue
-      }
-      lappend candidates $net
+      lappend candidates [list $net [expr {$wire eq "NULL"}]]
     }
-    foreach net $candidates {
+    foreach candidate $candidates {
+      lassign $candidate net unrouted
       set driver {}
       set loads {}
       foreach iterm [$net getITerms] {
@@ -233,7 +247,9 @@ proc buffer_channel_crossings {{min_span 150.0} {min_slew 180.0} {cell BUFx6f_AS
           }
         }
       }
-      if {[llength $far] == 0 || $worst < $min_slew} {
+      # A net without a wire has no parasitics to judge its slew by, so its
+      # span alone decides
+      if {[llength $far] == 0 || (!$unrouted && $worst < $min_slew)} {
         continue
       }
       set y [expr {min(max($dy, [$fence yMin] + $dbu), [$fence yMax] - 2 * $dbu)}]
@@ -244,8 +260,9 @@ proc buffer_channel_crossings {{min_span 150.0} {min_slew 180.0} {cell BUFx6f_AS
         set name [$buffer getName]
       }
       $group addInst [$block findInst $name]
-      puts [format "eco: %s crosses %s with %d far loads at %.0f ps, buffered by %s" \
-        [$net getName] [$region getName] [llength $far] $worst $name]
+      puts [format "eco: %s crosses %s with %d far loads at %s, buffered by %s" \
+        [$net getName] [$region getName] [llength $far] \
+        [expr {$unrouted ? "no wire yet" : [format "%.0f ps" $worst]}] $name]
       incr inserted
     }
   }
