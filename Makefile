@@ -311,12 +311,11 @@ signoff: levels
 # its stages in order, the partition first, and a step whose stage failed is
 # counted as failed without a second attempt. The top runs through routing
 # and its timing ECO, its equivalence check reads the ECO's netlist, and flat
-# timing reads both levels' routed layouts. The top's clock report stays out
-# while its clock slew misses (signoff/pending), and its bad equivalence cases
+# timing reads both levels' routed layouts. The top's bad equivalence cases
 # stay out, because its changed netlist runs to the job's budget.
 SLICE_CI_STEPS := synth floorplan place cts route route-slack clock-report scan-shift equivalence equivalence-test gds \
   early layout-check check-floorplan
-TOP_CI_STEPS := synth floorplan place cts route eco route-slack equivalence flat-timing early layout-check check-floorplan
+TOP_CI_STEPS := synth floorplan place cts route eco route-slack clock-report equivalence flat-timing early layout-check check-floorplan
 CI_LOGS := build/ci
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
@@ -333,7 +332,7 @@ ci:
 	      cts) needs="synth floorplan place";; \
 	      route) needs="synth floorplan place cts";; \
 	      eco) needs="synth floorplan place cts route";; \
-	      route-slack|clock-report|scan-shift|gds) needs="synth floorplan place cts route";; \
+	      route-slack|clock-report|scan-shift|gds) needs="synth floorplan place cts route $$( [ $$stage = eco ] && echo eco )";; \
 	      equivalence) needs="synth floorplan place cts $$( [ $$stage = final ] && echo route ) $$( [ $$stage = eco ] && echo route eco )";; \
 	      flat-timing) needs="synth floorplan place cts route eco";; \
 	      equivalence-test) needs="synth floorplan place cts $$( [ $$stage = final ] && echo route ) equivalence";; \
