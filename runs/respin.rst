@@ -197,6 +197,47 @@ the committed scripts. It took the same spare cells for both changes, so the ``e
 By the flow's own extraction the respin meets setup by 7.5 ps and hold by 6.9 ps, as its base does.
 The sign-off checks of the sections above were not run again on R58.
 
+On the base of R60
+------------------
+
+R60 replaced R57 as the base (``runs/signoff_top.rst``), and the respin ran again on it (R63) with
+the committed scripts. It took the same spare cells for both changes, and its own checks pass:
+
+.. code-block:: text
+
+   respin-check: 445089 components in the base, 445089 after the respin
+   respin-check: instances added: 0
+   respin-check: instances moved: 0
+   respin-check: change a: 2 spare cells (2 gates, 0 flops), within the limit of 30
+   respin-check: change b: 7 spare cells (6 gates, 1 flop), within the limit of 30
+   xor: passed, no difference on 12 layers below 19 in 155 s
+   respin-equivalence: passed, see build/respin/equivalence/run.log
+
+The changed paths keep their slack: change a's issue flop meets setup by 76.6 ps, and change b's
+read data by 25.1 ps. The whole respin meets setup by 7.2 ps and hold by 11.8 ps, as its base does.
+
+On the base of R64
+------------------
+
+R64 replaced R60 as the base, with the clock tree built round the bus fences
+(``runs/clock_slew.rst``), and the respin ran again on it (R66). It took the same spare cells for
+both changes, each between 3.1 and 5.7 um from its point, and its own checks pass:
+
+.. code-block:: text
+
+   respin-check: 443228 components in the base, 443228 after the respin
+   respin-check: instances added: 0
+   respin-check: instances resized: 0
+   respin-check: instances moved: 0
+   respin-check: change a: 2 spare cells (2 gates, 0 flops), within the limit of 30
+   respin-check: change b: 7 spare cells (6 gates, 1 flop), within the limit of 30
+   xor: passed, no difference on 12 layers below 19 in 146 s
+   respin-equivalence: passed, see build/respin/equivalence/run.log
+
+Change a's issue flop meets setup by 99.4 ps and change b's read data by 47.7 ps. The spare flop
+meets hold by 39.7 ps at its data input and 23.0 ps at its scan input. The whole respin meets setup
+by 7.9 ps and hold by 11.4 ps, as its base does.
+
 What was not run
 ----------------
 

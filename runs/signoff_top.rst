@@ -1,4 +1,4 @@
-Sign-off of the top, runs R55 to R59
+Sign-off of the top, runs R55 to R62
 ====================================
 
 The top's first whole sign-off (R55) ran on the routed top of R47 after its GDS was merged with the
@@ -124,3 +124,128 @@ the supplies taken as ideal at the 45 pin shapes on M7. Power passed, with each 
 unchanged. LVS traced the GDS's metal to the cells' pins, with the slices
 traced to their pins and not inside. Clocks, sdc, constrained, exceptions, routing, DRC and mutants had not
 reported when the run was stopped, and clocks is expected to fail on the clock slew above.
+
+The ECO of R60
+--------------
+
+R60 is the timing ECO of R57 run again from R45's route, with three additions for the misses of R59
+(``flow/eco.tcl``, ``flow/eco_route.tcl`` and ``flow/ginan_gc/grid_patch.tcl``). Two runs of
+``make DESIGN=ginan_gc eco`` gave the same DEF byte for byte.
+
+The drop over the slices comes from the way the analysis feeds a block. Each of the slice's supply
+pins is a full-height M5 strap, and the analysis puts the pin's whole share of the slice's 42.33 mW
+into one node at the pin's middle. The current then leaves through the cuts nearest that row. In the
+south row a pair of the grid's M6 straps passes 0.19 um from it (10.7 mV), and in the north row the
+nearest pair is 2 um away, so the current runs along the 0.12 um pin first (21.9 mV). The first ECO
+pass now adds M6 straps across each slice's middle, of the grid's width and spacing and in its order
+of nets, in the free slots within four pairs of that row, with cuts to every pin of the net and to
+the M7 straps. That is 64 straps, 8 a slice. They took 24 signal nets' wires off, which the ECO
+routed again with the rest.
+
+A net from one side of a slice to the other crosses 110 um or more of M6 with no row to put a
+repeater in. The flow's repair put its buffers at the ends, and its one set of extraction rules
+read the five pins that sign-off failed at 0.197 to 0.345 ns. Each net that crosses a bus channel,
+spans over 150 um and has a load slew over 180 ps on the far side now gets a ``BUFx6f`` in the
+channel, in the channel's fence, driving the far loads (29 nets).
+
+The data inputs of fenced flops get the hold pads that their scan inputs already had, where their
+setup slack is over 100 ps. With the scan inputs, that made 332 pads in the first pass and 1 in the
+second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Straps added
+     - Channel repeaters
+     - Hold pads (both passes)
+     - Setup (ps)
+     - Hold (ps)
+     - Cell area (um2)
+   * - R57
+     - none
+     - none
+     - 313
+     - +7.5
+     - +6.9
+     - 152,153
+   * - R60
+     - 64 on M6
+     - 29
+     - 333
+     - +7.2
+     - +11.8
+     - 152,159
+
+Drop estimates for the grid
+---------------------------
+
+Before the ECO, each option was judged on R57's layout with OpenROAD's drop analysis run by hand,
+fed at the M7 pins, with the kit's resistances and the instance powers of R59's workload. It gave
+21.9 mV on VDD for R57, the same as sign-off. These figures are estimates from that scratch setup,
+not sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst VDD (mV)
+     - Worst VSS (mV)
+     - Where
+   * - R57 as routed
+     - 21.9
+     - 22.1
+     - slice middles, north row
+   * - one pair across each north slice, slices' power alone
+     - 10.8
+     - 8.0
+     - slice middles, south row
+   * - four pairs each side of every slice's middle (R60), slices' power alone
+     - 5.7
+     - 6.7
+     - slice middles
+   * - the same, with every instance's power
+     - 15.8
+     - 17.1
+     - the rows at the north end of the east bus channel
+   * - the same, and a second M5 pair over the last 25 um of each channel
+     - 13.0
+     - 14.2
+     - the west end of the middle column's rows, near the north edge
+
+With the slices mended, the worst drop moves to rows that end beside a slice, up to 4 um from the
+nearest M5 strap, at the north and south ends where the bus's repeaters and the clock's leaves draw
+most: 2.26% on VDD and 2.44% on VSS, against 2%. A second M5 pair in each channel helped, but its
+copied via stacks left 720 router markers (Rect Only on M3, on the supply nets alone), and the middle
+column's row ends still read 2.03%. The next grid needs M5 straps at both ends of every row segment
+beside a slice, drawn by the floorplan's own grid rather than by the ECO, so R60 keeps only the
+straps over the slices.
+
+The whole sign-off of R60
+-------------------------
+
+R62 is ``signoff run signoff/ginan_gc.toml -j 10 --record`` on R60, started at commit ``9327378``.
+It was stopped after 85 minutes, once the layout of R64 (``runs/clock_slew.rst``) was ready for the
+next whole run. Twenty checks had passed, DRC among them for the first time at the top (383 windows
+of 10 um in an hour):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1268 s
+   PASS  grid         7 of 7 items passed, 1353 s
+   PASS  gatesim      16 of 16 items passed, 1940 s
+   FAIL  ir           0 of 2 items passed, 2654 s
+           fail drop/VDD: 2.3083 % (at most 2), 16.2 mV at rebuffer8301 (367.2, 388.53)
+           fail drop/VSS: 2.4607 % (at most 2), 17.2 mV at rebuffer8301 (367.2, 388.26)
+   FAIL  electrical   7 of 13 items passed, 2855 s
+           fail slew/func/SS: 1 pins over; worst load_slew74542/A 0.3753 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 2870 s
+   PASS  mutants      2 of 2 items passed, 3331 s
+   PASS  drc          3 of 3 items passed, 3857 s
+
+Slack now passes at every corner in both modes. The drop over the slices is gone, and the worst
+drop is where the estimates above put it, at the north end of the east bus channel (2.31% and
+2.46%). The one slew miss is a net that the slew repair had re-buffered at its driver in the same
+pass, so it had no wire when the channel rule looked for crossings; the rule now spans such a net
+by its pins. Clocks (expected to fail on the clock slew), routing, sdc, constrained and exceptions
+had not reported; the two timing audits had run for 36 minutes.
