@@ -132,9 +132,11 @@ foreach inst [$block getInsts] {
 # layout 75 of the 80 endpoints that missed setup had such buffers on their
 # worst path and 50 to 120 ps of hold slack at FF (run R61), and the setup
 # repair takes none of them out. A hold buffer goes where every path through
-# it keeps the hold margin without its delay.
+# it keeps the hold margin without its delay. Paths within the setup repair's
+# margin count too, since sign-off read 13 AXI read-data inputs, each behind
+# five hold buffers, up to 6 ps short where the flow saw them meet (run R65).
 set candidates {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
   foreach point [get_property $path points] {
     set cell [get_full_name [get_cells -of_objects [get_property $point pin]]]
     if {[string match hold* $cell] && $cell ni $candidates} {
