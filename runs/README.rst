@@ -572,6 +572,86 @@ this folder explains each run that decided something.
      - 
      - 17 checks passed; slack, electrical and ir failed; clocks, routing, DRC and mutants not reported
      - `sign-off of the top <signoff_top.rst>`_
+   * - R60
+     - top
+     - timing ECO, two passes, on R45's route, with M6 straps across the slices' middles
+     - +7.2
+     - 0
+     - +11.8
+     - 
+     - 0
+     - 152,159 um2; 29 channel repeaters, 333 fenced inputs padded
+     - `sign-off of the top <signoff_top.rst>`_
+   * - R61
+     - top
+     - clock tree with the bus fences lifted, route, timing ECO
+     - +7.9
+     - 0
+     - +6.3
+     - 1 gcell edge, cleared
+     - 0
+     - 152,188 um2; 0 clock pins over 60 ps, worst 52.4 ps
+     - `clock slew <clock_slew.rst>`_
+   * - R62
+     - top
+     - whole sign-off on R60, stopped after 85 minutes
+     - 
+     - 
+     - passes
+     - 
+     - passes
+     - 20 checks passed; ir (2.31%, 2.46%) and electrical (1 pin) failed
+     - `sign-off of the top <signoff_top.rst>`_
+   * - R63
+     - respin
+     - metal-only ECO on R60
+     - +7.2
+     - 0
+     - +11.8
+     - 
+     - 0
+     - 9 spare cells in use, no instance moved
+     - `respin <respin.rst>`_
+   * - R64
+     - top
+     - R61's tree and route, timing ECO of R60 and R61
+     - +7.9
+     - 0
+     - +11.5
+     - 1 gcell edge, cleared
+     - 0
+     - 152,202 um2; clock report and flat timing pass
+     - `clock slew <clock_slew.rst>`_
+   * - R65
+     - top
+     - whole sign-off on R64
+     - -6.0 at SS
+     - -44
+     - passes
+     - 
+     - passes
+     - setup fails on 13 AXI inputs; ir 1.10%, electrical, DRC, LVS, mutants pass
+     - `sign-off of the top <signoff_top.rst>`_
+   * - R66
+     - respin
+     - metal-only ECO on R64
+     - +7.9
+     - 0
+     - +11.4
+     - 
+     - 0
+     - 9 spare cells in use, no instance moved
+     - `respin <respin.rst>`_
+   * - R67
+     - top
+     - timing ECO on R64's route, hold buffers off near-critical paths
+     - +12.9
+     - 0
+     - +11.4
+     - 
+     - 0
+     - 152,135 um2; sign-off slack alone passes (+1.0 ps at SS)
+     - `sign-off of the top <signoff_top.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

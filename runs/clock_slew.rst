@@ -210,5 +210,10 @@ took out 31 more hold buffers and padded 9 inputs. The router left no violations
    * - R64
      - +7.9
      - +11.5
-     - see below
+     - 0, 52.4 ps
      - 152,202
+
+``make DESIGN=ginan_gc eco`` built R64 from the committed scripts, and a second checkout gave the same
+tree-stage, routed and ECO DEFs byte for byte. The project's clock report passes on R64 in both modes
+at every corner (worst 52.4 ps at SS, 23.9 ps of flop skew, 407 to 431 ps of latency), and flat timing
+with the slice of R41 passes in both modes (setup +9.2 ps at SS, hold +11.4 ps at FF).

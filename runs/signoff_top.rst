@@ -1,4 +1,4 @@
-Sign-off of the top, runs R55 to R62
+Sign-off of the top, runs R55 to R67
 ====================================
 
 The top's first whole sign-off (R55) ran on the routed top of R47 after its GDS was merged with the
@@ -249,3 +249,43 @@ drop is where the estimates above put it, at the north end of the east bus chann
 pass, so it had no wire when the channel rule looked for crossings; the rule now spans such a net
 by its pins. Clocks (expected to fail on the clock slew), routing, sdc, constrained and exceptions
 had not reported; the two timing audits had run for 36 minutes.
+
+The whole sign-off of R64
+-------------------------
+
+R64 is the top with its clock tree built round the bus fences and the ECO of R60 and R61
+(``runs/clock_slew.rst``). R65 is ``signoff run signoff/ginan_gc.toml -j 12 --record`` on it, started
+at commit ``99179a8``. Its checks reported:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 304 s
+   PASS  equiv        6 of 6 items passed, 344 s
+   PASS  bench        12 of 12 items passed, 483 s
+   PASS  rtl          7 of 7 items passed, 1417 s
+   PASS  gatesim      16 of 16 items passed, 1430 s
+   PASS  power        4 of 4 items passed, 1610 s
+   PASS  mutants      2 of 2 items passed, 2356 s
+   PASS  electrical   13 of 13 items passed, 2491 s
+   FAIL  slack        35 of 36 items passed, 2509 s
+           fail setup/func/SS: -0.006012 ns (at least 0), axi_rdata[106] to u_fill_engine.u_data_skid.spare_data[106]$_DFFE_PP_/D;
+             13 of 70528 endpoints miss, by 0.04417 ns in all
+   PASS  ir           2 of 2 items passed, 2619 s
+   PASS  drc          3 of 3 items passed, 2846 s
+
+Lock, size, design, structure, placement, crossings, coverage, macros, LVS, parasitics and corners
+passed too. The drop is 1.10% on VDD and 1.14% on VSS: the new tree and route no longer put a knot
+of large repeaters in the rows at the channels' north ends, which still lie up to 4 um from their
+M5 strap. Electrical passes at every corner.
+
+The setup miss is on AXI read data into the fill engine's skid buffer. Sign-off counts the input
+budget from the mean clock arrival with its derates, so the path starts at 0.911 ns, and five hold
+buffers (0.24 ns) stand between the pin and the flop. The ECO took hold buffers off failing setup
+paths only, and the flow saw these paths meet. It now takes them off every path within the setup
+repair's 12 ps margin, where hold keeps its own margin without them (commit ``aeb80ca``).
+
+R67 is that ECO on R64's route. Its first pass took out 311 hold buffers and the hold repair put 804
+back where they were needed; the flow reads setup +12.9 ps, hold +11.4 ps and 152,135 um2, and the
+router left no violations. Sign-off's slack check alone on R67 (``signoff run --only slack``)
+passes: setup +1.0 ps at SS on ``axi_rdata[174]``, hold +10.9 ps at FF. No whole sign-off of R67 has
+been run.
