@@ -151,12 +151,12 @@ Clock insertion and skew at the slice pins
 ------------------------------------------
 
 A slice's Liberty models are written from the routed slice with its clock tree propagated, so every
-arc counts from the slice's ``clk`` pin and includes the slice's insertion delay (200.7 to 211.5 ps
-at the clock-tree stage of run R22). The top's tree must therefore reach each slice ``clk`` pin
-earlier than the top's own registers by that delay, so that the registers at both ends of every slice
-pin are clocked together and the budgets above hold. The first top tree (run R26) does not do this
-yet, and the flat timing of both levels together, which checks every edge between them, has not been
-run.
+arc counts from the slice's ``clk`` pin and includes the slice's insertion delay. The top's tree must
+therefore reach each slice ``clk`` pin earlier than the top's own registers by that delay, so that the
+registers at both ends of every slice pin are clocked together and the budgets above hold. In the
+top of run R64 the tree reaches the slices' ``clk`` pins at 205 to 216 ps and the top's registers at
+407 to 431 ps at SS (254 to 273 ps at FF), and flat timing of both levels together passes in both
+modes (setup +9.2 ps at SS, hold +11.4 ps at FF).
 
 The same holds one level up. The block's own models include the insertion delay from its ``clk`` pin,
 and its port budgets count from the mean clock arrival at its port registers, so the chip's tree
@@ -168,8 +168,12 @@ Static drop
 The specification's 3% static drop limit is shared between the levels, because a slice's drop adds
 to the top's drop at the slice's supply pins. The top may take 2.0% from the block's M7 supply straps
 to every cell of its own and to each slice's M5 straps, and a slice may take 1.0% from its M5 straps.
-Each level's sign-off checks its own share. The drop of the chip's grid up to the block's M7 straps is
-outside this limit and is yours to budget. Neither level's drop has been analysed at eight lanes yet.
+Each level's sign-off checks its own share, with its supplies taken as ideal at the block's M7 straps
+and each slice drawing its own run's power at its pins. The slice reads 0.34% (run R50) and the top
+1.10% on VDD and 1.14% on VSS (run R65), both estimates on the SRAMs' typical views. The analysis feeds
+each slice pin at its middle, so the top draws M6 straps across every slice's middle. The drop of the
+chip's grid up to the block's M7 straps is outside this limit and is yours to budget, and the
+straps must be fed along their length, as the analysis assumes.
 
 Hand-off views
 --------------
