@@ -572,8 +572,11 @@ At the top, ``clk`` enters at the north centre on M7. Its tree, built by ``flow/
 and routed on M4 to M7, drives the top's registers, the heap SRAMs' clock gates and the eight slice
 ``clk`` pins. A slice ``clk`` pin is a sink whose own insertion delay counts, so the tree reaches it
 earlier by that delay and the slice's registers are clocked with the top's. The slice's port budgets
-rest on this. The first top tree, built on the placement of run R26, does not meet it yet: the tree
-builder reports a latency of 278.7 to 519.9 ps and 241.2 ps of skew on ``clk``.
+rest on this. The tree is built with the two bus fences lifted, because the builder keeps its own
+buffers out of every region, and each tree buffer then joins the fence that holds most of the
+registers below it, so the pass-through stages get their leaves inside their channels. In run R64
+the top's registers see 407 to 431 ps of latency at SS, 23.9 ps of skew, and no clock pin over the
+60 ps slew limit (worst 52.4 ps); the slice ``clk`` pins are reached at 205 to 216 ps.
 
 ``pclk`` is used at the top only. It enters at the north edge east of the AXI pins and has its own
 small tree to the 93 flops of the APB bridge and its reset synchronizer.
