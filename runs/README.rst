@@ -630,7 +630,7 @@ this folder explains each run that decided something.
      - passes
      - 
      - passes
-     - setup fails on 13 AXI inputs; ir 1.10%, electrical, DRC, LVS, mutants pass
+     - SIGNOFF FAIL, 28 passed; setup fails on 13 AXI inputs; ir 1.10%, clocks, routing, DRC, LVS pass
      - `sign-off of the top <signoff_top.rst>`_
    * - R66
      - respin

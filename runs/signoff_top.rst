@@ -272,9 +272,21 @@ at commit ``99179a8``. Its checks reported:
              13 of 70528 endpoints miss, by 0.04417 ns in all
    PASS  ir           2 of 2 items passed, 2619 s
    PASS  drc          3 of 3 items passed, 2846 s
+   PASS  exceptions   3 of 3 items passed, 8405 s
+   PASS  clocks       16 of 16 items passed, 8406 s
+   PASS  constrained  19 of 19 items passed, 8406 s
+   PASS  sdc          21 of 21 items passed, 8407 s
+   PASS  routing      6 of 6 items passed, 8586 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF FAIL ginan_gc (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
 
 Lock, size, design, structure, placement, crossings, coverage, macros, LVS, parasitics and corners
-passed too. The drop is 1.10% on VDD and 1.14% on VSS: the new tree and route no longer put a knot
+passed too. The run took 8,586 s at ``-j 12``; the two timing audits behind sdc, constrained and
+exceptions took most of the last hour. It is the top's first whole sign-off that ran to its end, and
+slack is the only check that failed. Its figures are in ``runs/signoff.csv``.
+
+The drop is 1.10% on VDD and 1.14% on VSS: the new tree and route no longer put a knot
 of large repeaters in the rows at the channels' north ends, which still lie up to 4 um from their
 M5 strap. Electrical passes at every corner.
 
