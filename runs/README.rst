@@ -652,6 +652,16 @@ this folder explains each run that decided something.
      - 0
      - 152,135 um2; sign-off slack alone passes (+1.0 ps at SS)
      - `sign-off of the top <signoff_top.rst>`_
+   * - R68
+     - respin
+     - metal-only ECO on R67
+     - +12.9
+     - 0
+     - +11.4
+     - 
+     - 0
+     - 9 spare cells in use, no instance moved
+     - `respin <respin.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

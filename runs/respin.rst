@@ -238,6 +238,16 @@ Change a's issue flop meets setup by 99.4 ps and change b's read data by 47.7 ps
 meets hold by 39.7 ps at its data input and 23.0 ps at its scan input. The whole respin meets setup
 by 7.9 ps and hold by 11.4 ps, as its base does.
 
+On the base of R67
+------------------
+
+R67 takes R64's hold buffers off paths near the setup limit (``runs/signoff_top.rst``), and the
+respin ran again on it (R68) with the same spare cells. Its checks pass: 442,771 components before
+and after, no instance added, moved or resized, change a with 2 gates and change b with 6 gates and
+the spare flop, no difference below M1 (XOR, 126 s), and its netlist proved equal to the patched RTL.
+The whole respin meets setup by 12.9 ps and hold by 11.4 ps, change a's issue flop by 99.5 ps and
+change b's read data by 49.0 ps.
+
 What was not run
 ----------------
 
