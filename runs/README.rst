@@ -662,6 +662,16 @@ this folder explains each run that decided something.
      - 0
      - 9 spare cells in use, no instance moved
      - `respin <respin.rst>`_
+   * - R69
+     - slice
+     - whole sign-off on R41, current testbench
+     - +22.5
+     - 0
+     - +13.1 at FF
+     - 
+     - passes
+     - SIGNOFF PASS, 27 checks passed
+     - `sign-off of the slice <signoff_r50.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

@@ -57,3 +57,20 @@ path, as its note says.
 After R50 the testbench gained the respin's port-only checks and the LPA-run mode (commit
 ``3ac5cd9``). The base runs are unchanged, and the top's bench check passed 12 of 12 with them, but
 the slice was not signed off again on that testbench.
+
+Sign-off again on the current testbench (R69)
+---------------------------------------------
+
+The testbench gained checks after R50 (commit ``3ac5cd9``). R69 is ``signoff run
+signoff/ginan_slice.toml -j 8 --record`` on the same layout of R41, at commit ``01adefe``. It took
+1,820 s and gave the same figures as R50:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 112 s
+   PASS  drc          3 of 3 items passed, 1322 s
+   PASS  ir           2 of 2 items passed, 1666 s
+   PASS  gatesim      16 of 16 items passed, 1726 s
+   PASS  mutants      2 of 2 items passed, 1820 s
+   figures: ... power_mw=42.331 period_ns=0.833 setup_slack_ns=0.022463 hold_slack_ns=0.013103 ...
+   SIGNOFF PASS ginan_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
