@@ -301,3 +301,35 @@ back where they were needed; the flow reads setup +12.9 ps, hold +11.4 ps and 15
 router left no violations. Sign-off's slack check alone on R67 (``signoff run --only slack``)
 passes: setup +1.0 ps at SS on ``axi_rdata[174]``, hold +10.9 ps at FF. CI from a fresh clone at
 ``aeb80ca`` built the same DEF byte for byte. No whole sign-off of R67 has been run.
+
+The whole sign-off of R67
+-------------------------
+
+R70 is ``signoff run signoff/ginan_gc.toml -j 12 --record`` on R67, started at commit ``70c9491``.
+When this record was written it had not finished; these checks had reported, and 21 passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  placement    4 of 4 items passed, 90 s
+   PASS  structure    7 of 7 items passed, 110 s
+   PASS  design       14 of 14 items passed, 132 s
+   PASS  grid         7 of 7 items passed, 282 s
+   PASS  equiv        6 of 6 items passed, 310 s
+   PASS  crossings    7 of 7 items passed, 452 s
+   PASS  bench        12 of 12 items passed, 741 s
+   PASS  coverage     3 of 3 items passed, 830 s
+   PASS  macros       11 of 11 items passed, 1274 s
+   PASS  gatesim      16 of 16 items passed, 1426 s
+   PASS  rtl          7 of 7 items passed, 1606 s
+   PASS  lvs          7 of 7 items passed, 1631 s
+   PASS  electrical   13 of 13 items passed, 1671 s
+   PASS  parasitics   3 of 3 items passed, 1675 s
+   PASS  slack        36 of 36 items passed, 1682 s
+   PASS  corners      11 of 11 items passed, 1683 s
+   PASS  power        4 of 4 items passed, 2039 s
+   PASS  mutants      2 of 2 items passed, 2441 s
+   PASS  drc          3 of 3 items passed, 2685 s
+
+The others (ir, routing, clocks, sdc, constrained, exceptions, levels and goals) had not reported.
