@@ -672,6 +672,16 @@ this folder explains each run that decided something.
      - passes
      - SIGNOFF PASS, 27 checks passed
      - `sign-off of the slice <signoff_r50.rst>`_
+   * - R70
+     - top
+     - whole sign-off on R67
+     - +1.0 at SS
+     - 0
+     - +10.9 at FF
+     - 
+     - passes
+     - SIGNOFF PASS, 29 checks passed
+     - `sign-off of the top <signoff_top.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

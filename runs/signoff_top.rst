@@ -306,7 +306,7 @@ The whole sign-off of R67
 -------------------------
 
 R70 is ``signoff run signoff/ginan_gc.toml -j 12 --record`` on R67, started at commit ``70c9491``.
-When this record was written it had not finished; these checks had reported, and 21 passed:
+It ran to its end in about 2 h 20 min and signed the top off:
 
 .. code-block:: text
 
@@ -331,5 +331,15 @@ When this record was written it had not finished; these checks had reported, and
    PASS  power        4 of 4 items passed, 2039 s
    PASS  mutants      2 of 2 items passed, 2441 s
    PASS  drc          3 of 3 items passed, 2685 s
+   PASS  ir           2 of 2 items passed, 7631 s
+   PASS  constrained  19 of 19 items passed, 7696 s
+   PASS  exceptions   3 of 3 items passed, 7696 s
+   PASS  clocks       16 of 16 items passed, 7697 s
+   PASS  sdc          21 of 21 items passed, 7698 s
+   PASS  routing      6 of 6 items passed, 8336 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS ginan_gc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The others (ir, routing, clocks, sdc, constrained, exceptions, levels and goals) had not reported.
+Setup passes at SS by 1.0 ps and hold at FF by 10.9 ps. The drop is 1.10 % on VDD and 1.14 % on VSS
+(estimates). Its figures are in ``runs/signoff.csv``.
