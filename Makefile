@@ -174,9 +174,9 @@ gds: $(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).gds
 $(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).gds: $(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).odb flow/stream.py
 	DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) STAGE=$(HANDOFF_STAGE) PARTITIONS="$(PARTITIONS)" $(PYTHON_EXE) flow/stream.py
 
-# Hand-off views of the routed level
+# Hand-off views of the routed level, and at the top those of the respin too
 VIEWS := $(BUILD_DIR)/views/$(DESIGN).lef
-views: $(VIEWS)
+views: $(VIEWS) $(if $(PARTITIONS),respin-views)
 
 $(VIEWS): $(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).gds flow/views.sh flow/views.tcl $(SDC_FILES)
 	DESIGN=$(DESIGN) ROUTER="$(ROUTER)" BUILD_DIR=$(BUILD_DIR) DATABASE=$(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).odb \
@@ -289,22 +289,80 @@ endif
 equivalence-test:
 	DESIGN=$(DESIGN) EQUIV_DIR=$(EQUIV_DIR) bash tools/equivalence_test.sh
 
-# Whole sign-off of every level after its ECO, then the project's own checks
-# of what sign-off does not measure. Every step runs, and any failure fails.
+# Whole sign-off of every level and of the respin, and the project's own
+# checks of what sign-off does not measure. Sign-off runs one at a time, the
+# slice first, whose run the top's levels check reads. The slice's run goes
+# beside the top's layout and the respin's ECO, and the project's checks go
+# beside the top's run, on the cores that it leaves free. Every step runs, a
+# step whose inputs failed is counted as failed, and any failure fails.
+# SIGNOFF_FLAGS passes --release or --record to every sign-off run.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS := 8
+SIGNOFF_DIR := build/signoff
+RELEASE_DIR := $(SIGNOFF_DIR)/release
 SIGNOFF_CHECKS := check-floorplan route-slack clock-report scan-shift
-signoff: levels
-	@failed=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level || failed=1; \
-	  for step in $(SIGNOFF_CHECKS); do \
-	    if $(MAKE) --no-print-directory DESIGN=$$level $$step; then echo "== $$level $$step: passed"; \
-	    else echo "== $$level $$step: FAILED"; failed=1; fi; \
-	  done; \
+RELEASE_CHECKS := $(foreach level,$(LEVELS),$(foreach step,$(SIGNOFF_CHECKS),$(level):$(step))) ginan_gc:flat-timing \
+  ginan_gc:respin-check ginan_gc:respin-xor ginan_gc:respin-equivalence ginan_gc:xcheck ginan_gc:xcheck-netlist
+RELEASE_STEPS := signoff-layout-ginan_slice signoff-layout-ginan_gc signoff-run-ginan_slice signoff-run-ginan_gc \
+  signoff-run-ginan_gc-respin signoff-checks
+
+# Run a step where the steps that it needs passed, keeping its log and its
+# exit status
+define release_step
+	@mkdir -p $(RELEASE_DIR); \
+	for need in $(3); do \
+	  if [ "$$(cat $(RELEASE_DIR)/$$need.status 2>/dev/null)" != 0 ]; then \
+	    echo "== $(1): not run, because $$need failed"; echo 1 > $(RELEASE_DIR)/$(1).status; exit 0; \
+	  fi; \
 	done; \
-	for step in xcheck xcheck-netlist; do \
-	  if $(MAKE) --no-print-directory $$step; then echo "== $$step: passed"; else echo "== $$step: FAILED"; failed=1; fi; \
+	echo "== $(1): started $$(date -u +%H:%M:%S)"; \
+	status=0; $(2) > $(RELEASE_DIR)/$(1).log 2>&1 || status=$$?; echo $$status > $(RELEASE_DIR)/$(1).status; \
+	if [ $$status -eq 0 ]; then echo "== $(1): passed $$(date -u +%H:%M:%S)"; \
+	else tail -20 $(RELEASE_DIR)/$(1).log; echo "== $(1): FAILED (exit $$status), see $(RELEASE_DIR)/$(1).log"; fi
+endef
+
+.PHONY: $(RELEASE_STEPS) release-checks
+signoff:
+	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
+	@$(MAKE) --no-print-directory -j 2 $(RELEASE_STEPS) || true
+	@failed=0; for step in $(RELEASE_STEPS); do \
+	  status=$$(cat $(RELEASE_DIR)/$$step.status 2>/dev/null || echo missing); \
+	  if [ "$$status" = 0 ]; then echo "== $$step: passed"; else echo "== $$step: FAILED ($$status)"; failed=1; fi; \
 	done; \
-	[ $$failed -eq 0 ]
+	for run in ginan_slice ginan_gc ginan_gc-respin; do \
+	  echo "== $$run: $$(tail -1 $(RELEASE_DIR)/signoff-run-$$run.log 2>/dev/null || echo no log)"; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "== release sign-off: every step passed"; else echo "== release sign-off: FAILED"; exit 1; fi
+
+# The slice through its GDS, views and pictures
+signoff-layout-ginan_slice:
+	$(call release_step,$@,$(MAKE) --no-print-directory DESIGN=ginan_slice gds views picture picture-routed)
+
+# The top, its respin with views, and the respin's patched synthesis, beside
+# the slice's run
+signoff-layout-ginan_gc: signoff-layout-ginan_slice
+	$(call release_step,$@,$(MAKE) --no-print-directory DESIGN=ginan_gc gds views picture picture-routed respin-synth,signoff-layout-ginan_slice)
+
+signoff-run-ginan_slice: signoff-layout-ginan_slice
+	$(call release_step,$@,signoff run signoff/ginan_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ginan_slice,signoff-layout-ginan_slice)
+
+signoff-run-ginan_gc: signoff-layout-ginan_gc signoff-run-ginan_slice
+	$(call release_step,$@,signoff run signoff/ginan_gc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ginan_gc,signoff-layout-ginan_gc)
+
+signoff-run-ginan_gc-respin: signoff-layout-ginan_gc signoff-run-ginan_gc
+	$(call release_step,$@,signoff run signoff/ginan_gc-respin.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ginan_gc-respin,signoff-layout-ginan_gc)
+
+# The project's checks, one after another, beside the top's run
+signoff-checks: signoff-layout-ginan_gc signoff-run-ginan_slice
+	$(call release_step,$@,$(MAKE) --no-print-directory release-checks,signoff-layout-ginan_gc)
+
+release-checks:
+	@mkdir -p $(RELEASE_DIR)/checks
+	@failed=0; for check in $(RELEASE_CHECKS); do \
+	  level=$${check%%:*}; step=$${check#*:}; log=$(RELEASE_DIR)/checks/$$level-$$step.log; \
+	  if $(MAKE) --no-print-directory DESIGN=$$level $$step > $$log 2>&1; then echo "== $$level $$step: passed"; \
+	  else tail -10 $$log; echo "== $$level $$step: FAILED, see $$log"; failed=1; fi; \
+	done; [ $$failed -eq 0 ]
 
 # Continuous integration
 # The testbench and the reset check run beside the layout, each level runs

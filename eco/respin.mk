@@ -9,7 +9,7 @@ RESPIN_RTL_PATCH ?= eco/respin_rtl.patch
 RESPIN_TB_PATCH ?= eco/respin_tb.patch
 RESPIN_RUNS := +test=corrected
 
-.PHONY: respin-rtl respin-bench respin-synth respin respin-check respin-xor respin-equivalence respin-equivalence-test respin-test
+.PHONY: respin-views respin-rtl respin-bench respin-synth respin respin-check respin-xor respin-equivalence respin-equivalence-test respin-test
 
 # Copy the sources and apply both patches
 # Sign-off reads paths from the project's root, so build/respin/design.json is
@@ -89,6 +89,14 @@ $(RESPIN_LAYOUT).v: $(RESPIN_LAYOUT).odb
 # GDS merged with the kit's cells and the slices, as the base's
 $(RESPIN_LAYOUT).gds: $(RESPIN_LAYOUT).odb flow/stream.py
 	DESIGN=$(DESIGN) BUILD_DIR=build STAGE=respin PARTITIONS="$(PARTITIONS)" $(PYTHON_EXE) flow/stream.py
+
+# Hand-off views of the respin, written as make views writes the base's
+RESPIN_VIEWS := $(RESPIN_DIR)/views/$(DESIGN).lef
+respin-views: $(RESPIN_VIEWS)
+
+$(RESPIN_VIEWS): $(RESPIN_LAYOUT).gds flow/views.sh flow/views.tcl $(SDC_FILES)
+	DESIGN=$(DESIGN) ROUTER="$(ROUTER)" BUILD_DIR=$(BUILD_DIR) DATABASE=$(RESPIN_LAYOUT).odb SPEF=$(RESPIN_LAYOUT).spef \
+	  GDS=$< VIEWS_DIR=$(RESPIN_DIR)/views WORK_DIR=$(RESPIN_DIR)/views_work flow/views.sh
 
 # Gates of each change, and every base instance in its place, cell and orientation
 RESPIN_MAX_GATES := 30
