@@ -295,14 +295,17 @@ equivalence-test:
 # beside the top's layout and the respin's ECO, and the project's checks go
 # beside the top's run, on the cores that it leaves free. Every step runs, a
 # step whose inputs failed is counted as failed, and any failure fails.
-# SIGNOFF_FLAGS passes --release or --record to every sign-off run.
+# Each step's make runs its own goals in order (-j1): the respin names its
+# base without making it. SIGNOFF_FLAGS passes --record, or --release once
+# every configuration has a recorded run, to every sign-off run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS := 8
 SIGNOFF_DIR := build/signoff
 RELEASE_DIR := $(SIGNOFF_DIR)/release
 SIGNOFF_CHECKS := check-floorplan route-slack clock-report scan-shift
 RELEASE_CHECKS := $(foreach level,$(LEVELS),$(foreach step,$(SIGNOFF_CHECKS),$(level):$(step))) ginan_gc:flat-timing \
-  ginan_gc:respin-check ginan_gc:respin-xor ginan_gc:respin-equivalence ginan_gc:xcheck ginan_gc:xcheck-netlist
+  ginan_gc:respin-check ginan_gc:respin-xor ginan_gc:respin-equivalence ginan_gc:xcheck ginan_gc:xcheck-netlist \
+  ginan_gc:respin-scan-shift
 RELEASE_STEPS := signoff-layout-ginan_slice signoff-layout-ginan_gc signoff-run-ginan_slice signoff-run-ginan_gc \
   signoff-run-ginan_gc-respin signoff-checks
 
@@ -336,12 +339,12 @@ signoff:
 
 # The slice through its GDS, views and pictures
 signoff-layout-ginan_slice:
-	$(call release_step,$@,$(MAKE) --no-print-directory DESIGN=ginan_slice gds views picture picture-routed)
+	$(call release_step,$@,$(MAKE) --no-print-directory -j1 DESIGN=ginan_slice gds views picture picture-routed)
 
 # The top, its respin with views, and the respin's patched synthesis, beside
 # the slice's run
 signoff-layout-ginan_gc: signoff-layout-ginan_slice
-	$(call release_step,$@,$(MAKE) --no-print-directory DESIGN=ginan_gc gds views picture picture-routed respin-synth,signoff-layout-ginan_slice)
+	$(call release_step,$@,$(MAKE) --no-print-directory -j1 DESIGN=ginan_gc gds views picture picture-routed respin-synth,signoff-layout-ginan_slice)
 
 signoff-run-ginan_slice: signoff-layout-ginan_slice
 	$(call release_step,$@,signoff run signoff/ginan_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ginan_slice,signoff-layout-ginan_slice)
@@ -354,13 +357,13 @@ signoff-run-ginan_gc-respin: signoff-layout-ginan_gc signoff-run-ginan_gc
 
 # The project's checks, one after another, beside the top's run
 signoff-checks: signoff-layout-ginan_gc signoff-run-ginan_slice
-	$(call release_step,$@,$(MAKE) --no-print-directory release-checks,signoff-layout-ginan_gc)
+	$(call release_step,$@,$(MAKE) --no-print-directory -j1 release-checks,signoff-layout-ginan_gc)
 
 release-checks:
 	@mkdir -p $(RELEASE_DIR)/checks
 	@failed=0; for check in $(RELEASE_CHECKS); do \
 	  level=$${check%%:*}; step=$${check#*:}; log=$(RELEASE_DIR)/checks/$$level-$$step.log; \
-	  if $(MAKE) --no-print-directory DESIGN=$$level $$step > $$log 2>&1; then echo "== $$level $$step: passed"; \
+	  if $(MAKE) --no-print-directory -j1 DESIGN=$$level $$step > $$log 2>&1; then echo "== $$level $$step: passed"; \
 	  else tail -10 $$log; echo "== $$level $$step: FAILED, see $$log"; failed=1; fi; \
 	done; [ $$failed -eq 0 ]
 

@@ -9,7 +9,7 @@ RESPIN_RTL_PATCH ?= eco/respin_rtl.patch
 RESPIN_TB_PATCH ?= eco/respin_tb.patch
 RESPIN_RUNS := +test=corrected
 
-.PHONY: respin-views respin-rtl respin-bench respin-synth respin respin-check respin-xor respin-equivalence respin-equivalence-test respin-test
+.PHONY: respin-views respin-scan-shift respin-rtl respin-bench respin-synth respin respin-check respin-xor respin-equivalence respin-equivalence-test respin-test
 
 # Copy the sources and apply both patches
 # Sign-off reads paths from the project's root, so build/respin/design.json is
@@ -153,6 +153,23 @@ respin-equivalence-test: $(RESPIN_DIR)/base_netlist.v
 	else \
 	  echo "respin-equivalence-test: the base netlist fails as it must (exit $$?), see $(RESPIN_EQUIV_TEST_DIR)/run.log"; \
 	fi
+
+# Shift through every scan chain of the respin's netlist, the spare flop's
+# chain among them, with the slices' chains in their own routed netlists
+RESPIN_SCAN_DIR := $(RESPIN_DIR)/scan
+define respin_partition_netlists
+	$(foreach partition,$(PARTITIONS),
+	$(call logged,DATABASE=build/$(partition)/$(PARTITION_STAGE)/$(partition).odb NETLIST_OUT=$(RESPIN_SCAN_DIR)/$(partition).v $(WRITE_NETLIST),$(RESPIN_SCAN_DIR)/$(partition)_netlist.log))
+endef
+respin-scan-shift: $(RESPIN_LAYOUT).v
+	@rm -rf $(RESPIN_SCAN_DIR) && mkdir -p $(RESPIN_SCAN_DIR)
+	@for partition in $(PARTITIONS); do \
+	  [ -f build/$$partition/$(PARTITION_STAGE)/$$partition.odb ] || { echo "respin-scan-shift: build/$$partition/$(PARTITION_STAGE)/$$partition.odb is missing"; exit 1; }; \
+	done
+	$(respin_partition_netlists)
+	$(PYTHON_EXE) scripts/scan_shift.py run --netlist $< \
+	  $(foreach partition,$(PARTITIONS),--partition $(RESPIN_SCAN_DIR)/$(partition).v build/$(partition)/place/scan_chains.txt) \
+	  --record $(RESPIN_DIR)/scan_chains.txt --out $(RESPIN_SCAN_DIR) --simulator '$(SCAN_SIM)'
 
 # The bad cases of the respin's own checks, after they have passed above
 respin-test:
