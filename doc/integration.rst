@@ -178,8 +178,10 @@ straps must be fed along their length, as the analysis assumes.
 Hand-off views
 --------------
 
-``make views`` writes the views of the level that ``DESIGN`` names into ``build/<level>/views``. Both
-levels hand over the same set:
+``make views`` writes the views of the level that ``DESIGN`` names into ``build/<level>/views``, and
+at the top (the default) also those of the slice first and of the metal-only respin into
+``build/respin/views`` (``make respin-views``), from the respin's layout. Both levels and the respin
+hand over the same set:
 
 .. list-table::
    :header-rows: 1
