@@ -210,13 +210,6 @@ bench:
 xcheck:
 	SIMULATOR="$(XCHECK_SIMULATOR)" tests/xcheck/run.sh
 
-XCHECK_NETLIST := $(BUILD_DIR)/$(HANDOFF_STAGE)/netlist.v
-$(XCHECK_NETLIST): $(BUILD_DIR)/$(HANDOFF_STAGE)/$(DESIGN).odb
-	$(call logged,DATABASE=$< NETLIST_OUT=$@ $(WRITE_NETLIST),$(BUILD_DIR)/$(HANDOFF_STAGE)/netlist.log)
-
-xcheck-netlist: $(XCHECK_NETLIST)
-	XCHECK_DIR=build/xcheck_netlist NETLIST_SIMULATOR="$(XCHECK_NETLIST_SIMULATOR)" tests/xcheck/run.sh --netlist $<
-
 # Routed netlists of the level and of its partitions
 ROUTED_DATABASES := $(BUILD_DIR)/$(ROUTED_STAGE)/$(DESIGN).odb \
   $(foreach partition,$(PARTITIONS),build/$(partition)/$(PARTITION_STAGE)/$(partition).odb)
@@ -225,6 +218,16 @@ define routed_netlists
 	$(foreach partition,$(PARTITIONS),
 	$(call logged,DATABASE=build/$(partition)/$(PARTITION_STAGE)/$(partition).odb NETLIST_OUT=$(1)/$(partition).v $(WRITE_NETLIST),$(1)/$(partition)_netlist.log))
 endef
+
+# Reset X check on the routed netlists of the top and of its slices, which
+# the top's testbench runs (DESIGN=ginan_gc)
+XCHECK_NETLIST_DIR := build/xcheck_netlist
+xcheck-netlist: $(ROUTED_DATABASES)
+	@[ "$(DESIGN)" = ginan_gc ] || { echo "xcheck-netlist: the reset check's bench is the top's, run it with DESIGN=ginan_gc"; exit 1; }
+	@rm -rf $(XCHECK_NETLIST_DIR) && mkdir -p $(XCHECK_NETLIST_DIR)/netlists
+	$(call routed_netlists,$(XCHECK_NETLIST_DIR)/netlists)
+	XCHECK_DIR=$(XCHECK_NETLIST_DIR) NETLIST_SIMULATOR="$(XCHECK_NETLIST_SIMULATOR)" tests/xcheck/run.sh \
+	  --netlist $(XCHECK_NETLIST_DIR)/netlists/$(DESIGN).v $(foreach partition,$(PARTITIONS),$(XCHECK_NETLIST_DIR)/netlists/$(partition).v)
 
 # Shift through every scan chain of the routed netlist, and through the
 # chains of the partitions in their own routed netlists

@@ -49,14 +49,18 @@ write_list() {
 }
 
 if [ "${1:-}" = "--netlist" ]; then
+  # The level's netlist, then those of the hardened blocks that it instantiates
   netlist=${2:?give the netlist after --netlist}
+  partition_netlists=("${@:3}")
   simulate=${NETLIST_SIMULATOR:?set NETLIST_SIMULATOR to the simulator command for netlists, as the Makefile does}
   cells=/opt/orfs/flow/platforms/asap7/verilog/stdcell
-  if [ ! -f "$netlist" ]; then
-    echo "xcheck: $netlist is missing"
-    echo "0 passed, 1 failed"
-    exit 1
-  fi
+  for file in "$netlist" "${partition_netlists[@]}"; do
+    if [ ! -f "$file" ]; then
+      echo "xcheck: $file is missing"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+  done
 
   # Make LVT and SLVT copies of the kit's RVT models. Keep the primitive
   # tables in the RVT files only, because each copy would define them again.
@@ -74,7 +78,12 @@ if [ "${1:-}" = "--netlist" ]; then
   done
 
   # Drop the RTL clock-gate model, which the kit model replaces
-  write_list "$out/netlist.f" "${model_files[@]}" "$(realpath "$netlist")"
+  partition_paths=()
+  for file in "${partition_netlists[@]}"; do
+    partition_paths+=("$(realpath "$file")")
+    echo "xcheck: with the hardened block's netlist $file"
+  done
+  write_list "$out/netlist.f" "${model_files[@]}" "$(realpath "$netlist")" "${partition_paths[@]}"
   sed -i '/ICGx1_ASAP7_75t_L.v$/d' "$out/netlist.f"
   expect_pass netlist_known_data "$out/netlist.f" "+cycles=${NETLIST_CYCLES:-3600}"
   expect_pass netlist_unknown_data "$out/netlist.f" +unknown_data "+cycles=${NETLIST_CYCLES:-3600}"
