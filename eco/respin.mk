@@ -174,4 +174,6 @@ respin-scan-shift: $(RESPIN_LAYOUT).v
 # The bad cases of the respin's own checks, after they have passed above
 respin-test:
 	DESIGN=$(DESIGN) RESPIN_DIR=$(RESPIN_DIR) RESPIN_BASE=$(RESPIN_BASE) RESPIN_MAX_GATES=$(RESPIN_MAX_GATES) \
-	  PYTHON_EXE=$(PYTHON_EXE) bash tests/respin/test_respin_checks.sh
+	  PYTHON_EXE=$(PYTHON_EXE) SCAN_SIM='$(SCAN_SIM)' \
+	  RESPIN_SCAN_PARTITIONS="$(foreach partition,$(PARTITIONS),--partition $(RESPIN_SCAN_DIR)/$(partition).v build/$(partition)/place/scan_chains.txt)" \
+	  bash tests/respin/test_respin_checks.sh

@@ -92,6 +92,27 @@ expect_failure shifted "1" "differences within" "$python" scripts/gds_xor.py "$r
 echo "test: missing GDS"
 expect_failure unreadable "2" "cannot read" "$python" scripts/gds_xor.py "$respin/base/$design.gds" "$cases/none.gds"
 
+# The respin's netlist against the base's chain record, which lacks the spare
+# flop: the shift must fail on chain 29, the spare flop's chain, alone
+scan_record=build/$design/place/scan_chains.txt
+if [ -z "${SCAN_SIM:-}" ] || [ -z "${RESPIN_SCAN_PARTITIONS:-}" ]; then
+  echo "test: SCAN_SIM and RESPIN_SCAN_PARTITIONS must be set, as make respin-test does"
+  failed=1
+elif [ ! -f "$scan_record" ] || [ ! -f "$respin/scan/verdict.txt" ]; then
+  echo "test: $scan_record or $respin/scan/verdict.txt is missing, run make respin-scan-shift first"
+  failed=1
+else
+  echo "test: the base's chain record on the respin's netlist"
+  # shellcheck disable=SC2086
+  expect_failure scan_record "1" "^ +29 +[0-9]+ +FAIL" "$python" scripts/scan_shift.py run --netlist "$respin/$design.v" \
+    $RESPIN_SCAN_PARTITIONS --record "$scan_record" --out "$cases/scan" --simulator "$SCAN_SIM"
+  others=$(grep -E "^ +[0-9]+ +[0-9]+ +FAIL" "$cases/scan_record.log" | grep -Evc "^ +29 ")
+  if [ "$others" -ne 0 ]; then
+    echo "test: the base's chain record also fails $others other chains"
+    failed=1
+  fi
+fi
+
 rm -f "$cases/moved.def" "$cases/shifted.gds"
 if [ "$failed" -ne 0 ]; then
   echo "test: respin checks FAILED their bad cases, see $cases"
