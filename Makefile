@@ -375,11 +375,12 @@ release-checks:
 # its stages in order, the partition first, and a step whose stage failed is
 # counted as failed without a second attempt. The top runs through routing
 # and its timing ECO, its equivalence check reads the ECO's netlist, and flat
-# timing reads both levels' routed layouts. The top's bad equivalence cases
+# timing and the reset check on the netlist read both levels' routed layouts. The top's bad equivalence cases
 # stay out, because its changed netlist runs to the job's budget.
 SLICE_CI_STEPS := synth floorplan place cts route route-slack clock-report scan-shift equivalence equivalence-test gds \
   early layout-check check-floorplan
-TOP_CI_STEPS := synth floorplan place cts route eco route-slack clock-report equivalence flat-timing early layout-check check-floorplan
+TOP_CI_STEPS := synth floorplan place cts route eco route-slack clock-report equivalence flat-timing xcheck-netlist early \
+  layout-check check-floorplan
 CI_LOGS := build/ci
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
@@ -398,7 +399,7 @@ ci:
 	      eco) needs="synth floorplan place cts route";; \
 	      route-slack|clock-report|scan-shift|gds) needs="synth floorplan place cts route $$( [ $$stage = eco ] && echo eco )";; \
 	      equivalence) needs="synth floorplan place cts $$( [ $$stage = final ] && echo route ) $$( [ $$stage = eco ] && echo route eco )";; \
-	      flat-timing) needs="synth floorplan place cts route eco";; \
+	      flat-timing|xcheck-netlist) needs="synth floorplan place cts route eco";; \
 	      equivalence-test) needs="synth floorplan place cts $$( [ $$stage = final ] && echo route ) equivalence";; \
 	      *) needs="synth floorplan place";; \
 	    esac; \
