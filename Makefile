@@ -296,7 +296,7 @@ equivalence-test:
 # checks of what sign-off does not measure. Sign-off runs one at a time, the
 # slice first, whose run the top's levels check reads. The slice's run goes
 # beside the top's layout and the respin's ECO, and the project's checks go
-# beside the top's run, on the cores that it leaves free. Every step runs, a
+# beside the respin's run, on the cores that it leaves free. Every step runs, a
 # step whose inputs failed is counted as failed, and any failure fails.
 # Each step's make runs its own goals in order (-j1): the respin names its
 # base without making it. SIGNOFF_FLAGS passes --record, or --release once
@@ -309,8 +309,8 @@ SIGNOFF_CHECKS := check-floorplan route-slack clock-report scan-shift
 RELEASE_CHECKS := $(foreach level,$(LEVELS),$(foreach step,$(SIGNOFF_CHECKS),$(level):$(step))) ginan_gc:flat-timing \
   ginan_gc:respin-check ginan_gc:respin-xor ginan_gc:respin-equivalence ginan_gc:xcheck ginan_gc:xcheck-netlist \
   ginan_gc:respin-scan-shift
-RELEASE_STEPS := signoff-layout-ginan_slice signoff-layout-ginan_gc signoff-run-ginan_slice signoff-run-ginan_gc \
-  signoff-run-ginan_gc-respin signoff-checks
+RELEASE_STEPS := signoff-layout-ginan_slice signoff-layout-ginan_gc signoff-run-ginan_slice \
+  signoff-run-ginan_gc-respin signoff-run-ginan_gc signoff-checks
 
 # Run a step where the steps that it needs passed, keeping its log and its
 # exit status
@@ -352,13 +352,16 @@ signoff-layout-ginan_gc: signoff-layout-ginan_slice
 signoff-run-ginan_slice: signoff-layout-ginan_slice
 	$(call release_step,$@,signoff run signoff/ginan_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ginan_slice,signoff-layout-ginan_slice)
 
-signoff-run-ginan_gc: signoff-layout-ginan_gc signoff-run-ginan_slice
+# The respin's run goes before the top's: its layout needs only the base's
+# routed database, and its whole sign-off is the one of the three that has the
+# least run behind it, so a release cut short still gives its result.
+signoff-run-ginan_gc: signoff-layout-ginan_gc signoff-run-ginan_gc-respin
 	$(call release_step,$@,signoff run signoff/ginan_gc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ginan_gc,signoff-layout-ginan_gc)
 
-signoff-run-ginan_gc-respin: signoff-layout-ginan_gc signoff-run-ginan_gc
+signoff-run-ginan_gc-respin: signoff-layout-ginan_gc signoff-run-ginan_slice
 	$(call release_step,$@,signoff run signoff/ginan_gc-respin.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ginan_gc-respin,signoff-layout-ginan_gc)
 
-# The project's checks, one after another, beside the top's run
+# The project's checks, one after another, beside the respin's run
 signoff-checks: signoff-layout-ginan_gc signoff-run-ginan_slice
 	$(call release_step,$@,$(MAKE) --no-print-directory -j1 release-checks,signoff-layout-ginan_gc)
 
