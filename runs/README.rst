@@ -682,6 +682,36 @@ this folder explains each run that decided something.
      - passes
      - SIGNOFF PASS, 29 checks passed
      - `sign-off of the top <signoff_top.rst>`_
+   * - R71
+     - respin
+     - sign-off's first checks on R68 (``--only``), killed for memory
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9 checks passed, among them ``frozen`` and ``equiv``
+     - `release run <release.rst>`_
+   * - R72
+     - slice, top, respin
+     - release run: ``make signoff`` from a clean checkout at ``8bfacd1``
+     - +22.5 and +1.0 at SS
+     - 0
+     - +13.1 and +10.9 at FF
+     - 
+     - passes
+     - SIGNOFF PASS at the slice (26 checks) and the top (28); the respin's run stopped with its machine; 14 of 15 project checks
+     - `release run <release.rst>`_
+   * - R73
+     - top, respin
+     - corrected reset check on the netlists, respin scan shift and its bad case
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3 of 3 reset cases; 32 of 32 chains; the bad record fails chain 29
+     - `release run <release.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

@@ -259,3 +259,14 @@ and the respin's hand-off views were not run on the respin. Sign-off's ``slack``
 corner sessions side by side and took about 16 GB for a while, and ``electrical`` ran with ``-j 2``.
 Sign-off's ``routing`` holds every shape in one process beside a tile session of the router's
 checker, 8.3 GB each, so it was stopped, and the respin's routing rests on the router's own check.
+
+Since then
+----------
+
+The release run R72 (``runs/release.rst``) built the respin of R68 again byte for byte and ran its
+gate count, frozen-instance check, XOR, equivalence with the patched RTL and scan shift (32 of 32
+chains, chain 29 with the spare flop) as the project's checks; all passed. R73 ran the patched
+testbench's bad cases (``make respin-test``), among them the base's chain record shifted through the
+respin's netlist, which fails chain 29 alone. R71 ran sign-off's first nine checks on R68, ``frozen``
+and ``equiv`` among them, which passed before the run was killed for memory. R72's whole sign-off of
+the respin was cut off when its machine was shut down, so the respin still has no whole sign-off.

@@ -300,7 +300,7 @@ R67 is that ECO on R64's route. Its first pass took out 311 hold buffers and the
 back where they were needed; the flow reads setup +12.9 ps, hold +11.4 ps and 152,135 um2, and the
 router left no violations. Sign-off's slack check alone on R67 (``signoff run --only slack``)
 passes: setup +1.0 ps at SS on ``axi_rdata[174]``, hold +10.9 ps at FF. CI from a fresh clone at
-``aeb80ca`` built the same DEF byte for byte. No whole sign-off of R67 has been run.
+``aeb80ca`` built the same DEF byte for byte. No whole sign-off of R67 had been run then.
 
 The whole sign-off of R67
 -------------------------
