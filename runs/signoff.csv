@@ -14,6 +14,17 @@ ginan_gc,setup_slack_ns,0.001036
 ginan_gc,synth_cells,128351
 ginan_gc,timed_endpoints,142614
 ginan_gc,wire_length_um,2.9664e+06
+ginan_gc-respin,bench_retired_pages_per_cycle,2.064
+ginan_gc-respin,bench_retired_pages_per_cycle_scattered,1.311
+ginan_gc-respin,cell_area_um2,26622.1
+ginan_gc-respin,core_area_um2,188118
+ginan_gc-respin,die_area_um2,190008
+ginan_gc-respin,hold_slack_ns,0.010942
+ginan_gc-respin,period_ns,0.833
+ginan_gc-respin,power_mw,468.016
+ginan_gc-respin,setup_slack_ns,0.000934
+ginan_gc-respin,synth_cells,127261
+ginan_gc-respin,wire_length_um,2.96647e+06
 ginan_slice,bench_retired_pages_per_cycle,2.064
 ginan_slice,bench_retired_pages_per_cycle_scattered,1.311
 ginan_slice,cell_area_um2,7624.52
