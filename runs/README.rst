@@ -712,6 +712,17 @@ this folder explains each run that decided something.
      - 
      - 3 of 3 reset cases; 32 of 32 chains; the bad record fails chain 29
      - `release run <release.rst>`_
+   * - R74
+     - slice, respin, top
+     - release run: ``make signoff`` from a clean checkout at ``9663db0``; the top's run not made
+     - +22.5 and +0.9 at SS
+     - 0
+     - +13.1 and +10.9 at FF
+     - 
+     - passes
+     - SIGNOFF PASS at the slice (26 checks); the respin's SIGNOFF FAIL, 25 checks passed and the SDC
+       audit timed out; 15 of 15 project checks
+     - `release runs <release.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

@@ -1,10 +1,10 @@
-Release run from a clean checkout, R72
-======================================
+Release runs from a clean checkout
+==================================
 
 ``make signoff`` is the release run (``README.rst``): every level and the respin through GDS and
-views, a whole ``signoff run`` of the slice, the top and the respin, one at a time, and the project's
-own checks beside the top's run. R72 is that target from a fresh clone of commit ``8bfacd1`` with an
-empty build folder:
+views, a whole ``signoff run`` of the slice, the respin and the top, one at a time, and the project's
+own checks beside the respin's run. Each release run is that target from a fresh clone with an empty
+build folder:
 
 .. code-block:: text
 
@@ -12,8 +12,120 @@ empty build folder:
    make signoff SIGNOFF_FLAGS=--record
 
 The checkout lies outside the project's working folder, where the locked limits' originals are not at
-hand, so sign-off's ``lock`` check had nothing to compare and reads N/A there, as in CI. The working
+hand, so sign-off's ``lock`` check has nothing to compare and reads N/A there, as in CI. The working
 checkout's runs R69 and R70 passed it.
+
+R74, at commit 9663db0
+----------------------
+
+R74 is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit ``9663db0`` on a newly
+laid machine, whose build folder and every earlier result were gone, started at 03:06. Commit
+``9663db0`` runs the respin's whole sign-off before the top's, because no earlier run had given it.
+
+Steps
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ran (UTC)
+     - Result
+   * - Slice from synthesis through GDS, views and pictures
+     - 03:06 to 03:10
+     - passed
+   * - Top from synthesis through its ECO, GDS, views and pictures, the respin's ECO and views, the
+       patched RTL's synthesis
+     - 03:10 to 03:32, beside the slice's run
+     - passed
+   * - ``signoff run signoff/ginan_slice.toml -j 8 --record``
+     - 03:10 to 03:54 (2,611 s)
+     - SIGNOFF PASS, 26 checks passed
+   * - ``signoff run signoff/ginan_gc-respin.toml -j 8 --record``
+     - 03:54 to 07:21 (12,436 s)
+     - SIGNOFF FAIL: 25 checks passed; ``sdc``, ``exceptions``, ``constrained`` and ``clocks`` did
+       not run to their end (below)
+   * - The project's checks, one after another
+     - 03:54 to 05:09, beside the respin's run
+     - 15 of 15 passed
+   * - ``signoff run signoff/ginan_gc.toml -j 8 --record``
+     - from 07:22, stopped by hand at 07:26
+     - not run: it could not end within the session's time (below)
+
+The layouts equal the earlier ones byte for byte (SHA-256 of the DEF): the slice ``dd0b9eae...``
+(R41), the top after its ECO ``e4743c2b...`` (R67) and the respin ``9b116f1a...`` (R68). The slice's
+figures equal R69's and R72's to the last digit.
+
+Sign-off of the respin
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 657 s
+   PASS  equiv        6 of 6 items passed, 1375 s
+   PASS  lvs          7 of 7 items passed, 1764 s
+   PASS  gatesim      18 of 18 items passed, 3324 s
+   PASS  electrical   13 of 13 items passed, 3638 s
+   PASS  slack        36 of 36 items passed, 3657 s
+   PASS  mutants      2 of 2 items passed, 4582 s
+   PASS  drc          3 of 3 items passed, 5921 s
+   ERROR sdc          0 of 1 items passed, 11104 s
+           error run: openroad had not finished after 120 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+   ERROR exceptions   0 of 1 items passed, 11104 s
+   ERROR constrained  0 of 1 items passed, 11104 s
+   ERROR clocks       0 of 1 items passed, 11104 s
+   PASS  ir           2 of 2 items passed, 11255 s
+   PASS  routing      6 of 6 items passed, 12436 s
+   figures: ... power_mw=468.02 period_ns=0.833 setup_slack_ns=0.000934 hold_slack_ns=0.010942
+   SIGNOFF FAIL ginan_gc-respin (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions; not applicable: lock, antenna, rebuilt, faults, record
+
+Every check that ran to its end passed: the frozen base (every instance in place, the clock tree's
+cells kept but for the spare flop's clock), equivalence, LVS, the gate-level runs of the patched
+testbench, slew and capacitance, slack in both modes at every corner (setup +0.9 ps at SS, hold
++10.9 ps at FF; the base reads +1.0 ps and +10.9 ps), the mutants, DRC, the drop (1.14%, estimate),
+routing and power (468.0 mW, estimate).
+
+The four checks that failed share one tool session, the SDC audit of each mode at SS, which takes
+every port in turn. Neither session had ended when its time-out of 120 minutes ran out: the
+``func`` session had written its second pass for 856 of 1,785 ports and the ``shift`` session for
+1,096 of 1,793, at about 18 ports a minute, so the ``func`` session needed about 175 minutes. On the
+machine of R70 the base's same sessions ended within about 100 minutes (``ir`` and the four audit
+checks reported at 7,631 to 7,698 s, with ``slack`` at 1,682 s). The respin's configuration sets
+``patience = 2``, as the base's does; the tool reported 3. No check's result was judged, so the
+four stay failed, and the respin is not signed off.
+
+The top's run started at 07:22 and was stopped by hand at 07:26: it could not have ended within the
+session's time, and its own SDC audit would have met the same time-out if it ran as slowly as the
+respin's.
+
+The project's checks
+~~~~~~~~~~~~~~~~~~~~
+
+All 15 passed, with the same figures as in R72 and R73: floorplan, routed slack (slice setup
++22.6 ps and hold +13.5 ps, top +12.9 ps and +11.4 ps), clock report and scan shift (3 of 3 chains
+of the slice, 32 of 32 of the top) at both levels; flat timing across both levels (``func`` setup
++14.2 ps at SS and hold +11.4 ps at FF, ``shift`` +368.8 ps and +11.4 ps); the respin's gate count
+(change a 2 gates, change b 6 gates and the spare flop, every base instance in place), XOR (no
+difference on 12 layers below M1), equivalence with the patched RTL and scan shift (32 of 32 chains,
+chain 29 with 3,781 flops); and the reset check on the RTL and on the routed netlists of both levels
+(3 of 3 cases each).
+
+Verdict
+~~~~~~~
+
+R74 does not make release 1.0. The slice and the project's checks passed, the respin's run failed
+only on its SDC audit sessions, which did not end within their time-out, and the top's run was not
+made. The whole release needs about 8 hours on this machine (layouts 26 minutes, the slice 44, the
+respin about 4 hours with audits that end, the top 2 h 20 min to 2 h 40 min), more than one session
+can run and still land.
+
+Since R74 the top's and the respin's configurations set ``patience = 6`` in place of 2, so that the
+SDC audit sessions run to their end; no run has yet been made with it.
+
+R72, at commit 8bfacd1
+----------------------
+
+R72 ran the target with the top's whole sign-off before the respin's.
 
 A first attempt at commit ``49c5160`` stopped in its first minutes, for two faults of the target.
 Sign-off refuses ``--release`` together with ``--record`` ("CI and releases compare figures with the
@@ -22,7 +134,7 @@ instead. Under make's parallel jobs, the respin's stage also ran before the base
 built. Each step's make now runs its goals in order (commit ``8bfacd1``).
 
 Steps
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +168,7 @@ DEF): the top after its ECO ``e4743c2b...`` (R67), the slice ``dd0b9eae...`` (R4
 ``--record`` rewrote ``runs/signoff.csv`` with the same bytes.
 
 Sign-off of the slice and the top
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -80,7 +192,7 @@ power 468.0 mW with each slice counted at its own run's figure (estimates), its 
 its port skew 12.3 ps and its worst clock slew 28.4 ps at sign-off.
 
 The respin's whole run
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The respin's run started at 02:44 and had reported ``design``, ``size``, ``placement`` and
 ``structure`` passed by 02:52. The machine that it ran on was then shut down, with the run and its
@@ -88,7 +200,7 @@ build folder, before the run ended; no report of it remains, so the respin has n
 R72.
 
 The project's checks
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -122,7 +234,7 @@ the case with resets one ``pclk`` period short fails as it must. The check is no
 ``d3f70e4``).
 
 Verdict
--------
+~~~~~~~
 
 R72 does not make release 1.0: its ``make signoff`` ended FAILED on the reset check's link, a fault of
 the project's target and not of the design, although the whole sign-offs of the slice and the top passed, and the respin's run did not finish.
@@ -131,7 +243,7 @@ Release
 six hours on this machine.
 
 Beside the release
-------------------
+~~~~~~~~~~~~~~~~~~
 
 R71 was ``signoff run signoff/ginan_gc-respin.toml -j 6 --only ...`` on R68 in the working checkout,
 started a few minutes before R72 to see the respin's first checks early. It passed ``lock``,

@@ -269,4 +269,10 @@ chains, chain 29 with the spare flop) as the project's checks; all passed. R73 r
 testbench's bad cases (``make respin-test``), among them the base's chain record shifted through the
 respin's netlist, which fails chain 29 alone. R71 ran sign-off's first nine checks on R68, ``frozen``
 and ``equiv`` among them, which passed before the run was killed for memory. R72's whole sign-off of
-the respin was cut off when its machine was shut down, so the respin still has no whole sign-off.
+the respin was cut off when its machine was shut down.
+
+The release run R74 ran the respin's whole sign-off to its end on the same layout. It passed 25
+checks, ``frozen``, ``equiv``, ``lvs``, ``gatesim``, ``electrical``, ``slack`` (setup +0.9 ps at SS,
+hold +10.9 ps at FF), ``mutants``, ``drc``, ``ir`` and ``routing`` among them, and failed ``sdc``,
+``exceptions``, ``constrained`` and ``clocks``, whose shared SDC audit session had not ended within its
+120-minute time-out (``runs/release.rst``). The respin is therefore not signed off.
