@@ -5,8 +5,9 @@ include = ["signoff/ginan_gc.limits.toml", "signoff/ginan_gc.common.toml"]
 # from the project's root
 design = "build/respin/design.json"
 
-# Time-outs doubled, as for the base
-patience = 2
+# Time-outs raised as for the base: the SDC audit at SS had not ended after 120 minutes in
+# R74 (runs/release.rst)
+patience = 6
 
 [vars]
 build = "build/respin"
