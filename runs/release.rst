@@ -18,8 +18,8 @@ checkout's runs R69 and R70 passed it.
 R74, at commit 9663db0
 ----------------------
 
-R74 is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit ``9663db0`` on a newly
-laid machine, whose build folder and every earlier result were gone, started at 03:06. Commit
+R74 is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit ``9663db0`` on a new
+machine, whose build folder and every earlier result were gone, started at 03:06. Commit
 ``9663db0`` runs the respin's whole sign-off before the top's, because no earlier run had given it.
 
 Steps
