@@ -723,6 +723,16 @@ this folder explains each run that decided something.
      - SIGNOFF PASS at the slice (26 checks); the respin's SIGNOFF FAIL, 25 checks passed and the SDC
        audit timed out; 15 of 15 project checks
      - `release runs <release.rst>`_
+   * - R75
+     - top
+     - sign-off's SDC audit alone (``--only sdc``) on R67, stopped after 47 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - about 25 ports a minute, as the respin's audit in R74
+     - `release runs <release.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

@@ -98,6 +98,17 @@ The top's run started at 07:22 and was stopped by hand at 07:26: it could not ha
 session's time, and its own SDC audit would have met the same time-out if it ran as slowly as the
 respin's.
 
+R75 measured whether the respin's audit is slower than the base's. It is ``signoff run
+signoff/ginan_gc.toml --only sdc -j 8 --out build/signoff/audit_base`` on R67 in the same build
+folder, from 07:27, stopped by hand at 08:14 once it had given a rate, beside a CI run. The base's
+audit session at SS wrote its first pass for 126 ports in five minutes (141 to 267 of 1,785 in
+``func``, 170 to 296 of 1,793 in ``shift``), about 25 a minute. The respin's session in R74 had ended
+its first pass over all 1,785 ports and written 722 ports of its second by 06:51, 103 minutes after
+it wrote its constraints, and its second pass ran at about 18 ports a minute (06:51 to 06:56), so its
+first pass ran at roughly 28 a minute. The base's audit is thus about as slow as the respin's on this
+machine: at that rate the base's session too needs well over 120 minutes, so the time-out, and not
+the respin's netlist, is what failed.
+
 The project's checks
 ~~~~~~~~~~~~~~~~~~~~
 
