@@ -296,7 +296,7 @@ equivalence-test:
 # checks of what sign-off does not measure. Sign-off runs one at a time, the
 # slice first, whose run the top's levels check reads. The slice's run goes
 # beside the top's layout and the respin's ECO, and the project's checks go
-# beside the respin's run, on the cores that it leaves free. Every step runs, a
+# beside the top's run, on the cores that it leaves free. Every step runs, a
 # step whose inputs failed is counted as failed, and any failure fails.
 # Each step's make runs its own goals in order (-j1): the respin names its
 # base without making it. SIGNOFF_FLAGS passes --record, or --release once
@@ -310,7 +310,7 @@ RELEASE_CHECKS := $(foreach level,$(LEVELS),$(foreach step,$(SIGNOFF_CHECKS),$(l
   ginan_gc:respin-check ginan_gc:respin-xor ginan_gc:respin-equivalence ginan_gc:xcheck ginan_gc:xcheck-netlist \
   ginan_gc:respin-scan-shift
 RELEASE_STEPS := signoff-layout-ginan_slice signoff-layout-ginan_gc signoff-run-ginan_slice \
-  signoff-run-ginan_gc-respin signoff-run-ginan_gc signoff-checks
+  signoff-run-ginan_gc signoff-run-ginan_gc-respin signoff-checks
 
 # Run a step where the steps that it needs passed, keeping its log and its
 # exit status
@@ -352,16 +352,16 @@ signoff-layout-ginan_gc: signoff-layout-ginan_slice
 signoff-run-ginan_slice: signoff-layout-ginan_slice
 	$(call release_step,$@,signoff run signoff/ginan_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ginan_slice,signoff-layout-ginan_slice)
 
-# The respin's run goes before the top's: its layout needs only the base's
-# routed database, and its whole sign-off is the one of the three that has the
-# least run behind it, so a release cut short still gives its result.
-signoff-run-ginan_gc: signoff-layout-ginan_gc signoff-run-ginan_gc-respin
+# The base's runs go first: the slice's and the top's whole runs and the
+# project's checks then end within about five hours, and the respin's run,
+# about four hours more, follows them.
+signoff-run-ginan_gc: signoff-layout-ginan_gc signoff-run-ginan_slice
 	$(call release_step,$@,signoff run signoff/ginan_gc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ginan_gc,signoff-layout-ginan_gc)
 
-signoff-run-ginan_gc-respin: signoff-layout-ginan_gc signoff-run-ginan_slice
+signoff-run-ginan_gc-respin: signoff-layout-ginan_gc signoff-run-ginan_gc
 	$(call release_step,$@,signoff run signoff/ginan_gc-respin.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ginan_gc-respin,signoff-layout-ginan_gc)
 
-# The project's checks, one after another, beside the respin's run
+# The project's checks, one after another, beside the top's run
 signoff-checks: signoff-layout-ginan_gc signoff-run-ginan_slice
 	$(call release_step,$@,$(MAKE) --no-print-directory -j1 release-checks,signoff-layout-ginan_gc)
 

@@ -2,8 +2,9 @@ Release runs from a clean checkout
 ==================================
 
 ``make signoff`` is the release run (``README.rst``): every level and the respin through GDS and
-views, a whole ``signoff run`` of the slice, the respin and the top, one at a time, and the project's
-own checks beside the respin's run. Each release run is that target from a fresh clone with an empty
+views, a whole ``signoff run`` of the slice, the top and the respin, one at a time, and the project's
+own checks beside the top's run. R74 ran the respin before the top; the order went back after it, so
+that the base's runs and the project's checks end first. Each release run is that target from a fresh clone with an empty
 build folder:
 
 .. code-block:: text
