@@ -51,7 +51,7 @@ Steps
      - 15 of 15 passed
    * - ``signoff run signoff/ginan_gc.toml -j 8 --record``
      - from 07:22, stopped by hand at 07:26
-     - not run: it could not end within the session's time (below)
+     - not run: it could not end in the hours that were left (below)
 
 The layouts equal the earlier ones byte for byte (SHA-256 of the DEF): the slice ``dd0b9eae...``
 (R41), the top after its ECO ``e4743c2b...`` (R67) and the respin ``9b116f1a...`` (R68). The slice's
@@ -95,9 +95,8 @@ checks reported at 7,631 to 7,698 s, with ``slack`` at 1,682 s). The respin's co
 ``patience = 2``, as the base's does; the tool reported 3. No check's result was judged, so the
 four stay failed, and the respin is not signed off.
 
-The top's run started at 07:22 and was stopped by hand at 07:26: it could not have ended within the
-session's time, and its own SDC audit would have met the same time-out if it ran as slowly as the
-respin's.
+The top's run started at 07:22 and was stopped by hand at 07:26: it could not have ended in the hours
+that were left, and its own SDC audit would have met the same time-out (R75, below).
 
 R75 measured whether the respin's audit is slower than the base's. It is ``signoff run
 signoff/ginan_gc.toml --only sdc -j 8 --out build/signoff/audit_base`` on R67 in the same build
@@ -127,9 +126,9 @@ Verdict
 
 R74 does not make release 1.0. The slice and the project's checks passed, the respin's run failed
 only on its SDC audit sessions, which did not end within their time-out, and the top's run was not
-made. The whole release needs about 8 hours on this machine (layouts 26 minutes, the slice 44, the
-respin about 4 hours with audits that end, the top 2 h 20 min to 2 h 40 min), more than one session
-can run and still land.
+made. With audits that run to their end, the whole release needs about 8 to 9 hours on this machine:
+the layouts 26 minutes, the slice's run 44 beside the top's layout, and the top's and the respin's
+runs about 4 hours each, one after the other.
 
 Since R74 the top's and the respin's configurations set ``patience = 6`` in place of 2, so that the
 SDC audit sessions run to their end; no run has yet been made with it.
