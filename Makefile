@@ -312,10 +312,16 @@ RELEASE_CHECKS := $(foreach level,$(LEVELS),$(foreach step,$(SIGNOFF_CHECKS),$(l
 RELEASE_STEPS := signoff-layout-ginan_slice signoff-layout-ginan_gc signoff-run-ginan_slice \
   signoff-run-ginan_gc signoff-run-ginan_gc-respin signoff-checks
 
-# Run a step where the steps that it needs passed, keeping its log and its
-# exit status
+# Run a step where the steps that it needs passed, keeping its log, its exit
+# status and the commit that it ran at. With RESUME set, a step that passed
+# at the commit checked out now is kept and not run again.
 define release_step
 	@mkdir -p $(RELEASE_DIR); \
+	if [ -n "$(RESUME)" ] && [ "$$(cat $(RELEASE_DIR)/$(1).status 2>/dev/null)" = 0 ] && \
+	  [ "$$(cat $(RELEASE_DIR)/$(1).commit 2>/dev/null)" = "$$(git rev-parse HEAD)" ]; then \
+	  echo "== $(1): passed at this commit before, kept"; exit 0; \
+	fi; \
+	rm -f $(RELEASE_DIR)/$(1).status; git rev-parse HEAD > $(RELEASE_DIR)/$(1).commit; \
 	for need in $(3); do \
 	  if [ "$$(cat $(RELEASE_DIR)/$$need.status 2>/dev/null)" != 0 ]; then \
 	    echo "== $(1): not run, because $$need failed"; echo 1 > $(RELEASE_DIR)/$(1).status; exit 0; \
@@ -327,9 +333,12 @@ define release_step
 	else tail -20 $(RELEASE_DIR)/$(1).log; echo "== $(1): FAILED (exit $$status), see $(RELEASE_DIR)/$(1).log"; fi
 endef
 
+# make signoff RESUME=1 goes on with a release run that a session's end cut
+# short, in the same checkout and build: it keeps the steps that passed at
+# the commit checked out now and runs the rest.
 .PHONY: $(RELEASE_STEPS) release-checks
 signoff:
-	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
+	@$(if $(RESUME),mkdir -p $(RELEASE_DIR),rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR))
 	@$(MAKE) --no-print-directory -j 2 $(RELEASE_STEPS) || true
 	@failed=0; for step in $(RELEASE_STEPS); do \
 	  status=$$(cat $(RELEASE_DIR)/$$step.status 2>/dev/null || echo missing); \
