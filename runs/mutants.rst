@@ -200,5 +200,25 @@ the design can reach, so no testbench check can catch it.
        grant is held at either count
 
 A fairness check at the lanes' responses would not catch survivor 19, because the mutant changes no
-grant. The check's proof did not settle any of the three on the top within its time. Survivor 94 was
-not examined.
+grant. The check's proof did not settle any of the three on the top within its time.
+
+Survivor 94, the one survivor in control logic (``ginan_round_robin.v:29``, ``|request`` stuck at 1
+in the rotation of request stop 3's output 6), was examined by reading the RTL after R74; no proof or
+simulation was run for it. The rotation then loads its last grant whenever the output is ready, also
+in a cycle in which no candidate requests, where the grant is zero. A zero pointer masks no
+requester, exactly as the pointer's reset value (the last candidate) does, so after a cycle with no
+request the mutant starts the next round at candidate 0, where the original goes on after its last
+grant. While any candidate requests, the two load the same grant, and the weighted hold reads its own
+register (``current``), which the mutant does not touch. A candidate that waits therefore sees the
+same rotation from a start that the original also reaches (after reset, or after a grant to the last
+candidate), and waits for no more grants than it would there. What changes is which of several
+candidates that start requesting together after an idle cycle goes first: the order of requests at
+one output of one stop, which the interface document leaves free. It stays listed in
+``signoff/pending``.
+
+The respin's draw (R74, whole sign-off, ``runs/release.rst``) left survivors 4, 9, 16, 20 and 94 and
+passes. Its survivor 4 is ``ginan_crossbar.v:440``, bit 0 of bank response 9's lane number stuck at
+0 in ``target >= LANES``: with four bits and ``LANES`` = 8, the comparison is bit 3 alone, so bit 0
+never changes it. The base's run proved the same mutant equivalent; the respin's run did not try its
+survivors for equivalence, since its note says the design is too large, and the patches change
+neither ``ginan_crossbar.v`` nor the lane number that it compares.
