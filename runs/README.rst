@@ -733,6 +733,18 @@ this folder explains each run that decided something.
      - 
      - about 25 ports a minute, as the respin's audit in R74
      - `release runs <release.rst>`_
+   * - R76
+     - slice, top, respin
+     - release run: ``make signoff`` from a clean checkout at ``3fac391``; the respin's run started
+       last and had not ended when recorded
+     - +22.5 and +1.0 at SS
+     - 0
+     - +13.1 and +10.9 at FF
+     - 
+     - passes
+     - SIGNOFF PASS at the slice (26 checks) and at the top (28 checks, SDC audit in 118 minutes); 15
+       of 15 project checks; slice 15,280 um2 die, top 190,008 um2 die
+     - `release runs <release.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

@@ -5,7 +5,8 @@ Release runs from a clean checkout
 views, a whole ``signoff run`` of the slice, the top and the respin, one at a time, and the project's
 own checks beside the top's run. R74 ran the respin before the top; the order went back after it, so
 that the base's runs and the project's checks end first. Each release run is that target from a fresh clone with an empty
-build folder:
+build folder; ``make signoff RESUME=1`` in the same checkout and build goes on with a run that was
+cut short, keeping each step that passed at the commit checked out:
 
 .. code-block:: text
 
@@ -15,6 +16,108 @@ build folder:
 The checkout lies outside the project's working folder, where the locked limits' originals are not at
 hand, so sign-off's ``lock`` check has nothing to compare and reads N/A there, as in CI. The working
 checkout's runs R69 and R70 passed it.
+
+R76, at commit 3fac391
+----------------------
+
+R76 is ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit ``3fac391`` with an
+empty build folder, started at 09:03 on the machine of R74 and R75. Commit ``3fac391`` runs the
+base's steps before the respin's, sets ``patience = 6`` for the top and the respin, and records
+each step's commit for ``RESUME``.
+
+Steps
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ran (UTC)
+     - Result
+   * - Slice from synthesis through GDS, views and pictures
+     - 09:03 to 09:06
+     - passed
+   * - Top from synthesis through its ECO, GDS, views and pictures, the respin's ECO and views, the
+       patched RTL's synthesis
+     - 09:06 to 09:24, beside the slice's run
+     - passed
+   * - ``signoff run signoff/ginan_slice.toml -j 8 --record``
+     - 09:06 to 09:42 (2,146 s)
+     - SIGNOFF PASS, 26 checks passed
+   * - ``signoff run signoff/ginan_gc.toml -j 8 --record``
+     - 09:42 to 12:44 (10,912 s)
+     - SIGNOFF PASS, 28 checks passed
+   * - The project's checks, one after another
+     - 09:42 to 10:42, beside the top's run
+     - 15 of 15 passed
+   * - ``signoff run signoff/ginan_gc-respin.toml -j 8 --record``
+     - from 12:44
+     - had not ended when this record was written
+
+The layouts equal the earlier ones byte for byte (SHA-256 of the DEF): the slice ``dd0b9eae...``
+(R41), the top after its ECO ``e4743c2b...`` (R67) and the respin ``9b116f1a...`` (R68). The runs'
+``--record`` rewrote ``runs/signoff.csv`` with the figures already committed: both levels' figures
+equal R72's to the last digit.
+
+Sign-off of the top
+~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 456 s
+   PASS  lvs          7 of 7 items passed, 2056 s
+   PASS  gatesim      16 of 16 items passed, 2294 s
+   PASS  electrical   13 of 13 items passed, 2690 s
+   PASS  slack        36 of 36 items passed, 2709 s
+   PASS  mutants      2 of 2 items passed, 4385 s
+   PASS  drc          3 of 3 items passed, 5009 s
+   PASS  power        4 of 4 items passed, 9663 s
+   PASS  exceptions   3 of 3 items passed, 9726 s
+   PASS  clocks       16 of 16 items passed, 9728 s
+   PASS  constrained  19 of 19 items passed, 9728 s
+   PASS  sdc          21 of 21 items passed, 9729 s
+   PASS  ir           2 of 2 items passed, 10105 s
+   PASS  routing      6 of 6 items passed, 10901 s
+   figures: ... power_mw=468.02 period_ns=0.833 setup_slack_ns=0.001036 hold_slack_ns=0.010941
+   SIGNOFF PASS ginan_gc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Setup +1.0 ps at SS and hold +10.9 ps at FF, clock slew 28.4 ps, port registers within 12.3 ps,
+flop skew 25.9 ps, drop 1.14% and 468.0 mW (both estimates), 27 of 30 mutants caught and 19 of 20 in
+control logic (survivors 9, 15 and 19 of the draw over all modules and 94 of the draw in control
+logic, ``runs/mutants.rst``). The SDC audit sessions at SS ran from 10:26 to 12:24 (``func``, 118
+minutes) and from 10:29 to 12:14 (``shift``, 105 minutes), with the project's checks beside them
+until 10:42. In R74 the respin's ``func`` session,
+beside the project's checks for its first 75 minutes, had done half of its second pass at 120
+minutes; whether the respin's sessions are slower than the base's, or were only slowed by what ran
+beside them, was not measured.
+
+The slice
+~~~~~~~~~
+
+SIGNOFF PASS, 26 checks: setup +22.5 ps at SS, hold +13.1 ps at FF, clock slew 24.0 ps, port
+registers within 12.8 ps, drop 0.34% and 42.3 mW (both estimates), 26 of 30 mutants and 20 of 20 in
+control logic.
+
+The project's checks
+~~~~~~~~~~~~~~~~~~~~
+
+All 15 passed, with R74's figures: floorplan, routed slack (slice setup +22.6 ps and hold +13.5 ps,
+top +12.9 ps and +11.4 ps), clock report (the top's worst tree pin 52.4 ps at SS) and scan shift (3
+of 3 chains of the slice, 32 of 32 of the top) at both levels; flat timing across both levels
+(``func`` setup +14.2 ps at SS and hold +11.4 ps at FF, ``shift`` +368.8 ps and +11.4 ps); the
+respin's gate count (change a 2 gates, change b 6 gates and the spare flop, every base instance in
+place), XOR (no difference on 12 layers below M1), equivalence with the patched RTL and scan shift
+(32 of 32 chains); and the reset check on the RTL and on the routed netlists of both levels (3 of 3
+cases each).
+
+Verdict
+~~~~~~~
+
+R76 is one ``make signoff`` from a clean checkout that gives SIGNOFF PASS at ``ginan_slice`` and at
+``ginan_gc`` and passes the project's checks. It is not release 1.0 until its respin step passes:
+that step, about 3 to 4 hours, started 3 hours 41 minutes into the run and could not end within the
+working session that recorded it. ``make signoff RESUME=1`` in the same checkout and build at commit
+``3fac391`` runs it alone.
 
 R74, at commit 9663db0
 ----------------------
@@ -131,7 +234,7 @@ the layouts 26 minutes, the slice's run 44 beside the top's layout, and the top'
 runs about 4 hours each, one after the other.
 
 Since R74 the top's and the respin's configurations set ``patience = 6`` in place of 2, so that the
-SDC audit sessions run to their end; no run has yet been made with it.
+SDC audit sessions run to their end; R76 is the first run made with it.
 
 R72, at commit 8bfacd1
 ----------------------

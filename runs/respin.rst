@@ -276,3 +276,7 @@ checks, ``frozen``, ``equiv``, ``lvs``, ``gatesim``, ``electrical``, ``slack`` (
 hold +10.9 ps at FF), ``mutants``, ``drc``, ``ir`` and ``routing`` among them, and failed ``sdc``,
 ``exceptions``, ``constrained`` and ``clocks``, whose shared SDC audit session had not ended within its
 120-minute time-out (``runs/release.rst``). The respin is therefore not signed off.
+
+The release run R76 (commit ``3fac391``) built the respin once more byte for byte and passed its
+gate count, XOR, equivalence and scan shift again. Its whole sign-off of the respin, the run's last
+step, started at 12:44 with ``patience = 6`` and had not ended when R76 was recorded.
