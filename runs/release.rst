@@ -115,9 +115,9 @@ Verdict
 
 R76 is one ``make signoff`` from a clean checkout that gives SIGNOFF PASS at ``ginan_slice`` and at
 ``ginan_gc`` and passes the project's checks. It is not release 1.0 until its respin step passes:
-that step, about 3 to 4 hours, started 3 hours 41 minutes into the run and could not end within the
-working session that recorded it. ``make signoff RESUME=1`` in the same checkout and build at commit
-``3fac391`` runs it alone.
+that step, about 3 to 4 hours, started 3 hours 41 minutes into the run and had not ended when this
+record was written. ``make signoff RESUME=1`` in the same checkout and build at commit ``3fac391``
+runs it alone.
 
 R74, at commit 9663db0
 ----------------------
