@@ -52,7 +52,10 @@ Steps
      - 15 of 15 passed
    * - ``signoff run signoff/ginan_gc-respin.toml -j 8 --record``
      - from 12:44
-     - had not ended when this record was written
+     - had not ended when this record was written; by 14:22, 21 checks had passed (``frozen``,
+       ``equiv``, ``lvs``, ``gatesim``, ``electrical``, ``slack``, ``power``, ``mutants`` and ``drc``
+       among them) and none had failed, and its SDC audit sessions, started at 13:40, had written
+       836 of 1,785 ports of their first pass (``func``), at the base's rate
 
 The layouts equal the earlier ones byte for byte (SHA-256 of the DEF): the slice ``dd0b9eae...``
 (R41), the top after its ECO ``e4743c2b...`` (R67) and the respin ``9b116f1a...`` (R68). The runs'
