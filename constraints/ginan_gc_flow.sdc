@@ -12,11 +12,11 @@ set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Time scan_en's setup over the shift period of 10 ns (12 core periods) and
-# keep its hold at the launch edge. scan_en is held low in functional mode and
-# changes only between shift and capture, which the shift mode clocks at
-# 10 ns, where sign-off times these paths. Timed at the core clock, its
-# 31,000 loads across the die took hundreds of repair buffers for no path
-# that exists (runs R35, R36).
+# keep its hold at the launch edge. scan_en changes only between shift and
+# capture, and both sign-off modes hold it by case analysis (0 in func, 1 in
+# shift), so no sign-off mode times these paths and only the flow does, here.
+# Timed at the core clock, its 31,000 loads across the die took hundreds of
+# repair buffers for no path that exists (runs R35, R36).
 set_multicycle_path -setup 12 -from [get_ports scan_en]
 set_multicycle_path -hold 11 -from [get_ports scan_en]
 
