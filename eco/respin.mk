@@ -108,11 +108,11 @@ respin-check: $(RESPIN_LAYOUT).v $(RESPIN_DIR)/base_netlist.v
 $(RESPIN_DIR)/base_netlist.v: $(RESPIN_BASE).def
 	$(call logged,DATABASE=$(RESPIN_BASE).odb NETLIST_OUT=$@ $(WRITE_NETLIST),$(RESPIN_DIR)/base_netlist.log)
 
-# No change below M1 against the base's GDS, streamed from its DEF by the
-# same script as the respin's
+# No change on any base layer against the base's GDS, streamed from its DEF by
+# the same script as the respin's
 RESPIN_BASE_GDS := $(RESPIN_DIR)/base/$(DESIGN).gds
 respin-xor: $(RESPIN_LAYOUT).gds $(RESPIN_BASE_GDS)
-	$(PYTHON_EXE) scripts/gds_xor.py $(RESPIN_BASE_GDS) $< --below 19 --report $(RESPIN_DIR)/xor.txt
+	$(PYTHON_EXE) scripts/gds_xor.py $(RESPIN_BASE_GDS) $< --report $(RESPIN_DIR)/xor.txt
 
 $(RESPIN_BASE_GDS): $(RESPIN_BASE).def flow/stream.py
 	mkdir -p $(@D) && ln -sf $(abspath $<) $(@D)/$(DESIGN).def
