@@ -9,7 +9,7 @@ RESPIN_RTL_PATCH ?= eco/respin_rtl.patch
 RESPIN_TB_PATCH ?= eco/respin_tb.patch
 RESPIN_RUNS := +test=corrected
 
-.PHONY: respin-views respin-scan-shift respin-rtl respin-bench respin-synth respin respin-check respin-xor respin-equivalence respin-equivalence-test respin-test
+.PHONY: respin-views respin-scan-shift respin-rtl respin-bench respin-synth respin respin-check respin-xor respin-equivalence respin-equivalence-test respin-test respin-xor-test
 
 # Copy the sources and apply both patches
 # Sign-off reads paths from the project's root, so build/respin/design.json is
@@ -171,8 +171,12 @@ respin-scan-shift: $(RESPIN_LAYOUT).v
 	  $(foreach partition,$(PARTITIONS),--partition $(RESPIN_SCAN_DIR)/$(partition).v build/$(partition)/place/scan_chains.txt) \
 	  --record $(RESPIN_DIR)/scan_chains.txt --out $(RESPIN_SCAN_DIR) --simulator '$(SCAN_SIM)'
 
+# The XOR on small pairs of the kit's cells, which needs no respin
+respin-xor-test:
+	PYTHON_EXE=$(PYTHON_EXE) bash tests/respin/test_gds_xor.sh
+
 # The bad cases of the respin's own checks, after they have passed above
-respin-test:
+respin-test: respin-xor-test
 	DESIGN=$(DESIGN) RESPIN_DIR=$(RESPIN_DIR) RESPIN_BASE=$(RESPIN_BASE) RESPIN_MAX_GATES=$(RESPIN_MAX_GATES) \
 	  PYTHON_EXE=$(PYTHON_EXE) SCAN_SIM='$(SCAN_SIM)' \
 	  RESPIN_SCAN_PARTITIONS="$(foreach partition,$(PARTITIONS),--partition $(RESPIN_SCAN_DIR)/$(partition).v build/$(partition)/place/scan_chains.txt)" \
