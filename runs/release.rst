@@ -109,9 +109,9 @@ top +12.9 ps and +11.4 ps), clock report (the top's worst tree pin 52.4 ps at SS
 of 3 chains of the slice, 32 of 32 of the top) at both levels; flat timing across both levels
 (``func`` setup +14.2 ps at SS and hold +11.4 ps at FF, ``shift`` +368.8 ps and +11.4 ps); the
 respin's gate count (change a 2 gates, change b 6 gates and the spare flop, every base instance in
-place), XOR (no difference on 12 layers below M1), equivalence with the patched RTL and scan shift
-(32 of 32 chains); and the reset check on the RTL and on the routed netlists of both levels (3 of 3
-cases each).
+place), XOR (no difference on 12 layers numbered below 19), equivalence with the patched RTL and
+scan shift (32 of 32 chains); and the reset check on the RTL and on the routed netlists of both
+levels (3 of 3 cases each).
 
 Verdict
 ~~~~~~~
@@ -218,12 +218,12 @@ the respin's netlist, is what failed.
 The project's checks
 ~~~~~~~~~~~~~~~~~~~~
 
-All 15 passed, with the same figures as in R72 and R73: floorplan, routed slack (slice setup
-+22.6 ps and hold +13.5 ps, top +12.9 ps and +11.4 ps), clock report and scan shift (3 of 3 chains
-of the slice, 32 of 32 of the top) at both levels; flat timing across both levels (``func`` setup
-+14.2 ps at SS and hold +11.4 ps at FF, ``shift`` +368.8 ps and +11.4 ps); the respin's gate count
-(change a 2 gates, change b 6 gates and the spare flop, every base instance in place), XOR (no
-difference on 12 layers below M1), equivalence with the patched RTL and scan shift (32 of 32 chains,
+All 15 passed, with the same figures as in R72 and R73: floorplan, routed slack (slice setup +22.6
+ps and hold +13.5 ps, top +12.9 ps and +11.4 ps), clock report and scan shift (3 of 3 chains of the
+slice, 32 of 32 of the top) at both levels; flat timing across both levels (``func`` setup +14.2 ps
+at SS and hold +11.4 ps at FF, ``shift`` +368.8 ps and +11.4 ps); the respin's gate count (change a
+2 gates, change b 6 gates and the spare flop, every base instance in place), XOR (no difference on
+12 layers numbered below 19), equivalence with the patched RTL and scan shift (32 of 32 chains,
 chain 29 with 3,781 flops); and the reset check on the RTL and on the routed netlists of both levels
 (3 of 3 cases each).
 
@@ -339,8 +339,9 @@ The project's checks
 
 Flat timing across both levels gave setup +14.2 ps at SS and hold +11.4 ps at FF in ``func``, and
 +368.8 ps and +22.7 ps at SS in ``shift``. The scan shift passed 32 of 32 chains of the base's
-netlist and 32 of 32 of the respin's, whose chain 29 holds the spare flop (3,781 flops). The respin's
-XOR found no difference on 12 layers below M1, and its netlist was proved equal to the patched RTL.
+netlist and 32 of 32 of the respin's, whose chain 29 holds the spare flop (3,781 flops). The
+respin's XOR found no difference on 12 layers numbered below 19, and its netlist was proved equal to
+the patched RTL.
 
 The reset check on the netlist (``make xcheck-netlist``) did not run: it gave the simulator the top's
 netlist alone, as it did for the flat block, and the simulator stopped on the unknown module

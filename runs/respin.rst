@@ -116,7 +116,7 @@ Checks
    * - Gate count and frozen instances (``make respin-check``)
      - passed: 444,664 instances in both, none added, removed, resized, moved or turned
      - fails with one cell moved one site, with a limit of one gate, and without its netlist
-   * - XOR below M1 (``make respin-xor``)
+   * - XOR of the layers numbered below 19 (``make respin-xor``)
      - passed: no difference on 12 layers, 177 s
      - fails with one cell shifted one site, and without its GDS
    * - Equivalence with the patched RTL (``make respin-equivalence``)
@@ -154,6 +154,11 @@ The GDS that came with the base copy holds no slice cells and predates R47's dat
 used. The merge itself stopped on an empty slice cell at first, because the reader takes a relative
 LEF path from the DEF's folder, so ``flow/stream.py`` now names the partitions' views by their full
 paths. That also mends the top's own ``make gds``, which had not been run.
+
+Every XOR in this record compared only the layers numbered below 19 (M1), the 12 that the files
+draw there. SDT, SLVT, LVT and SRAMVT (88, 97, 98 and 110) also lie below M1 but were not compared,
+so a cell swapped between its LVT and SLVT versions would have passed. ``make respin-xor`` now
+compares every base layer of the kit's layer map and has not yet been run on the respin.
 
 Sign-off's hold misses lie on the pass-through bus's chain, at ``u_pass_bus.wbus_out[195]`` and its
 neighbours, which the ECO leaves alone. The flow's own extraction gives that pin the same +6.12 ps of
@@ -244,9 +249,9 @@ On the base of R67
 R67 takes R64's hold buffers off paths near the setup limit (``runs/signoff_top.rst``), and the
 respin ran again on it (R68) with the same spare cells. Its checks pass: 442,771 components before
 and after, no instance added, moved or resized, change a with 2 gates and change b with 6 gates and
-the spare flop, no difference below M1 (XOR, 126 s), and its netlist proved equal to the patched RTL.
-The whole respin meets setup by 12.9 ps and hold by 11.4 ps, change a's issue flop by 99.5 ps and
-change b's read data by 49.0 ps.
+the spare flop, no difference on the layers numbered below 19 (XOR, 126 s), and its netlist proved
+equal to the patched RTL. The whole respin meets setup by 12.9 ps and hold by 11.4 ps, change a's
+issue flop by 99.5 ps and change b's read data by 49.0 ps.
 
 What was not run
 ----------------
