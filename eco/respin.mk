@@ -9,7 +9,7 @@ RESPIN_RTL_PATCH ?= eco/respin_rtl.patch
 RESPIN_TB_PATCH ?= eco/respin_tb.patch
 RESPIN_RUNS := +test=corrected
 
-.PHONY: respin-views respin-scan-shift respin-rtl respin-bench respin-synth respin respin-check respin-xor respin-equivalence respin-equivalence-test respin-test
+.PHONY: respin-views respin-scan-shift respin-rtl respin-bench respin-synth respin respin-check respin-xor respin-equivalence respin-equivalence-test respin-test respin-xor-test
 
 # Copy the sources and apply both patches
 # Sign-off reads paths from the project's root, so build/respin/design.json is
@@ -108,11 +108,11 @@ respin-check: $(RESPIN_LAYOUT).v $(RESPIN_DIR)/base_netlist.v
 $(RESPIN_DIR)/base_netlist.v: $(RESPIN_BASE).def
 	$(call logged,DATABASE=$(RESPIN_BASE).odb NETLIST_OUT=$@ $(WRITE_NETLIST),$(RESPIN_DIR)/base_netlist.log)
 
-# No change below M1 against the base's GDS, streamed from its DEF by the
-# same script as the respin's
+# No change on any base layer against the base's GDS, streamed from its DEF by
+# the same script as the respin's
 RESPIN_BASE_GDS := $(RESPIN_DIR)/base/$(DESIGN).gds
 respin-xor: $(RESPIN_LAYOUT).gds $(RESPIN_BASE_GDS)
-	$(PYTHON_EXE) scripts/gds_xor.py $(RESPIN_BASE_GDS) $< --below 19 --report $(RESPIN_DIR)/xor.txt
+	$(PYTHON_EXE) scripts/gds_xor.py $(RESPIN_BASE_GDS) $< --report $(RESPIN_DIR)/xor.txt
 
 $(RESPIN_BASE_GDS): $(RESPIN_BASE).def flow/stream.py
 	mkdir -p $(@D) && ln -sf $(abspath $<) $(@D)/$(DESIGN).def
@@ -171,8 +171,12 @@ respin-scan-shift: $(RESPIN_LAYOUT).v
 	  $(foreach partition,$(PARTITIONS),--partition $(RESPIN_SCAN_DIR)/$(partition).v build/$(partition)/place/scan_chains.txt) \
 	  --record $(RESPIN_DIR)/scan_chains.txt --out $(RESPIN_SCAN_DIR) --simulator '$(SCAN_SIM)'
 
+# The XOR on small pairs of the kit's cells, which needs no respin
+respin-xor-test:
+	PYTHON_EXE=$(PYTHON_EXE) bash tests/respin/test_gds_xor.sh
+
 # The bad cases of the respin's own checks, after they have passed above
-respin-test:
+respin-test: respin-xor-test
 	DESIGN=$(DESIGN) RESPIN_DIR=$(RESPIN_DIR) RESPIN_BASE=$(RESPIN_BASE) RESPIN_MAX_GATES=$(RESPIN_MAX_GATES) \
 	  PYTHON_EXE=$(PYTHON_EXE) SCAN_SIM='$(SCAN_SIM)' \
 	  RESPIN_SCAN_PARTITIONS="$(foreach partition,$(PARTITIONS),--partition $(RESPIN_SCAN_DIR)/$(partition).v build/$(partition)/place/scan_chains.txt)" \
