@@ -383,9 +383,9 @@ release-checks:
 	done; [ $$failed -eq 0 ]
 
 # Continuous integration
-# The testbench and the reset check run beside the layout, each level runs
-# its stages in order, the partition first, and a step whose stage failed is
-# counted as failed without a second attempt. The top runs through routing
+# The testbench, the reset check and the XOR's bad cases run beside the
+# layout, each level runs its stages in order, the partition first, and a
+# step whose stage failed is counted as failed without a second attempt. The top runs through routing
 # and its timing ECO, its equivalence check reads the ECO's netlist, and flat
 # timing and the reset check on the netlist read both levels' routed layouts. The top's bad equivalence cases
 # stay out, because its changed netlist runs to the job's budget.
@@ -396,7 +396,7 @@ TOP_CI_STEPS := synth floorplan place cts route eco route-slack clock-report equ
 CI_LOGS := build/ci
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
-	for step in bench xcheck; do \
+	for step in bench xcheck respin-xor-test; do \
 	  ( $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
 	done; \
 	for level in $(LEVELS); do \
@@ -427,7 +427,7 @@ ci:
 	  done; \
 	done; \
 	wait; \
-	for step in bench xcheck; do \
+	for step in bench xcheck respin-xor-test; do \
 	  tail -n 25 $(CI_LOGS)/$$step.log; \
 	  if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then echo "== $$step: passed"; passed=$$((passed + 1)); \
 	  else echo "== $$step: FAILED"; failed=$$((failed + 1)); fi; \
