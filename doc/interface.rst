@@ -27,7 +27,8 @@ Clocks and resets
      - APB reset, active low.
 
 Each reset is synchronized inside the engine in its own domain. The minimum reset lengths are given
-in `Resets`_.
+in `Resets`_. ``pclk`` can stop between APB transfers while the core works. It must run while either
+reset is asserted, because the minimum lengths are counted in its periods.
 
 Ports
 -----
@@ -185,8 +186,9 @@ takes beats of one ID in order and beats of different IDs in any interleaving.
 A response other than OKAY on ``axi_rresp`` sets sticky status bit 8, and the beat is used as returned.
 ``axi_rready`` is low while the engine is in reset and may be low at other times. The engine keeps at
 most four reverse-map beats in flight for each lane, and at most 16 map lines in flight on each of
-the four map-line IDs. Map-line reads rotate over those IDs, skipping an ID that has 16 in flight,
-so map lines can return in another order than they were read.
+the four map-line IDs. A map line counts against the limit of its ID from before its read is on
+``axi_ar*`` until its beat is taken. Which of IDs 10 to 13 a map-line read uses is free, and map
+lines on different IDs can return in another order than they were read.
 
 Operation
 ---------
@@ -194,8 +196,8 @@ Operation
 Victim selection
 ~~~~~~~~~~~~~~~~
 
-Firmware inserts candidates with a write of ``HEAP_LO`` followed by a write of ``HEAP_HI``. A
-candidate is a 64-bit word:
+Firmware inserts a candidate by writing its low half to ``HEAP_LO`` and then its high half to
+``HEAP_HI``. A candidate is a 64-bit word:
 
 .. list-table::
    :header-rows: 1
@@ -215,12 +217,21 @@ candidate is a 64-bit word:
 
 The heap holds up to 1,024 candidates. Candidate ``a`` ranks above ``b`` when
 ``age_a * invalid_a * valid_b > age_b * invalid_b * valid_a``, and ties go to the lower superblock
-number. While ``CTRL.run`` is 1 and the heap is not empty, the engine removes the best candidate
-whenever fewer than two victims are in flight. An insert into a full heap is refused: the write of
-``HEAP_HI`` ends with ``apb_pslverr`` and sets sticky status bit 7.
+number. A candidate with zero valid pages and a zero age or zero invalid pages ties with every other
+candidate, which leaves the heap without an order, so it must not be inserted. A superblock that is
+already in the heap or in flight must not be inserted either. While ``CTRL.run`` is 1 and the heap is
+not empty, the engine removes the best candidate whenever fewer than two victims are in flight. An
+insert into a full heap is refused: the write of ``HEAP_HI`` ends with ``apb_pslverr`` and sets
+sticky status bit 7.
+
+The write of ``HEAP_HI`` inserts the last value written to ``HEAP_LO``. A reset does not clear that
+value, so write ``HEAP_LO`` before every ``HEAP_HI``.
 
 Relocation
 ~~~~~~~~~~
+
+The engine reads the table bases for as long as a victim is in flight. Write them only while no
+victim is in flight (``STATUS`` bit 1 clear) and none can start (``CTRL.run`` clear or the heap empty).
 
 For each victim the engine reads the block list, then the bitmap of each block. Each lane works
 through its blocks one 256-page window at a time. It reads the window's reverse map, reserves a map
@@ -322,41 +333,50 @@ Copy credits
 
 Credits are zero after a core reset. ``cpy_link_up`` rises once the map cache is cleared, and from
 then on each cycle with ``cpy_credit`` high adds one credit (up to 255). Each command uses one. The
-engine issues a command only when it holds at least one credit, so it can use the last credit. The
-decision is registered, so the engine may issue at most one cycle after a credit arrives.
+engine issues a command only when it holds at least one credit, so it can use the last credit. A
+command that waits for a credit is on ``cpy_valid`` in the third cycle after the one in which
+``cpy_credit`` brings that credit (``cpy_credit`` high in cycle ``c``, ``cpy_valid`` high in cycle
+``c + 3``).
 
 Completions
 ~~~~~~~~~~~
 
-``cmp_ready`` rises once the map cache is cleared after a reset, and is high whenever the engine has
-room, which is every cycle in normal operation. A completion whose lane number is ``LANES`` or more is dropped. A completion for a tag that
-is not outstanding is a protocol error of the back end, and its effect is not defined.
+``cmp_ready`` rises once the map cache is cleared after a reset. From then on it is low for exactly one
+cycle after every three completions taken in consecutive cycles, and high at all other times, so the
+link takes at most three completions in four cycles. A completion whose lane number is ``LANES`` or
+more is dropped. A completion for a tag that is not outstanding is a protocol error of the back end,
+and its effect is not defined.
 
 Deferred queue
 ~~~~~~~~~~~~~~
 
 The deferred queue holds 16 entries of ``{kind, lpa, ppa}``. Kind 0 is a deferred page (``ppa`` is the
 victim page), kind 1 a cancelled copy (``ppa`` is the destination that holds the dead copy), kind 2 a
-finished victim (``lpa`` is the superblock number). Firmware reads ``DEFQ_STATUS``, ``DEFQ_LPA`` and
-then ``DEFQ_PPA``, which pops the entry. While the queue is full, a lane that needs to push waits, so
-nothing is lost, but relocation slows down. Finished-victim entries wait in a two-entry buffer and
-go ahead of lane entries. A third victim that finishes while two such entries wait is still counted
-in ``VICTIMS_DONE`` but gets no queue entry, which needs the queue to stay full for a whole victim.
-An empty queue reads 0 in ``DEFQ_STATUS``, ``DEFQ_LPA`` and ``DEFQ_PPA``.
+finished victim (``lpa`` is the superblock number and ``ppa`` is 0). Firmware reads ``DEFQ_STATUS``,
+``DEFQ_LPA`` and then ``DEFQ_PPA``, which pops the entry. While the queue is full, a lane that needs
+to push waits, so nothing is lost, but relocation slows down. Finished-victim entries wait in a
+two-entry buffer and go ahead of lane entries. A third victim that finishes while two such entries
+wait is still counted in ``VICTIMS_DONE`` but gets no queue entry, which needs the queue to stay full
+for a whole victim. An empty queue reads 0 in ``DEFQ_STATUS``, ``DEFQ_LPA`` and ``DEFQ_PPA``.
 
 Host updates
 ~~~~~~~~~~~~
 
 A host update is taken whenever ``hup_valid`` and ``hup_ready`` are both high. It changes the cached
-entry only where the table above says so, and it reaches its bank within 6 cycles. It waits only
-behind another host update to the same bank. ``hup_ready`` falls only when the write buffer of some
-bank could otherwise overflow, which needs several host updates to one bank within a few cycles.
+entry only where the table above says so. Every host update that is taken enters its bank four cycles
+after its handshake and goes ahead of every other operation there, so nothing delays it.
+
+``hup_ready`` falls only when the write buffer of some bank could otherwise overflow. Lane and fill
+operations can hold four of a bank's ten write-buffer slots, and a single host update to such a bank
+makes ``hup_ready`` fall for a cycle or two. Several host updates to one bank within a few cycles keep
+it low for longer. ``hup_ready`` is high again at most 13 cycles after the last host update is taken.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. An access to an address not listed, or a write to a
-read-only register, completes with ``apb_pslverr`` and has no effect.
+Registers are 32 bits wide at word addresses. Bits that a register does not list read 0, and writes
+to them are ignored. An access to an address not listed, a write to a read-only register or a read of
+a write-only register (``HEAP_LO``, ``HEAP_HI``) completes with ``apb_pslverr`` and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -469,9 +489,12 @@ Error injection
 
 To test the SEC-DED path, write ``INJECT_ADDR`` and then ``INJECT_CTRL`` with bit 0 set. The next write
 of any kind into that bank entry stores the codeword with bit A (and bit B if bit 13 is set) inverted,
-and bit 0 clears. In the stored 64-bit word, bits [31:0] are the PPA, [55:32] the tag, [56] the valid
-bit and [63:57] the check bits. The first write to an entry during relocation is normally its
-reservation, so an injected single-bit error is corrected when the fill reads the entry, and an
+and bit 0 clears. If bit B equals bit A, that bit is inverted once. A bank number of ``2 * LANES`` or
+more names no entry, so nothing is injected and bit 0 stays set. A write of ``INJECT_ADDR`` while an
+injection is armed moves it, and the injection goes into the next write of the entry that
+``INJECT_ADDR`` then names. In the stored 64-bit word, bits [31:0] are the PPA, [55:32] the tag, [56]
+the valid bit and [63:57] the check bits. The first write to an entry during relocation is normally
+its reservation, so an injected single-bit error is corrected when the fill reads the entry, and an
 injected double-bit error makes the entry invalid and its page deferred.
 
 Resets
@@ -485,9 +508,10 @@ Resets
      - Effect
    * - ``rst_n`` alone
      - 4 ``pclk`` periods and 8 ``clk`` cycles (47 ns)
-     - Clears the core. Registers return to their reset values (all zero), the heap and the deferred
-       queue are emptied, and credits are zero. Afterwards every map cache entry is written invalid,
-       which takes 259 cycles, before ``hup_ready``, ``cmp_ready`` and ``cpy_link_up`` rise.
+     - Clears the core. Registers other than ``HEAP_LO`` return to their reset values (all zero), the
+       heap and the deferred queue are emptied, and credits are zero. Afterwards every map cache entry
+       is written invalid before ``hup_ready``, ``cmp_ready`` and ``cpy_link_up`` rise. They are first
+       sampled high at the 263rd rising edge of ``clk`` after ``rst_n`` rises.
    * - ``presetn`` alone
      - 4 ``pclk`` periods (40 ns)
      - Clears the APB bridge. A transfer that the reset cuts off is executed at most once.
@@ -504,8 +528,10 @@ four-state reset check fails with both resets one ``pclk`` period shorter.
 
 While the core is in reset, ``hup_ready``, ``cmp_ready``, ``axi_rready``, ``axi_arvalid``,
 ``cpy_valid`` and ``cpy_link_up`` are low. An APB access that starts while the bridge sees the core in
-reset, or during which the core enters reset, completes with ``apb_pslverr`` and has no effect. The
-bridge sees the reset flag through a synchronizer, so accesses for up to 3 ``pclk`` periods plus
+reset, or that the core has not yet executed when it enters reset, completes with ``apb_pslverr`` and
+has no effect. An access that the core executed before its reset can complete without an error. It
+then acts as an access made just before the reset, and a read returns the value from before the reset.
+The bridge sees the reset flag through a synchronizer, so accesses for up to 3 ``pclk`` periods plus
 2 ``clk`` cycles after ``rst_n`` rises also end with ``apb_pslverr``. After ``presetn`` rises alone,
 the first access can wait up to about 9 ``pclk`` periods with ``apb_pready`` low while the bridge and
 the core agree that no transfer is open. An APB transfer is never executed twice and never reported
@@ -523,8 +549,9 @@ Copy credit reserve
 The engine keeps two credits for the back end's host writes. It issues a command only when it holds at
 least three credits, so at least two remain after every command, and it stops with two credits held
 where the base design issues to the last credit. ``CREDITS`` reads 2 while the engine waits for a
-credit. Each credit that arrives above the reserve lets one command go. The decision is registered as
-in the base design, so the engine may issue at most one cycle after a credit arrives.
+credit. Each credit that arrives above the reserve lets one command go. As in the base design, a
+command that waits for a credit is on ``cpy_valid`` in the third cycle after the one in which
+``cpy_credit`` brings that credit (cycle ``c + 3`` for a credit in cycle ``c``).
 
 Corrected-read status bit
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -281,10 +281,14 @@ cycle. That is one valid page a cycle, and half a command a cycle since commands
      - Capacity
      - Load at the target
      - Measured (``test=workload, seed 1``, 2.136 pages a cycle, before the crossbar network)
-   * - Copy link, completion link
+   * - Copy link
      - 1 command a cycle, 2 pages each
      - 0.5 a cycle
      - 0.51 commands a cycle (62,942 in 122,751 cycles)
+   * - Completion link
+     - 3 completions in 4 cycles
+     - 0.5 a cycle
+     - not measured separately (one for each command)
    * - Lane
      - a 256-page window in about 256 + L + 150 cycles (fill at one word a cycle, map-line latency L,
        128 lookups), 4.0 pages a cycle over 8 lanes at L = 100
