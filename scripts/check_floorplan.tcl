@@ -29,9 +29,9 @@ switch $design {
     set minimum_channel 10.0
   }
   ginan_gc {
-    set target_utilization 0.57
-    set utilization_low 0.56
-    set utilization_high 0.61
+    set target_utilization 0.62
+    set utilization_low 0.61
+    set utilization_high 0.66
     set target_aspect 1.25
     set aspect_tolerance 0.005
     set target_top_layer M7
