@@ -474,7 +474,11 @@ The plan's sizes above come from run R35. With the top's cells of R43 the floorp
 
 The first outline, at the plan's 62%, left a band of 84.8 um, and its global route overflowed on the
 band's east-west wiring (runs R29 and R32, runs/hierarchy.rst). At 57% the band is 100.4 um, and
-the overflow fell to 4% of the die. At 55% it did no better, so the outline is drawn at 57%.
+the overflow fell to 4% of the die. At 55% it did no better, so the outline is drawn at 57%. With
+the crosstalk cures off and the pin edges thin, 62% was tried again (run R77): global route left
+24% of the die over capacity, up to 238% at the centre of the north pin edge, with setup at -198.5
+ps, where 57% routed without congestion at -26.3 ps (run R78). The 57% outline therefore misses the
+specification's 62% and stands in ``signoff/pending``.
 
 Across the width a slice takes 109.080 um with its 0.54 um halos. Four slices and two 6 um bus
 channels take 448.320 um, and what is left over goes half to the middle between the two inner

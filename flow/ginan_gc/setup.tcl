@@ -10,7 +10,9 @@ source [file join [file dirname [info script]] .. common.tcl]
 # 84.8 um tall and its global route overflowed on east-west wiring (runs R29,
 # R32). At 57% the band is 100 um and 4% of the die overflowed (run R33),
 # and 55% did no better (run R34), where the peaks moved to the slices' pin
-# edges. The outline is drawn at 57%, and the pin edges are kept thin.
+# edges. The outline is drawn at 57%, and the pin edges are kept thin. With
+# the crosstalk cures off and thin pin edges, 62% still overflowed on 24% of
+# the die round the north pin edge (run R77), so 57% stands as a listed miss.
 set core_utilization 0.57
 set aspect_ratio 1.25
 set core_margin 1.08
