@@ -745,6 +745,26 @@ this folder explains each run that decided something.
      - SIGNOFF PASS at the slice (26 checks) and at the top (28 checks, SDC audit in 118 minutes); 15
        of 15 project checks; slice 15,280 um2 die, top 190,008 um2 die
      - `release runs <release.rst>`_
+   * - R77
+     - top
+     - global route at 62% flat utilization, on ``1975683``
+     - -198.5
+     - 
+     - +6.9
+     - 24% of the die
+     - 
+     - die 467.100 x 373.680 um
+     - `hierarchy <hierarchy.rst>`_
+   * - R78
+     - top
+     - global route at 57% flat utilization, on ``1975683``
+     - -26.3
+     - 
+     - +8.4
+     - none reported
+     - 
+     - die 487.350 x 389.880 um
+     - `hierarchy <hierarchy.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

@@ -336,3 +336,35 @@ which is too long for CI.
 
 Not run on the routed top: the whole sign-off (a run of the top's 155,000 cells may not fit in
 memory with one job), and its hand-off views and GDS merge.
+
+The 62% outline again (R77, R78)
+--------------------------------
+
+R77 drew the top at the specification's 62% on commit ``1975683``, with the crosstalk cures off and
+the thin pin edges of the current flow, and took it through its clock tree and global route
+(``GLOBAL_ONLY=1``, six threads). R78 took the same commit through the same steps at 57%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flat utilization
+     - Die (um)
+     - Global route
+     - Setup at global route (ps)
+   * - R77
+     - 62.0%
+     - 467.100 x 373.680
+     - 24% of the die over capacity, up to 238% near (239.4, 368.2) um, overflow 144,477
+     - -198.5
+   * - R78
+     - 56.9%
+     - 487.350 x 389.880
+     - no congestion reported
+     - -26.3
+
+The peak lies at the centre of the north edge, where the AXI, APB, clock and scan pins meet the
+band's east-west wiring, and R77's repair at global route buffered into it, which made the overflow
+worse on each pass (57,522 after the first route, 144,477 after repair). The outline stays at 57%,
+and the miss stands in ``signoff/pending`` under ``floorplan-ginan_gc-settings.utilization`` and
+``floorplan-ginan_gc-placement.utilization``. Neither run went on to detailed routing.
