@@ -314,10 +314,16 @@ module ginan_register_file #(
     endcase
   end
 
+  // Refuse block-list and bitmap bases that are not aligned to their bursts
+  // The block list is read as 256 bytes and a bitmap as 128 bytes from the
+  // base, so any lower base bit set would let a burst cross a 4 KB boundary.
+  wire misaligned_base = (decoded_code == R_BLOCKLIST_LO && access_data[7:0] != 8'd0) ||
+                         (decoded_code == R_BITMAP_LO && access_data[6:0] != 7'd0);
+
   always @(posedge clk) begin
     if (step == STEP_DECODE) begin
       register_code <= decoded_code;
-      access_error  <= access_write ? !decoded_writable : !decoded_readable;
+      access_error  <= access_write ? !decoded_writable || misaligned_base : !decoded_readable;
     end
   end
 

@@ -88,7 +88,7 @@ package ginan_gc_model;
     valid_percent = 50;
     stale_percent = 3;
     victim_salt = 6'h10 + 6'(seed % 32);
-    blocklist_base = 40'h01_0000_0000 + 40'({seed[3:0], 5'b0});
+    blocklist_base = 40'h01_0000_0000 + 40'({seed[3:0], 8'b0});
     bitmap_base = 40'h02_0000_0000 + 40'({seed[7:4], 8'b0});
     revmap_base = 40'h04_0000_0000 + 40'({seed[11:8], 12'b0});
     maptable_base = 40'h08_0000_0000 + 40'({seed[15:12], 5'b0});

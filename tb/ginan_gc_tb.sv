@@ -1662,8 +1662,12 @@ module ginan_gc_tb;
     bit [11:0] read_write[] = '{ADDR_BLOCKLIST_LO, ADDR_BLOCKLIST_HI, ADDR_BITMAP_LO, ADDR_BITMAP_HI,
                                 ADDR_REVMAP_LO, ADDR_REVMAP_HI, ADDR_MAPTABLE_LO, ADDR_MAPTABLE_HI,
                                 ADDR_INJECT_ADDR, ADDR_INJECT_CTRL, ADDR_CTRL};
-    bit [31:0] read_write_mask[] = '{32'hFFFF_FFE0, 32'hFF, 32'hFFFF_FFE0, 32'hFF, 32'hFFFF_FFE0, 32'hFF,
+    bit [31:0] read_write_mask[] = '{32'hFFFF_FF00, 32'hFF, 32'hFFFF_FF80, 32'hFF, 32'hFFFF_FFE0, 32'hFF,
                                      32'hFFFF_FFE0, 32'hFF, 32'h1FFF, 32'h3FFF, 32'h1};
+    bit [31:0] refused_blocklist[] = '{32'hFFFF_FFE0, 32'h1234_5601, 32'h0000_0040, 32'h0000_0080,
+                                       32'h0000_0F80, 32'h0000_0FE0};
+    bit [31:0] refused_bitmap[] = '{32'hFFFF_FFE0, 32'h89AB_CD01, 32'h0000_0020, 32'h0000_0040,
+                                    32'h0000_0F40, 32'h0000_0FC0};
     bit [63:0] entries[$];
     bit [63:0] extra;
     bit [31:0] previous;
@@ -1675,6 +1679,11 @@ module ginan_gc_tb;
     sparse = 1;
     watchdog_cycles = 400000;
     u_backend.grant_enable = 0;
+
+    // Start both tables one burst below a 4 KB boundary, so that every 16th block list and every 32nd
+    // bitmap ends on one
+    blocklist_base = 40'h01_0000_0F00;
+    bitmap_base = 40'h02_0000_0F80;
     bring_up();
 
     // Reset values
@@ -1704,6 +1713,31 @@ module ginan_gc_tb;
       u_apb.write_ok(read_write[i], 32'h0);
     end
     program_bases();
+
+    // Accept block-list bases on 256 bytes and bitmap bases on 128 bytes
+    u_apb.write_ok(ADDR_BLOCKLIST_LO, 32'h0000_1100);
+    u_apb.expect_read(ADDR_BLOCKLIST_LO, 32'h0000_1100, '1, "BLOCKLIST_BASE lo on 256 bytes");
+    u_apb.write_ok(ADDR_BITMAP_LO, 32'h0000_1080);
+    u_apb.expect_read(ADDR_BITMAP_LO, 32'h0000_1080, '1, "BITMAP_BASE lo on 128 bytes");
+    program_bases();
+    u_apb.expect_read(ADDR_BITMAP_LO, bitmap_base[31:0], '1, "BITMAP_BASE lo");
+
+    // Refuse any finer base, and keep the last refused values for the victims below. A refused
+    // write that took effect would move their reads off the model's tables, and across 4 KB.
+    foreach (refused_blocklist[i]) begin
+      u_apb.expect_error(1, ADDR_BLOCKLIST_LO, refused_blocklist[i]);
+      u_apb.expect_read(ADDR_BLOCKLIST_LO, blocklist_base[31:0], '1,
+                        $sformatf("BLOCKLIST_BASE lo after refusing %08h", refused_blocklist[i]));
+    end
+    foreach (refused_bitmap[i]) begin
+      u_apb.expect_error(1, ADDR_BITMAP_LO, refused_bitmap[i]);
+      u_apb.expect_read(ADDR_BITMAP_LO, bitmap_base[31:0], '1,
+                        $sformatf("BITMAP_BASE lo after refusing %08h", refused_bitmap[i]));
+    end
+    u_apb.expect_read(ADDR_BLOCKLIST_HI, {24'b0, blocklist_base[39:32]}, '1, "BLOCKLIST_BASE hi after the refusals");
+    u_apb.expect_read(ADDR_BITMAP_HI, {24'b0, bitmap_base[39:32]}, '1, "BITMAP_BASE hi after the refusals");
+    $display("apb: %0d block-list and %0d bitmap bases refused by cycle %0d", refused_blocklist.size(),
+             refused_bitmap.size(), cycle);
 
     // Error responses leave the registers alone
     foreach (read_only[i]) begin

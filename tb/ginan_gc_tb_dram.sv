@@ -131,6 +131,7 @@ module ginan_gc_tb_dram (
     longint unsigned due;
     bit [255:0] data;
     bit [39:0] offset;
+    bit [39:0] last_byte;
     bit [9:0] superblock;
     bit [21:0] block;
     bit error_beat;
@@ -145,6 +146,10 @@ module ginan_gc_tb_dram (
     due = cycle + longint'(latency_min) + longint'($urandom_range(latency_max - latency_min));
     if (address[4:0] != 0) begin
       bench_error($sformatf("AXI read address %010h is not 32-byte aligned", address));
+    end
+    last_byte = address + 40'(32 * beats - 1);
+    if (last_byte[39:12] != address[39:12]) begin
+      bench_error($sformatf("AXI read ID %0d from %010h to %010h crosses a 4 KB boundary", id, address, last_byte));
     end
     for (int k = 0; k < beats; k++) begin
       data = '0;
