@@ -135,8 +135,10 @@ is outstanding.
 DRAM tables
 ~~~~~~~~~~~
 
-All addresses are byte addresses. The four table bases are 40 bits and must be 32-byte aligned. A beat
-is 32 bytes, and word ``j`` of a beat is ``rdata[32j+31:32j]``.
+All addresses are byte addresses. The four table bases are 40 bits. ``BLOCKLIST_BASE`` must be
+256-byte aligned and ``BITMAP_BASE`` 128-byte aligned, so that no burst crosses a 4 KB boundary.
+``REVMAP_BASE`` and ``MAPTABLE_BASE`` must be 32-byte aligned. A beat is 32 bytes, and word ``j`` of a
+beat is ``rdata[32j+31:32j]``.
 
 .. list-table::
    :header-rows: 1
@@ -375,8 +377,10 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Bits that a register does not list read 0, and writes
-to them are ignored. An access to an address not listed, a write to a read-only register or a read of
-a write-only register (``HEAP_LO``, ``HEAP_HI``) completes with ``apb_pslverr`` and has no effect.
+to them are ignored. An access to an address not listed, a write to a read-only register, a read of a
+write-only register (``HEAP_LO``, ``HEAP_HI``) or a write of the low word of ``BLOCKLIST_BASE`` or
+``BITMAP_BASE`` that breaks its alignment (see `DRAM tables`_) completes with ``apb_pslverr`` and has
+no effect.
 
 .. list-table::
    :header-rows: 1
