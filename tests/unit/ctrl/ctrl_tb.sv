@@ -540,6 +540,10 @@ module ctrl_tb;
       logic [39:0] value;
       low  = $urandom;
       high = $urandom;
+      if (base == 0)
+        low[7:0] = 8'd0;
+      if (base == 1)
+        low[6:0] = 7'd0;
       apb_write(A_BLOCKLIST_LO + 8 * base, low);
       apb_write(A_BLOCKLIST_HI + 8 * base, high);
       apb_expect(A_BLOCKLIST_LO + 8 * base, low);
@@ -553,6 +557,12 @@ module ctrl_tb;
       checks++;
       if (value !== {high[7:0], low})
         fail($sformatf("base %0d output is %010h", base, value));
+
+      // Refuse a block-list or bitmap base off its burst alignment
+      if (base < 2) begin
+        apb_expect_error(1, A_BLOCKLIST_LO + 8 * base);
+        apb_expect(A_BLOCKLIST_LO + 8 * base, low);
+      end
     end
 
     credits = 8'd77;
@@ -826,9 +836,10 @@ module ctrl_tb;
   int unique_serial = 0;
   int outcomes[3][4];
 
+  // Keep the low byte clear, which every base register accepts
   function automatic logic [31:0] next_unique();
     unique_serial++;
-    return 32'hA500_0000 + unique_serial;
+    return 32'hA500_0000 + (unique_serial << 8);
   endfunction
 
   task automatic reset_case(int kind, int offset, int operation);

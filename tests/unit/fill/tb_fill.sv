@@ -8,7 +8,7 @@ module tb_fill;
   parameter VICTIMS = 3;
 
   localparam [39:0] BLOCKLIST_BASE = 40'h00_1234_5600;
-  localparam [39:0] BITMAP_BASE    = 40'h00_2000_0040;
+  localparam [39:0] BITMAP_BASE    = 40'h00_2000_0080;
   localparam [39:0] REVMAP_BASE    = 40'h10_0000_0fe0;
   localparam [39:0] MAPTABLE_BASE  = 40'h20_0000_1000;
 
