@@ -5,7 +5,7 @@ module ginan_fill_engine #(
   parameter MAP_IDS     = 4,
   parameter MAP_DEPTH   = 16,
   parameter FILL_GROUPS = 2,
-  parameter BEATS       = 4
+  parameter BEATS       = 16
 ) (
   input  wire                 clk,
   input  wire                 rst,

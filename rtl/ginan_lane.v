@@ -335,7 +335,7 @@ module ginan_lane (
   // Copy tracker
   wire        cas_valid;
   wire        cas_take;
-  wire [3:0]  cas_tag;
+  wire [4:0]  cas_tag;
   wire        cas_page;
   wire [31:0] cas_lpa;
   wire [31:0] cas_victim;
@@ -376,7 +376,7 @@ module ginan_lane (
     .cas_victim      (cas_victim),
     .cas_destination (cas_destination),
     .result_valid    (cas_answer),
-    .result_tag      (response_local[4:1]),
+    .result_tag      (response_local[5:1]),
     .result_page     (response_local[0]),
     .result_code     (response_result),
     .push_valid      (push_valid),
@@ -410,7 +410,7 @@ module ginan_lane (
   assign lookup_take  = request_load && grant[2];
   assign reserve_take = request_load && grant[3];
 
-  wire [111:0] cas_record     = {OP_CAS, cas_lpa, cas_victim, cas_destination, lane_number, 2'b01, 3'b000, cas_tag, cas_page};
+  wire [111:0] cas_record     = {OP_CAS, cas_lpa, cas_victim, cas_destination, lane_number, 2'b01, 2'b00, cas_tag, cas_page};
   wire [111:0] retry_record   = {OP_LOOKUP, retry_lpa, 32'd0, 32'd0, lane_number, 2'b00, retry_page};
   wire [111:0] lookup_record  = {OP_LOOKUP, lookup_lpa, 32'd0, 32'd0, lane_number, 2'b00, lookup_page};
   wire [111:0] reserve_record = {OP_RESERVE, reserve_lpa, generation, 32'd0, lane_number, 8'd0, reserve_run};

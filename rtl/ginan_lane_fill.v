@@ -1,7 +1,7 @@
 // Lane window fill
 
 module ginan_lane_fill #(
-  parameter BEATS     = 4,
+  parameter BEATS     = 16,
   parameter LINES     = 4,
   parameter LINE_BITS = 2
 ) (

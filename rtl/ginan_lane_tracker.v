@@ -1,6 +1,9 @@
 // Lane copy tracker
 
-module ginan_lane_tracker (
+module ginan_lane_tracker #(
+  parameter ENTRIES    = 20,
+  parameter ENTRY_BITS = 5
+) (
   input  wire        clk,
   input  wire        rst,
   input  wire [3:0]  lane_number,
@@ -34,7 +37,7 @@ module ginan_lane_tracker (
   // Compare-and-swap requests
   output wire        cas_valid,
   input  wire        cas_take,
-  output wire [3:0]  cas_tag,
+  output wire [ENTRY_BITS-1:0] cas_tag,
   output wire        cas_page,
   output wire [31:0] cas_lpa,
   output wire [31:0] cas_victim,
@@ -42,7 +45,7 @@ module ginan_lane_tracker (
 
   // Compare-and-swap results
   input  wire        result_valid,
-  input  wire [3:0]  result_tag,
+  input  wire [ENTRY_BITS-1:0] result_tag,
   input  wire        result_page,
   input  wire [1:0]  result_code,
 
@@ -73,37 +76,35 @@ module ginan_lane_tracker (
   localparam [1:0] ACTION_CANCEL = 2'd1;
   localparam [1:0] ACTION_CAS    = 2'd2;
 
-  function [15:0] prefix_or;
-    input [15:0] value;
-    reg   [15:0] spread;
+  function [ENTRIES-1:0] prefix_or;
+    input [ENTRIES-1:0] value;
+    integer step;
     begin
-      spread    = value;
-      spread    = spread | {spread[14:0], 1'b0};
-      spread    = spread | {spread[13:0], 2'b0};
-      spread    = spread | {spread[11:0], 4'b0};
-      prefix_or = spread | {spread[7:0], 8'b0};
+      prefix_or = value;
+      for (step = 1; step < ENTRIES; step = step * 2)
+        prefix_or = prefix_or | (prefix_or << step);
     end
   endfunction
 
-  reg [15:0] busy;
-  reg [3:0]  entry_slot   [0:15];
-  reg [1:0]  entry_window [0:15];
-  reg [7:0]  entry_page0  [0:15];
-  reg [7:0]  entry_page1  [0:15];
-  reg [31:0] entry_lpa0   [0:15];
-  reg [31:0] entry_lpa1   [0:15];
-  reg [31:0] entry_dest   [0:15];
-  reg [2:0]  page_state0  [0:15];
-  reg [2:0]  page_state1  [0:15];
+  reg [ENTRIES-1:0] busy;
+  reg [3:0]  entry_slot   [0:ENTRIES-1];
+  reg [1:0]  entry_window [0:ENTRIES-1];
+  reg [7:0]  entry_page0  [0:ENTRIES-1];
+  reg [7:0]  entry_page1  [0:ENTRIES-1];
+  reg [31:0] entry_lpa0   [0:ENTRIES-1];
+  reg [31:0] entry_lpa1   [0:ENTRIES-1];
+  reg [31:0] entry_dest   [0:ENTRIES-1];
+  reg [2:0]  page_state0  [0:ENTRIES-1];
+  reg [2:0]  page_state1  [0:ENTRIES-1];
 
   // Selected page and the action built from it
   reg        select_valid;
-  reg [3:0]  select_tag;
+  reg [ENTRY_BITS-1:0] select_tag;
   reg        select_page;
   reg [1:0]  select_action;
   reg        action_valid;
   reg [1:0]  action_kind;
-  reg [3:0]  action_tag;
+  reg [ENTRY_BITS-1:0] action_tag;
   reg        action_page;
   reg [31:0] action_lpa;
   reg [31:0] action_victim;
@@ -112,54 +113,116 @@ module ginan_lane_tracker (
   // Register the lowest free entry
   // The pick lags busy by a cycle. That is safe, because an allocation holds
   // cmd_valid high through the next cycle, and a late free only waits a cycle.
-  reg [15:0] free_pick;
-  reg        free_any;
+  reg [ENTRIES-1:0] free_pick;
+  reg               free_any;
   integer f;
   always @(posedge clk) begin
     if (rst) begin
-      free_pick <= 16'd0;
+      free_pick <= {ENTRIES{1'b0}};
       free_any  <= 1'b0;
     end else begin
-      free_pick <= ~busy & (busy + 16'd1);
+      free_pick <= ~busy & (busy + 1'b1);
       free_any  <= !(&busy);
     end
   end
 
-  reg [3:0] free_tag;
+  reg [ENTRY_BITS-1:0] free_entry;
   always @(*) begin
-    free_tag = 4'd0;
-    for (f = 0; f < 16; f = f + 1)
+    free_entry = {ENTRY_BITS{1'b0}};
+    for (f = 0; f < ENTRIES; f = f + 1)
       if (free_pick[f])
-        free_tag = f[3:0];
+        free_entry = f[ENTRY_BITS-1:0];
   end
 
-  assign alloc_ready = free_any && !cmd_valid;
+  // Hold a command tag only from issue to completion
+  // An entry lives on through the commits after its completion, so the
+  // tracker keeps more entries than the 16 tags of the copy interface, and
+  // each tag names the entry that took it.
+  reg [15:0]           tag_busy;
+  reg [15:0]           tag_pick;
+  reg                  tag_any;
+  reg [ENTRY_BITS-1:0] tag_entry [0:15];
+  reg [3:0]            copy_tag;
+  integer t;
+  always @(posedge clk) begin
+    if (rst) begin
+      tag_pick <= 16'd0;
+      tag_any  <= 1'b0;
+    end else begin
+      tag_pick <= ~tag_busy & (tag_busy + 16'd1);
+      tag_any  <= !(&tag_busy);
+    end
+  end
+
+  always @(*) begin
+    copy_tag = 4'd0;
+    for (t = 0; t < 16; t = t + 1)
+      if (tag_pick[t])
+        copy_tag = t[3:0];
+  end
+
+  assign alloc_ready = free_any && tag_any && !cmd_valid;
 
   wire allocate = alloc_valid && alloc_ready;
+
+  always @(posedge clk) begin
+    if (rst)
+      tag_busy <= 16'd0;
+    else begin
+      if (cmp_valid)
+        tag_busy[cmp_slot] <= 1'b0;
+      if (allocate)
+        tag_busy[copy_tag] <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (allocate)
+      tag_entry[copy_tag] <= free_entry;
+  end
+
+  // Register the completion with the entry that its tag names
+  reg                  done_valid;
+  reg [ENTRY_BITS-1:0] done_entry;
+  reg [31:0]           done_ppa;
+
+  always @(posedge clk) begin
+    if (rst)
+      done_valid <= 1'b0;
+    else
+      done_valid <= cmp_valid && tag_busy[cmp_slot];
+  end
+
+  always @(posedge clk) begin
+    if (cmp_valid) begin
+      done_entry <= tag_entry[cmp_slot];
+      done_ppa   <= cmp_ppa;
+    end
+  end
 
   // Register the pages that need the bank or the deferred queue
   // Only a selection moves a page out of these states, and the selected page
   // is cleared here at once, so the flags never show a page that is gone.
-  reg [15:0] wants_first;
-  reg [15:0] wants_second;
-  reg [15:0] cas_first;
-  reg [15:0] cas_second;
-  reg [15:0] cancel_first;
-  reg [15:0] cancel_second;
-  reg [15:0] grant;
+  reg [ENTRIES-1:0] wants_first;
+  reg [ENTRIES-1:0] wants_second;
+  reg [ENTRIES-1:0] cas_first;
+  reg [ENTRIES-1:0] cas_second;
+  reg [ENTRIES-1:0] cancel_first;
+  reg [ENTRIES-1:0] cancel_second;
+  reg [ENTRIES-1:0] grant;
   reg        grant_any;
   wire       select_go = !select_valid && grant_any;
   integer w;
   always @(posedge clk) begin
     if (rst) begin
-      wants_first   <= 16'd0;
-      wants_second  <= 16'd0;
-      cas_first     <= 16'd0;
-      cas_second    <= 16'd0;
-      cancel_first  <= 16'd0;
-      cancel_second <= 16'd0;
+      wants_first   <= {ENTRIES{1'b0}};
+      wants_second  <= {ENTRIES{1'b0}};
+      cas_first     <= {ENTRIES{1'b0}};
+      cas_second    <= {ENTRIES{1'b0}};
+      cancel_first  <= {ENTRIES{1'b0}};
+      cancel_second <= {ENTRIES{1'b0}};
     end else begin
-      for (w = 0; w < 16; w = w + 1) begin
+      for (w = 0; w < ENTRIES; w = w + 1) begin
         wants_first[w]   <= (page_state0[w] == PAGE_CAS) || (page_state0[w] == PAGE_DEFER) || (page_state0[w] == PAGE_CANCEL);
         wants_second[w]  <= (page_state1[w] == PAGE_CAS) || (page_state1[w] == PAGE_DEFER) || (page_state1[w] == PAGE_CANCEL);
         cas_first[w]     <= (page_state0[w] == PAGE_CAS);
@@ -176,51 +239,51 @@ module ginan_lane_tracker (
     end
   end
 
-  wire [15:0] wants = wants_first | wants_second;
+  wire [ENTRIES-1:0] wants = wants_first | wants_second;
 
   // Pick round-robin after the last grant
   // The pick is registered and used in the next cycle. It stays valid,
   // because a selection is never followed by another in the next cycle, and
   // the flags drop a selected page at once. The scans are log-depth prefix
   // ORs, because a borrow chain here fed every page state and missed the clock.
-  reg  [15:0] above_last;
-  wire [15:0] masked        = wants & above_last;
-  wire [15:0] masked_seen   = prefix_or(masked);
-  wire [15:0] wants_seen    = prefix_or(wants);
-  wire [15:0] masked_lowest = masked & ~{masked_seen[14:0], 1'b0};
-  wire [15:0] wants_lowest  = wants & ~{wants_seen[14:0], 1'b0};
-  wire [15:0] pick          = masked_seen[15] ? masked_lowest : wants_lowest;
+  reg  [ENTRIES-1:0] above_last;
+  wire [ENTRIES-1:0] masked        = wants & above_last;
+  wire [ENTRIES-1:0] masked_seen   = prefix_or(masked);
+  wire [ENTRIES-1:0] wants_seen    = prefix_or(wants);
+  wire [ENTRIES-1:0] masked_lowest = masked & ~(masked_seen << 1);
+  wire [ENTRIES-1:0] wants_lowest  = wants & ~(wants_seen << 1);
+  wire [ENTRIES-1:0] pick          = masked_seen[ENTRIES-1] ? masked_lowest : wants_lowest;
 
   always @(posedge clk) begin
     if (rst) begin
-      grant     <= 16'd0;
+      grant     <= {ENTRIES{1'b0}};
       grant_any <= 1'b0;
     end else begin
       grant     <= pick;
-      grant_any <= wants_seen[15];
+      grant_any <= wants_seen[ENTRIES-1];
     end
   end
 
   always @(posedge clk) begin
     if (rst)
-      above_last <= 16'd0;
+      above_last <= {ENTRIES{1'b0}};
     else if (select_go)
       above_last <= prefix_or(grant) & ~grant;
   end
 
-  reg [3:0] grant_tag;
+  reg [ENTRY_BITS-1:0] grant_tag;
   integer g;
   always @(*) begin
-    grant_tag = 4'd0;
-    for (g = 0; g < 16; g = g + 1)
+    grant_tag = {ENTRY_BITS{1'b0}};
+    for (g = 0; g < ENTRIES; g = g + 1)
       if (grant[g])
-        grant_tag = g[3:0];
+        grant_tag = g[ENTRY_BITS-1:0];
   end
 
   // Take page 0 of the granted entry before page 1
-  wire       grant_first  = ((grant & wants_first) != 16'd0);
-  wire       grant_cas    = grant_first ? ((grant & cas_first) != 16'd0) : ((grant & cas_second) != 16'd0);
-  wire       grant_cancel = grant_first ? ((grant & cancel_first) != 16'd0) : ((grant & cancel_second) != 16'd0);
+  wire       grant_first  = |(grant & wants_first);
+  wire       grant_cas    = grant_first ? |(grant & cas_first) : |(grant & cas_second);
+  wire       grant_cancel = grant_first ? |(grant & cancel_first) : |(grant & cancel_second);
   wire [1:0] grant_action = grant_cas ? ACTION_CAS : (grant_cancel ? ACTION_CANCEL : ACTION_DEFER);
 
   // Load the action register only when it is empty. Waiting for the take
@@ -234,18 +297,18 @@ module ginan_lane_tracker (
   integer s;
   always @(posedge clk) begin
     if (rst) begin
-      busy <= 16'd0;
-      for (s = 0; s < 16; s = s + 1) begin
+      busy <= {ENTRIES{1'b0}};
+      for (s = 0; s < ENTRIES; s = s + 1) begin
         page_state0[s] <= PAGE_DONE;
         page_state1[s] <= PAGE_DONE;
       end
     end else begin
-      for (s = 0; s < 16; s = s + 1) begin
+      for (s = 0; s < ENTRIES; s = s + 1) begin
         if (busy[s] && (page_state0[s] == PAGE_DONE) && (page_state1[s] == PAGE_DONE))
           busy[s] <= 1'b0;
       end
 
-      for (s = 0; s < 16; s = s + 1) begin
+      for (s = 0; s < ENTRIES; s = s + 1) begin
         if (allocate && free_pick[s]) begin
           busy[s]        <= 1'b1;
           page_state0[s] <= PAGE_COPY;
@@ -254,9 +317,9 @@ module ginan_lane_tracker (
       end
 
       // Compare each entry with the tags instead of reading the state at a
-      // tag, which keeps a 16-way read off these late paths
-      for (s = 0; s < 16; s = s + 1) begin
-        if (cmp_valid && (cmp_slot == s) && busy[s]) begin
+      // tag, which keeps a wide read off these late paths
+      for (s = 0; s < ENTRIES; s = s + 1) begin
+        if (done_valid && (done_entry == s) && busy[s]) begin
           if (page_state0[s] == PAGE_COPY)
             page_state0[s] <= PAGE_CAS;
           if (page_state1[s] == PAGE_COPY)
@@ -264,7 +327,7 @@ module ginan_lane_tracker (
         end
       end
 
-      for (s = 0; s < 16; s = s + 1) begin
+      for (s = 0; s < ENTRIES; s = s + 1) begin
         if (select_go && grant[s]) begin
           if (wants_first[s])
             page_state0[s] <= cas_first[s] ? PAGE_SENT : PAGE_PUSH;
@@ -273,7 +336,7 @@ module ginan_lane_tracker (
         end
       end
 
-      for (s = 0; s < 16; s = s + 1) begin
+      for (s = 0; s < ENTRIES; s = s + 1) begin
         if (result_valid && (result_tag == s)) begin
           if (!result_page) begin
             if (page_state0[s] == PAGE_SENT)
@@ -297,15 +360,15 @@ module ginan_lane_tracker (
   // Entry contents
   always @(posedge clk) begin
     if (allocate) begin
-      entry_slot[free_tag]   <= alloc_slot;
-      entry_window[free_tag] <= alloc_window;
-      entry_page0[free_tag]  <= alloc_page0;
-      entry_page1[free_tag]  <= alloc_page1;
-      entry_lpa0[free_tag]   <= alloc_lpa0;
-      entry_lpa1[free_tag]   <= alloc_lpa1;
+      entry_slot[free_entry]   <= alloc_slot;
+      entry_window[free_entry] <= alloc_window;
+      entry_page0[free_entry]  <= alloc_page0;
+      entry_page1[free_entry]  <= alloc_page1;
+      entry_lpa0[free_entry]   <= alloc_lpa0;
+      entry_lpa1[free_entry]   <= alloc_lpa1;
     end
-    if (cmp_valid)
-      entry_dest[cmp_slot] <= cmp_ppa;
+    if (done_valid)
+      entry_dest[done_entry] <= done_ppa;
   end
 
   // Copy command register, holding only the fields that vary
@@ -326,7 +389,7 @@ module ginan_lane_tracker (
 
   always @(posedge clk) begin
     if (allocate) begin
-      cmd_tag   <= free_tag;
+      cmd_tag   <= copy_tag;
       cmd_two   <= alloc_two;
       cmd_block <= alloc_block;
       cmd_page0 <= {alloc_window, alloc_page0};
@@ -401,7 +464,7 @@ module ginan_lane_tracker (
   integer u;
   always @(*) begin
     in_use = 1'b0;
-    for (u = 0; u < 16; u = u + 1)
+    for (u = 0; u < ENTRIES; u = u + 1)
       if (busy[u] && (entry_slot[u] == query_slot))
         in_use = 1'b1;
   end

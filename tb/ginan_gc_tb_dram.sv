@@ -202,8 +202,8 @@ module ginan_gc_tb_dram (
                        !is_victim_block(block) || !victim_in_epoch(block[15:6])) begin
             bench_error($sformatf("reverse-map read at %010h ID %0d length %0d", address, id, length));
           end
-          if (lane_outstanding[id] >= 4) begin
-            bench_error($sformatf("lane %0d has a fifth reverse-map beat in flight", id));
+          if (lane_outstanding[id] >= 16) begin
+            bench_error($sformatf("lane %0d has a 17th reverse-map beat in flight", id));
           end
           lane_outstanding[id]++;
           data = revmap_beat(block, int'(offset[11:5]));
