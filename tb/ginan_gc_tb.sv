@@ -648,6 +648,7 @@ module ginan_gc_tb;
     bit [31:0] retired;
     bit [31:0] deferred;
     real rate;
+    real min_rate;
     scattered = scattered_mode;
     void'($value$plusargs("lpa_run=%d", lpa_run));
     if (lpa_run < 0 || lpa_run > 256 || (lpa_run & (lpa_run - 1)) != 0) begin
@@ -702,6 +703,9 @@ module ginan_gc_tb;
       end
     end else begin
       $display("FIGURE retired_pages_per_cycle %0.3f", rate);
+      if ($value$plusargs("min_rate=%f", min_rate) && rate < min_rate) begin
+        bench_error($sformatf("%0.3f pages a cycle is below the target of %0.3f", rate, min_rate));
+      end
     end
     u_apb.write_ok(ADDR_CTRL, 32'h0);
     check_epoch();
@@ -1846,6 +1850,8 @@ module ginan_gc_tb;
     void'($value$plusargs("arready_percent=%d", u_dram.arready_percent));
     void'($value$plusargs("latency_min=%d", u_dram.latency_min));
     void'($value$plusargs("latency_max=%d", u_dram.latency_max));
+    void'($value$plusargs("round_trip_min=%d", u_backend.round_trip_min));
+    void'($value$plusargs("round_trip_max=%d", u_backend.round_trip_max));
     $display("test %s, seed %0d, clk %0.3f ns, pclk %0.3f ns from %0.3f ns", test_name, seed, clk_period,
              pclk_period, pclk_start);
     case (test_name)
