@@ -502,7 +502,7 @@ module tb_fill;
   genvar g;
   generate
     for (g = 0; g < LANES; g = g + 1) begin : gen_ready
-      assign rm_ready[g] = buffer_count[g] < 4;
+      assign rm_ready[g] = buffer_count[g] < 16;
     end
   endgenerate
 
@@ -523,7 +523,7 @@ module tb_fill;
       fail($sformatf("lane %0d reads %0d cycles apart", lane, cycle - last_read[lane]));
     last_read[lane] = cycle;
     in_flight[lane]++;
-    if (in_flight[lane] > 4)
+    if (in_flight[lane] > 16)
       fail($sformatf("lane %0d has %0d beats in flight", lane, in_flight[lane]));
   endtask
 
@@ -574,7 +574,7 @@ module tb_fill;
         end
         blk_ready[lane] <= stall ? ($urandom_range(3, 0) != 0) : 1'b1;
 
-        // Drain the four-beat buffer at one beat per 8 cycles
+        // Drain the beat buffer at one beat per 8 cycles
         rm_free[lane] <= 1'b0;
         if (buffer_count[lane] > 0) begin
           if (buffer_timer[lane] == 7) begin

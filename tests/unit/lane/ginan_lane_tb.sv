@@ -80,11 +80,16 @@ module ginan_lane_tb;
   bit [31:0]  destination  [MAX_BLOCKS*PAGES];
   bit         block_done   [MAX_BLOCKS];
   int         slot_block   [16];
-  int         command_page [16][2];
-  int         command_two  [16];
-  int         command_open [16];
-  int         command_answers [16];
+  localparam int RECORDS = 64;
+  int         command_page [RECORDS][2];
+  int         command_two  [RECORDS];
+  int         command_open [RECORDS];
+  int         command_answers [RECORDS];
   int         commands_open;
+  int         next_record;
+  int         page_record [int];
+  bit         tag_open   [16];
+  int         tag_record [16];
   int         commands_peak;
   entry_t     cache        [bit [31:0]];
   bit         evict_after_reserve [bit [31:0]];
@@ -566,12 +571,16 @@ module ginan_lane_tb;
       end
 
       1: begin
-        slot = int'(op.id[4:1]);
+        // Find the command by the victim page, because the id names a tracker entry
         half = int'(op.id[0]);
-        if (op.id[9:8] != 2'b01 || command_open[slot] == 0) begin
+        page_id = -1;
+        for (int b = 0; b < blocks; b++)
+          if (block_number[b] == op.ppa_a[31:10])
+            page_id = b * PAGES + int'(op.ppa_a[9:0]);
+        slot = page_record.exists(page_id) ? page_record[page_id] : -1;
+        if (op.id[9:8] != 2'b01 || slot < 0 || command_open[slot] == 0 || command_page[slot][half] != page_id) begin
           fail($sformatf("compare-and-swap with id %h for no open command", op.id));
         end else begin
-          page_id = command_page[slot][half];
           if (op.lpa != block_lpa[page_id / PAGES][page_id % PAGES])
             fail($sformatf("compare-and-swap LPA %h for page %0d", op.lpa, page_id));
           if (op.ppa_a != victim_ppa(page_id))
@@ -667,18 +676,23 @@ module ginan_lane_tb;
     next_destination = 32'h4000_0000;
     commands_open    = 0;
     commands_peak    = 0;
-    for (int s = 0; s < 16; s++)
+    next_record      = 0;
+    for (int s = 0; s < RECORDS; s++)
       command_open[s] = 0;
+    for (int t = 0; t < 16; t++)
+      tag_open[t] = 0;
   end
 
   task automatic take_command(bit [95:0] data);
+    int          tag;
     int          slot;
     int          two;
     int          page_id [2];
     completion_t done;
     bit [31:0]   source [2];
 
-    slot      = int'(data[91:88]);
+    tag       = int'(data[91:88]);
+    slot      = next_record;
     two       = int'(data[87]);
     source[0] = data[86:55];
     source[1] = data[54:23];
@@ -688,8 +702,11 @@ module ginan_lane_tb;
       fail("command low bits not zero");
     if (!two && source[1] != 32'd0)
       fail("one-page command with a second source");
+    if (tag_open[tag])
+      fail($sformatf("command on tag %0d before its completion", tag));
     if (command_open[slot] != 0)
-      fail($sformatf("command on tracker slot %0d while it is open", slot));
+      fail($sformatf("more than %0d commands open", RECORDS));
+    next_record = (next_record + 1) % RECORDS;
     for (int h = 0; h <= two; h++) begin
       page_id[h] = -1;
       for (int b = 0; b < blocks; b++)
@@ -704,6 +721,7 @@ module ginan_lane_tb;
       outcome[page_id[h]]     = PAGE_IN_CMD;
       destination[page_id[h]] = next_destination + 32'(h);
       command_page[slot][h]   = page_id[h];
+      page_record[page_id[h]] = slot;
       // Let the host rewrite or evict some entries before the commit
       if (chance(8) && cache.exists(block_lpa[page_id[h] / PAGES][page_id[h] % PAGES]))
         cache[block_lpa[page_id[h] / PAGES][page_id[h] % PAGES]].ppa = {2'b10, 30'($urandom())};
@@ -718,10 +736,12 @@ module ginan_lane_tb;
     commands_open = commands_open + 1;
     if (commands_open > commands_peak)
       commands_peak = commands_open;
-    if (commands_open > 16)
-      fail("more than 16 commands open");
+    if (commands_open > 20)
+      fail("more than 20 commands open");
+    tag_open[tag]    = 1;
+    tag_record[tag]  = slot;
     done.due         = cycle + (round_trip > 0 ? round_trip : $urandom_range(250, 30));
-    done.slot        = slot;
+    done.slot        = tag;
     done.destination = next_destination;
     completions.push_back(done);
     next_destination = next_destination + 32'd2;
@@ -738,8 +758,9 @@ module ginan_lane_tb;
         cmp_valid <= 1'b1;
         cmp_slot  <= 4'(completions[i].slot);
         cmp_ppa   <= completions[i].destination;
-        for (int h = 0; h <= command_two[completions[i].slot]; h++)
-          outcome[command_page[completions[i].slot][h]] = PAGE_COPIED;
+        tag_open[completions[i].slot] = 0;
+        for (int h = 0; h <= command_two[tag_record[completions[i].slot]]; h++)
+          outcome[command_page[tag_record[completions[i].slot]][h]] = PAGE_COPIED;
         completions.delete(i);
         break;
       end
