@@ -51,8 +51,11 @@ least two victim pages a cycle when these hold:
   map lines in flight hold it to about 1.3 at a DRAM latency of 20 to 100 cycles (1.311 in
   ``test=scattered, seed 1``). That rate needs an interconnect that keeps all 64 in flight, 16 on
   each of IDs 10 to 13.
-* The copy round trip (command to completion) is at most 200 cycles. Each lane has 16 tracker slots,
-  and a slot is held from issue to its last commit.
+* The copy round trip (command to completion) is at most 200 cycles. Each lane has 16 copy tags,
+  each held from issue to completion, and 20 tracker entries, each held until the last commit of its
+  command. With a round trip near 200 cycles and a DRAM latency spread over 20 to 200 cycles
+  together, the engine retires about 1.99 pages a cycle, just short of two (Ginan-GC implementation
+  plan, section Throughput).
 * The DRAM read latency is at most about 200 cycles, and ``axi_arready`` and ``axi_rvalid`` keep up
   with about 0.4 beats a cycle.
 * Firmware pops the deferred queue. At the target load it holds only rare conflicts and one entry for

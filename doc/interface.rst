@@ -117,7 +117,7 @@ Copy commands
    * - Bits
      - Field
    * - [95:88]
-     - Tag: lane number [95:92] and tracker slot [91:88]
+     - Tag: lane number [95:92] and the lane's copy tag [91:88]
    * - [87]
      - 1 when the command carries two pages
    * - [86:55]
@@ -129,8 +129,8 @@ Copy commands
 
 Both pages of a command belong to one victim block. The back end copies them to two consecutive
 destination pages and returns one completion with the tag and the first destination. A tag is
-reused only after every commit of its command has resolved, so at most one command with a given tag
-is outstanding.
+reused only after its completion, so at most one command with a given tag is outstanding, and a
+lane has at most 16 commands outstanding.
 
 DRAM tables
 ~~~~~~~~~~~
@@ -185,7 +185,7 @@ takes beats of one ID in order and beats of different IDs in any interleaving.
 
 A response other than OKAY on ``axi_rresp`` sets sticky status bit 8, and the beat is used as returned.
 ``axi_rready`` is low while the engine is in reset and may be low at other times. The engine keeps at
-most four reverse-map beats in flight for each lane, and at most 16 map lines in flight on each of
+most 16 reverse-map beats in flight for each lane, and at most 16 map lines in flight on each of
 the four map-line IDs. A map line counts against the limit of its ID from before its read is on
 ``axi_ar*`` until its beat is taken. Which of IDs 10 to 13 a map-line read uses is free, and map
 lines on different IDs can return in another order than they were read.

@@ -72,8 +72,8 @@ Each slice holds these units:
      - Function
    * - Relocation lane
      - 1
-     - Window fill and reservation, scan of the valid bits, lookups, pairing, a tracker of 16
-       commands, and commits. Holds the bitmap and reverse-map SRAMs.
+     - Window fill and reservation, scan of the valid bits, lookups, pairing, a tracker of 20
+       commands behind 16 copy tags, and commits. Holds the bitmap and reverse-map SRAMs.
    * - Map bank
      - 2
      - Banks ``2i`` and ``2i + 1`` of slice ``i``. One 256-entry SRAM and its five-stage pipeline.
@@ -289,11 +289,17 @@ cycle. That is one valid page a cycle, and half a command a cycle since commands
      - 3 completions in 4 cycles
      - 0.5 a cycle
      - not measured separately (one for each command)
-   * - Lane
-     - a 256-page window in about 256 + L + 150 cycles (fill at one word a cycle, map-line latency L,
-       128 lookups), 4.0 pages a cycle over 8 lanes at L = 100
+   * - Reverse-map beats
+     - 16 in flight a lane, each from its read until the lane has drained it, so 128 LPAs a lane
+       in each DRAM round trip L, or 1,024 / L pages a cycle over 8 lanes (5.1 at L = 200)
      - 2 pages a cycle
-     - a window every 959 cycles a lane
+     - the fill waited for a beat in 0.3% of the cycles at L = 200
+   * - Lane
+     - a 256-page window in about 256 + 128 + L cycles (fill at one word a cycle, 128 lookup reads
+       of the reverse-map buffer, map-line latency L), plus the cycles in which the fill waits
+       behind the lookup pass
+     - a window every 1,024 cycles a lane
+     - a window every 959 cycles a lane at L = 20 to 100, every 1,013 at L = 200
    * - Lane requests
      - 0.8 a cycle through the link (four credits), 1 through the crossbar
      - 3 a valid page (reserve, lookup, commit), 0.38 a cycle a lane
@@ -307,11 +313,29 @@ cycle. That is one valid page a cycle, and half a command a cycle since commands
      - 1 beat a cycle
      - about 53 beats a window (32 reverse map, 1 bitmap, about 20 map lines), 0.41 a cycle
      - 0.41 beats a cycle (50,640 in 122,751 cycles)
-   * - Trackers
-     - 16 commands a lane
-     - a slot lives for the copy round trip plus about 13 cycles, so 16 slots keep full rate up to a
-       round trip of 243 cycles
-     - not measured
+   * - Copy tags
+     - 16 a lane, each held from issue to completion, about the copy round trip plus 15 cycles of
+       links (estimate), so 0.075 commands a cycle a lane at a round trip of 198 cycles
+     - 0.0625 commands a cycle a lane
+     - 12.0 commands a lane outstanding at the back end on average, at a round trip of 196 to 199
+       cycles
+   * - Tracker entries
+     - 20 a lane, each held from issue to its last commit, about the copy round trip plus 55 cycles
+     - 0.0625 commands a cycle a lane, about 15.5 entries
+     - 15.2 entries a lane on average at a round trip of 196 to 199 cycles
+
+The figures at L = 200 come from ``test=workload +latency_min=200 +latency_max=200``, and those at a
+round trip of 196 to 199 cycles from ``test=workload +latency_min=20 +latency_max=200
++round_trip_min=196 +round_trip_max=199``, both at seed 1. The first retires 2.013 pages a cycle and
+the second 1.992, so the second misses the target. Its lanes are bound by their copy tags, which the
+16-slot tag field of the copy interface fixes. A lane's lookup pass idles for about a fifth of each
+window while the next window's map lines return, and in that time the tags drain, so the tags cannot
+stay as busy as the target needs. Seeds 2 and 3 give 1.999 and 1.985 for the second run, and seed 2
+gives 1.995 for the first.
+
+A tracker entry outlives its tag by the commits that follow the completion, which take about 35
+cycles through the crossbar and a bank. The tracker therefore keeps 20 entries, and each tag names the
+entry that took it.
 
 The map-line count assumes LPAs in runs of 16 or more, so that one map line serves several pages.
 With scattered LPAs every valid page needs its own map line: 32 reverse-map bits, 1 bitmap bit and
