@@ -98,6 +98,12 @@ module ginan_lane_fill #(
   reg [ENTRY_BITS-1:0] head;
   reg [ENTRY_BITS-1:0] tail;
 
+  // Drained beats still to be written to the reverse-map buffer
+  reg [ENTRY_BITS-1:0] store;
+  reg [4:0]            store_beat;
+  reg [2:0]            store_word;
+  reg [ENTRY_BITS:0]   unwritten;
+
   // Valid-bit fetch in flight
   reg                  fetch_pending;
   reg [ENTRY_BITS-1:0] fetch_entry;
@@ -116,7 +122,7 @@ module ginan_lane_fill #(
   assign win_valid     = (state == REQUEST);
   assign win_block     = fill_block;
   assign win_index     = fill_window;
-  assign hand_valid    = waiting && (ml_completed == ml_target);
+  assign hand_valid    = waiting && (ml_completed == ml_target) && (unwritten == {(ENTRY_BITS+1){1'b0}});
 
   // Start the next window
   wire start_next  = (state == IDLE) && init_done && more_windows;
@@ -139,30 +145,41 @@ module ginan_lane_fill #(
 
   wire [4:0] fetch_beat_pick = beat_index[4:0] + {{(5-ENTRY_BITS){1'b0}}, bits_ahead};
 
+  // Write drained beats behind the lookup pass
+  // The drain sends the reserves and map lines of a beat as soon as its
+  // valid bits are in, and the beat stays in its entry until the lookup pass
+  // has left its place in the reverse-map buffer. The next window's map lines
+  // then return while the current window is still looked up. The write has a
+  // read port of its own, because sharing the drain's would halve the drain
+  // rate while beats arrive.
+  wire         store_go   = (unwritten != {(ENTRY_BITS+1){1'b0}})
+                            && ({1'b0, store_beat} < scan_floor) && !lookup_reading;
+  wire         store_done = store_go && (store_word == 3'd7);
+  wire [255:0] store_data = entry_data[store];
+
+  assign rm_free       = store_done;
+  assign rm_write      = store_go;
+  assign rm_write_addr = {store_beat, store_word};
+  assign rm_write_data = store_data[32*store_word +: 32];
+
   // Drain the head beat one word a cycle
-  wire [255:0] head_data = entry_data[head];
-  wire [7:0]   head_bits = entry_bits[head];
+  wire [255:0] head_data  = entry_data[head];
+  wire [7:0]   head_bits  = entry_bits[head];
   wire [31:0]  word_lpa   = head_data[32*word +: 32];
   wire         word_valid = head_bits[word];
   wire         line_close = word_valid && open_valid && (word_lpa[31:3] != open_line);
 
-  // Hold the beats of the next window until the waiting one is handed over
-  wire drain_ready = (state == FILL) && !waiting && entry_full[head] && entry_bits_ready[head];
-  wire floor_clear = ({1'b0, beat_index[4:0]} < scan_floor);
+  // Hold the beats of the next window until the waiting one is handed over.
+  // With every entry drained and unwritten the head meets the write position,
+  // so that entry must not be drained again.
+  wire drain_ready = (state == FILL) && !waiting && !unwritten[ENTRY_BITS]
+                     && entry_full[head] && entry_bits_ready[head];
 
   // Stall a valid word on either queue being full, whether or not it ends a
-  // run, to keep the line compare off the path to the SRAM enable.
+  // run, to keep the line compare off the queue pointers.
   wire drain_go    = drain_ready
-                     && floor_clear
-                     && !lookup_reading
                      && !(word_valid && (reserve_full || ml_full));
   wire beat_done   = drain_go && (word == 3'd7);
-
-  assign rm_free = beat_done;
-
-  assign rm_write      = drain_go;
-  assign rm_write_addr = {beat_index[4:0], word};
-  assign rm_write_data = word_lpa;
 
   // Window state
   wire last_close    = (state == FILL) && beat_index[5] && open_valid && line_room;
@@ -267,6 +284,24 @@ module ginan_lane_fill #(
     end
   end
 
+  // Write position
+  always @(posedge clk) begin
+    if (rst) begin
+      store      <= {ENTRY_BITS{1'b0}};
+      store_beat <= 5'd0;
+      store_word <= 3'd0;
+      unwritten  <= {(ENTRY_BITS+1){1'b0}};
+    end else begin
+      if (store_go)
+        store_word <= store_word + 3'd1;
+      if (store_done) begin
+        store      <= store + 1'b1;
+        store_beat <= store_beat + 5'd1;
+      end
+      unwritten <= unwritten + {{ENTRY_BITS{1'b0}}, beat_done} - {{ENTRY_BITS{1'b0}}, store_done};
+    end
+  end
+
   // Beat buffer occupancy
   always @(posedge clk) begin
     if (rst) begin
@@ -282,10 +317,10 @@ module ginan_lane_fill #(
         entry_bits_ready[tail] <= 1'b0;
         tail                   <= tail + 1'b1;
       end
-      if (beat_done) begin
-        entry_full[head] <= 1'b0;
-        head             <= head + 1'b1;
-      end
+      if (store_done)
+        entry_full[store] <= 1'b0;
+      if (beat_done)
+        head <= head + 1'b1;
       if (bits_read && bits_grant)
         bits_next <= bits_next + 1'b1;
       if (fetch_pending)
