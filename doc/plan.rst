@@ -290,16 +290,17 @@ cycle. That is one valid page a cycle, and half a command a cycle since commands
      - 0.5 a cycle
      - not measured separately (one for each command)
    * - Reverse-map beats
-     - 16 in flight a lane, each from its read until the lane has drained it, so 128 LPAs a lane
-       in each DRAM round trip L, or 1,024 / L pages a cycle over 8 lanes (5.1 at L = 200)
+     - 16 in flight a lane, each from its read until the lane has written it to the reverse-map
+       buffer, so 128 LPAs a lane in each DRAM round trip L, or 1,024 / L pages a cycle over 8 lanes
+       (5.1 at L = 200)
      - 2 pages a cycle
      - the fill waited for a beat in 0.3% of the cycles at L = 200
    * - Lane
-     - a 256-page window in about 256 + 128 + L cycles (fill at one word a cycle, 128 lookup reads
-       of the reverse-map buffer, map-line latency L), plus the cycles in which the fill waits
-       behind the lookup pass
+     - a 256-page window in about 256 + 128 cycles of reverse-map buffer traffic (writes at one word
+       a cycle and 128 lookup reads), with the next window's beats and map lines (latency L) read
+       while the current window is looked up, as far as the 16 beat entries allow
      - a window every 1,024 cycles a lane
-     - a window every 959 cycles a lane at L = 20 to 100, every 1,013 at L = 200
+     - a window every 935 cycles a lane at L = 20 to 100, every 974 at L = 200
    * - Lane requests
      - 0.8 a cycle through the link (four credits), 1 through the crossbar
      - 3 a valid page (reserve, lookup, commit), 0.38 a cycle a lane
@@ -317,21 +318,26 @@ cycle. That is one valid page a cycle, and half a command a cycle since commands
      - 16 a lane, each held from issue to completion, about the copy round trip plus 15 cycles of
        links (estimate), so 0.075 commands a cycle a lane at a round trip of 198 cycles
      - 0.0625 commands a cycle a lane
-     - 12.0 commands a lane outstanding at the back end on average, at a round trip of 196 to 199
-       cycles
+     - 0.064 commands a cycle a lane (62,947 in 122,151 cycles), so about 12.7 outstanding at the
+       back end at a round trip of 196 to 199 cycles
    * - Tracker entries
      - 20 a lane, each held from issue to its last commit, about the copy round trip plus 55 cycles
      - 0.0625 commands a cycle a lane, about 15.5 entries
-     - 15.2 entries a lane on average at a round trip of 196 to 199 cycles
+     - not measured at this figure (15.2 entries a lane at 1.992, round trip 196 to 199 cycles)
 
 The figures at L = 200 come from ``test=workload +latency_min=200 +latency_max=200``, and those at a
 round trip of 196 to 199 cycles from ``test=workload +latency_min=20 +latency_max=200
-+round_trip_min=196 +round_trip_max=199``, both at seed 1. The first retires 2.013 pages a cycle and
-the second 1.992, so the second misses the target. Its lanes are bound by their copy tags, which the
-16-slot tag field of the copy interface fixes. A lane's lookup pass idles for about a fifth of each
-window while the next window's map lines return, and in that time the tags drain, so the tags cannot
-stay as busy as the target needs. Seeds 2 and 3 give 1.999 and 1.985 for the second run, and seed 2
-gives 1.995 for the first.
++round_trip_min=196 +round_trip_max=199``, both at seed 1. The first retires 2.102 pages a cycle
+(2.113 and 2.103 at seeds 2 and 3) and the second 2.146 (2.142 and 2.123). The default
+``test=workload`` retires 2.191 at seed 1.
+
+The lanes of the second run are bound by their copy tags, which the 16-slot tag field of the copy
+interface fixes. The tags drain whenever the lookup pass stops, so the pass must not wait for the
+next window's map lines. The fill therefore sends a beat's reserves and map lines as soon as the
+beat's valid bits arrive, and keeps the beat in its entry until the lookup pass has passed its place
+in the reverse-map buffer. The write to that buffer has a read port of its own on the beat entries,
+because a shared port halves the drain rate while beats arrive. A window is handed over once its
+map lines are back and all its beats are written.
 
 A tracker entry outlives its tag by the commits that follow the completion, which take about 35
 cycles through the crossbar and a bank. The tracker therefore keeps 20 entries, and each tag names the
