@@ -176,7 +176,7 @@ module ginan_lane_fill #(
                      && entry_full[head] && entry_bits_ready[head];
 
   // Stall a valid word on either queue being full, whether or not it ends a
-  // run, to keep the line compare off the queue pointers.
+  // run, to keep the line compare out of the drain decision.
   wire drain_go    = drain_ready
                      && !(word_valid && (reserve_full || ml_full));
   wire beat_done   = drain_go && (word == 3'd7);
