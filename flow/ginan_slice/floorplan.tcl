@@ -63,10 +63,10 @@ put_macro [lindex $banks 0] $bank_inset $port_strip MY
 put_macro [lindex $banks 1] [expr {$core_width - $bank_width - $bank_inset}] $port_strip R0
 set macros [fix_macros]
 
-# Keep the cells thin in front of each SRAM's pin edge, where every SRAM pin
-# and its hold buffers meet the routing of the pin strip. Start past the
-# halo and the row-end caps, which must stay clear of any blockage.
+# Find the strip in front of each SRAM's pin edge, past the halo and the
+# row-end caps
 set cap_clearance [expr {round(($macro_halo + 1.0) * $dbu)}]
+set keepouts {}
 foreach inst $macros {
   set box [$inst getBBox]
   if {[$inst getOrient] eq "MY"} {
@@ -76,8 +76,7 @@ foreach inst $macros {
     set right [expr {[$box xMin] - $cap_clearance}]
     set left [expr {$right - round($sram_pin_keepout * $dbu)}]
   }
-  set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
-  $blockage setMaxDensity $sram_pin_density
+  lappend keepouts [list $left [$box yMin] $right [$box yMax]]
 }
 
 # Pins
@@ -133,6 +132,37 @@ tapcell \
   -endcap_master $tap_master \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
+
+# Keep the cells thin in front of each SRAM's pin edge, where every SRAM pin
+# and its hold buffers meet the routing of the pin strip. Cut each strip
+# round the tap columns that cross it, because a fixed tap under a blockage
+# fails the placement check.
+foreach keepout $keepouts {
+  lassign $keepout left bottom right top
+  set cuts {}
+  foreach inst [$block getInsts] {
+    if {![string match TAP_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+      lappend cuts [list [$box xMin] [$box xMax]]
+    }
+  }
+  set start $left
+  foreach cut [lsort -unique -integer -index 0 $cuts] {
+    lassign $cut cut_left cut_right
+    if {$cut_left > $start} {
+      set blockage [odb::dbBlockage_create $block $start $bottom $cut_left $top]
+      $blockage setMaxDensity $sram_pin_density
+    }
+    set start [expr {max($start, $cut_right)}]
+  }
+  if {$right > $start} {
+    set blockage [odb::dbBlockage_create $block $start $bottom $right $top]
+    $blockage setMaxDensity $sram_pin_density
+  }
+}
 
 source [file join [file dirname [info script]] grid.tcl]
 

@@ -4,13 +4,14 @@ set design ginan_slice
 source [file join [file dirname [info script]] .. common.tcl]
 
 # Floorplan
-# The core width is a quarter of the top's core less the bus channels and
-# halos, and the height follows from the area. The slice is filled to 68% of
-# its own core, so that the band between the slice rows keeps room for the
-# crossbar's wiring while the whole block starts at 62% (plan, section
-# Floorplan).
+# The core width is a quarter of the top's core less the bus channels,
+# halos and about 40 um of spare width, and the height follows from the area.
+# The slice is filled to 68% of its own core, so that the band between the
+# slice rows keeps room for the crossbar's wiring (plan, section Floorplan).
+# At the width of the narrower slice before the 16-beat buffer, 106.92 um,
+# the taller slices left a band of 70.7 um that overflowed (run R80).
 set core_utilization 0.68
-set core_width 106.92
+set core_width 117.72
 set core_margin 0.54
 set macro_halo 1.0
 set port_strip 12.0
