@@ -73,7 +73,9 @@
       "+test=credit",
       "+test=reset_sweep",
       "+test=reset_traffic",
-      "+test=apb"
+      "+test=apb",
+      "+test=workload +latency_min=200 +latency_max=200 +min_rate=2.0",
+      "+test=workload +latency_min=20 +latency_max=200 +round_trip_min=196 +round_trip_max=199 +min_rate=2.0"
     ]
   },
   "spec": "doc/interface.rst",
