@@ -427,42 +427,47 @@ channels hold the pass-through stages, and the bus crosses the die on M6 over th
 Slice
 ~~~~~
 
-The slice's core width is fixed at 106.920 um, so that four slices, their halos and the two bus
-channels fit the top's core width. Its height follows from its area at 68% utilization. The floorplan
-script adds the area that scan flops, spare kits and taps will take before it divides:
+The slice's core width is fixed at 117.720 um, so that four slices, their halos and the two bus
+channels fit the top's core width with about 40 um to spare. Its height follows from its area at 68%
+utilization. The floorplan script adds the area that scan flops, spare kits and taps will take before
+it divides:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (um2), run R31
-   * - Standard cells after synthesis
-     - 5,734
+     - Area (um2), run R83
+   * - Standard cells after synthesis (52,685 cells)
+     - 8,070
    * - Growth from the swap to scan flops
-     - 777
-   * - Spare kits (166 kits)
-     - 126
+     - 1,061
+   * - Spare kits (232 kits)
+     - 176
    * - Taps
-     - 227
+     - 259
    * - SRAM macros (1,556, 351 and 2 x 702)
      - 3,312
    * - Total, over 0.68
-     - 14,943
+     - 18,937
 
-The height is rounded up to an even number of rows, which gives a core of 106.920 x 140.400 um and,
-with a 0.54 um margin, a die of 108.000 x 141.480 um at 67.8%.
+The height is rounded up to an even number of rows, which gives a core of 117.720 x 160.920 um and,
+with a 0.54 um margin, a die of 118.800 x 162.000 um at 68.0%. The lane's 16-beat buffer takes most
+of the growth over the earlier slice of 106.920 x 140.400 um. At that width the slice of the 16-beat
+lane would be 173.9 um tall, and the band 70.7 um, whose global route overflowed (run R80,
+runs/hierarchy.rst).
 
 The slice is filled to 68% rather than 62% so that the band between the slice rows can carry the
 crossbar's wiring. At 62% the band would be about 41 um tall, less than the 44 um that a 42 um heap
 SRAM and its two 1 um halos need, and at 65% (run R27) the global route overflowed in the band. At
-68% it is 79.4 um with a 62% top, and 100.4 um with the 57% top that routing needed (section Top). The
-top's own logic fills what the slices leave.
+68% it is 98.8 um with the 57% top that routing needed (section Top). The top's own logic fills what
+the slices leave.
 
 Inside the slice the bitmap and reverse-map SRAMs sit at the outer edge, and the two map banks stand
 12 um above the band edge, which leaves a strip for the pin registers. Every SRAM has its pins on one
 vertical edge (M4), and each faces the middle of the slice, where the lane and the bank pipelines
 are placed. Placement keeps the 5 um in front of each SRAM's pin edge at half density, because the
-SRAM pins, their hold buffers and the pin strip's routing meet there.
+SRAM pins, their hold buffers and the pin strip's routing meet there. That strip is cut round the tap
+columns that cross it, because a fixed tap under a blockage fails the placement check.
 
 .. code-block:: text
 
@@ -491,16 +496,16 @@ record, then sizes the core for 57% of the flat sum at 1.25:1 with a 1.08 um cor
    :header-rows: 1
 
    * - Item
-     - Area (um2), run R35
+     - Area (um2), run R85
    * - Top's own content (cells, scan growth, spares, taps, heap SRAMs)
-     - 24,675
+     - 25,893
    * - Eight slices
-     - 81,398
+     - 103,016
    * - Flat total
-     - 106,073
+     - 128,909
 
-The plan's sizes above come from run R35. With the top's cells of R43 the floorplan draws a core of
-485.190 x 387.720 um and a die of 487.350 x 389.880 um, at 56.9% counted flat.
+The floorplan then draws a core of 531.792 x 424.980 um and a die of 533.952 x 427.140 um, at 57.0%
+counted flat (run R85).
 
 The first outline, at the plan's 62%, left a band of 84.8 um, and its global route overflowed on the
 band's east-west wiring (runs R29 and R32, runs/hierarchy.rst). At 57% the band is 100.4 um, and
@@ -510,14 +515,14 @@ the crosstalk cures off and the pin edges thin, 62% was tried again (run R77): g
 ps, where 57% routed without congestion at -26.3 ps (run R78). The 57% outline therefore misses the
 specification's 62% and stands in ``signoff/pending``.
 
-Across the width a slice takes 109.080 um with its 0.54 um halos. Four slices and two 6 um bus
-channels take 448.320 um, and what is left over goes half to the middle between the two inner
+Across the width a slice takes 119.880 um with its 0.54 um halos. Four slices and two 6 um bus
+channels take 491.520 um, and what is left over goes half to the middle between the two inner
 columns and a quarter to each edge. The bus channels then lie at a quarter and three quarters of the
 width. Each pass-through stage (576 registers) is fenced into one of them, the first stage west, so
 every bus bit runs straight across on M6 at its pin height.
 
-Down the height the band is what the two slice rows leave, 385.560 - 2 x (141.480 + 1.080) = 100.44 um
-in run R35. The floorplan stops if the band cannot hold a heap SRAM with its halos. During global
+Down the height the band is what the two slice rows leave, 424.980 - 2 x (162.000 + 1.080) = 98.82 um
+in run R85. The floorplan stops if the band cannot hold a heap SRAM with its halos. During global
 placement a 6 um strip along each slice's pin edge is held at half density, because the slice's
 pins, the link registers that meet them and the band's routing crowd there (run R34). The strips are
 released before legalization, since the row taps stand in them.

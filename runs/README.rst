@@ -765,6 +765,66 @@ this folder explains each run that decided something.
      - 
      - die 487.350 x 389.880 um
      - `hierarchy <hierarchy.rst>`_
+   * - R79
+     - slice
+     - route, 16-beat lane at 106.92 um, on ``bfdeb81``
+     - -26.7
+     - -50.6
+     - +14.0
+     - 
+     - 0
+     - die 108.000 x 173.880 um
+     - `hierarchy <hierarchy.rst>`_
+   * - R80
+     - top
+     - detailed routing on R79's slices, stopped
+     - 
+     - 
+     - 
+     - 19% of the die
+     - 524,407 in the first pass
+     - die 528.552 x 422.820 um, band 70.7 um
+     - `hierarchy <hierarchy.rst>`_
+   * - R81
+     - slice
+     - placement at 117.18 um, stopped on taps under the pin-edge strips
+     - 
+     - 
+     - 
+     - 
+     - 
+     - die 118.260 x 159.300 um
+     - `hierarchy <hierarchy.rst>`_
+   * - R82
+     - slice
+     - detailed routing at 119.34 um, stopped
+     - 
+     - 
+     - 
+     - 12% of the die
+     - 121 to 187 after 17 passes
+     - die 120.420 x 156.600 um
+     - `hierarchy <hierarchy.rst>`_
+   * - R83
+     - slice
+     - route at 117.72 um with the strips cut round the taps, on ``0d5b8c8``
+     - +28.7
+     - 0
+     - +10.1
+     - 
+     - 0
+     - die 118.800 x 162.000 um
+     - `hierarchy <hierarchy.rst>`_
+   * - R84
+     - slice
+     - route at 112.32 um, on ``e9a2be3``
+     - +4.7
+     - 0
+     - +10.8
+     - 
+     - 0
+     - die 113.400 x 169.560 um
+     - `hierarchy <hierarchy.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

@@ -368,3 +368,68 @@ band's east-west wiring, and R77's repair at global route buffered into it, whic
 worse on each pass (57,522 after the first route, 144,477 after repair). The outline stays at 57%,
 and the miss stands in ``signoff/pending`` under ``floorplan-ginan_gc-settings.utilization`` and
 ``floorplan-ginan_gc-placement.utilization``. Neither run went on to detailed routing.
+
+The 16-beat slice (R79 to R84)
+------------------------------
+
+The lane's reverse-map buffer grew from 4 to 16 beats, and its tracker from 16 to 20 entries, so
+that eight lanes retire two pages a cycle at a DRAM latency of 200 cycles. Synthesis of the slice
+went from 37,608 to 52,689 cells and from 10,652 to 14,557 flops, and its placed content from
+10,175 to 12,877 um2.
+
+R79 laid out that slice (commit ``bfdeb81``) at the old core width of 106.92 um. It came out 173.9 um
+tall and routed clean, but two port inputs of the west bank's request link missed setup by 26.7 ps:
+each kept two hold buffers from the clock tree stage, 156 ps at SS, with 65 ps of hold slack left at
+FF once routed. R80 put eight of these slices into the top, whose band shrank from 100.4 to 70.7 um.
+Global route left 19% of the die over capacity, up to 155% at the band's edges, and the first pass
+of detailed routing had 524,407 violations, so the run was stopped.
+
+The slice was then widened, so that it is shorter and the band grows back. At most widths a tap
+column fell under the 5 um half-density strip in front of a map bank's pin edge, and placement
+stopped on the fixed taps under that blockage (R81, 117.18 um, DPL-0033 on 78 taps). R82 (119.34 um,
+no tap under a strip) overflowed global route on 12% of the slice, up to 136% at the west end of the
+pin strip, and detailed routing stalled between 121 and 187 violations after 17 passes, so it was
+stopped. The floorplan now cuts each strip round the tap columns that cross it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Core width (um)
+     - Die (um)
+     - Result
+   * - R79
+     - ``bfdeb81``
+     - 106.92
+     - 108.000 x 173.880
+     - routed, setup -26.7 ps, hold +14.0 ps
+   * - R80
+     - ``bfdeb81``, top
+     - 
+     - 528.552 x 422.820
+     - band 70.7 um, 19% of the die over capacity, stopped in detailed routing
+   * - R81
+     - ``bfdeb81``
+     - 117.18
+     - 118.260 x 159.300
+     - placement stopped: taps under the pin-edge strip
+   * - R82
+     - ``bfdeb81``
+     - 119.34
+     - 120.420 x 156.600
+     - 12% of the slice over capacity, stopped in detailed routing
+   * - R83
+     - ``0d5b8c8``
+     - 117.72
+     - 118.800 x 162.000
+     - routed clean, setup +28.7 ps, hold +10.1 ps
+   * - R84
+     - ``e9a2be3``
+     - 112.32
+     - 113.400 x 169.560
+     - routed clean, setup +4.7 ps, hold +10.8 ps
+
+R83 and R84 ran side by side on the lane with the window hand-over (commit ``e9a2be3``), R84 with the
+old strips at a width where no tap falls under one. R83 keeps more setup margin and leaves the top a
+band of 98.8 um against about 83 um, so the slice is drawn at 117.72 um.
