@@ -43,8 +43,8 @@ set macro_strap_offset 1.0
 set scan_chains 32
 set slice_chains 3
 set partition_chains {}
-# Flops in each of the slice's chains, from its layout (3,550 to 3,551, run R41)
-set partition_chain_length 3551
+# Flops in each of the slice's chains, from its layout (4,852 to 4,853, run R83)
+set partition_chain_length 4853
 for {set slice 0} {$slice < 8} {incr slice} {
   for {set chain 0} {$chain < $slice_chains} {incr chain} {
     lappend partition_chains [list [llength $partition_chains] "g_slice\[$slice\].u_slice" $chain]
