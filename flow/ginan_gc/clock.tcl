@@ -37,7 +37,7 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -sink_clustering_max_diameter $clock_build_diameter \
   -balance_levels \
   -repair_clock_nets \
   -max_skew $clock_max_skew
