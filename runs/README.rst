@@ -825,6 +825,46 @@ this folder explains each run that decided something.
      - 0
      - die 113.400 x 169.560 um
      - `hierarchy <hierarchy.rst>`_
+   * - R85
+     - top
+     - timing ECO on R83's slices, on ``3dec136``
+     - +1.9
+     - 0
+     - +11.6
+     - 9% of the die at global route
+     - 0
+     - die 533.952 x 427.140 um; scan chains 34.5% apart
+     - `hierarchy <hierarchy.rst>`_
+   * - R86
+     - slice
+     - whole sign-off of R83, on ``3dec136``
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `sign-off records <release.rst>`_
+   * - R88
+     - top
+     - clock tree with chains balanced for R83, stopped: a fenced register 23.4 um from its driver
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `hierarchy <hierarchy.rst>`_
+   * - R89
+     - top
+     - timing ECO, clusters built at 16 um, on ``cc8c61c``
+     - +12.4
+     - 0
+     - +11.3
+     - 10% of the die at global route
+     - 0
+     - die 533.952 x 427.140 um, 183,719 um2 of cells
+     - `hierarchy <hierarchy.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

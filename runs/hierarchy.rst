@@ -433,3 +433,41 @@ stopped. The floorplan now cuts each strip round the tap columns that cross it.
 R83 and R84 ran side by side on the lane with the window hand-over (commit ``e9a2be3``), R84 with the
 old strips at a width where no tap falls under one. R83 keeps more setup margin and leaves the top a
 band of 98.8 um against about 83 um, so the slice is drawn at 117.72 um.
+
+The top over the 16-beat slices (R85, R88, R89)
+-----------------------------------------------
+
+R85 put eight slices of R83 into the top, at 57% counted flat: a die of 533.952 x 427.140 um with a
+band of 98.8 um. Global route reported 9% of the die over what detailed routing can fill, up to 135%
+at the north row's pin edge, and detailed routing and the timing ECO ended clean, with setup +1.9 ps
+at SS and hold +11.6 ps at FF. The floorplan check then failed on scan balance: the top's own flops
+were still spread for slice chains of 3,551 flops, so its 31 clk chains ran from 3,778 to 5,080
+flops, 34.5% apart against the 15% allowed.
+
+R88 balanced the chains for the slice's 4,853 and stopped at the clock tree stage's own check: after
+the tree's buffers were legalized into a bus channel's 6 um fence, one pass-through stage register
+stood 23.4 um from its clock driver, over the 20 um reach. R89 builds the clusters at 16 um and
+keeps the 20 um check, and the farthest fenced register is 17.1 um from its driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route
+     - Setup after routing (ps)
+     - After the timing ECO (ps)
+     - Hold after the ECO (ps)
+   * - R85
+     - 9% of the die, up to 135%
+     - -36.1
+     - +1.9
+     - +11.6
+   * - R89
+     - 10% of the die, up to 135%
+     - -10.8
+     - +12.4
+     - +11.3
+
+R85's worst path after the ECO ran from the late ``axi_arready`` input into the fill engine's
+address skid buffer, and R89's from ``axi_rdata`` into the read data skid buffer. R89's whole
+sign-off has not been run.
