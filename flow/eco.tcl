@@ -103,17 +103,24 @@ foreach inst [$block getInsts] {
   }
 
   # Hang the copy on the same input, beside the far group
-  set name [$inst getName]_split
+  # Number the copy past any that an earlier pass made
+  set suffix _split
+  set count 1
+  while {[$block findInst [$inst getName]$suffix] ne "NULL" || [$block findNet [$net getName]$suffix] ne "NULL"} {
+    incr count
+    set suffix _split$count
+  }
+  set name [$inst getName]$suffix
   make_instance $name [[$inst getMaster] getName]
-  make_net [$net getName]_split
+  make_net [$net getName]$suffix
   connect_pin [get_full_name [get_nets -of_objects [get_pins [$inst getName]/A]]] [get_pins $name/A]
-  connect_pin [$net getName]_split [get_pins $name/Y]
+  connect_pin [$net getName]$suffix [get_pins $name/Y]
   foreach pin $moved {
     disconnect_pin [$net getName] $pin
-    connect_pin [$net getName]_split $pin
+    connect_pin [$net getName]$suffix $pin
   }
   set copy [$block findInst $name]
-  set copy_net [$block findNet [$net getName]_split]
+  set copy_net [$block findNet [$net getName]$suffix]
   $copy_net setSigType CLOCK
   if {[$net getNonDefaultRule] ne "NULL"} {
     $copy_net setNonDefaultRule [$net getNonDefaultRule]
