@@ -17,6 +17,55 @@ The checkout lies outside the project's working folder, where the locked limits'
 hand, so sign-off's ``lock`` check has nothing to compare and reads N/A there, as in CI. The working
 checkout's runs R69 and R70 passed it.
 
+R86, the slice of the 16-beat lane, at commit 3dec136
+------------------------------------------------------
+
+R86 is the whole sign-off of the slice alone, ``signoff run signoff/ginan_slice.toml -j 8 --record``,
+in the working checkout at commit ``3dec136`` on the routed slice of R83, beside the top's layout
+runs R85 to R90. It is not a release run: the layouts were built in that checkout, not from a clean
+one, and the top and the respin have had no whole sign-off on the current design. It ran from 03:55
+to 05:31 (5,744 s), longer than R76's 36 minutes, because the bench now takes 87 s, which the
+mutants check runs again for every draw.
+
+.. code-block:: text
+
+   SIGNOFF PASS ginan_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R76 (3fac391, slice of R41)
+     - R86 (3dec136, slice of R83)
+   * - Setup at SS
+     - +22.5 ps
+     - +30.7 ps, ``bank_request_data[166]`` into bank 1's request link
+   * - Hold at FF
+     - +13.1 ps
+     - +9.7 ps, a scan link in bank 0's request link
+   * - Clock slew, port register skew
+     - 24.0 ps, 12.8 ps
+     - 32.3 ps, 20.2 ps at SS
+   * - Static drop
+     - 0.34%
+     - 0.35% on VSS, 0.29% on VDD (estimate)
+   * - Power on the workload
+     - 42.3 mW
+     - 49.9 mW (estimate)
+   * - Mutants, all and control
+     - 26 of 30, 20 of 20
+     - 26 of 30, 19 of 20
+   * - Die
+     - 108.000 x 141.480 um
+     - 118.800 x 162.000 um
+
+The mutants check passes, with survivors 1, 16, 19 and 22 as in R76 (``signoff/pending``, rows
+``mutant-9`` to ``mutant-12``) and survivor 93 in control logic, ``'entry_slot[u] == query_slot'``
+stuck at 0 in the lane tracker's ``in_use``. That term is new with the tracker's entries freed
+apart from its copy tags, and it stands in ``signoff/pending`` as ``mutant-13`` without a better
+test yet. The ``rtl`` check notes that 133 of 44,698 compare points rest on 20,000 random cycles
+rather than a proof.
+
 R76, at commit 3fac391
 ----------------------
 

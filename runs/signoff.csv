@@ -25,17 +25,17 @@ ginan_gc-respin,power_mw,468.016
 ginan_gc-respin,setup_slack_ns,0.000934
 ginan_gc-respin,synth_cells,127261
 ginan_gc-respin,wire_length_um,2.96647e+06
-ginan_slice,bench_retired_pages_per_cycle,2.064
-ginan_slice,bench_retired_pages_per_cycle_scattered,1.311
-ginan_slice,cell_area_um2,7624.52
-ginan_slice,core_area_um2,15011.6
-ginan_slice,die_area_um2,15279.8
+ginan_slice,bench_retired_pages_per_cycle,2.191
+ginan_slice,bench_retired_pages_per_cycle_scattered,1.306
+ginan_slice,cell_area_um2,10576.8
+ginan_slice,core_area_um2,18943.5
+ginan_slice,die_area_um2,19245.6
 ginan_slice,excepted_endpoints,3
 ginan_slice,exceptions,4
-ginan_slice,hold_slack_ns,0.013103
+ginan_slice,hold_slack_ns,0.009739
 ginan_slice,period_ns,0.833
-ginan_slice,power_mw,42.3309
-ginan_slice,setup_slack_ns,0.022463
-ginan_slice,synth_cells,37604
-ginan_slice,timed_endpoints,44610
-ginan_slice,wire_length_um,375723
+ginan_slice,power_mw,49.9288
+ginan_slice,setup_slack_ns,0.03073
+ginan_slice,synth_cells,52685
+ginan_slice,timed_endpoints,60230
+ginan_slice,wire_length_um,515227
