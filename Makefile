@@ -255,7 +255,7 @@ flat-timing: $(ROUTED_DATABASES)
 	  echo "flat timing of $(DESIGN) in $$mode mode"; \
 	  DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) MODE=$$mode FLAT_DIR=$(FLAT_DIR) FLAT_STAGE=$(ROUTED_STAGE) FLAT_PARTITION_STAGE=$(PARTITION_STAGE) \
 	    $(ROUTER) scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.log 2>&1 || failed=1; \
-	  grep -h '^pass\|^FAIL\|^flat timing: [0-9a-z ]*\(passed\|failed\|stopped\)' $(FLAT_DIR)/$$mode.log; \
+	  grep -h '^pass\|^open\|^FAIL\|^flat timing: [0-9a-z ]*\(passed\|failed\|stopped\)' $(FLAT_DIR)/$$mode.log; \
 	done; \
 	[ $$failed -eq 0 ] || { echo "flat timing: FAILED, logs in $(FLAT_DIR)"; exit 1; }
 

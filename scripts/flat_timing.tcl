@@ -109,6 +109,22 @@ if {[catch {read_sdc $sdc_file} message]} {
 set_propagated_clock [all_clocks]
 puts "flat timing: read [file tail $sdc_file], clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"
 
+# Read the listed misses
+# A row 'flat-timing-LEVEL-CHECK.MODE.CORNER' in signoff/pending whose text
+# gives the slack as 'N ps' holds that check open down to N ps. A slack worse
+# than the listed one still fails, so the row cannot hide a new miss.
+set pending_file [expr {[info exists ::env(FLAT_PENDING)] ? $::env(FLAT_PENDING) : "$repository/signoff/pending"}]
+set listed [dict create]
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  foreach entry [split [read $file] \n] {
+    if {[regexp {^flat-timing-(\S+)\s+.*?(-?[0-9]+(?:\.[0-9]+)?) ps} $entry -> key bound]} {
+      dict set listed $key $bound
+    }
+  }
+  close $file
+}
+
 # Setup and hold at each corner, with the worst paths kept
 set report $flat_dir/${mode}_paths.rpt
 file delete $report
@@ -127,7 +143,10 @@ foreach {corner process} $corners {
       continue
     }
     set line [format "%s %s %s: worst slack %.1f ps, total negative slack %.1f ps" $name $mode $process $slack $total]
-    if {$slack < 0} {
+    set key $design-$name.$mode.$process
+    if {$slack < 0 && [dict exists $listed $key] && $slack >= [dict get $listed $key] - 0.05} {
+      puts "open $line (listed in signoff/pending down to [dict get $listed $key] ps)"
+    } elseif {$slack < 0} {
       puts "FAIL $line"
       incr failures
     } else {

@@ -83,6 +83,27 @@ sed "s/^\(create_clock -name clk -period\) $period /\1 $short /" "constraints/${
 run_timing short_period FLAT_SDC="$cases/short_period.sdc"
 expect_setup_failure short_period $?
 
+# A listed miss holds the short period open down to its figure, and no further
+echo "test: listed miss"
+short_slack=$(setup_slack "$cases/short_period.log")
+if [ -n "$short_slack" ]; then
+  awk -v slack="$short_slack" -v design="$design" 'BEGIN {
+    printf "flat-timing-%s-setup.func.SS   a listed miss down to %.1f ps\n", design, slack - 1 }' > "$cases/listed_wide"
+  awk -v slack="$short_slack" -v design="$design" 'BEGIN {
+    printf "flat-timing-%s-setup.func.SS   a listed miss down to %.1f ps\n", design, slack + 5 }' > "$cases/listed_tight"
+  run_timing listed_wide FLAT_SDC="$cases/short_period.sdc" FLAT_PENDING="$cases/listed_wide"
+  if [ $? -ne 0 ] || ! grep -q '^open setup func SS' "$cases/listed_wide.log"; then
+    grep '^FAIL\|^open' "$cases/listed_wide.log" | head -5
+    broken "listed_wide did not hold the listed setup miss open"
+  else
+    echo "test: listed_wide holds the miss open: $(grep '^open setup func SS' "$cases/listed_wide.log")"
+  fi
+  run_timing listed_tight FLAT_SDC="$cases/short_period.sdc" FLAT_PENDING="$cases/listed_tight"
+  expect_setup_failure listed_tight $?
+else
+  broken "short_period gave no setup slack to list"
+fi
+
 # One net of the worst setup path with 500 times its capacitance fails setup
 echo "test: scaled net"
 python3 - "$cases/good/func_paths.rpt" "$spef" "$cases/scaled_net.spef" <<'PYTHON'
