@@ -161,7 +161,7 @@ foreach group [$block getGroups] {
       set driver [[$net getFirstDriverInst] getBBox]
       set distance [expr {(abs([$sink xMin] + [$sink xMax] - [$driver xMin] - [$driver xMax]) +
         abs([$sink yMin] + [$sink yMax] - [$driver yMin] - [$driver yMax])) / (2.0 * $dbu)}]
-      if {$distance > $clock_cluster_diameter} {
+      if {$distance > $clock_fence_reach} {
         incr far
       }
       if {$distance > $farthest} {
@@ -173,7 +173,7 @@ foreach group [$block getGroups] {
 }
 puts [format "clock tree: farthest fenced register %.1f um from its clock driver (%s)" $farthest $farthest_name]
 if {$far > 0} {
-  error "clock tree: $far fenced registers stand over $clock_cluster_diameter um from their clock drivers"
+  error "clock tree: $far fenced registers stand over $clock_fence_reach um from their clock drivers"
 }
 report_clock_skew
 report_clock_latency
