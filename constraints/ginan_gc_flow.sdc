@@ -3,18 +3,15 @@
 # Start from the functional constraints
 source [file join [file dirname [info script]] ginan_gc_func.sdc]
 
-# Core outputs
-# Give every output on clk 30 ps less than its functional budget. Sign-off
-# and flat timing count the slices' registers too, so their reference
-# register is clocked earlier than the top's own and shares less of the
-# launch path, which cost the outputs 9 to 26 ps against the top alone
-# (runs R89 and R90: axi_araddr[29] at -5.3 ps and wbus_out[292] at -22.6 ps
-# flat, where the timing ECO saw every output above +1.3 ps).
-set_output_delay {*}$core -max 405 [get_ports {wbus_out[*]}]
-set_output_delay {*}$core -max 365 [get_ports hup_ready]
-set_output_delay {*}$core -max 445 [get_ports {cpy_valid cpy_data[*] cpy_link_up}]
-set_output_delay {*}$core -max 445 [get_ports cmp_ready]
-set_output_delay {*}$core -max 485 $axi_outputs
+# AXI outputs
+# Give the AXI outputs 20 ps less than the functional budget. Sign-off and
+# flat timing count the slices' registers too, whose mean clock arrival is
+# earlier than the top's own, and the layout's view of these ports was
+# 17.7 ps or more kinder than the flat one (run R89: axi_araddr[29] at
+# -5.3 ps flat, while the timing ECO saw every output above +12.4 ps).
+# Every clk output 30 ps tighter left the layout 39 ps short and flat timing
+# at -31.8 ps (run R92), against -22.6 ps on one bus output here (run R90).
+set_output_delay {*}$core -max 475 $axi_outputs
 
 # Test inputs
 # Free scan_en and the chain inputs, because the flow then repairs hold on the
