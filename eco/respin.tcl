@@ -122,12 +122,6 @@ proc reaches {net target depth} {
   return 0
 }
 
-# Name the gate that makes a net, through buffers and inverters
-proc gate_kind {net} {
-  set inst [lindex [source_gate $net] 1]
-  return [expr {$inst eq "" ? "" : [master_of $inst]}]
-}
-
 # Find the single input of a gate whose net satisfies a test
 proc input_where {inst test} {
   set found {}
@@ -245,81 +239,55 @@ foreach net [$block getNets] {
 set used [dict create]
 
 # Change a: credit reserve
-# The base clears issue_allowed where the next credit count is zero. That
-# compare is an AND5 of the count's bits, computed ahead of the decrement as
-# t = credits + credit_seen against the issue bit i: t[7:1] all zero, with
-# the inverted parity of t[0] and i. The respin keeps t[7:2] all zero and
-# takes two terms for the rest, which together give a next count of 2 or less:
-#   t1 | t0 | !i, the borrow into bit 2 of the decrement, already a net
-#   !t1 | !t0 | i, one spare NOR2 and one NAND2
+# The base sets issue_allowed with an AO21, !reset & z | next[0], where z is
+# the inverse of an AND5 of the zero tests of bits 7 to 1 of
+# t = credits + credit_seen. Each credits flop's D is its bit of the next
+# count with the reset applied. The respin keeps both gates:
+#   next > 2 = t[7:2] != 0 | next[1] & next[0]
+# An AO22 of the D nets of credits[1] and credits[0] takes the AO21's next[0]
+# input, and a NAND2 of the same nets takes the AND5's bit 1 test. The NAND2
+# only repeats the AO22's term, but it joins the AND5 to the change's spares,
+# which the gate count check needs.
 set issue_allowed [register u_copy_issue.issue_allowed]
-lassign [source_gate [pin_net $issue_allowed D]] - ready_gate ready_inverted
-if {![string match NOR2* [master_of $ready_gate]] || $ready_inverted} {
-  error "respin: issue_allowed is not set by a NOR2 of reset and the zero compare"
-}
-set zero_pin [input_where $ready_gate {string match AND5* [gate_kind $net]}]
-set zero_gate [lindex [source_gate [$zero_pin getNet]] 1]
-set low_pin [input_where $zero_gate {string match AND4* [gate_kind $net]}]
-set low_gate [lindex [source_gate [$low_pin getNet]] 1]
-
-# Find the AND4 input made from credits[1], which is !t1
-set credit_1 [register {u_copy_issue.credits[1]}]
 set credit_0 [register {u_copy_issue.credits[0]}]
+set credit_1 [register {u_copy_issue.credits[1]}]
 set credit_seen [register u_copy_issue.credit_seen]
-set t1_pin [input_where $low_gate {reaches $net $::credit_1 1}]
-set t1_inverted [$t1_pin getNet]
+set next_0 [pin_net $credit_0 D]
+set next_1 [pin_net $credit_1 D]
 
-# Find the parity input, the inverse of the count's bit 0 that also feeds credits[0]
-set parity_pin [input_where $zero_gate {expr {[string match XOR2* [gate_kind $net]] && [lindex [source_gate $net] 2]}}]
-lassign [source_gate [$parity_pin getNet]] count_0 parity_gate
-lassign [source_gate [pin_net $credit_0 D]] - credit_0_gate
-if {[lsearch -exact [lmap iterm [input_pins $credit_0_gate] {$iterm getNet}] $count_0] < 0} {
-  error "respin: the zero compare's parity is not bit 0 of the next count"
+# Find the AO21 and its three inputs
+lassign [source_gate [pin_net $issue_allowed D]] - issue_gate issue_inverted
+if {![string match AO21* [master_of $issue_gate]] || $issue_inverted || [pin_net $issue_gate B] ne $next_0} {
+  error "respin: issue_allowed is not set by an AO21 of the zero compare and bit 0 of the next count"
 }
-set t0_pin [input_where $parity_gate {reaches $net $::credit_seen 1}]
-set t0_inverted [$t0_pin getNet]
-set issue_pin [input_where $parity_gate {expr {$net ne $::t0_inverted}}]
-set issue_inverted [$issue_pin getNet]
+lassign [source_gate [pin_net $credit_0 D]] - next_0_gate
+set reset_nets [lmap iterm [input_pins $next_0_gate] {$iterm getNet}]
+set compare_pin [input_where $issue_gate {expr {$net ne $::next_0 && [lsearch -exact $::reset_nets $net] < 0}}]
+lassign [source_gate [$compare_pin getNet]] - zero_gate zero_inverted
+if {![string match AND5* [master_of $zero_gate]] || !$zero_inverted} {
+  error "respin: the zero compare of issue_allowed is not an inverted AND5"
+}
 
-# Find the borrow into bit 2, the OR2 of t1 and the inverted borrow into bit 1
-set borrow_2 ""
-foreach iterm [$t1_inverted getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [string match INV* [master_of $inst]]} {
-    foreach load [[pin_net $inst Y] getITerms] {
-      set gate [$load getInst]
-      if {[$load isInputSignal] && [string match OR2* [master_of $gate]]} {
-        set other [input_where $gate "expr {\$net ne \"[pin_net $inst Y]\"}"]
-        lassign [source_gate [$other getNet]] - borrow_1_gate borrow_1_inverted
-        if {$borrow_1_inverted && [string match AND2* [master_of $borrow_1_gate]] &&
-            [lsearch -exact [lmap pin [input_pins $borrow_1_gate] {$pin getNet}] $t0_inverted] >= 0} {
-          set borrow_2 [pin_net $gate Y]
-        }
-      }
-    }
-  }
-}
-if {$borrow_2 eq ""} {
-  error "respin: no borrow into bit 2 of the credit decrement"
-}
-puts "respin: change a at [$zero_gate getName], t1 inverted [$t1_inverted getName], t0 inverted [$t0_inverted getName], issue inverted [$issue_inverted getName], borrow into bit 2 [$borrow_2 getName]"
+# Find the bit 1 test among the AND5's inputs, the one made from credits[1] and credit_seen
+set bit_1_pin [input_where $zero_gate {expr {[reaches $net $::credit_1 1] && [reaches $net $::credit_seen 1]}}]
+puts "respin: change a at [$issue_gate getName] and [$zero_gate getName], bit 1 test [[$bit_1_pin getNet] getName], next count bits 1 and 0 [$next_1 getName] [$next_0 getName]"
 
 puts "respin: slack before the edits"
 slack_at "a issue_allowed" [pin $issue_allowed D]
 slack_at "a compare" [pin $zero_gate Y]
 
-# Wire the new term into the AND4 and the borrow into the AND5
-set point [location $low_gate]
-set nor [take_spare nor2x1 $point a]
-set nand [take_spare nand2x1 $point a]
-join_pin $nor A $t1_inverted
-join_pin $nor B $t0_inverted
-set both [output_net $nor Y credit_both]
-join_pin $nand A $both
-join_pin $nand B $issue_inverted
-set keep_term [output_net $nand Y credit_keep]
-join_pin $low_gate [[$t1_pin getMTerm] getName] $keep_term
-join_pin $zero_gate [[$parity_pin getMTerm] getName] $borrow_2
+# Take both low bits of the next count into the AO21 and the AND5
+set point [location $issue_gate]
+set low_ao [take_spare ao22x1 $point a]
+set low_nand [take_spare nand2x1 $point a]
+join_pin $low_ao A1 $next_1
+join_pin $low_ao A2 $next_0
+join_pin $low_ao B1 $next_1
+join_pin $low_ao B2 $next_0
+join_pin $low_nand A $next_1
+join_pin $low_nand B $next_0
+join_pin $issue_gate B [output_net $low_ao Y credit_low]
+join_pin $zero_gate [[$bit_1_pin getMTerm] getName] [output_net $low_nand Y credit_low_n]
 
 # Change b: corrected sticky bit
 # The flop is a spare SDFH. It holds the bit as synthesis holds every
@@ -328,7 +296,6 @@ join_pin $zero_gate [[$parity_pin getMTerm] getName] $borrow_2
 # Its reset, status write and access bit come from the gate that sets the
 # uncorrectable sticky bit (bit 6) the same way.
 set corrected_any [register {u_register_file.g_counter[4].sources_any}]
-set uncorrectable_any [register {u_register_file.g_counter[5].sources_any}]
 set uncorrectable [register u_register_file.uncorrectable_sticky]
 set access_6 [register {u_register_file.access_data[6]}]
 set access_5 [register {u_register_file.access_data[5]}]
@@ -336,25 +303,44 @@ set local_reset [register u_register_file.local_reset]
 set read_5 [register {u_register_file.apb_read_data[5]}]
 set blocklist_5 [register {u_register_file.blocklist_base[5]}]
 
-# Find the reset and the status write at the uncorrectable bit's set gate
-lassign [source_gate [pin_net $uncorrectable D]] - set_gate set_inverted
-if {![string match AO331* [master_of $set_gate]] || !$set_inverted} {
-  error "respin: the uncorrectable sticky bit is not set by an inverted AO331"
+# Find the reset at the uncorrectable bit's set gate, as local_reset itself
+lassign [source_gate [pin_net $uncorrectable D]] - set_gate
+set reset_net ""
+foreach iterm [input_pins $set_gate] {
+  lassign [source_gate [$iterm getNet]] - source inverted
+  if {$source eq $local_reset && $inverted} {
+    set reset_net [$iterm getNet]
+  }
 }
-set reset_net [pin_net $set_gate C]
-lassign [source_gate $reset_net] - reset_source reset_inverted
-if {$reset_source ne $local_reset || !$reset_inverted} {
+if {$reset_net eq ""} {
   error "respin: the sticky bits' reset is not local_reset"
 }
-set write_net ""
-foreach group {{B1 B2 B3} {A1 A2 A3}} {
-  set nets [lmap name $group {pin_net $set_gate $name}]
-  if {[lsearch -exact $nets [pin_net $uncorrectable_any QN]] < 0} {
-    continue
+
+# Find the status write, the partner of access_data[6] in an AND group of the
+# set gate or of a gate that feeds it
+set gates [list $set_gate]
+foreach iterm [input_pins $set_gate] {
+  set inst [lindex [source_gate [$iterm getNet]] 1]
+  if {$inst ne "" && ![[$inst getMaster] isSequential]} {
+    lappend gates $inst
   }
-  foreach net $nets {
-    if {$net ne [pin_net $uncorrectable_any QN] && ![reaches $net $access_6 0] && [lindex [source_gate $net] 1] ne $uncorrectable} {
-      set write_net $net
+}
+set write_net ""
+foreach gate $gates {
+  foreach iterm [input_pins $gate] {
+    lassign [source_gate [$iterm getNet]] - source inverted
+    if {$source ne $access_6 || !$inverted} {
+      continue
+    }
+    set group [string index [[$iterm getMTerm] getName] 0]
+    set partners {}
+    foreach other [input_pins $gate] {
+      if {$other ne $iterm && [string index [[$other getMTerm] getName] 0] eq $group} {
+        lappend partners [$other getNet]
+      }
+    }
+    if {[llength $partners] == 1} {
+      set write_net [lindex $partners 0]
     }
   }
 }
@@ -376,24 +362,28 @@ if {$access_net eq ""} {
 }
 
 # Find the status read select, paired with the uncorrectable bit's QN in an
-# OR group of bit 6's read gate, where it stands as its complement
-set select_inverted ""
+# OR group of bit 6's read gate, where it stands as its complement. The bit's
+# own set gate can be an OAI with an OR group on QN too, so inverting gates
+# are passed over.
+set selects {}
 foreach iterm [[pin_net $uncorrectable QN] getITerms] {
   set gate [$iterm getInst]
-  if {![$iterm isInputSignal] || ![string match OA* [master_of $gate]]} {
+  if {![$iterm isInputSignal] || ![string match OA* [master_of $gate]] || [string match OAI* [master_of $gate]]} {
     continue
   }
   set group [string index [[$iterm getMTerm] getName] 0]
   foreach other [input_pins $gate] {
     set name [[$other getMTerm] getName]
     if {[string index $name 0] eq $group && [$other getNet] ne [pin_net $uncorrectable QN]} {
-      set select_inverted [$other getNet]
+      lappend selects [$other getNet]
     }
   }
 }
-if {$select_inverted eq ""} {
-  error "respin: no status read select at the uncorrectable bit's read gate"
+set selects [lsort -unique $selects]
+if {[llength $selects] != 1} {
+  error "respin: [llength $selects] status read selects at the uncorrectable bit's read gate"
 }
+set select_inverted [lindex $selects 0]
 
 # Find bit 5's read value, the input of its data gate that reads blocklist_base[5]
 lassign [source_gate [pin_net $read_5 D]] - read_gate
@@ -628,7 +618,8 @@ foreach corner [dict keys $corners] {
 puts "respin: slack after the edits"
 slack_at "a issue_allowed" [pin $issue_allowed D]
 slack_at "a compare" [pin $zero_gate Y]
-slack_at "a keep term" [pin $nand Y]
+slack_at "a low bits" [pin $low_ao Y]
+slack_at "a low bits inverted" [pin $low_nand Y]
 slack_at "b read data" [pin $read_5 D]
 slack_at "b read term" [pin $read_ao Y]
 slack_at "b sticky next" [pin $flop D]
