@@ -15,25 +15,31 @@ Mapping the changes
 No tool computes the patch, so each change was mapped by hand from the base netlist and is found
 again on every run by tracing from register names.
 
-Change a needs no new compare. Synthesis computes the base's zero test of the next credit count
-ahead of the decrement, as an AND5 of the bits of ``t = credits + credit_seen`` (``t[7:1]`` all zero)
-and the parity of ``t[0]`` against the issue bit. A count of two or less after the decrement is
-``t[7:2]`` all zero together with two terms for the low bits, one for each value of the issue bit.
-The first term, ``t1 | t0 | !issue``, is the borrow into bit 2, which the decrement already makes.
-The second, ``!t1 | !t0 | issue``, takes one spare NOR2 and one NAND2. The AND4 input that carried
-``!t1`` now takes the NAND2, and the AND5 input that carried the parity now takes the borrow, so the
-compare keeps its gates and its place in the path.
+Change a needs no new compare. Synthesis of R85 sets ``issue_allowed`` through an AO21,
+``!reset & z | next[0]``, where ``next[0]`` is the D net of ``credits[0]`` and ``z`` is the inverse
+of an AND5 of the zero tests of bits 7 to 1 of ``t = credits + credit_seen``. A next count above two
+is ``t[7:2]`` not all zero, or bits 1 and 0 of the next count both set, which also covers the count
+that wraps to 255. The D nets of ``credits[1]`` and ``credits[0]`` hold those two bits with the
+reset applied, so an AO22 of them takes the AO21's ``next[0]`` input and a NAND2 of them takes the
+AND5's bit 1 test. The NAND2 only repeats the AO22's term, but it joins the rewired AND5 to the
+change's spare cells, without which the gate count check finds an edit that no change records. The
+bases up to R67 computed the compare as a NOR2 of the reset and an AND5 that held the parity of
+``t[0]`` and the issue bit. There the change rewired an AND4 and that AND5 with a spare NOR2 and
+NAND2 and took the borrow into bit 2 of the decrement as one term.
 
 Change b takes a spare SDFH for ``corrected_sticky``. It holds the bit as every synthesized register
-does, so its QN is the complement. Its next state is made as the uncorrectable bit's (bit 6) is, from
-the same local reset and status write term, with ``g_counter[4].sources_any``, the registered OR of
-the corrected events of all banks, in place of the uncorrectable events' OR
-(``g_counter[5].sources_any``). The bit reaches the read data through a NOR2
-of QN and the status read select and an AO22 that ORs it into read value bit 5 ahead of the
-``apb_read_data[5]`` mux. The flop is clocked from its nearest leaf of ``clk``
-(``clknet_leaf_2960_clk``, whose buffer is 2.5 um away) and joins chain 29 after
-``u_register_file.inject_bit_a[5]``, with that flop's scan enable, so the chain holds 3,781 flops.
-``build/respin/scan_chains.txt`` is the chain record with the flop in place.
+does, so its QN is the complement. Its next state is made as the uncorrectable bit's (bit 6) is,
+from the same local reset and status write term, with ``g_counter[4].sources_any``, the registered
+OR of the corrected events of all banks, in place of the uncorrectable events' OR
+(``g_counter[5].sources_any``). The reset is the input of the uncorrectable bit's set gate that
+``local_reset`` drives, and the status write is the partner of ``access_data[6]`` in an AND group of
+that gate or of a gate that feeds it (an OAI22 and an AO21 on R85, an inverted AO331 up to R67). The
+bit reaches the read data through a NOR2 of QN and the status read select and an AO22 that ORs it
+into read value bit 5 ahead of the ``apb_read_data[5]`` mux. The flop is clocked from its nearest
+leaf of ``clk`` and joins the scan chain after the nearest flop of that leaf, with that flop's scan
+enable. ``build/respin/scan_chains.txt`` is the chain record with the flop in place. On R47 the leaf
+was ``clknet_leaf_2960_clk``, whose buffer is 2.5 um away, and the flop joined chain 29 after
+``u_register_file.inject_bit_a[5]``, so the chain held 3,781 flops. The cells of R47's run were:
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +291,100 @@ hold +10.9 ps at FF), ``mutants``, ``drc``, ``ir`` and ``routing`` among them, a
 The release run R76 (commit ``3fac391``) built the respin once more byte for byte and passed its
 gate count, XOR, equivalence and scan shift again. Its whole sign-off of the respin, the run's last
 step, started at 12:44 with ``patience = 6`` and had not ended when R76 was recorded.
+
+On the base of R85
+------------------
+
+R85 replaced R67 as the base, with the new lane and fill engine and a new synthesis of the top. Its
+netlist no longer holds the gates that the earlier mapping traced, so ``make respin`` stopped before
+its first edit. The respin ran again on R85 (R87) with the mapping of the section above, with four
+threads. The whole target took 2 minutes 38 s to 2 minutes 47 s in three runs, the GDS merge
+included. It rewired these cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 48
+
+   * - Change
+     - Spare cells
+     - Base cells rewired
+   * - a
+     - 2 gates: ``spare_518_ao22x1``, ``spare_518_nand2x1``, 0.6 to 0.8 um from the AO21
+     - AO21 ``_208806_`` pin B, AND5 ``_177103_`` pin E
+   * - b
+     - 6 gates and 1 flop: ``spare_1_sdfhx1``, ``spare_1_ao22x1``, ``spare_1_nand2x1``,
+       ``spare_1_invx1``, ``spare_1_nor2x1``, ``spare_510_nor2x1``, ``spare_510_ao22x1``, 2.4 to
+       4.1 um from their points
+     - AO32 ``_201047_`` pin A1 (read data bit 5), SI of ``u_register_file.revmap_base[33]``
+
+The spare flop is clocked from ``clknet_leaf_2077_clk``, whose buffer is 2.4 um away, and joins
+chain 29 after ``u_register_file.axi_error_sticky``. The ECO took the wires off 24 nets, the three
+kits' tie nets and the clock leaf among them, and detailed routing ended without a violation in one
+pass of 72 s.
+
+Setup is at SS and hold at FF, by the flow's own extraction before and after the ECO
+(``build/respin/respin.log``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Point
+     - Base (R85), setup / hold (ps)
+     - Respin (R87), setup / hold (ps)
+   * - ``issue_allowed`` D (change a)
+     - +84.9 / +70.2
+     - +49.4 / +70.2
+   * - ``apb_read_data[5]`` D (change b)
+     - +75.6 / +37.5
+     - +41.8 / +37.5
+   * - ``corrected_sticky`` flop D
+     -
+     - +319.8 / +45.6
+   * - ``corrected_sticky`` flop SI
+     -
+     - +707.1 / +18.4
+   * - next flop's SI in the chain
+     -
+     - +656.3 / +37.1
+   * - worst of the design
+     - +1.88 / +11.56
+     - +1.88 / +11.56
+
+The worst path into ``issue_allowed`` now runs from the command links' valid bits through the issue
+term and the D net of ``credits[1]`` into the NAND2 and the AND5.
+
+.. code-block:: text
+
+   respin-check: 467756 components in the base, 467756 after the respin
+   respin-check: instances added: 0
+   respin-check: instances removed: 0
+   respin-check: instances resized: 0
+   respin-check: instances moved: 0
+   respin-check: instances turned: 0
+   respin-check: change a: 2 spare cells (2 gates, 0 flops), within the limit of 30
+   respin-check: change b: 7 spare cells (6 gates, 1 flop), within the limit of 30
+   Verdict: EQUIVALENT (exit 0), 76 s
+   xor: passed, no difference on 15 base layers drawn, 3 more in neither file, in 393 s
+
+The respin's netlist was proved equal to the patched RTL (``make respin-equivalence``, guided by the
+128,667 cells of ``make respin-synth``). The same job, written by hand for the base's netlist, the
+unpatched RTL and the base's synthesis, proved the base equal in 75 s.
+
+Two mappings failed on the way. Building the whole compare from the D nets of all eight
+``credits`` flops (six spare gates) left ``issue_allowed`` 72.9 ps short of setup, because those
+nets arrive late from weak drivers. The first version of change b took the status read select
+from the uncorrectable bit's own OAI22 set gate, whose OR group also holds QN, and the equivalence
+job with that netlist ended without an answer at its 480 s budget (exit 2). The script now passes
+over inverting gates there and stops unless exactly one read select remains.
+
+The XOR compared every base layer of the kit's layer map, the first such run on the respin. It ran
+as the command of ``make respin-xor``, started by hand beside the scan shift, because two make
+goals of the respin at once race on its input record. The bad cases of the respin's checks (``make
+respin-test``) failed as they must: one cell moved one site, a limit of one gate, a missing netlist,
+one cell shifted in the GDS and a missing GDS, and the XOR's own cases on the kit's cells passed.
+That target itself failed, because its case of the base's chain record needs the scan shift's
+verdict, and the scan shift had not ended when it ran.
+
+Not run on R87: sign-off, the patched testbench (``make respin-bench``), the hand-off views and
+flat timing.
