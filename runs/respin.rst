@@ -386,5 +386,25 @@ one cell shifted in the GDS and a missing GDS, and the XOR's own cases on the ki
 That target itself failed, because its case of the base's chain record needs the scan shift's
 verdict, and the scan shift had not ended when it ran.
 
+Each of the script's new structure checks was seen to stop it once, on a copy of R85's database
+with one pin rewired and the ECO run by hand on that copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Pin rewired in the copy
+     - Error of ``eco/respin.tcl``
+   * - ``issue_allowed`` D to the D net of ``credits[0]``
+     - ``issue_allowed is not set by an AO21 of the zero compare and bit 0 of the next count``
+   * - AO21 ``_208806_`` A1 to the AND5's output, without its inverter
+     - ``the zero compare of issue_allowed is not an inverted AND5``
+   * - OAI22 ``_190965_`` B1 to the inverse of ``local_reset``
+     - ``the sticky bits' reset is not local_reset``
+   * - AO21 ``_189896_`` A1 to ``access_data[5]`` in place of ``access_data[6]``
+     - ``no status write term at the uncorrectable sticky bit``
+   * - OA332 ``_200391_`` B1 (bit 5's read value) to the uncorrectable bit's QN
+     - ``2 status read selects at the uncorrectable bit's read gate``
+
 Not run on R87: sign-off, the patched testbench (``make respin-bench``), the hand-off views and
 flat timing.
