@@ -298,8 +298,8 @@ On the base of R85
 R85 replaced R67 as the base, with the new lane and fill engine and a new synthesis of the top. Its
 netlist no longer holds the gates that the earlier mapping traced, so ``make respin`` stopped before
 its first edit. The respin ran again on R85 (R87) with the mapping of the section above, with four
-threads. The whole target took 2 minutes 38 s to 2 minutes 47 s in three runs, the GDS merge
-included. It rewired these cells:
+threads. The whole target took under three minutes, the GDS merge included. It rewired these
+cells:
 
 .. list-table::
    :header-rows: 1
@@ -364,12 +364,12 @@ term and the D net of ``credits[1]`` into the NAND2 and the AND5.
    respin-check: instances turned: 0
    respin-check: change a: 2 spare cells (2 gates, 0 flops), within the limit of 30
    respin-check: change b: 7 spare cells (6 gates, 1 flop), within the limit of 30
-   Verdict: EQUIVALENT (exit 0), 76 s
+   respin-equivalence: passed, see build/respin/equivalence/run.log
    xor: passed, no difference on 15 base layers drawn, 3 more in neither file, in 393 s
 
-The respin's netlist was proved equal to the patched RTL (``make respin-equivalence``, guided by the
-128,667 cells of ``make respin-synth``). The same job, written by hand for the base's netlist, the
-unpatched RTL and the base's synthesis, proved the base equal in 75 s.
+The respin's netlist was proved equal to the patched RTL in 76 s (``make respin-equivalence``,
+guided by the 128,667 cells of ``make respin-synth``). The same job, written by hand for the base's
+netlist, the unpatched RTL and the base's synthesis, proved the base equal in 75 s.
 
 Two mappings failed on the way. Building the whole compare from the D nets of all eight
 ``credits`` flops (six spare gates) left ``issue_allowed`` 72.9 ps short of setup, because those
