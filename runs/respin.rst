@@ -384,7 +384,7 @@ goals of the respin at once race on its input record. The bad cases of the respi
 respin-test``) failed as they must: one cell moved one site, a limit of one gate, a missing netlist,
 one cell shifted in the GDS and a missing GDS, and the XOR's own cases on the kit's cells passed.
 That target itself failed, because its case of the base's chain record needs the scan shift's
-verdict, and the scan shift had not ended when it ran.
+verdict, which was missing when it ran.
 
 Each of the script's new structure checks was seen to stop it once, on a copy of R85's database
 with one pin rewired and the ECO run by hand on that copy:
@@ -405,6 +405,12 @@ with one pin rewired and the ECO run by hand on that copy:
      - ``no status write term at the uncorrectable sticky bit``
    * - OA332 ``_200391_`` B1 (bit 5's read value) to the uncorrectable bit's QN
      - ``2 status read selects at the uncorrectable bit's read gate``
+
+The scan shift (``make respin-scan-shift``, 10,192 cycles through 32 chains) failed on R87 without
+a verdict on any chain. Its simulation ran beside other jobs, reached cycle 8,000 and was stopped by
+the script's own time-out of 3,600 s, so every chain reports no result. It must run again on a
+quieter machine. The chain record places the spare flop in chain 29, which holds 3,779 flops. The
+case of the base's chain record was started by hand beside it and stopped unfinished.
 
 Not run on R87: sign-off, the patched testbench (``make respin-bench``), the hand-off views and
 flat timing.
