@@ -3,16 +3,6 @@
 # Start from the functional constraints
 source [file join [file dirname [info script]] ginan_gc_func.sdc]
 
-# AXI outputs
-# Give the AXI outputs 20 ps less than the functional budget. Sign-off and
-# flat timing count the slices' registers too, whose mean clock arrival is
-# earlier than the top's own, and the layout's view of these ports was
-# 17.7 ps or more kinder than the flat one (run R89: axi_araddr[29] at
-# -5.3 ps flat, while the timing ECO saw every output above +12.4 ps).
-# Every clk output 30 ps tighter left the layout 39 ps short and flat timing
-# at -31.8 ps (run R92), against -22.6 ps on one bus output here (run R90).
-set_output_delay {*}$core -max 475 $axi_outputs
-
 # Test inputs
 # Free scan_en and the chain inputs, because the flow then repairs hold on the
 # shift paths too. The sign-off modes hold them by case analysis.
