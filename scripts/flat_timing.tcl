@@ -111,14 +111,14 @@ puts "flat timing: read [file tail $sdc_file], clocks [lsort [lmap clock [all_cl
 
 # Read the listed misses
 # A row 'flat-timing-LEVEL-CHECK.MODE.CORNER' in signoff/pending whose text
-# gives the slack as 'N ps' holds that check open down to N ps. A slack worse
-# than the listed one still fails, so the row cannot hide a new miss.
+# starts with the slack as 'N ps' holds that check open down to N ps. A slack
+# worse than the listed one still fails, so the row cannot hide a new miss.
 set pending_file [expr {[info exists ::env(FLAT_PENDING)] ? $::env(FLAT_PENDING) : "$repository/signoff/pending"}]
 set listed [dict create]
 if {[file exists $pending_file]} {
   set file [open $pending_file]
   foreach entry [split [read $file] \n] {
-    if {[regexp {^flat-timing-(\S+)\s+.*?(-?[0-9]+(?:\.[0-9]+)?) ps} $entry -> key bound]} {
+    if {[regexp {^flat-timing-(\S+)\s+(-?[0-9]+(?:\.[0-9]+)?) ps} $entry -> key bound]} {
       dict set listed $key $bound
     }
   }

@@ -88,9 +88,9 @@ echo "test: listed miss"
 short_slack=$(setup_slack "$cases/short_period.log")
 if [ -n "$short_slack" ]; then
   awk -v slack="$short_slack" -v design="$design" 'BEGIN {
-    printf "flat-timing-%s-setup.func.SS   a listed miss down to %.1f ps\n", design, slack - 1 }' > "$cases/listed_wide"
+    printf "flat-timing-%s-setup.func.SS   %.1f ps, a listed miss\n", design, slack - 1 }' > "$cases/listed_wide"
   awk -v slack="$short_slack" -v design="$design" 'BEGIN {
-    printf "flat-timing-%s-setup.func.SS   a listed miss down to %.1f ps\n", design, slack + 5 }' > "$cases/listed_tight"
+    printf "flat-timing-%s-setup.func.SS   %.1f ps, a listed miss\n", design, slack + 5 }' > "$cases/listed_tight"
   run_timing listed_wide FLAT_SDC="$cases/short_period.sdc" FLAT_PENDING="$cases/listed_wide"
   if [ $? -ne 0 ] || ! grep -q '^open setup func SS' "$cases/listed_wide.log"; then
     grep '^FAIL\|^open' "$cases/listed_wide.log" | head -5
