@@ -865,6 +865,66 @@ this folder explains each run that decided something.
      - 0
      - die 533.952 x 427.140 um, 183,719 um2 of cells
      - `hierarchy <hierarchy.rst>`_
+   * - R87
+     - respin
+     - metal-only ECO on R85, in a scratch build
+     - +1.9
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 2 and 7 spare cells
+     - `respin <respin.rst>`_
+   * - R90
+     - top
+     - timing ECO with the AXI outputs 20 ps inside their budget, on ``f15e733`` and the ECO's naming fix
+     - +1.3
+     - 0
+     - +11.6
+     - 9% of the die at global route
+     - 0
+     - flat timing -22.6 ps on ``wbus_out[292]``
+     - `hierarchy <hierarchy.rst>`_
+   * - R91
+     - top
+     - every clk output 30 ps inside its budget, on ``fc94afd``; stopped at the tree stage's 20 um reach check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `hierarchy <hierarchy.rst>`_
+   * - R92
+     - top
+     - timing ECO with every clk output 30 ps inside its budget, on ``5b6622c``
+     - -39.0
+     - -365.5
+     - +11.7
+     - 
+     - 0
+     - flat timing -31.8 ps, 158.1 ps total
+     - `hierarchy <hierarchy.rst>`_
+   * - R93
+     - top
+     - timing ECO with the constraints of R90 again, on ``b29c920``
+     - +1.3
+     - 0
+     - +11.6
+     - 
+     - 0
+     - as R90; clock report 91.2 ps at an ECO copy's input
+     - `hierarchy <hierarchy.rst>`_
+   * - R94
+     - top
+     - timing ECO on the functional budgets again, on ``fea074c``
+     - +12.4
+     - 0
+     - +11.3
+     - 10% of the die at global route
+     - 0
+     - flat timing -5.3 ps on ``axi_araddr[29]``
+     - `hierarchy <hierarchy.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

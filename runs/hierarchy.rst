@@ -471,3 +471,62 @@ keeps the 20 um check, and the farthest fenced register is 17.1 um from its driv
 R85's worst path after the ECO ran from the late ``axi_arready`` input into the fill engine's
 address skid buffer, and R89's from ``axi_rdata`` into the read data skid buffer. R89's whole
 sign-off has not been run.
+
+Port budgets in flat timing (R90 to R94)
+----------------------------------------
+
+Flat timing of R89 across both levels missed setup by 5.3 ps on ``axi_araddr[29]``, where the top
+alone read +4.1 ps and its timing ECO, on the flow's constraints, had seen every output above +12.4
+ps. The port budgets count from the register whose clock arrives nearest the mean of all registers.
+Flat timing and sign-off count the slices' registers too, so that register lies among the slices,
+arrives earlier and shares less of the launching register's clock path. R90 gave the AXI outputs 20
+ps less budget in the flow's constraints only. Its ECO ended at +1.3 ps, and flat timing then missed
+by 22.6 ps on ``wbus_out[292]``, which the top alone read at +3.3 ps: against the top's own reference
+``wbus_out`` is 25.9 ps kinder there.
+
+R91 and R92 gave every clk output 30 ps less budget. R91 stopped at the tree stage's check with two
+pass-through stage registers 22.7 um from their clock drivers, and the check was set to 25 um. R92's
+ECO ended 39.0 ps short on the tightened budgets, and flat timing read -31.8 ps with 158.1 ps of total
+negative slack, on a slice-to-top path into the fill engine as well as on the outputs. R93 went back
+to R90's constraints and came out as R90, and the project's clock report then failed on it: the
+second pass of its timing ECO had split a tree buffer whose two loads lie far apart, and the copy's
+input saw 91.2 ps of clock slew at SS against the 60 ps limit. R94 went back to the functional
+budgets of R89, whose flat timing missed by the least and whose clock report passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow constraints
+     - After the timing ECO (ps)
+     - Flat setup at SS (ps)
+     - Flat hold at FF (ps)
+   * - R89
+     - functional budgets
+     - +12.4
+     - -5.3, ``axi_araddr[29]``
+     - +10.1
+   * - R90
+     - AXI outputs 20 ps tighter
+     - +1.3
+     - -22.6, ``wbus_out[292]``
+     - +8.4
+   * - R92
+     - every clk output 30 ps tighter
+     - -39.0
+     - -31.8, 158.1 total
+     - +10.1
+   * - R93
+     - as R90
+     - +1.3
+     - -22.6, ``wbus_out[292]``
+     - +8.4
+   * - R94
+     - functional budgets, as R89
+     - +12.4
+     - -5.3, ``axi_araddr[29]``
+     - +10.1
+
+The miss of R94 stands in ``signoff/pending`` as ``flat-timing-ginan_gc-setup.func.SS``. Closing it
+needs the flow to time the ports against the reference that flat timing takes, or the slices' tree
+to be balanced against the top's registers, and neither was tried.

@@ -144,7 +144,7 @@ foreach {corner process} $corners {
     }
     set line [format "%s %s %s: worst slack %.1f ps, total negative slack %.1f ps" $name $mode $process $slack $total]
     set key $design-$name.$mode.$process
-    if {$slack < 0 && [dict exists $listed $key] && $slack >= [dict get $listed $key] - 0.05} {
+    if {$slack < 0 && [dict exists $listed $key] && [format %.1f $slack] >= [dict get $listed $key]} {
       puts "open $line (listed in signoff/pending down to [dict get $listed $key] ps)"
     } elseif {$slack < 0} {
       puts "FAIL $line"
