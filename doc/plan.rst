@@ -327,9 +327,9 @@ cycle. That is one valid page a cycle, and half a command a cycle since commands
 
 The figures at L = 200 come from ``test=workload +latency_min=200 +latency_max=200``, and those at a
 round trip of 196 to 199 cycles from ``test=workload +latency_min=20 +latency_max=200
-+round_trip_min=196 +round_trip_max=199``, both at seed 1. The first retires 2.102 pages a cycle
-(2.113 and 2.103 at seeds 2 and 3) and the second 2.146 (2.142 and 2.123). The default
-``test=workload`` retires 2.191 at seed 1.
++round_trip_min=196 +round_trip_max=199``, both at seed 1. The first retires 2.084 pages a cycle
+(2.081 and 2.105 at seeds 2 and 3) and the second 2.136 (2.124 and 2.115). The default
+``test=workload`` retires 2.179 at seed 1.
 
 The lanes of the second run are bound by their copy tags, which the 16-slot tag field of the copy
 interface fixes. The tags drain whenever the lookup pass stops, so the pass must not wait for the

@@ -222,3 +222,27 @@ passes. Its survivor 4 is ``ginan_crossbar.v:440``, bit 0 of bank response 9's l
 never changes it. The base's run proved the same mutant equivalent; the respin's run did not try its
 survivors for equivalence, since its note says the design is too large, and the patches change
 neither ``ginan_crossbar.v`` nor the lane number that it compares.
+
+With 16 reverse-map beats a lane
+--------------------------------
+
+At 107ba03 the top's draw caught 25 of 30 over all modules and 18 of 20 in control logic
+(``--only mutants``, six jobs, 1,181 s), which fails the bar of 85%. CI's run of the same commit gave
+the same survivors. Survivors 9, 15 and 19 are those of the table above, and survivor 95 is the
+rotation of request stop 3's output 6 (94 above). Survivor 5 is bit 0 of bank response 9's lane
+number in ``target >= LANES``, which the respin's draw left before. No proof ran on any survivor,
+since the check's note says the design is too large.
+
+Survivor 16 is new. It sets the reset value of ``out_valid`` in the fill engine's read-data skid
+buffer (``ginan_skid_buffer.v:40``) to 1, so that the engine takes one beat after a reset that the
+DRAM never sent, made of whatever the read channel carried. The testbench's DRAM model then held the
+payload of its last beat while idle and through each reset, and no run failed. The model now drives
+a random payload whenever ``axi_rvalid`` is low, since the payload means nothing then (AMBA AXI
+protocol specification, A3.2.1), and through each reset and the eight cycles after it a beat of ID 14
+(bitmap) or 15 (block list), in turn. Built from the check's own mutated design with the new model,
+mutant 16 fails ``test=workload`` (0 of 4 victims done after 280,000 cycles) and ``test=race`` (its
+watchdog at cycle 150,001), and passes ``test=reset_sweep``. The real RTL passes all ten runs
+(``--only design,bench``, 522 s), where the random payload moves the seed-1 figures by under 1%.
+
+Survivor 90, in control logic, sets the reset value of ``page_state1`` in slice 2's lane tracker
+(``ginan_lane_tracker.v:299``) to another code. It has not been examined.

@@ -219,12 +219,46 @@ module ginan_gc_tb_dram (
     end
   endtask
 
+  // The R payload means nothing while axi_rvalid is low (AMBA AXI protocol
+  // specification, A3.2.1), so it changes every idle cycle, in reset too. Each
+  // reset holds a beat of the bitmap or block-list ID in turn, the IDs whose
+  // beats the engine counts, so that a beat taken from the idle payload around
+  // a reset shows in the next tables that the engine reads.
+  // in_reset covers the cycles that the engine's reset synchronizer adds.
+  int resets_seen = 0;
+  int settle = 0;
+  wire in_reset = (settle != 0);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 8;
+    end else if (settle != 0) begin
+      settle <= settle - 1;
+      if (settle == 1) begin
+        resets_seen <= resets_seen + 1;
+      end
+    end
+  end
+
+  task automatic idle_payload();
+    axi_rdata <= {8{$urandom()}};
+    axi_rresp <= 2'($urandom());
+    if (!rst_n || in_reset) begin
+      axi_rid <= (resets_seen % 2 == 0) ? 4'd14 : 4'd15;
+      axi_rlast <= 0;
+    end else begin
+      axi_rid <= 4'($urandom());
+      axi_rlast <= 1'($urandom());
+    end
+  endtask
+
   // Both channels in one process, beats before requests, so that a beat and a request of one lane
   // in the same cycle count as one in flight
   always @(posedge clk) begin
     if (!rst_n) begin
       axi_arready <= 0;
       axi_rvalid <= 0;
+      idle_payload();
       ar_waiting <= 0;
       foreach (pending[i]) begin
         pending[i].delete();
@@ -275,7 +309,7 @@ module ginan_gc_tb_dram (
           axi_rlast <= pending[pick][0].last;
         end else begin
           axi_rvalid <= 0;
-          axi_rdata <= {8{$urandom()}};
+          idle_payload();
         end
       end
     end
