@@ -414,3 +414,56 @@ case of the base's chain record was started by hand beside it and stopped unfini
 
 Not run on R87: sign-off, the patched testbench (``make respin-bench``), the hand-off views and
 flat timing.
+
+On the base of R94
+------------------
+
+R94 replaced R85 as the base. Its synthesis is the same, so the respin ran again unchanged (R95,
+at 107ba03, on four threads). It took the same
+nine spare cells as R87 and rewired the same four base cells. The spare flop is now clocked from
+``clknet_leaf_2287_clk``, whose buffer is 2.2 um away, and joins chain 29 after
+``u_register_file.axi_error_sticky`` again. The ECO took the wires off 24 nets, and detailed
+routing ended without a violation in 45 s. The whole target took about two minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Point
+     - Base (R94), setup / hold (ps)
+     - Respin (R95), setup / hold (ps)
+   * - ``issue_allowed`` D (change a)
+     - +85.9 / +76.5
+     - +67.9 / +79.8
+   * - ``apb_read_data[5]`` D (change b)
+     - +145.3 / +36.4
+     - +107.0 / +36.4
+   * - ``corrected_sticky`` flop D
+     -
+     - +277.3 / +54.0
+   * - ``corrected_sticky`` flop SI
+     -
+     - +708.1 / +19.2
+   * - next flop's SI in the chain
+     -
+     - +653.4 / +38.5
+   * - worst of the design
+     - +12.38 / +11.28
+     - +12.38 / +11.28
+
+.. code-block:: text
+
+   respin-check: 462171 components in the base, 462171 after the respin
+   respin-check: instances added: 0
+   respin-check: instances removed: 0
+   respin-check: instances resized: 0
+   respin-check: instances moved: 0
+   respin-check: instances turned: 0
+   respin-check: change a: 2 spare cells (2 gates, 0 flops), within the limit of 30
+   respin-check: change b: 7 spare cells (6 gates, 1 flop), within the limit of 30
+   respin-equivalence: passed, see build/respin/equivalence/run.log
+   xor: passed, no difference on 15 base layers drawn, 3 more in neither file, in 370 s
+
+The equivalence job proved the respin's netlist equal to the patched RTL in about two minutes. The
+``except`` entry of ``signoff/ginan_gc-respin.toml`` still names ``spare_1_sdfhx1``, and its reason
+now names the new clock leaf.
