@@ -410,6 +410,27 @@ package ginan_gc_model;
     end
   endfunction
 
+  // Judge a victim-done entry that firmware saw at the given cycle. Every copy of the victim's pages
+  // must have had its completion taken by then, since a page is retired only when its commit resolves.
+  function automatic void check_done_after_copies(bit [9:0] superblock, longint unsigned seen);
+    int open;
+    bit [31:0] first_open;
+    open = 0;
+    foreach (copy_count[ppa]) begin
+      if (is_victim_block(ppa[31:10]) && ppa[25:16] == superblock &&
+          (!copy_completion_cycle.exists(ppa) || copy_completion_cycle[ppa] > seen)) begin
+        if (open == 0) begin
+          first_open = ppa;
+        end
+        open++;
+      end
+    end
+    if (open > 0) begin
+      bench_error($sformatf("victim %0d reported done at cycle %0d while %0d of its copied pages await completion (%08h)",
+                            superblock, seen, open, first_open));
+    end
+  endfunction
+
   function automatic int find_deferred(bit [1:0] kind, bit [31:0] lpa, bit [31:0] ppa, ref bit used[$]);
     foreach (deferred_popped[i]) begin
       if (!used[i] && deferred_popped[i].kind == kind && deferred_popped[i].lpa == lpa &&

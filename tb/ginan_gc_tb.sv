@@ -490,8 +490,10 @@ module ginan_gc_tb;
     bit [31:0] lpa;
     deferred_entry_t entry;
     longint unsigned start;
+    longint unsigned seen;
     start = cycle;
     u_apb.read_ok(ADDR_DEFQ_STATUS, status);
+    seen = cycle;
     entries = int'(status[4:0]);
     deferred_polls++;
     full_polls += entries == 16;
@@ -509,6 +511,7 @@ module ginan_gc_tb;
       if (entry.kind == 2'd2) begin
         finished.push_back(lpa[9:0]);
         $display("firmware: superblock %0d done at cycle %0d", lpa[9:0], cycle);
+        check_done_after_copies(lpa[9:0], seen);
       end else if (entry.kind == 2'd3) begin
         bench_error($sformatf("deferred entry of kind 3 (LPA %08h)", lpa));
       end
@@ -862,8 +865,11 @@ module ginan_gc_tb;
     end
   endtask
 
-  // Hold copies until every lane has all 16 tracker slots out, then release them
-  task automatic check_tracker_slots(bit [31:0] pages[$]);
+  // Hold copies until every lane has all 16 tracker slots out, then release them. Lane 0's last command
+  // comes while the released ones commit, so it takes a tracker entry beyond the 16 tags. Hold it for
+  // 2000 cycles, far longer than the rest of the victim takes, so that a victim reported done without it
+  // is popped while it is still out.
+  task automatic check_tracker_slots(bit [31:0] late_page);
     int per_lane[16];
     bit full;
     longint unsigned deadline;
@@ -888,9 +894,20 @@ module ginan_gc_tb;
     end
     $display("race: every lane holds 16 commands at cycle %0d", cycle);
     u_backend.hold_page.delete();
+    u_backend.hold_page.push_back(late_page);
     while (u_backend.held.size() > 0) begin
       u_backend.release_page(u_backend.held[0].first, 0);
     end
+
+    // Release lane 0's last command late
+    while (!u_backend.is_held(late_page) && cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (!u_backend.is_held(late_page)) begin
+      bench_error($sformatf("no copy command for page %08h after the tracker slots were released", late_page));
+    end
+    u_backend.release_page(late_page, 2000);
+    $display("race: completion of page %08h held for 2000 cycles from cycle %0d", late_page, cycle);
   endtask
 
   // Requests that meet on one map entry
@@ -916,6 +933,8 @@ module ginan_gc_tb;
     bit twin_updated;
     bit twin_released;
     bit [31:0] slot_pages[$];
+    bit [31:0] late_page;
+    int last_block;
     int handled;
     int offset;
     longint unsigned done_cycle;
@@ -1039,19 +1058,24 @@ module ginan_gc_tb;
     settle();
     collision_report();
 
-    // Send the uncached update, then run the victim that reads every result back, with enough held
-    // copies in every lane to need all of its tracker slots
+    // Send the uncached update, then run the victim that reads every result back. The last window of
+    // each lane's last block holds enough held copies to need all of its tracker slots, and two
+    // commands more.
     for (int l = 0; l < lane_count; l++) begin
-      for (int i = 0; i < 34; i++) begin
-        slot_pages.push_back(plain_page(second_victim, l, 400 + 3 * i));
+      last_block = l + lane_count * ((63 - l) / lane_count);
+      for (int i = 0; i < 36; i++) begin
+        slot_pages.push_back(plain_page(second_victim, last_block, 800 + 3 * i));
         u_backend.hold_page.push_back(slot_pages[slot_pages.size() - 1]);
+      end
+      if (l == 0) begin
+        late_page = slot_pages[slot_pages.size() - 1];
       end
     end
     u_host.push(lonely_lpa ^ 32'h2000, {HOST_SALT, 26'h1234});
     wait_cycles(50);
     fork
       run_one(second_victim, 100000);
-      check_tracker_slots(slot_pages);
+      check_tracker_slots(late_page);
     join
     check_epoch();
   endtask
