@@ -233,11 +233,14 @@ xcheck-netlist: $(ROUTED_DATABASES)
 # chains of the partitions in their own routed netlists
 SCAN_DIR := $(BUILD_DIR)/scan
 SCAN_PARTITIONS := $(foreach partition,$(PARTITIONS),--partition $(SCAN_DIR)/$(partition).v build/$(partition)/place/scan_chains.txt)
+# The top's 9,738 shift cycles took 4,593 s beside a sign-off run (R94)
+SCAN_TIMEOUT ?= 10800
+
 scan-shift: $(ROUTED_DATABASES)
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	$(call routed_netlists,$(SCAN_DIR))
 	$(PYTHON_EXE) scripts/scan_shift.py run --netlist $(SCAN_DIR)/$(DESIGN).v $(SCAN_PARTITIONS) \
-	  --record $(BUILD_DIR)/place/scan_chains.txt --out $(SCAN_DIR) --simulator '$(SCAN_SIM)'
+	  --record $(BUILD_DIR)/place/scan_chains.txt --out $(SCAN_DIR) --simulator '$(SCAN_SIM)' --timeout $(SCAN_TIMEOUT)
 
 # The bad cases, after the good netlist has passed above
 scan-shift-test: scan-shift

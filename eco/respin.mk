@@ -169,7 +169,7 @@ respin-scan-shift: $(RESPIN_LAYOUT).v
 	$(respin_partition_netlists)
 	$(PYTHON_EXE) scripts/scan_shift.py run --netlist $< \
 	  $(foreach partition,$(PARTITIONS),--partition $(RESPIN_SCAN_DIR)/$(partition).v build/$(partition)/place/scan_chains.txt) \
-	  --record $(RESPIN_DIR)/scan_chains.txt --out $(RESPIN_SCAN_DIR) --simulator '$(SCAN_SIM)'
+	  --record $(RESPIN_DIR)/scan_chains.txt --out $(RESPIN_SCAN_DIR) --simulator '$(SCAN_SIM)' --timeout $(SCAN_TIMEOUT)
 
 # The XOR on small pairs of the kit's cells, which needs no respin
 respin-xor-test:
