@@ -246,3 +246,22 @@ watchdog at cycle 150,001), and passes ``test=reset_sweep``. The real RTL passes
 
 Survivor 90, in control logic, sets the reset value of ``page_state1`` in slice 2's lane tracker
 (``ginan_lane_tracker.v:299``) to another code. It has not been examined.
+
+The whole sign-off R96 (``runs/release.rst``) ran the top's draw with the new model and caught 26 of
+30 over all modules and 18 of 20 in control logic, which passes. Its survivors are 5, 9, 15 and 19,
+and 90 and 95 in control logic, each listed in ``signoff/pending``.
+
+The slice's survivor 93 in control logic (R86), ``entry_slot[u] == query_slot`` stuck at 0 in the
+lane tracker's ``in_use``, breaks one unrolled term only, that of tracker entry 17. A block is then
+released while entry 17 alone still holds a command of it. The testbench now fails a run when
+firmware pops a victim-done entry while a copy command with its source page in that superblock has
+had no completion taken, because the interface document retires a copied page only when its commit
+resolves. To reach entry 17, the race run puts its held copies in the last window of each lane's
+last block, 36 pages a lane, so that lane 0's last command arrives while the 16 released ones
+commit and takes an entry beyond the 16 tags. Its completion is then held for 2,000 cycles. In a
+scratch copy with that one term stuck, ``test=race`` fails with "victim 1002 reported done at cycle
+28903 while 2 of its copied pages await completion". The slice's mutants check with this testbench,
+before the idle read payload was added (``--only mutants``, four jobs, 1,146 s), caught 26 of 30 over
+all modules and 20 of 20 in control logic. The hold covers lane 0 only, where the draw puts its
+mutants, so the same fault in another slice's tracker would not be caught. The race run grows from
+29,539 to 31,581 cycles at seed 1.
