@@ -35,6 +35,14 @@ if {$patched} {
 # because a margin buffered some 170 nets of a slice that met its limits, and
 # the patch then left shorts in the pin strip that six rounds could not clear.
 set eco_slew_margin 0
+
+# Repair data slew to 270 ps at the top, whose SDC leaves the library's limit
+# of 320 ps. Sign-off's maximum-RC extraction read 326 ps at a pass-bus flop
+# whose slew the flow's extraction put at 280 ps (run R96).
+if {$design eq "ginan_gc"} {
+  set_max_transition 270 [current_design]
+}
+
 global_route -start_incremental
 if {$patched} {
   clear_patched_nets
