@@ -925,6 +925,46 @@ this folder explains each run that decided something.
      - 0
      - flat timing -5.3 ps on ``axi_araddr[29]``
      - `hierarchy <hierarchy.rst>`_
+   * - R95
+     - respin
+     - metal-only ECO on R94, on ``107ba03``
+     - +12.4
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 2 and 7 spare cells, as R87
+     - `respin <respin.rst>`_
+   * - R96
+     - top
+     - whole sign-off of R94, on ``3c0586c``, stopped in the SDC audit
+     - +9.1
+     - 
+     - +10.8
+     - 
+     - 
+     - electrical fails on 2 slew pins
+     - `sign-off records <release.rst>`_
+   * - R97
+     - top
+     - timing ECO with the data slew repaired to 270 ps, on ``3b42639``
+     - +12.4
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 11 slew buffers; flat timing -5.4 ps on ``axi_araddr[29]``
+     - `hierarchy <hierarchy.rst>`_
+   * - R98
+     - respin
+     - metal-only ECO on R97, on ``3b42639``
+     - +12.4
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 2 and 7 spare cells, as R95
+     - `respin <respin.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

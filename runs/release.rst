@@ -17,6 +17,84 @@ The checkout lies outside the project's working folder, where the locked limits'
 hand, so sign-off's ``lock`` check has nothing to compare and reads N/A there, as in CI. The working
 checkout's runs R69 and R70 passed it.
 
+R96, the top of R94, at commit 3c0586c
+--------------------------------------
+
+R96 is the whole sign-off of the top, ``signoff run signoff/ginan_gc.toml -j 8 --record``, in the
+working checkout at commit ``3c0586c`` on the layout of R94 over the slice of R83. It ran from 08:48
+and was stopped at 12:16 (12,420 s), before its end, because the SDC audit sessions of both modes at
+SS would have outlasted the session. Their second pass had written 712 of 1,785 ports (``func``) and
+875 of 1,793 (``shift``) after about two hours, about 6 to 8 ports a minute, where R76's whole
+sessions took 118 and 105 minutes. No verdict line and no ``report.json`` were written, so the
+figures below come from the run's log and its tools' reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, grid, equiv, placement, crossings, macros, parasitics, corners
+     - pass
+   * - bench, coverage, gatesim
+     - pass, 14, 3 and 20 items (the bench's runs took 190 s beside the layout checks)
+   * - rtl
+     - pass, 7 items; 15 of 103,288 compare points rest on 20,000 random cycles
+   * - mutants
+     - pass, 26 of 30 and 18 of 20 in control logic (``runs/mutants.rst``)
+   * - slack
+     - pass, 36 items: setup +9.1 ps at SS and hold +10.8 ps at FF in ``func``, timed by the slice's
+       Liberty views as given
+   * - electrical
+     - fail at SS in both modes: slew of 0.3261 ns at ``u_pass_bus.wbus_stage[33]`` D and 0.3226 ns at
+       ``u_pass_bus.wbus_stage[487]`` D, against 0.32 ns; capacitance passes
+   * - power
+     - pass; 128.0 mW in the top's own cells, and each slice counted at the 49.9 mW of its own run,
+       527 mW in all (estimate)
+   * - ir
+     - pass, 1.00% on VDD and 1.13% on VSS (estimate)
+   * - lvs, drc
+     - pass, 7 and 3 items; the deck ran on 465 of the die's 2,322 windows
+   * - frozen, rebuilt, antenna
+     - not applicable
+   * - routing, sdc, constrained, exceptions, clocks, levels, goals, record
+     - not judged, the run was stopped first
+
+The two slew misses are the flow's extraction against sign-off's maximum-RC corner: the flow read
+280 ps and 276 ps at the same pins, each the end of a pass-bus net that crosses a slice. The top's
+flow SDC leaves the data slew at the library's limit of 320 ps, where the slice's sets 280 ps. The
+timing ECO now repairs the top's data slew to 270 ps (``flow/eco.tcl``), which is R97
+(``runs/hierarchy.rst``).
+
+Checks on R97
+~~~~~~~~~~~~~
+
+The checks that the ECO of R97 can change ran again on R97 (``signoff run signoff/ginan_gc.toml -j 6
+--only parasitics,electrical,slack,corners,equiv,lvs,placement,structure``, at ``3b42639``, 12:25 to
+13:00). ``drc`` and ``routing`` were left out for time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R96 on R94
+     - R97
+   * - electrical
+     - fails, 2 pins at 326.1 and 322.6 ps
+     - passes, worst slew 316.8 ps at ``rebuffer26128/A``
+   * - slack, setup at SS and hold at FF (``func``)
+     - +9.1 ps, +10.8 ps
+     - +8.7 ps, +10.8 ps
+   * - equiv, placement, structure, parasitics, corners
+     - pass
+     - pass
+   * - lvs
+     - passes
+     - passes, 7 items
+
+The top's mutants check ran again on the testbench of ``3ade2e9``, with the race run's victim-done
+check (``--only mutants``, eight jobs, 1,085 s): 26 of 30 and 18 of 20 in control logic, the same
+survivors as R96, which passes.
+
 R86, the slice of the 16-beat lane, at commit 3dec136
 ------------------------------------------------------
 
