@@ -530,3 +530,56 @@ budgets of R89, whose flat timing missed by the least and whose clock report pas
 The miss of R94 stands in ``signoff/pending`` as ``flat-timing-ginan_gc-setup.func.SS``. Closing it
 needs the flow to time the ports against the reference that flat timing takes, or the slices' tree
 to be balanced against the top's registers, and neither was tried.
+
+Data slew at sign-off's corner (R97)
+------------------------------------
+
+The whole sign-off R96 of R94 failed ``electrical`` on two pins at SS in both modes, each the D pin
+of a pass-bus stage at the end of a net that crosses a slice:
+
+.. code-block:: text
+
+   u_pass_bus.wbus_stage[33]$_DFF_P_/D     0.320000    0.326095   -0.006095 (VIOLATED)
+   u_pass_bus.wbus_stage[487]$_DFF_P_/D    0.320000    0.322568   -0.002568 (VIOLATED)
+
+The flow's extraction put the same pins at 279.7 and 276.4 ps, and nothing in the top above 296 ps.
+Sign-off times slew at its maximum-RC corner, about 17% above the flow on these wires. The slice's
+flow SDC sets a data slew of 280 ps for every stage, but the top's leaves the library's 320 ps, so
+its ECO repaired nothing there. The top's timing ECO now repairs data slew to 270 ps. R97 reran
+only the ECO on R94's routed layout (commit ``3b42639``, six threads, four minutes for both passes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R94
+     - R97
+   * - Slew repairs, first and second pass
+     - none
+     - 10 buffers and 1 resize, then 1 buffer
+   * - Hold buffers, first and second pass
+     - 1,151 and 270
+     - 1,145 and 273
+   * - Flow slew at ``wbus_stage[33]`` and ``[487]`` D
+     - 279.7 and 276.4 ps
+     - 204.4 and 205.2 ps
+   * - Setup at SS, hold at FF (flow)
+     - +12.38, +11.28 ps
+     - +12.38, +11.28 ps
+   * - Router violations
+     - 0
+     - 0
+   * - Flat timing, func setup at SS
+     - -5.3 ps, ``axi_araddr[29]``, 8.3 ps in all
+     - -5.4 ps (-5.36), the same path, 8.3 ps in all
+   * - Flat timing, hold at FF
+     - +10.1 ps
+     - +10.1 ps
+   * - Clock report
+     - passes, 50.2 ps worst tree pin
+     - passes, 50.2 ps, flops within 20.6 ps at SS
+
+The repair left two port-driven nets above 270 ps in the flow (``wbus_in[440]`` among them, 289 ps at
+``rebuffer26225/A``), which it cannot buffer from the port and which sign-off passed in R96. A run of
+the same ECO in a scratch build folder gave a DEF identical to that of ``make eco``. The pending row
+of the flat timing miss now gives R97's figure.
