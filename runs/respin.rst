@@ -467,3 +467,51 @@ routing ended without a violation in 45 s. The whole target took about two minut
 The equivalence job proved the respin's netlist equal to the patched RTL in about two minutes. The
 ``except`` entry of ``signoff/ginan_gc-respin.toml`` still names ``spare_1_sdfhx1``, and its reason
 now names the new clock leaf.
+
+On the base of R97
+------------------
+
+R97 repaired the top's data slew in its timing ECO (``runs/hierarchy.rst``), and the respin ran again
+on it (R98, at ``3b42639``). It took the same nine spare cells, rewired the same four base cells and
+clocked the spare flop from ``clknet_leaf_2287_clk`` again, so the ``except`` entry stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Point
+     - Base (R97), setup / hold (ps)
+     - Respin (R98), setup / hold (ps)
+   * - ``issue_allowed`` D (change a)
+     - +86.1 / +76.5
+     - +68.1 / +79.8
+   * - ``apb_read_data[5]`` D (change b)
+     - +145.3 / +36.4
+     - +106.8 / +36.4
+   * - ``corrected_sticky`` flop D
+     -
+     - +275.7 / +54.0
+   * - ``corrected_sticky`` flop SI
+     -
+     - +708.1 / +19.2
+   * - next flop's SI in the chain
+     -
+     - +653.1 / +38.8
+   * - worst of the design
+     - +12.38 / +11.28
+     - +12.38 / +11.28
+
+.. code-block:: text
+
+   respin-check: 462170 components in the base, 462170 after the respin
+   respin-check: instances added: 0
+   respin-check: instances removed: 0
+   respin-check: instances resized: 0
+   respin-check: instances moved: 0
+   respin-check: instances turned: 0
+   respin-check: passed, 2 changes on spare cells and every base instance in place
+   respin-equivalence: passed, see build/respin/equivalence/run.log
+   xor: passed, no difference on 15 base layers drawn, 3 more in neither file, in 362 s
+
+Detailed routing of the 24 rerouted nets ended without a violation in 34 s, and the equivalence job
+proved the netlist equal to the patched RTL in under two minutes. Sign-off has not been run on R98.
