@@ -85,20 +85,24 @@ expect_setup_failure short_period $?
 
 # A listed miss holds the short period open down to its figure, and no further
 echo "test: listed miss"
+# The short period fails setup at FF too, so both lists hold FF open below its slack.
 short_slack=$(setup_slack "$cases/short_period.log")
-if [ -n "$short_slack" ]; then
-  awk -v slack="$short_slack" -v design="$design" 'BEGIN {
-    printf "flat-timing-%s-setup.func.SS   %.1f ps, a listed miss\n", design, slack - 1 }' > "$cases/listed_wide"
-  awk -v slack="$short_slack" -v design="$design" 'BEGIN {
-    printf "flat-timing-%s-setup.func.SS   %.1f ps, a listed miss\n", design, slack + 5 }' > "$cases/listed_tight"
-  run_timing listed_wide FLAT_SDC="$cases/short_period.sdc" FLAT_PENDING="$cases/listed_wide"
+short_fast=$(awk '$1 == "result" && $3 == "FF" { print $4 }' "$cases/short_period.log")
+if [ -n "$short_slack" ] && [ -n "$short_fast" ]; then
+  awk -v slack="$short_slack" -v fast="$short_fast" -v design="$design" 'BEGIN {
+    printf "flat-timing-%s-setup.func.SS   %.1f ps, a listed miss\n", design, slack - 1
+    printf "flat-timing-%s-setup.func.FF   %.1f ps, a listed miss\n", design, fast - 1 }' > "$cases/listed_wide.pending"
+  awk -v slack="$short_slack" -v fast="$short_fast" -v design="$design" 'BEGIN {
+    printf "flat-timing-%s-setup.func.SS   %.1f ps, a listed miss\n", design, slack + 5
+    printf "flat-timing-%s-setup.func.FF   %.1f ps, a listed miss\n", design, fast - 1 }' > "$cases/listed_tight.pending"
+  run_timing listed_wide FLAT_SDC="$cases/short_period.sdc" FLAT_PENDING="$cases/listed_wide.pending"
   if [ $? -ne 0 ] || ! grep -q '^open setup func SS' "$cases/listed_wide.log"; then
     grep '^FAIL\|^open' "$cases/listed_wide.log" | head -5
     broken "listed_wide did not hold the listed setup miss open"
   else
     echo "test: listed_wide holds the miss open: $(grep '^open setup func SS' "$cases/listed_wide.log")"
   fi
-  run_timing listed_tight FLAT_SDC="$cases/short_period.sdc" FLAT_PENDING="$cases/listed_tight"
+  run_timing listed_tight FLAT_SDC="$cases/short_period.sdc" FLAT_PENDING="$cases/listed_tight.pending"
   expect_setup_failure listed_tight $?
 else
   broken "short_period gave no setup slack to list"
