@@ -244,8 +244,18 @@ mutant 16 fails ``test=workload`` (0 of 4 victims done after 280,000 cycles) and
 watchdog at cycle 150,001), and passes ``test=reset_sweep``. The real RTL passes all ten runs
 (``--only design,bench``, 522 s), where the random payload moves the seed-1 figures by under 1%.
 
-Survivor 90, in control logic, sets the reset value of ``page_state1`` in slice 2's lane tracker
-(``ginan_lane_tracker.v:299``) to another code. It has not been examined.
+Survivor 90, in control logic, inverts bit 0 of the reset constant of ``page_state1`` in slice 2's
+lane tracker (``ginan_lane_tracker.v:299``), so that the page state leaves reset as ``PAGE_COPY``
+(1) instead of ``PAGE_DONE`` (0). Read in the RTL, it changes no output: reset also clears ``busy``,
+the completion and busy-release terms read the state only of a busy entry, the result term needs
+``PAGE_SENT``, the wants decode ``PAGE_COPY`` as they decode ``PAGE_DONE`` (no compare-and-swap,
+defer or cancel, so no grant), and an allocation writes both page states. That reading is not a
+proof. ``tests/mutants/tracker_reset_miter.sh`` builds a miter of the tracker RTL against a copy
+with this reset value in every entry (all registers from zero, the reset free in every cycle) and
+runs ABC's ``dprove``. On 9743b4a's RTL it ended undecided after 354 s, and a first trial of
+``pdr`` on the miter that ``dprove`` left over was undecided after 1,500 s. The script's bad case,
+``PAGE_CAS`` at reset, differs at frame 5, so the miter does see a reset value that matters. The
+script exits 1 while the mutant case stays undecided, and is not part of CI.
 
 The whole sign-off R96 (``runs/release.rst``) ran the top's draw with the new model and caught 26 of
 30 over all modules and 18 of 20 in control logic, which passes. Its survivors are 5, 9, 15 and 19,

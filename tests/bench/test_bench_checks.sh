@@ -179,9 +179,10 @@ else
   failed=1
 fi
 
-# Tracker that never hands out slot 15: every lane must fill all 16 slots
-echo "test: tracker with slot 15 lost"
-if broken_copy tracker_slot15 ginan_lane_tracker.v "      free_pick <= ~busy & (busy + 16'd1);\n      free_any  <= !(&busy); =>       free_pick <= ~busy & (busy + 16'd1) & 16'h7FFF;\n      free_any  <= !(&busy[14:0]);"; then
+# Tracker that never hands out entries 15 to 19: with 15 of its 20 entries a lane cannot hold all 16
+# commands that its tags allow
+echo "test: tracker with entries 15 to 19 lost"
+if broken_copy tracker_slot15 ginan_lane_tracker.v "      free_pick <= ~busy & (busy + 1'b1);\n      free_any  <= !(&busy); =>       free_pick <= ~busy & (busy + 1'b1) & 20'h07FFF;\n      free_any  <= !(&busy[14:0]);"; then
   top_case tracker_slot15 race "expected all 16 tracker slots"
 else
   failed=1
