@@ -244,6 +244,14 @@ mutant 16 fails ``test=workload`` (0 of 4 victims done after 280,000 cycles) and
 watchdog at cycle 150,001), and passes ``test=reset_sweep``. The real RTL passes all ten runs
 (``--only design,bench``, 522 s), where the random payload moves the seed-1 figures by under 1%.
 
+The whole of ``tests/bench/test_bench_checks.sh`` ran on 9743b4a's RTL, with its tracker case
+rewritten for the 20-entry tracker (entries 15 to 19 taken away; the old edit looked for
+``busy + 16'd1`` and no longer applied). Nine cases fail as expected, the tracker case with "lane 0
+holds 15 commands, expected all 16 tracker slots". ``forward_any_index`` fails ``test=race`` with five
+errors, the first "lane 0 holds 14 commands, expected all 16 tracker slots", but the collision sweep
+ran through its cases without the message that the case names, so the case and the script fail. It
+stays listed in ``signoff/pending``.
+
 Survivor 90, in control logic, inverts bit 0 of the reset constant of ``page_state1`` in slice 2's
 lane tracker (``ginan_lane_tracker.v:299``), so that the page state leaves reset as ``PAGE_COPY``
 (1) instead of ``PAGE_DONE`` (0). Read in the RTL, it changes no output: reset also clears ``busy``,
