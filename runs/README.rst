@@ -965,6 +965,16 @@ this folder explains each run that decided something.
      - 0
      - 2 and 7 spare cells, as R95
      - `respin <respin.rst>`_
+   * - R99
+     - top
+     - whole sign-off of R97, on ``9743b4a``
+     - +8.7
+     - 
+     - +10.8
+     - 
+     - 0
+     - SIGNOFF PASS, 29 checks
+     - `sign-off records <release.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

@@ -267,7 +267,8 @@ script exits 1 while the mutant case stays undecided, and is not part of CI.
 
 The whole sign-off R96 (``runs/release.rst``) ran the top's draw with the new model and caught 26 of
 30 over all modules and 18 of 20 in control logic, which passes. Its survivors are 5, 9, 15 and 19,
-and 90 and 95 in control logic, each listed in ``signoff/pending``.
+and 90 and 95 in control logic, each listed in ``signoff/pending``. The whole sign-off R99 on R97, with the
+testbench of ``9743b4a``, gave the same count and the same survivors.
 
 The slice's survivor 93 in control logic (R86), ``entry_slot[u] == query_slot`` stuck at 0 in the
 lane tracker's ``in_use``, breaks one unrolled term only, that of tracker entry 17. A block is then

@@ -17,6 +17,58 @@ The checkout lies outside the project's working folder, where the locked limits'
 hand, so sign-off's ``lock`` check has nothing to compare and reads N/A there, as in CI. The working
 checkout's runs R69 and R70 passed it.
 
+R99, the top of R97, at commit 9743b4a
+--------------------------------------
+
+R99 is the whole sign-off of the top, ``signoff run signoff/ginan_gc.toml -j 10 --record``, in the
+working checkout at commit ``9743b4a`` on the layout of R97 over the slice of R83. It ran alone from
+16:03 to 18:25 (8,507 s). The SDC audit sessions at SS started about 30 minutes in and ended after
+about 100 minutes; ``routing`` ended last, at 8,503 s, because its tiles waited for them. It is not
+a release run: the layouts were built in that checkout.
+
+.. code-block:: text
+
+   SIGNOFF PASS ginan_gc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup +8.7 ps at SS and hold +10.8 ps at FF in ``func``; +524.4 ps and +10.8 ps in ``shift``;
+       timed by the slice's Liberty views as given
+   * - electrical
+     - worst slew 316.8 ps at ``rebuffer26128/A`` (SS), against 320 ps; worst load 11.7 fF
+   * - clocks
+     - 32,002 clock pins in each mode; worst clock slew 19.9 ps at TT; port registers within 9.1 ps
+       at SS (1,938 on ``clk``)
+   * - sdc, constrained, exceptions
+     - 21, 19 and 3 items; 142,678 timed endpoints, 20 exceptions over 372 endpoints
+   * - routing
+     - 0 rule violations, opens, shorts or nets above M7 over 185,683 signal nets; 3,118,454 um of
+       wire
+   * - drc, lvs
+     - pass, 3 and 7 items; the deck ran on 465 of the die's 2,322 windows
+   * - rtl, equiv
+     - pass; 15 of 31,964 registers' next states rest on 20,000 random cycles
+   * - bench, coverage, gatesim
+     - pass; 2.179 retired pages a cycle on ``test=workload`` (2.084 at the lowest of its runs);
+       lines 99.7%, branches 98.7%
+   * - mutants
+     - 26 of 30 and 18 of 20 in control logic, the survivors of R96 (``runs/mutants.rst``)
+   * - power, ir
+     - 535.4 mW on ``test=workload`` at TT, 128.0 mW of it in the top's own cells; 1.00% on VDD and
+       1.13% on VSS (estimates)
+   * - levels, goals
+     - the slice's report (R86) says PASS; 2.179 pages a cycle against 2
+   * - lock, size, design, structure, grid, placement, crossings, macros, parasitics, corners
+     - pass
+   * - frozen, antenna, rebuilt, faults
+     - not applicable
+   * - record
+     - not applicable: the figures were written to ``runs/signoff.csv``
+
 R96, the top of R94, at commit 3c0586c
 --------------------------------------
 
