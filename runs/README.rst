@@ -975,6 +975,16 @@ this folder explains each run that decided something.
      - 0
      - SIGNOFF PASS, 29 checks
      - `sign-off records <release.rst>`_
+   * - R100
+     - respin
+     - whole sign-off of R98, on ``8291f02``
+     - +8.7
+     - 
+     - +10.8
+     - 
+     - 0
+     - 4 checks fail on stale pending rows alone
+     - `sign-off records <release.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

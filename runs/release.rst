@@ -17,6 +17,49 @@ The checkout lies outside the project's working folder, where the locked limits'
 hand, so sign-off's ``lock`` check has nothing to compare and reads N/A there, as in CI. The working
 checkout's runs R69 and R70 passed it.
 
+R100, the respin on R97, at commit 8291f02
+------------------------------------------
+
+R100 is the whole sign-off of the respin R98 on the base R97, ``signoff run
+signoff/ginan_gc-respin.toml -j 10 --record --out build/signoff/ginan_gc-respin``, in the working
+checkout at commit ``8291f02``, started at 18:33 after R99 had ended. Its SDC audit sessions at SS
+ran from about 19:18 to 21:17, slower than R99's. ``sdc``, ``constrained``, ``exceptions`` and
+``clocks`` failed, each on one item alone: the pending rows ``ginan_gc-respin:sdc``,
+``:constrained``, ``:exceptions`` and ``:clocks``, left from R74's time-out, had nothing left to
+excuse, since every other item of the four passed. Those rows are now removed. So R100 ends without
+SIGNOFF PASS, and the respin needs a whole run of its own again, without the rows, to be signed off.
+It ended at 21:40 (11,178 s) with:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ginan_gc-respin (not signed off): 26 passed; failed: clocks, sdc, constrained, exceptions; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - sdc, constrained, exceptions, clocks
+     - fail, each on its pending row alone: 21 of 22, 19 of 20, 3 of 4 and 16 of 17 items passed
+   * - frozen
+     - pass, 8 items; the clock tree changes only where ``except`` allows one change
+   * - electrical, slack
+     - pass, 13 and 36 items; its timing reports give setup +8.7 ps at SS and hold +10.8 ps at FF in
+       ``func``, as the base's in R99
+   * - mutants
+     - pass; survivors 5, 9, 16 and 20, and 90 and 95 in control logic, on the same RTL lines as the
+       base's survivors 5, 9, 15, 19, 90 and 95
+   * - bench, coverage, gatesim, rtl
+     - pass, 15, 3, 22 and 7 items; 12 of 103,291 compare points rest on 20,000 random cycles
+   * - drc, lvs, ir, power
+     - pass; the deck ran on 465 of the die's 2,322 windows; drop and power are estimates
+   * - lock, size, structure, placement, design, equiv, grid, crossings, macros, parasitics, corners
+     - pass
+   * - routing, levels, goals
+     - pass; 0 router rule violations, opens or shorts; 2.179 pages a cycle against 2
+   * - antenna, rebuilt, faults, record
+     - not applicable; the figures were written to ``runs/signoff.csv``
+
 R99, the top of R97, at commit 9743b4a
 --------------------------------------
 

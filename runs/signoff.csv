@@ -14,17 +14,21 @@ ginan_gc,setup_slack_ns,0.008693
 ginan_gc,synth_cells,129019
 ginan_gc,timed_endpoints,142678
 ginan_gc,wire_length_um,3.11845e+06
-ginan_gc-respin,bench_retired_pages_per_cycle,2.064
-ginan_gc-respin,bench_retired_pages_per_cycle_scattered,1.311
-ginan_gc-respin,cell_area_um2,26622.1
-ginan_gc-respin,core_area_um2,188118
-ginan_gc-respin,die_area_um2,190008
-ginan_gc-respin,hold_slack_ns,0.010942
+ginan_gc-respin,bench_retired_pages_per_cycle,2.179
+ginan_gc-respin,bench_retired_pages_per_cycle_scattered,1.3
+ginan_gc-respin,cell_area_um2,26430.7
+ginan_gc-respin,core_area_um2,226001
+ginan_gc-respin,die_area_um2,228072
+ginan_gc-respin,excepted_endpoints,372
+ginan_gc-respin,exceptions,20
+ginan_gc-respin,hold_slack_ns,0.010844
+ginan_gc-respin,max_delays_ns,10.833
 ginan_gc-respin,period_ns,0.833
-ginan_gc-respin,power_mw,468.016
-ginan_gc-respin,setup_slack_ns,0.000934
-ginan_gc-respin,synth_cells,127261
-ginan_gc-respin,wire_length_um,2.96647e+06
+ginan_gc-respin,power_mw,535.412
+ginan_gc-respin,setup_slack_ns,0.008679
+ginan_gc-respin,synth_cells,128655
+ginan_gc-respin,timed_endpoints,142682
+ginan_gc-respin,wire_length_um,3.11855e+06
 ginan_slice,bench_retired_pages_per_cycle,2.191
 ginan_slice,bench_retired_pages_per_cycle_scattered,1.306
 ginan_slice,cell_area_um2,10576.8
