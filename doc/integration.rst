@@ -53,9 +53,8 @@ least two victim pages a cycle when these hold:
   each of IDs 10 to 13.
 * The copy round trip (command to completion) is at most 200 cycles. Each lane has 16 copy tags,
   each held from issue to completion, and 20 tracker entries, each held until the last commit of its
-  command. With a round trip near 200 cycles and a DRAM latency spread over 20 to 200 cycles
-  together, the engine retires about 1.99 pages a cycle, just short of two (Ginan-GC implementation
-  plan, section Throughput).
+  command. The plan gives the rate at a round trip near 200 cycles with a DRAM latency spread over 20
+  to 200 cycles (Ginan-GC implementation plan, section Throughput).
 * The DRAM read latency is at most about 200 cycles, and ``axi_arready`` and ``axi_rvalid`` keep up
   with about 0.4 beats a cycle.
 * Firmware pops the deferred queue. At the target load it holds only rare conflicts and one entry for

@@ -533,8 +533,9 @@ four-state reset check fails with both resets one ``pclk`` period shorter.
 While the core is in reset, ``hup_ready``, ``cmp_ready``, ``axi_rready``, ``axi_arvalid``,
 ``cpy_valid`` and ``cpy_link_up`` are low. An APB access that starts while the bridge sees the core in
 reset, or that the core has not yet executed when it enters reset, completes with ``apb_pslverr`` and
-has no effect. An access that the core executed before its reset can complete without an error. It
-then acts as an access made just before the reset, and a read returns the value from before the reset.
+has no effect. An access that the core executed before its reset acts as an access made just before
+the reset, and it can complete with or without ``apb_pslverr``. A read that completes without an error
+returns the value from before the reset.
 The bridge sees the reset flag through a synchronizer, so accesses for up to 3 ``pclk`` periods plus
 2 ``clk`` cycles after ``rst_n`` rises also end with ``apb_pslverr``. After ``presetn`` rises alone,
 the first access can wait up to about 9 ``pclk`` periods with ``apb_pready`` low while the bridge and
