@@ -187,6 +187,7 @@ module ginan_lane (
   wire [1:0]  reserve_run;
   wire        reserve_answer;
   wire [1:0]  answer_run;
+  wire        defer_waiting;
 
   ginan_lane_fill u_fill (
     .clk             (clk),
@@ -211,6 +212,7 @@ module ginan_lane (
     .bitmap_rdata    (bitmap_rdata),
     .lookup_reading  (read_valid),
     .scan_floor      (scan_floor),
+    .defer_waiting   (defer_waiting),
     .rm_write        (rm_write),
     .rm_write_addr   (rm_write_addr),
     .rm_write_data   (rm_write_data),
@@ -437,6 +439,9 @@ module ginan_lane (
 
   assign push_take  = dq_load && push_valid;
   assign defer_take = dq_load && !push_valid;
+
+  // Tell the fill when the lookup pass waits for the queue
+  assign defer_waiting = defer_valid && !defer_take;
 
   always @(posedge clk) begin
     if (lane_reset)

@@ -2,6 +2,8 @@
 
 module ginan_lane_fill #(
   parameter BEATS     = 16,
+  parameter AHEAD     = 8,
+  parameter HOLD      = 1024,
   parameter LINES     = 4,
   parameter LINE_BITS = 2
 ) (
@@ -37,6 +39,7 @@ module ginan_lane_fill #(
   // Reverse-map buffer writes
   input  wire         lookup_reading,
   input  wire [5:0]   scan_floor,
+  input  wire         defer_waiting,
   output wire         rm_write,
   output wire [7:0]   rm_write_addr,
   output wire [31:0]  rm_write_data,
@@ -169,10 +172,40 @@ module ginan_lane_fill #(
   wire         word_valid = head_bits[word];
   wire         line_close = word_valid && open_valid && (word_lpa[31:3] != open_line);
 
+  // Keep the next window's reserves close behind the lookup pass
+  // A reserve evicts the entry of another LPA, whose page is then deferred,
+  // so the drain runs at most AHEAD beats past the pass. Eight beats take
+  // the pass about 240 cycles, enough for map lines at a DRAM latency of 200.
+  // The drain also stops until HOLD cycles after the pass last waited for
+  // the deferred queue. A full queue frees about one entry in 180 cycles for
+  // all lanes, so the pass runs only briefly between two waits, and a reserve
+  // sent then would wait about as long for its lookup.
+  localparam HOLD_BITS = $clog2(HOLD + 1);
+
+  reg [HOLD_BITS-1:0] hold_count;
+  reg                 drain_room;
+
+  always @(posedge clk) begin
+    if (rst)
+      hold_count <= {HOLD_BITS{1'b0}};
+    else if (defer_waiting)
+      hold_count <= HOLD[HOLD_BITS-1:0];
+    else if (hold_count != {HOLD_BITS{1'b0}})
+      hold_count <= hold_count - 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      drain_room <= 1'b0;
+    else
+      drain_room <= !defer_waiting && (hold_count == {HOLD_BITS{1'b0}})
+                    && ({1'b0, beat_index} < {1'b0, scan_floor} + AHEAD[6:0]);
+  end
+
   // Hold the beats of the next window until the waiting one is handed over.
   // With every entry drained and unwritten the head meets the write position,
   // so that entry must not be drained again.
-  wire drain_ready = (state == FILL) && !waiting && !unwritten[ENTRY_BITS]
+  wire drain_ready = (state == FILL) && !waiting && !unwritten[ENTRY_BITS] && drain_room
                      && entry_full[head] && entry_bits_ready[head];
 
   // Stall a valid word on either queue being full, whether or not it ends a
