@@ -63,7 +63,7 @@ least two victim pages a cycle when these hold:
 * Runs of LPAs from unrelated address ranges do not collide in the map cache. Two runs whose
   ``lpa[11:4]`` agree share cache entries, and each conflict defers a page that firmware must pop
   over APB, at about one entry in 180 cycles. With every window's pages in runs of 16 at scrambled
-  addresses, 13% of the valid pages were deferred and the engine retired 0.083 pages a cycle
+  addresses, 11.6% of the valid pages were deferred and the engine retired 0.095 pages a cycle
   (``test=workload +lpa_run=16``, seed 1). Two pages a cycle needs fewer than 0.55% of valid pages
   deferred.
 

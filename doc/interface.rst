@@ -245,6 +245,12 @@ fills the reserved entries from it. It then looks up each valid page:
 * A hit whose PPA is the victim page is copied. Two such pages of one block share a command.
   Which pages are paired, and the order of commands, are free.
 
+A lane reads the next window's reverse map and map lines while it looks up the current window. It
+reserves entries for the next window at most eight reverse-map beats (64 pages) ahead of its
+lookups, and sends no reserve until 1,024 cycles after its lookups last waited for room in the
+deferred queue. An entry reserved for one LPA can be taken by a reserve of another LPA with the same
+entry, and the first page is then deferred, so fewer reserves held ahead mean fewer such pages.
+
 When a completion arrives, the lane commits each page of the command. The first page's new PPA is the
 completion's destination and the second page's is destination + 1. A commit swaps the map entry to the
 destination if the entry still holds the victim page. If a host update changed the entry, the commit

@@ -298,7 +298,7 @@ cycle. That is one valid page a cycle, and half a command a cycle since commands
    * - Lane
      - a 256-page window in about 256 + 128 cycles of reverse-map buffer traffic (writes at one word
        a cycle and 128 lookup reads), with the next window's beats and map lines (latency L) read
-       while the current window is looked up, as far as the 16 beat entries allow
+       while the current window is looked up, its reserves at most eight beats ahead of the lookups
      - a window every 1,024 cycles a lane
      - a window every 935 cycles a lane at L = 20 to 100, every 974 at L = 200
    * - Lane requests
@@ -327,17 +327,26 @@ cycle. That is one valid page a cycle, and half a command a cycle since commands
 
 The figures at L = 200 come from ``test=workload +latency_min=200 +latency_max=200``, and those at a
 round trip of 196 to 199 cycles from ``test=workload +latency_min=20 +latency_max=200
-+round_trip_min=196 +round_trip_max=199``, both at seed 1. The first retires 2.084 pages a cycle
-(2.081 and 2.105 at seeds 2 and 3) and the second 2.136 (2.124 and 2.115). The default
-``test=workload`` retires 2.179 at seed 1.
++round_trip_min=196 +round_trip_max=199``, both at seed 1. The first retires 2.106 pages a cycle
+(2.094 and 2.098 at seeds 2 and 3) and the second 2.129 (2.124 and 2.142). The default
+``test=workload`` retires 2.177 at seed 1.
 
 The lanes of the second run are bound by their copy tags, which the 16-slot tag field of the copy
 interface fixes. The tags drain whenever the lookup pass stops, so the pass must not wait for the
-next window's map lines. The fill therefore sends a beat's reserves and map lines as soon as the
-beat's valid bits arrive, and keeps the beat in its entry until the lookup pass has passed its place
+next window's map lines. The fill therefore sends a beat's reserves and map lines once the beat's
+valid bits have arrived, and keeps the beat in its entry until the lookup pass has passed its place
 in the reverse-map buffer. The write to that buffer has a read port of its own on the beat entries,
 because a shared port halves the drain rate while beats arrive. A window is handed over once its
 map lines are back and all its beats are written.
+
+The 16 beat entries cover the DRAM latency, but every reserve the fill sends can evict another LPA's
+entry before that page is looked up. The fill therefore drains the next window at most eight beats
+past the lookup pass (``AHEAD`` against ``scan_floor``). Eight beats take the pass about 240 cycles,
+so the map lines of the last beats are back before the pass ends at a DRAM latency of 200 cycles. The
+fill also sends no reserve until 1,024 cycles (``HOLD``) after the pass last waited for the deferred
+queue, because the pass moves only a page at a time while the queue is full. With runs of 16 LPAs at
+unrelated addresses this defers 11.6% of the valid pages, against 17.8% with the drain bound only by
+the beat entries (``test=workload +lpa_run=16``, seed 1).
 
 A tracker entry outlives its tag by the commits that follow the completion, which take about 35
 cycles through the crossbar and a bank. The tracker therefore keeps 20 entries, and each tag names the

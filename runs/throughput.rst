@@ -396,3 +396,139 @@ bound the rate. Two pages a cycle would need the deferred share below 0.55% of v
 Not checked: the share at full rate (the lanes stalled on a full queue and held their reservations
 longer), whether each deferral had a real conflict behind it (every valid page sits on a shared entry,
 so the model allows any page to be deferred), and seeds other than 1 or other lane counts.
+
+Reserves ahead of the lookup pass
+=================================
+
+Since a lane keeps 16 reverse-map beats in flight, LPA runs at unrelated addresses defer more pages
+than the table above gives. At 2519ebe, ``+test=workload +lpa_run=16`` at seed 1 deferred 5,836
+pages (17.8% of 32,724) and retired 0.062 pages a cycle, against 13.2% and 0.083 before the deeper
+beat buffer.
+
+Cause
+-----
+
+A lane sends the reserves and map lines of a beat as soon as its valid bits arrive, and the beat
+keeps its entry until the lookup pass has passed its place in the reverse-map buffer. With 16
+entries a lane held reservations for up to 16 beats of the next window ahead of its lookups, whatever
+the DRAM latency, and also while its pass waited for firmware to pop the deferred queue. A reserve
+that meets an entry of another tag overwrites it, so the earlier LPA's lookup or commit misses and
+its page is deferred. Firmware found the queue full at almost every poll, so the deferred share sets
+the rate:
+
+.. code-block:: text
+
+   runs of 16 LPAs: 5836 pages deferred, 5848 deferred-queue pops at 180.1 cycles each, queue full at 5827 of 5854 polls
+
+Fix
+---
+
+* The lane fill drains the next window at most eight beats past the lookup pass (``AHEAD``, compared
+  with ``scan_floor`` in a register). Eight beats take the pass about 240 cycles at the target rate,
+  which covers the map lines at a DRAM latency of 200 cycles.
+* The drain also waits until 1,024 cycles (``HOLD``) after the lookup pass last waited for the
+  deferred queue. The lane passes that wait to the fill as ``defer_waiting``. While the queue is
+  full, the pass runs only briefly between two waits, and a reserve sent then would wait about as
+  long for its lookup.
+
+A lane gains 12 flops, the 11-bit hold count and the registered drain flag. The beat depth of 16 and
+the fill engine are unchanged.
+
+Other rules were tried in scratch copies of the RTL, at seed 1 unless stated. The bound alone gave
+0.063 pages a cycle at four beats, and 0.079 with the drain kept behind the pass, which costs the DRAM
+latency once a window (1.991 pages a cycle at L = 200, with the push-register stop below). Stopping
+the drain only while the pass waits, with the bound of eight beats, gave 0.071. Stopping it while a
+deferred page waits in the lane's push register gave 0.085 (0.079 on average over seeds 1 to 6), and
+while any deferred page of the lane has not reached the queue 0.091 (0.086 and 0.089 at seeds 2 and
+3). Both fail ``test=credit``, where a lane must go on scanning to its next deferred page while the
+queue is full.
+
+Results
+-------
+
+The change is commit cea3470. Every figure is from one victim at eight lanes for the LPA runs, and
+from ``tb/run.sh`` or the same runs by hand for the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 2519ebe
+     - cea3470
+   * - ``+test=workload +lpa_run=16``, seed 1
+     - 0.062, 5,836 deferred (17.8%)
+     - 0.095, 3,806 deferred (11.6%)
+   * - The same, seeds 2 to 6
+     - 0.053, 0.060, 0.055, 0.061, 0.067
+     - 0.080, 0.088, 0.089, 0.094, 0.099
+   * - The same, mean of seeds 1 to 6
+     - 0.060, 6,118 deferred
+     - 0.091, 4,005 deferred
+   * - ``test=workload``, seeds 1, 2 and 3
+     - 2.179, 2.178, 2.184
+     - 2.177, 2.178, 2.183
+   * - ``+latency_min=200 +latency_max=200``, seeds 1, 2 and 3
+     - 2.084, 2.081, 2.105
+     - 2.106, 2.094, 2.098
+   * - ``+latency_min=20 +latency_max=200 +round_trip_min=196 +round_trip_max=199``, seeds 1, 2 and 3
+     - 2.136, 2.124, 2.115
+     - 2.129, 2.124, 2.142
+
+The LPA runs at seed 1 on cea3470, with the columns of the earlier table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LPAs a run
+     - Pages a cycle
+     - Deferred pages
+     - Share of valid pages
+     - Deferred a cycle
+     - Queue full at polls
+   * - workload, for comparison
+     - 2.177
+     - 0
+     - 0%
+     - 0
+     -
+   * - 1
+     - 0.112
+     - 3,198
+     - 9.8%
+     - 0.0055
+     - 3,184 of 3,242
+   * - 16
+     - 0.095
+     - 3,806
+     - 11.6%
+     - 0.0055
+     - 3,785 of 3,830
+   * - 64
+     - 0.113
+     - 3,196
+     - 9.8%
+     - 0.0055
+     - 3,186 of 3,211
+   * - 256
+     - 0.104
+     - 3,498
+     - 10.7%
+     - 0.0055
+     - 3,490 of 3,516
+
+At 2519ebe the same runs gave 0.044, 0.062, 0.071 and 0.052 pages a cycle. Firmware still finds the
+queue full at almost every poll, so the rate is still bound by its pops, and two pages a cycle still
+needs the deferred share below 0.55%. The run of 1 LPA fails its bench check both before and after
+the change, because one map line is read twice for one window:
+
+.. code-block:: text
+
+   BENCH ERROR at cycle 584656: map line of LPA 6407aec0 read 2 times, needed by 1 windows
+
+Every run of ``tb/run.sh`` passes on cea3470 (61 s for the ten runs), and so do the unit benches
+under ``tests/unit``.
+
+Not checked: synthesis and timing of the change, ``make model``, lane counts other than eight, the
+LPA runs of 1, 64 and 256 at seeds other than 1, and the share at a rate where the queue does not fill.
+The 1,024-cycle hold was chosen from runs at 256, 1,024, 2,048 and 4,096 cycles, which differed by
+less than the spread between seeds. The cause of the map line read twice was not looked for.
