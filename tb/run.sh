@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Build the testbench and run every bench entry of design.json
+# Testbench build and runs
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 # Read sources and runs from design.json
@@ -12,9 +12,18 @@ read_design() {
   python3 -c "import json,sys; d=json.load(open('design.json')); print('\n'.join($1))"
 }
 bench_top=$(read_design "[d['bench']['top']]")
-mapfile -t rtl_files < <(read_design "d['files']")
 mapfile -t bench_files < <(read_design "d['bench']['files']")
-mapfile -t runs < <(read_design "d['bench']['plusargs']")
+
+# Take the RTL from another checkout's root when BENCH_RTL names one
+rtl_root=${BENCH_RTL:-.}
+mapfile -t rtl_files < <(read_design "['$rtl_root/' + name for name in d['files']]")
+
+# Run the entries given on the command line, else every entry of design.json
+if [ "$#" -gt 0 ]; then
+  runs=("$@")
+else
+  mapfile -t runs < <(read_design "d['bench']['plusargs']")
+fi
 if [ "${#runs[@]}" -eq 0 ]; then
   echo "run.sh: design.json lists no bench runs"
   exit 1
@@ -22,15 +31,16 @@ fi
 
 # Add the SRAM models unless design.json already lists them
 model_files=()
-for model in rtl/models/*.v; do
+for model in "$rtl_root"/rtl/models/*.v; do
   case " ${rtl_files[*]} " in
     *" $model "*) ;;
     *) model_files+=("$model") ;;
   esac
 done
 
-echo "run.sh: building $bench_top into $out"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+jobs=${BENCH_JOBS:-4}
+echo "run.sh: building $bench_top into $out on $jobs threads"
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps --top-module "$bench_top" -Mdir "$out/obj" -o "$bench_top" \
   "${model_files[@]}" "${rtl_files[@]}" "${bench_files[@]}" > "$out/build.log" 2>&1 || {
   tail -n 30 "$out/build.log"
