@@ -192,6 +192,17 @@ package ginan_gc_model;
     return bits;
   endfunction
 
+  function automatic int victim_valid_pages(bit [9:0] superblock);
+    int count;
+    count = 0;
+    for (int index = 0; index < 64; index++) begin
+      for (int window = 0; window < 4; window++) begin
+        count += $countones(window_bits(victim_block(superblock, 6'(index)), 2'(window)));
+      end
+    end
+    return count;
+  endfunction
+
   function automatic bit page_valid(bit [31:0] ppa);
     bit [255:0] bits;
     bits = window_bits(ppa[31:10], ppa[9:8]);
