@@ -396,3 +396,16 @@ bound the rate. Two pages a cycle would need the deferred share below 0.55% of v
 Not checked: the share at full rate (the lanes stalled on a full queue and held their reservations
 longer), whether each deferral had a real conflict behind it (every valid page sits on a shared entry,
 so the model allows any page to be deferred), and seeds other than 1 or other lane counts.
+
+The bench run ``+test=workload +lpa_run=16 +window_start=50000 +window_end=200000
++max_deferred_percent=13.2 +min_rate=0.083`` holds runs of 16 to the figures of the integration notes
+over cycles 50,000 to 200,000 after ``CTRL.run``, because a whole victim takes 40 to 60 s to simulate.
+It reads ``RETIRED`` and ``DEFERRED`` at both ends of the window, takes the deferred share of the
+retired pages times the victim's valid fraction (32,729 of 65,536 pages), and gives a bench error when
+more than 13.2% are deferred or fewer than 0.083 pages a cycle retire. The victim is left in flight, so
+its pages are not checked. The run takes 8 to 9 s (``tb/run.sh`` on two threads, beside a sign-off).
+It fails on the RTL of 2519ebe (24.6% and 0.044) and also on that of 1975683 (20.7% and 0.052),
+because the bench now draws superblock 452 at seed 1, where it drew 186 for the table above. Over the
+whole victim the RTL of 1975683 gives 14.5% and 0.076, and that of 2519ebe 17.8% and 0.062, so the
+stated figures are not met by either on the current bench, and the window runs slower than the
+victim's average on both.
