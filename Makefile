@@ -49,7 +49,7 @@ SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(FL
 LAYOUT_ENV = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth/$(DESIGN).v SDC=$(FLOW_SDC) $(LAYOUT_HOOKS)
 
 .DELETE_ON_ERROR:
-.PHONY: all levels synth floorplan place cts route eco route-slack clock-report xcheck xcheck-netlist scan-shift \
+.PHONY: all levels lpa-runs synth floorplan place cts route eco route-slack clock-report xcheck xcheck-netlist scan-shift \
   scan-shift-test gds views picture picture-routed pin-order early bench layout-check check-floorplan equivalence \
   equivalence-test partition-views signoff ci flat-timing FORCE
 
@@ -206,6 +206,13 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	$(SIGNOFF) --only $(BENCH_CHECKS) --out build/signoff/bench_$(DESIGN)
 
+# LPA runs at unrelated addresses, held to the integration notes' figures
+# over a whole victim. The run takes about a minute, too long for the bench
+# list that gate-level simulation and mutants repeat.
+LPA_RUNS := "+test=workload +lpa_run=16 +max_deferred_percent=13.2 +min_rate=0.083"
+lpa-runs:
+	BENCH_OUT=build/bench_lpa tb/run.sh $(LPA_RUNS)
+
 # Reset X check on the RTL and on the routed netlist
 xcheck:
 	SIMULATOR="$(XCHECK_SIMULATOR)" tests/xcheck/run.sh
@@ -309,7 +316,7 @@ SIGNOFF_JOBS := 8
 SIGNOFF_DIR := build/signoff
 RELEASE_DIR := $(SIGNOFF_DIR)/release
 SIGNOFF_CHECKS := check-floorplan route-slack clock-report scan-shift
-RELEASE_CHECKS := $(foreach level,$(LEVELS),$(foreach step,$(SIGNOFF_CHECKS),$(level):$(step))) ginan_gc:flat-timing \
+RELEASE_CHECKS := $(foreach level,$(LEVELS),$(foreach step,$(SIGNOFF_CHECKS),$(level):$(step))) ginan_gc:flat-timing ginan_gc:lpa-runs \
   ginan_gc:respin-check ginan_gc:respin-xor ginan_gc:respin-equivalence ginan_gc:xcheck ginan_gc:xcheck-netlist \
   ginan_gc:respin-scan-shift
 RELEASE_STEPS := signoff-layout-ginan_slice signoff-layout-ginan_gc signoff-run-ginan_slice \
@@ -386,7 +393,7 @@ release-checks:
 	done; [ $$failed -eq 0 ]
 
 # Continuous integration
-# The testbench, the reset check and the XOR's bad cases run beside the
+# The testbench, the LPA-run bench, the reset check and the XOR's bad cases run beside the
 # layout, each level runs its stages in order, the partition first, and a
 # step whose stage failed is counted as failed without a second attempt. The top runs through routing
 # and its timing ECO, its equivalence check reads the ECO's netlist, and flat
@@ -399,7 +406,7 @@ TOP_CI_STEPS := synth floorplan place cts route eco route-slack clock-report equ
 CI_LOGS := build/ci
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
-	for step in bench xcheck respin-xor-test; do \
+	for step in bench lpa-runs xcheck respin-xor-test; do \
 	  ( $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
 	done; \
 	for level in $(LEVELS); do \
@@ -430,7 +437,7 @@ ci:
 	  done; \
 	done; \
 	wait; \
-	for step in bench xcheck respin-xor-test; do \
+	for step in bench lpa-runs xcheck respin-xor-test; do \
 	  tail -n 25 $(CI_LOGS)/$$step.log; \
 	  if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then echo "== $$step: passed"; passed=$$((passed + 1)); \
 	  else echo "== $$step: FAILED"; failed=$$((failed + 1)); fi; \

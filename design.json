@@ -86,8 +86,7 @@
       "+test=reset_traffic",
       "+test=apb",
       "+test=workload +latency_min=200 +latency_max=200 +min_rate=2.0",
-      "+test=workload +latency_min=20 +latency_max=200 +round_trip_min=196 +round_trip_max=199 +min_rate=2.0",
-      "+test=workload +lpa_run=16 +window_start=50000 +window_end=200000 +max_deferred_percent=13.2 +min_rate=0.083"
+      "+test=workload +latency_min=20 +latency_max=200 +round_trip_min=196 +round_trip_max=199 +min_rate=2.0"
     ]
   },
   "spec": "doc/interface.rst",

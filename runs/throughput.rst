@@ -397,15 +397,19 @@ Not checked: the share at full rate (the lanes stalled on a full queue and held 
 longer), whether each deferral had a real conflict behind it (every valid page sits on a shared entry,
 so the model allows any page to be deferred), and seeds other than 1 or other lane counts.
 
-The bench run ``+test=workload +lpa_run=16 +window_start=50000 +window_end=200000
-+max_deferred_percent=13.2 +min_rate=0.083`` holds runs of 16 to the figures of the integration notes
-over cycles 50,000 to 200,000 after ``CTRL.run``, because a whole victim takes 40 to 60 s to simulate.
-It reads ``RETIRED`` and ``DEFERRED`` at both ends of the window, takes the deferred share of the
-retired pages times the victim's valid fraction (32,729 of 65,536 pages), and gives a bench error when
-more than 13.2% are deferred or fewer than 0.083 pages a cycle retire. The victim is left in flight, so
-its pages are not checked. The run takes 8 to 9 s (``tb/run.sh`` on two threads, beside a sign-off).
-It fails on the RTL of 2519ebe (24.6% and 0.044) and also on that of 1975683 (20.7% and 0.052),
-because the bench now draws superblock 452 at seed 1, where it drew 186 for the table above. Over the
-whole victim the RTL of 1975683 gives 14.5% and 0.076, and that of 2519ebe 17.8% and 0.062, so the
-stated figures are not met by either on the current bench, and the window runs slower than the
-victim's average on both.
+``make lpa-runs`` holds runs of 16 to the figures of the integration notes over a whole victim:
+``+test=workload +lpa_run=16 +max_deferred_percent=13.2 +min_rate=0.083`` gives a bench error when
+more than 13.2% of the victim's valid pages are deferred or fewer than 0.083 pages a cycle retire. It
+takes about 50 s to simulate, so it stays out of design.json's bench list, which gate-level simulation
+and mutants repeat, and runs beside the bench in CI and in the release checks. On the RTL of 2519ebe it
+fails as it must:
+
+.. code-block:: text
+
+   runs of 16 LPAs: 5836 pages deferred of 32729 valid, 5848 deferred-queue pops at 180.1 cycles each, queue full at 5827 of 5854 polls
+   BENCH ERROR at cycle 1055543: runs of 16 LPAs: 17.8% of valid pages deferred and 0.062 pages a cycle, against at most 13.2% and at least 0.083
+
+Since the table above was made, changes to the bench's random stream give seed 1 superblock 452 in
+place of 186. On that victim the RTL of 1975683, the last before the 16-beat fill, defers 14.5% and
+retires 0.076 pages a cycle, so it misses the stated figures too. The table's 32,724 valid pages is the
+bench's count of pages on shared cache entries; the victim of seed 1 now has 32,729 valid pages.

@@ -551,35 +551,6 @@ module ginan_gc_tb;
     end
   endtask
 
-  // Firmware loop over a fixed span of cycles after CTRL.run, reading RETIRED and DEFERRED at both ends
-  task automatic serve_window(longint unsigned run_cycle, int window_start, int window_end,
-                              output longint unsigned cycles, output int retired, output int deferred);
-    int entries;
-    longint unsigned start_cycle;
-    bit [31:0] start_retired;
-    bit [31:0] start_deferred;
-    bit [31:0] end_retired;
-    bit [31:0] end_deferred;
-    while (cycle < run_cycle + longint'(window_start)) begin
-      pop_deferred(entries);
-    end
-    start_cycle = cycle;
-    u_apb.read_ok(ADDR_RETIRED, start_retired);
-    u_apb.read_ok(ADDR_DEFERRED, start_deferred);
-    $display("window: %0d cycles after CTRL.run, %0d pages retired, %0d deferred", start_cycle - run_cycle,
-             start_retired, start_deferred);
-    while (cycle < run_cycle + longint'(window_end)) begin
-      pop_deferred(entries);
-    end
-    cycles = cycle - start_cycle;
-    u_apb.read_ok(ADDR_RETIRED, end_retired);
-    u_apb.read_ok(ADDR_DEFERRED, end_deferred);
-    $display("window: %0d cycles after CTRL.run, %0d pages retired, %0d deferred", cycle - run_cycle,
-             end_retired, end_deferred);
-    retired = int'(end_retired - start_retired);
-    deferred = int'(end_deferred - start_deferred);
-  endtask
-
   // Print what the partners see, to help find a stall
   task automatic show_state();
     bit [31:0] value;
@@ -696,13 +667,6 @@ module ginan_gc_tb;
     real rate;
     real min_rate;
     real deferred_percent;
-    longint unsigned run_cycle;
-    int window_start;
-    int window_end;
-    bit windowed;
-    longint unsigned window_cycles;
-    int window_retired;
-    int window_deferred;
     int valid_pages;
     scattered = scattered_mode;
     void'($value$plusargs("lpa_run=%d", lpa_run));
@@ -718,20 +682,6 @@ module ginan_gc_tb;
     end
     victim_cycles = lpa_run > 0 ? 2000000 : (scattered_mode ? 100000 : 70000);
     watchdog_cycles = longint'(victim_cycles * victim_target + 30000);
-
-    // With LPA runs, window_end takes the rate and the deferred share from window_start to window_end
-    // cycles after CTRL.run instead of over whole victims. The run ends there with the victims in
-    // flight, so check_victims does not judge their pages.
-    window_start = 0;
-    windowed = lpa_run > 0 && $value$plusargs("window_end=%d", window_end);
-    if (windowed) begin
-      void'($value$plusargs("window_start=%d", window_start));
-      if (window_start < 0 || window_end <= window_start) begin
-        bench_error($sformatf("window from %0d to %0d cycles is empty", window_start, window_end));
-        finish_run();
-      end
-      watchdog_cycles = longint'(window_end + 30000);
-    end
     bring_up();
 
     // Insert the victims, the first two with equal scores
@@ -757,26 +707,7 @@ module ginan_gc_tb;
     u_host.victim_percent = 12;
     u_host.period = host_period;
     u_apb.write_ok(ADDR_CTRL, 32'h1);
-    run_cycle = cycle;
     u_apb.expect_read(ADDR_STATUS, 32'h2, 32'h2, "STATUS.busy");
-
-    // Window of an LPA-run workload
-    // The deferred share is taken of the window's valid pages, estimated as its retired pages times the
-    // victims' valid fraction, because RETIRED also counts the invalid pages of each scanned chunk.
-    if (windowed) begin
-      serve_window(run_cycle, window_start, window_end, window_cycles, window_retired, window_deferred);
-      rate = real'(window_retired) / real'(window_cycles);
-      deferred_percent = 100.0 * real'(window_deferred) * real'(PAGES_PER_VICTIM * victim_target) /
-                         (real'(window_retired > 0 ? window_retired : 1) * real'(valid_pages));
-      $display("FIGURE retired_pages_per_cycle_lpa_window %0.3f", rate);
-      $display("FIGURE deferred_percent_lpa_window %0.1f", deferred_percent);
-      $display("runs of %0d LPAs, cycles %0d to %0d after CTRL.run: %0d pages retired and %0d deferred in %0d cycles, %0d of %0d pages valid, %0d deferred-queue pops, queue full at %0d of %0d polls",
-               lpa_run, window_start, window_end, window_retired, window_deferred, window_cycles, valid_pages,
-               PAGES_PER_VICTIM * victim_target, pops, full_polls, deferred_polls);
-      check_lpa_bounds(deferred_percent, rate);
-      return;
-    end
-
     serve_until_done(victim_target, victim_cycles * victim_target, done_cycle);
     u_apb.read_ok(ADDR_RETIRED, retired);
     rate = real'(retired) / real'(done_cycle - u_dram.first_request_cycle);
