@@ -411,5 +411,5 @@ fails as it must:
 
 Since the table above was made, changes to the bench's random stream give seed 1 superblock 452 in
 place of 186. On that victim the RTL of 1975683, the last before the 16-beat fill, defers 14.5% and
-retires 0.076 pages a cycle, so it misses the stated figures too. The table's 32,724 valid pages is the
-bench's count of pages on shared cache entries; the victim of seed 1 now has 32,729 valid pages.
+retires 0.076 pages a cycle, so it misses the stated figures too. The victim of seed 1 now has 32,729
+valid pages.
