@@ -397,12 +397,10 @@ Not checked: the share at full rate (the lanes stalled on a full queue and held 
 longer), whether each deferral had a real conflict behind it (every valid page sits on a shared entry,
 so the model allows any page to be deferred), and seeds other than 1 or other lane counts.
 
-Reserves ahead of the lookup pass
-=================================
 
 Since a lane keeps 16 reverse-map beats in flight, LPA runs at unrelated addresses defer more pages
 than the table above gives. At 2519ebe, ``+test=workload +lpa_run=16`` at seed 1 deferred 5,836
-pages (17.8% of 32,724) and retired 0.062 pages a cycle, against 13.2% and 0.083 before the deeper
+pages (17.8% of 32,729) and retired 0.062 pages a cycle, against 13.2% and 0.083 before the deeper
 beat buffer.
 
 Cause
@@ -532,3 +530,23 @@ Not checked: synthesis and timing of the change, ``make model``, lane counts oth
 LPA runs of 1, 64 and 256 at seeds other than 1, and the share at a rate where the queue does not fill.
 The 1,024-cycle hold was chosen from runs at 256, 1,024, 2,048 and 4,096 cycles, which differed by
 less than the spread between seeds. The cause of the map line read twice was not looked for.
+=======
+``make lpa-runs`` holds runs of 16 to the figures of the integration notes over a whole victim:
+``+test=workload +lpa_run=16 +max_deferred_percent=13.2 +min_rate=0.083`` gives a bench error when
+more than 13.2% of the victim's valid pages are deferred or fewer than 0.083 pages a cycle retire. It
+takes about 50 s to simulate, so it stays out of design.json's bench list, which gate-level simulation
+and mutants repeat, and runs beside the bench in CI and in the release checks. On the RTL of 2519ebe it
+fails as it must:
+
+.. code-block:: text
+
+   runs of 16 LPAs: 5836 pages deferred of 32729 valid, 5848 deferred-queue pops at 180.1 cycles each, queue full at 5827 of 5854 polls
+   BENCH ERROR at cycle 1055543: runs of 16 LPAs: 17.8% of valid pages deferred and 0.062 pages a cycle, against at most 13.2% and at least 0.083
+
+Since the table above was made, changes to the bench's random stream give seed 1 superblock 452 in
+place of 186. On that victim the RTL of 1975683, the last before the 16-beat fill, defers 14.5% and
+retires 0.076 pages a cycle, so it misses the stated figures too. The victim of seed 1 now has 32,729
+valid pages.
+
+Reserves ahead of the lookup pass
+==========================

@@ -643,6 +643,20 @@ module ginan_gc_tb;
     serve_until_done(finished.size() + 1, limit, done_cycle);
   endtask
 
+  // Hold an LPA-run workload to max_deferred_percent and min_rate where they are given
+  task automatic check_lpa_bounds(real deferred_percent, real rate);
+    real max_deferred_percent;
+    real min_rate;
+    max_deferred_percent = 100.0;
+    min_rate = 0.0;
+    void'($value$plusargs("max_deferred_percent=%f", max_deferred_percent));
+    void'($value$plusargs("min_rate=%f", min_rate));
+    if (deferred_percent > max_deferred_percent || rate < min_rate) begin
+      bench_error($sformatf("runs of %0d LPAs: %0.1f%% of valid pages deferred and %0.3f pages a cycle, against at most %0.1f%% and at least %0.3f",
+                            lpa_run, deferred_percent, rate, max_deferred_percent, min_rate));
+    end
+  endtask
+
   // Sustained workload, LPAs in runs or scattered
   task automatic test_workload(bit scattered_mode);
     bit [63:0] entries[$];
@@ -652,6 +666,8 @@ module ginan_gc_tb;
     bit [31:0] deferred;
     real rate;
     real min_rate;
+    real deferred_percent;
+    int valid_pages;
     scattered = scattered_mode;
     void'($value$plusargs("lpa_run=%d", lpa_run));
     if (lpa_run < 0 || lpa_run > 256 || (lpa_run & (lpa_run - 1)) != 0) begin
@@ -677,6 +693,10 @@ module ginan_gc_tb;
                              int'(entries[0][59:43]));
     end
     insert_victims(entries);
+    valid_pages = 0;
+    foreach (entries[i]) begin
+      valid_pages += victim_valid_pages(entries[i][9:0]);
+    end
     u_apb.expect_read(ADDR_HEAP_COUNT, victim_target, '1, "HEAP_COUNT");
     u_apb.expect_read(ADDR_STATUS, 32'h1, 32'h1F, "STATUS before run");
 
@@ -695,10 +715,14 @@ module ginan_gc_tb;
              retired, done_cycle - u_dram.first_request_cycle, u_host.sent, u_host.refused_cycles);
     if (lpa_run > 0) begin
       u_apb.read_ok(ADDR_DEFERRED, deferred);
+      deferred_percent = 100.0 * real'(deferred) / real'(valid_pages);
       $display("FIGURE retired_pages_per_cycle_lpa_runs %0.3f", rate);
       $display("FIGURE deferred_pages_per_cycle_lpa_runs %0.4f", real'(deferred) / real'(done_cycle - u_dram.first_request_cycle));
-      $display("runs of %0d LPAs: %0d pages deferred, %0d deferred-queue pops at %0.1f cycles each, queue full at %0d of %0d polls",
-               lpa_run, deferred, pops, real'(pop_cycles) / real'(pops > 0 ? pops : 1), full_polls, deferred_polls);
+      $display("FIGURE deferred_percent_lpa_runs %0.1f", deferred_percent);
+      $display("runs of %0d LPAs: %0d pages deferred of %0d valid, %0d deferred-queue pops at %0.1f cycles each, queue full at %0d of %0d polls",
+               lpa_run, deferred, valid_pages, pops, real'(pop_cycles) / real'(pops > 0 ? pops : 1), full_polls,
+               deferred_polls);
+      check_lpa_bounds(deferred_percent, rate);
     end else if (scattered_mode) begin
       $display("FIGURE retired_pages_per_cycle_scattered %0.3f", rate);
       if (lane_count == 8 && (rate < 1.2 || rate > 2.4)) begin
