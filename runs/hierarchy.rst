@@ -583,3 +583,90 @@ The repair left two port-driven nets above 270 ps in the flow (``wbus_in[440]`` 
 ``rebuffer26225/A``), which it cannot buffer from the port and which sign-off passed in R96. A run of
 the same ECO in a scratch build folder gave a DEF identical to that of ``make eco``. The pending row
 of the flat timing miss now gives R97's figure.
+
+Flat timing's reference register and the AXI address skid (R102, R103)
+-----------------------------------------------------------------------
+
+Flat timing takes the port budgets' reference register among all 148,389 registers of both levels,
+126,616 of them in the slices. On R97 it took ``g_slice[5].u_slice/g_bank[1].u_map_bank.c_id[12]``,
+whose clock path leaves that of the top's port registers after the tree's third buffer. A probe of
+R97 in the flat session gave the registers' mean latency at SS, midway between early and late, as
+459.3 ps at the top's own registers (448.9 to 468.5) and 448.8 ps at the slices' (427.4 to 478.0),
+450.3 ps over all. Sign-off times the top alone, against ``u_fill_engine.gen_map_queue[2].u_queue
+.storage[9][29]``, which shares most of the clock path of the AXI registers. Flat timing's reference
+is therefore about 9 ps earlier, and only 13.7 ps of reconvergence credit is left on its path. Every
+output loses margin and every input gains some:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Sign-off, R99 (ps)
+     - Flat timing, R97 (ps)
+   * - ``wbus_in``
+     - +8.7
+     - +21.2
+   * - ``wbus_out``
+     - +49.8
+     - +14.9
+   * - AXI inputs
+     - +9.3 (``axi_rdata``)
+     - +21.0
+   * - AXI outputs
+     - +53.0 (``axi_araddr[29]``)
+     - -5.4
+   * - ``cmp_valid``, ``cmp_data``
+     - +39.9
+     - +45.5
+   * - ``cmp_ready``
+     - +225.5
+     - +163.7
+   * - ``cpy_credit``
+     - +88.8
+     - +93.2
+   * - ``cpy_valid``, ``cpy_data``, ``cpy_link_up``
+     - +133.9
+     - +64.2
+   * - ``hup_valid``, ``hup_data``
+     - +79.3
+     - +85.2
+   * - ``hup_ready``
+     - +299.8
+     - +244.9
+
+Only the AXI outputs go below zero. Their registers, the address skid's, stood in the band at 243 to
+262 um, and ``axi_araddr[29]`` reached its pin at the north edge over 184 um of wire and three
+buffers, 213 ps of the 353 ps that the budget leaves. The floorplan now fences the skid's 98 registers
+at the north edge, in the gap between the two middle slices of the north row and below the port
+buffers there. R102 drew the fence across the whole gap. Its tree then took a 94 ps stage on the
+way to the east bus channel, the ECO's second pass added 760 hold buffers, and the flow ended at
+-19.8 ps on ``wbus_out[380]``. R103 keeps the gap's east half free for the clock trunk from the pin
+at the centre. Both ran on the RTL of 2519ebe, with four threads and the slice of R83:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fence
+     - Flow after the ECO (ps)
+     - Flat setup at SS (ps)
+     - Flat hold at FF (ps)
+   * - R97
+     - none
+     - +12.4, +11.3
+     - -5.4, ``axi_araddr[29]``
+     - +10.1
+   * - R102
+     - 16 um wide, the whole gap
+     - -19.8, -3.3
+     - -26.3, ``wbus_out[380]``
+     - -3.3
+   * - R103
+     - 8 um wide, the gap's west half
+     - +3.8, +11.3
+     - +3.8, a register path in the heap comparator
+     - +10.1
+
+R103 passes flat timing in both modes (``shift``: +329.5 ps and +10.1 ps), and no port is among the
+worst three paths of its report. Its flow setup margin is thinner than R97's, so the layout of the
+mended RTL is judged on its own flat timing and sign-off.

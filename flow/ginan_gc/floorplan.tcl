@@ -178,6 +178,35 @@ foreach column $bus_columns pattern $bus_stages name {bus_stage_west bus_stage_e
   puts "floorplan: $name holds [llength $members] registers at [format %.2f [expr {$core_margin + $column}]] um"
 }
 
+# Fence the AXI address skid at the north edge, in the west half of the gap
+# between the middle slices and below the port buffers. Left to the placer,
+# it stood in the band, and its outputs crossed the north slice row on 184 um
+# of wire, which left flat timing 5.4 ps short on axi_araddr (run R97). The
+# east half stays free for the clock trunk from the pin at the centre.
+set gap_left [expr {round(($core_margin + [lindex $column_x 1] + $pitch_width + $skid_fence_inset) * $dbu)}]
+set gap_right [expr {$gap_left + round($skid_fence_width * $dbu)}]
+set fence_top [expr {[[$block getCoreArea] yMax] - round($skid_fence_clearance * $dbu)}]
+set fence_bottom [expr {$fence_top - round($skid_fence_height * $dbu)}]
+set skid_members {}
+foreach inst [$block getInsts] {
+  if {[string match $skid_fence_pattern [$inst getName]]} {
+    lappend skid_members $inst
+  }
+}
+if {![llength $skid_members]} {
+  error "no AXI address skid register matches $skid_fence_pattern"
+}
+set region [odb::dbRegion_create $block axi_address_skid]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $gap_left $fence_bottom $gap_right $fence_top
+set group [odb::dbGroup_create $region axi_address_skid]
+foreach inst $skid_members {
+  $group addInst $inst
+}
+puts [format "floorplan: axi_address_skid holds %d registers in %.2f to %.2f um by %.2f to %.2f um" \
+  [llength $skid_members] [expr {$gap_left / double($dbu)}] [expr {$gap_right / double($dbu)}] \
+  [expr {$fence_bottom / double($dbu)}] [expr {$fence_top / double($dbu)}]]
+
 # Pins
 set edge_low [expr {$core_margin + 1.0}]
 

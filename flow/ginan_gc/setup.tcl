@@ -24,6 +24,13 @@ set heap_edge_clearance 6.0
 set bus_column_width 6.0
 set bus_stages {*u_pass_bus.wbus_stage* *u_pass_bus.wbus_out*}
 set slice_columns 4
+# The AXI address skid's fence: inset from the middle slices, clear of the
+# port buffers along the north edge
+set skid_fence_pattern {u_fill_engine.u_address_skid.*}
+set skid_fence_inset 1.0
+set skid_fence_width 8.0
+set skid_fence_clearance 16.0
+set skid_fence_height 24.0
 
 # Power grid: rails and M5 straps where the top has rows, M6 and M7 straps
 # over everything, M7 as the block's supply pins
