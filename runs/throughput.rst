@@ -524,7 +524,12 @@ the change, because one map line is read twice for one window:
    BENCH ERROR at cycle 584656: map line of LPA 6407aec0 read 2 times, needed by 1 windows
 
 Every run of ``tb/run.sh`` passes on cea3470 (61 s for the ten runs), and so do the unit benches
-under ``tests/unit``.
+under ``tests/unit``. ``make lpa-runs`` passes on the merged RTL at ffb2272 in 43 s:
+
+.. code-block:: text
+
+   runs of 16 LPAs: 3806 pages deferred of 32729 valid, 3818 deferred-queue pops at 180.1 cycles each, queue full at 3785 of 3830 polls
+   BENCH PASS
 
 Not checked: synthesis and timing of the change, ``make model``, lane counts other than eight, the
 LPA runs of 1, 64 and 256 at seeds other than 1, and the share at a rate where the queue does not fill.
