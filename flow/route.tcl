@@ -96,16 +96,30 @@ if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
 }
 
 # Detailed route
-detailed_route \
-  -output_drc $build_dir/route/drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -verbose 1
+proc route_details {} {
+  global build_dir signal_layers
+  detailed_route \
+    -output_drc $build_dir/route/drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -verbose 1
+  set report [open $build_dir/route/drc.rpt]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+  return $markers
+}
+set markers [route_details]
+
+# Route on from the wires where markers remain, in up to two more calls
+# The router stops once its count no longer falls, and a further call that
+# starts from its wires can clear the rest. R105 left 174 markers in a 10 by
+# 14 um patch of the band beside the deferred queue's registers.
+for {set call 2} {$markers > 0 && $call <= 3} {incr call} {
+  puts "detailed routing: $markers violations left, call $call goes on from the wires"
+  set markers [route_details]
+}
 
 # Stop on any marker that the router left
-set report [open $build_dir/route/drc.rpt]
-set markers [regexp -all {violation type} [read $report]]
-close $report
 if {$markers > 0} {
   error "detailed routing left $markers violations, see $build_dir/route/drc.rpt"
 }
