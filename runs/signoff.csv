@@ -29,17 +29,17 @@ ginan_gc-respin,setup_slack_ns,0.008679
 ginan_gc-respin,synth_cells,128655
 ginan_gc-respin,timed_endpoints,142682
 ginan_gc-respin,wire_length_um,3.11855e+06
-ginan_slice,bench_retired_pages_per_cycle,2.191
-ginan_slice,bench_retired_pages_per_cycle_scattered,1.306
-ginan_slice,cell_area_um2,10576.8
-ginan_slice,core_area_um2,18943.5
-ginan_slice,die_area_um2,19245.6
+ginan_slice,bench_retired_pages_per_cycle,2.177
+ginan_slice,bench_retired_pages_per_cycle_scattered,1.3
+ginan_slice,cell_area_um2,10646.2
+ginan_slice,core_area_um2,19007.1
+ginan_slice,die_area_um2,19309.8
 ginan_slice,excepted_endpoints,3
 ginan_slice,exceptions,4
-ginan_slice,hold_slack_ns,0.009739
+ginan_slice,hold_slack_ns,0.01287
 ginan_slice,period_ns,0.833
-ginan_slice,power_mw,49.9288
-ginan_slice,setup_slack_ns,0.03073
-ginan_slice,synth_cells,52685
-ginan_slice,timed_endpoints,60230
-ginan_slice,wire_length_um,515227
+ginan_slice,power_mw,51.1655
+ginan_slice,setup_slack_ns,0.034349
+ginan_slice,synth_cells,52678
+ginan_slice,timed_endpoints,60278
+ginan_slice,wire_length_um,520488
