@@ -284,3 +284,16 @@ before the idle read payload was added (``--only mutants``, four jobs, 1,146 s),
 all modules and 20 of 20 in control logic. The hold covers lane 0 only, where the draw puts its
 mutants, so the same fault in another slice's tracker would not be caught. The race run grows from
 29,539 to 31,581 cycles at seed 1.
+
+Reserves ahead of the lookup pass
+---------------------------------
+
+The slice's whole sign-off R106 on the mended lane caught 26 of 30 over all modules, with survivors 1,
+16, 19 and 22 as before, and 19 of 20 in control logic. Its survivor 110 holds ``!defer_waiting`` at 1
+in the lane fill's registered ``drain_room``
+(``rtl/ginan_lane_fill.v:201``). The same cycle's ``defer_waiting`` also loads the hold count, and
+``drain_room`` reads the count as zero, so the mutant lets the drain go on for one cycle longer when
+the lookup pass starts to wait on the deferred queue. Read in the RTL, not proved: that cycle can send
+at most one more reserve, which changes which pages meet a conflict but not what the ports allow. No
+test was written for it, because the interface leaves the order and timing of reserves free. It
+stands in ``signoff/pending``.

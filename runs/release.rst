@@ -17,6 +17,51 @@ The checkout lies outside the project's working folder, where the locked limits'
 hand, so sign-off's ``lock`` check has nothing to compare and reads N/A there, as in CI. The working
 checkout's runs R69 and R70 passed it.
 
+R106, the mended slice R104, at commit 7f365b1
+----------------------------------------------
+
+R106 is the whole sign-off of the slice R104, ``signoff run signoff/ginan_slice.toml -j 8 --record
+--out build/signoff/ginan_slice``, in a working checkout at commit ``7f365b1``, whose slice inputs are
+those of the lane that keeps its reserves within eight beats of its lookups. It ran from 00:33 to
+01:58 beside the top's layout runs and ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS ginan_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass, 36 items; setup +34.3 ps at SS and hold +12.9 ps at FF
+   * - clocks
+     - pass; worst clock slew 25.7 ps at TT, port registers within 12.2 ps at SS
+   * - electrical
+     - pass; worst slew 223.7 ps at SS
+   * - ir, power
+     - pass; drop 0.36% on VDD and VSS, 51.2 mW on ``test=workload`` at TT (both estimates)
+   * - mutants
+     - pass; 26 of 30 and 19 of 20 in control logic, survivors 1, 16, 19 and 22 as in R86, and 110 in
+       control logic, ``!defer_waiting`` stuck at 1 in the fill's ``drain_room``
+       (``runs/mutants.rst``)
+   * - bench, coverage, gatesim, rtl, equiv, lvs, drc, routing
+     - pass; the bench's runs took 65 s in all, which the check notes as over 40 s
+   * - lock, placement, size, grid, structure, design, crossings, parasitics, corners, macros,
+       exceptions, constrained, clocks, sdc
+     - pass
+
+R101, the respin on R97, stopped
+--------------------------------
+
+R101 was the whole sign-off of the respin R98 again, without the pending rows that R100 failed on, in
+the working checkout at ``2519ebe``. It started at 23:01 and was stopped at 00:32 in its SDC audit,
+once the mended lane had made R97 and R98 the layouts of an earlier RTL, to free the machine for the
+sign-off of the new slice. By then 21 checks had passed (lock, size, structure, placement, design,
+grid, equiv, frozen, bench, crossings, coverage, gatesim, rtl, electrical, parasitics, slack, corners,
+power, lvs, mutants and drc) and none had failed. It gave no verdict.
+
 R100, the respin on R97, at commit 8291f02
 ------------------------------------------
 
