@@ -670,3 +670,27 @@ at the centre. Both ran on the RTL of 2519ebe, with four threads and the slice o
 R103 passes flat timing in both modes (``shift``: +329.5 ps and +10.1 ps), and no port is among the
 worst three paths of its report. Its flow setup margin is thinner than R97's, so the layout of the
 mended RTL is judged on its own flat timing and sign-off.
+
+The layouts of the mended lane (R104, R105, R107, R108)
+--------------------------------------------------------
+
+R104 laid out the slice of the lane that keeps its reserves within eight beats of its lookups
+(commit ``ffb2272``, 12 more flops a lane). Its die grew from 118.800 x 162.000 um to 118.800 x
+162.540 um, and it routed clean with setup +26.2 ps and hold +13.2 ps in the flow. Its whole sign-off
+R106 passes (``runs/release.rst``).
+
+R105 put eight slices of R104 into the top with the AXI address skid fenced at the north edge
+(``7f365b1``). The band is 98.28 um tall, 0.54 um less than over R83. Global route left 11% of the die
+over what detailed routing can fill, up to 143% at the south row's pin edge, and detailed routing
+stopped after 24 rounds and 36 minutes with 174 markers, because the count no longer fell. All of
+them lay in a patch of the band from 308.9 to 318.6 um by 206.3 to 220.2 um, among the shorts and
+spacing faults of M2 and M4 around the deferred queue: 226 of the queue's 1,056 storage registers
+and the AO32 trees of its 16-entry read muxes were placed in that patch.
+
+R107 let the route stage go on from the router's wires in up to two more calls (``7c0879a``). The
+second call took the markers from 174 to 45 and the third left 42, in the same patch, and the stage
+stopped. A run that would also rip up the nets at the markers and route them again was stopped once
+R108 had routed.
+
+R108 pads the deferred queue's storage registers by four sites a side in the top's placement
+(``a80431e``), and its detailed route ends with no violations in its first call, in 7 minutes.
