@@ -6,6 +6,13 @@ source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] ports.tcl]
 load_design floorplan
 
+# Pad the registers of dense register files, whose read muxes the router
+# could not wire when they were packed at the density of the rest
+if {[info exists padded_registers]} {
+  set_placement_padding -instances [get_cells $padded_registers] -left $register_padding -right $register_padding
+  puts "placement: [llength [get_cells $padded_registers]] registers padded by $register_padding sites a side"
+}
+
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
