@@ -694,3 +694,37 @@ R108 had routed.
 
 R108 pads the deferred queue's storage registers by four sites a side in the top's placement
 (``a80431e``), and its detailed route ends with no violations in its first call, in 7 minutes.
+
+After routing, R108 reads setup -37.3 ps and hold +1.2 ps in the flow, and its tree is as balanced as
+R97's: the project's clock report puts the top's flops at 442.5 to 468.2 ps at SS (25.7 ps of skew)
+and the slices' clock pins at 249.3 to 256.6 ps, with one trunk pin at 66.9 ps of slew. The timing
+ECO did not close it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Clock splits
+     - Hold buffers
+     - After the pass (ps)
+   * - first
+     - ``clkbuf_6_2_0_clk`` (66.9 ps, 1 of 2 loads moved)
+     - 781
+     - -22.0, -0.7
+   * - second
+     - ``clkbuf_5_2__f_clk`` (119.2 ps, 3 of 4 loads moved)
+     - 3,307
+     - -13.2, +9.8
+   * - a third, by hand
+     - ``clkbuf_4_1_0_clk`` (93.9 ps, 2 of 3 loads moved)
+     - 1,027
+     - -24.9, -14.7
+
+The first pass's split hangs its copy on the trunk net ``clknet_5_2__f_clk`` at the far load, and
+that longer net took the trunk above the slew limit for the second pass, which split it in turn. Each
+split moves part of a trunk's loads to a copy with its own wire, so the branches no longer arrive
+together: the worst path after the second pass, in the crossbar from request stop 2's arbiter to a
+skid of stop 1, launches at 538.3 ps behind the split copy and is captured at 421.3 ps (early). The
+hold repair of 3,307 buffers answers the same skew. The third pass, run by hand on the result, split
+the next trunk up and ended worse, so it was not made part of the flow. The cure belongs in the tree
+or in the ECO's split, which should not move loads of a trunk net, and has not been tried.
