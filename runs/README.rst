@@ -985,6 +985,86 @@ this folder explains each run that decided something.
      - 0
      - 4 checks fail on stale pending rows alone
      - `sign-off records <release.rst>`_
+   * - R101
+     - respin
+     - whole sign-off of R98 again, on ``2519ebe``, stopped in its SDC audit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21 checks passed, none failed, no verdict
+     - `sign-off records <release.rst>`_
+   * - R102
+     - top
+     - ECO on ``2519ebe``'s RTL over R83, the AXI address skid fenced across the north gap
+     - -19.8
+     - 
+     - -3.3
+     - 
+     - 0
+     - flat timing -26.3 ps on ``wbus_out[380]``
+     - `hierarchy <hierarchy.rst>`_
+   * - R103
+     - top
+     - ECO, as R102 with the fence in the gap's west half
+     - +3.8
+     - 
+     - +11.3
+     - 
+     - 0
+     - flat timing passes, +3.8 ps and +10.1 ps
+     - `hierarchy <hierarchy.rst>`_
+   * - R104
+     - slice
+     - routed, the reserves bound, on ``ffb2272``
+     - +26.2
+     - 
+     - +13.2
+     - 
+     - 0
+     - die 118.800 x 162.540 um
+     - `hierarchy <hierarchy.rst>`_
+   * - R105
+     - top
+     - detailed routing over R104, on ``7f365b1``
+     - 
+     - 
+     - 
+     - 11% of the die, up to 143%
+     - 174
+     - stopped with markers round the deferred queue
+     - `hierarchy <hierarchy.rst>`_
+   * - R106
+     - slice
+     - whole sign-off of R104, on ``7f365b1``
+     - +34.3
+     - 
+     - +12.9
+     - 
+     - 0
+     - SIGNOFF PASS, 27 checks
+     - `sign-off records <release.rst>`_
+   * - R107
+     - top
+     - detailed routing with two more router calls, on ``7c0879a``
+     - 
+     - 
+     - 
+     - 11% of the die, up to 143%
+     - 42
+     - stopped in the same patch
+     - `hierarchy <hierarchy.rst>`_
+   * - R108
+     - top
+     - ECO, the deferred queue's registers padded by four sites, on ``a80431e``
+     - -13.2
+     - -90.7
+     - +9.8
+     - 11% of the die, up to 141%
+     - 0
+     - clock splits in the ECO, flat timing -13.2 ps on a crossbar path
+     - `hierarchy <hierarchy.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so
