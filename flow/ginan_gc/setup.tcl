@@ -64,7 +64,7 @@ set place_density 0.65
 # a patch of the band that the router left with 42 markers after three calls
 # (run R107)
 set padded_registers {u_deferred_queue.u_queue.storage*}
-set register_padding 4
+set register_padding 2
 set slice_pin_keepout 6.0
 set slice_pin_density 50
 set spare_anchors {*u_copy_issue*credit* *u_register_file*sticky*}
