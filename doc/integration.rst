@@ -156,9 +156,9 @@ A slice's Liberty models are written from the routed slice with its clock tree p
 arc counts from the slice's ``clk`` pin and includes the slice's insertion delay. The top's tree must
 therefore reach each slice ``clk`` pin earlier than the top's own registers by that delay, so that the
 registers at both ends of every slice pin are clocked together and the budgets above hold. In the
-top of run R64 the tree reaches the slices' ``clk`` pins at 205 to 216 ps and the top's registers at
-407 to 431 ps at SS (254 to 273 ps at FF), and flat timing of both levels together passes in both
-modes (setup +9.2 ps at SS, hold +11.4 ps at FF).
+top of run R109 the tree reaches the slices' ``clk`` pins at 239.2 to 253.2 ps and the top's
+registers at 419.1 to 457.4 ps at SS (158.0 to 162.0 ps and 262.2 to 284.2 ps at FF), and flat timing
+of both levels together passes in both modes (setup +14.2 ps at SS, hold +11.4 ps at FF).
 
 The same holds one level up. The block's own models include the insertion delay from its ``clk`` pin,
 and its port budgets count from the mean clock arrival at its port registers, so the chip's tree

@@ -1065,6 +1065,26 @@ this folder explains each run that decided something.
      - 0
      - clock splits in the ECO, flat timing -13.2 ps on a crossbar path
      - `hierarchy <hierarchy.rst>`_
+   * - R109
+     - top
+     - ECO, the deferred queue's registers padded by two sites, on ``8a89dc8``
+     - +12.2
+     - 0
+     - +11.4
+     - 11% of the die, up to 138%
+     - 0
+     - flat timing +14.2 ps and +11.4 ps; 129,266 synthesized cells
+     - `hierarchy <hierarchy.rst>`_
+   * - R110
+     - top
+     - detailed routing, padded by three sites, on the same commit
+     - -130.5
+     - 
+     - +0.1
+     - 11% of the die, up to 140%
+     - 0
+     - stopped in its ECO once R109 closed
+     - `hierarchy <hierarchy.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

@@ -728,3 +728,82 @@ skid of stop 1, launches at 538.3 ps behind the split copy and is captured at 42
 hold repair of 3,307 buffers answers the same skew. The third pass, run by hand on the result, split
 the next trunk up and ended worse, so it was not made part of the flow. The cure belongs in the tree
 or in the ECO's split, which should not move loads of a trunk net, and has not been tried.
+
+R109 and R110 ran the same commit with two and three sites of padding, side by side. R109's detailed
+route left 3 markers after its first call, 1 after the second and none after the third, and read setup
++4.2 ps and hold +1.8 ps. Its ECO split no clock net and closed (+12.2 ps, +11.4 ps), and the project's
+clock report passes with 48.2 ps at the worst tree pin. R110 routed clean with setup -130.5 ps and
+was stopped in its ECO once R109 had closed. The padding is two sites (``8a89dc8``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on R109
+     - Result
+   * - Flow after the ECO
+     - setup +12.2 ps at SS, hold +11.4 ps at FF
+   * - Flat timing, ``func``
+     - setup +14.2 ps at SS, hold +11.4 ps at FF
+   * - Flat timing, ``shift``
+     - setup +380.2 ps at SS, hold +11.4 ps at FF
+   * - Clock report
+     - passes; flops 419.1 to 457.4 ps and slice pins 239.2 to 253.2 ps at SS, worst tree pin 48.2 ps
+   * - Floorplan check
+     - passes, with the listed utilization (57.6% placed, counted flat)
+   * - Equivalence of the ECO's netlist
+     - EQUIVALENT
+   * - Reset check on the routed netlists
+     - 3 of 3 cases as expected
+
+The flat timing miss of R97 is gone. The AXI outputs, which crossed the north slice row, now leave
+the fenced skid at the north edge. A probe in the flat session gave each port group's worst setup at
+SS and hold at FF on R109:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Setup, R97 (ps)
+     - Setup, R109 (ps)
+     - Hold, R109 (ps)
+   * - ``wbus_in``
+     - +21.2
+     - +51.2
+     - +21.7
+   * - ``wbus_out``
+     - +14.9
+     - +41.9
+     - +34.8
+   * - AXI inputs
+     - +21.0
+     - +19.3
+     - +23.4
+   * - AXI outputs
+     - -5.4
+     - +78.8
+     - +33.9
+   * - ``cmp_valid``, ``cmp_data``
+     - +45.5
+     - +19.8
+     - +32.0
+   * - ``cmp_ready``
+     - +163.7
+     - +158.1
+     - +47.7
+   * - ``cpy_credit``
+     - +93.2
+     - +26.3
+     - +65.7
+   * - ``cpy_valid``, ``cpy_data``, ``cpy_link_up``
+     - +64.2
+     - +100.5
+     - +53.6
+   * - ``hup_valid``, ``hup_data``
+     - +85.2
+     - +170.9
+     - +16.9
+   * - ``hup_ready``
+     - +244.9
+     - +111.2
+     - +104.5 Not run on R109: the whole sign-off and the respin, whose script
+stops on the new netlist (``signoff/pending``).
