@@ -518,3 +518,20 @@ proved the netlist equal to the patched RTL in under two minutes. The scan shift
 netlists of both levels (``make respin-scan-shift``, 9,738 cycles, 4,199 s) passed on all 32 chains,
 chain 29 with the spare flop among them at 4,558 flops. The whole sign-off of R98 is R100
 (``runs/release.rst``), which failed only on four pending rows that no longer applied.
+
+The respin on R109
+------------------
+
+``make DESIGN=ginan_gc views`` on R109 (commit ``8a89dc8``), whose respin step runs
+``eco/respin.tcl`` on the top's ECO database, stopped in the search for change a's gates before any
+edit:
+
+.. code-block:: text
+
+   Error: respin.tcl, 265 respin: 2 inputs of _204380_ (AO21x1_ASAP7_75t_R) pass the test expr {$net ne $::next_0 && [lsearch -exact $::reset_nets $net] < 0}
+
+The search looks for the AO21 that sets ``u_copy_issue.issue_allowed`` from the zero compare and bit 0
+of the next count, and expects exactly one of its inputs to be neither that bit nor a reset net.
+Synthesis of the same RTL over the new slice's views mapped the gate differently. The search was not
+adapted, so ``respin-check``, ``respin-xor`` and ``respin-equivalence`` had no respin to read and
+failed, and no respin exists on the current base (``signoff/pending``, respin-base-r109).
