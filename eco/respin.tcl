@@ -260,9 +260,10 @@ lassign [source_gate [pin_net $issue_allowed D]] - issue_gate issue_inverted
 if {![string match AO21* [master_of $issue_gate]] || $issue_inverted || [pin_net $issue_gate B] ne $next_0} {
   error "respin: issue_allowed is not set by an AO21 of the zero compare and bit 0 of the next count"
 }
-lassign [source_gate [pin_net $credit_0 D]] - next_0_gate
-set reset_nets [lmap iterm [input_pins $next_0_gate] {$iterm getNet}]
-set compare_pin [input_where $issue_gate {expr {$net ne $::next_0 && [lsearch -exact $::reset_nets $net] < 0}}]
+# Tell the zero compare from the reset term by its AND5, since synthesis may
+# take the reset from another copy of the reset net than the count's own
+set compare_pin [input_where $issue_gate {expr {$net ne $::next_0 && [set gate [lindex [source_gate $net] 1]] ne ""
+  && [string match AND5* [master_of $gate]]}}]
 lassign [source_gate [$compare_pin getNet]] - zero_gate zero_inverted
 if {![string match AND5* [master_of $zero_gate]] || !$zero_inverted} {
   error "respin: the zero compare of issue_allowed is not an inverted AND5"
