@@ -1085,6 +1085,16 @@ this folder explains each run that decided something.
      - 0
      - stopped in its ECO once R109 closed
      - `hierarchy <hierarchy.rst>`_
+   * - R111
+     - respin
+     - metal-only ECO on R109, with change a's search of ``da9cec9``
+     - -3.8
+     - -3.8
+     - +11.4
+     - 
+     - 0
+     - 2 and 7 spare cells, every base instance in place, no XOR difference
+     - `respin <respin.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

@@ -532,6 +532,21 @@ edit:
 
 The search looks for the AO21 that sets ``u_copy_issue.issue_allowed`` from the zero compare and bit 0
 of the next count, and expects exactly one of its inputs to be neither that bit nor a reset net.
-Synthesis of the same RTL over the new slice's views mapped the gate differently. The search was not
-adapted, so ``respin-check``, ``respin-xor`` and ``respin-equivalence`` had no respin to read and
-failed, and no respin exists on the current base (``signoff/pending``, respin-base-r109).
+Synthesis of the same RTL over the new slice's views takes that gate's reset term from another copy
+of the reset net, so two inputs passed the test. The search now tells the zero compare by the
+inverted AND5 that drives it (``da9cec9``), and R111 ran the respin on R109 with it:
+
+.. code-block:: text
+
+   respin: change a at _204380_ and _169025_, bit 1 test _071470_, next count bits 1 and 0 _097593_ _107038_
+   respin: change b at _202463_, reset net19236, status write _082836_, access bit _038721_, read select inverted _082926_, read value _105144_
+   respin-check: passed, 2 changes on spare cells and every base instance in place
+   xor: passed, no difference on 15 base layers drawn, 3 more in neither file, in 366 s
+
+Change a takes an AO22 and a NAND2 of kit 486, and change b the spare flop and four gates of kit 1
+and a NOR2 and an AO22 of kit 488. Hold stays at +11.4 ps, but setup at ``issue_allowed`` falls from +115.5 ps to
+-3.8 ps: the NAND2 reads the D nets of ``credits[1]`` and ``credits[0]``, which carry the reset, so
+the path from ``u_core_reset.u_sync.stage2`` through the reset tree and the next count's AO32 now
+also passes the NAND2, the AND5 and the AO21. On R98 the same change kept +68.1 ps. The miss stands in
+``signoff/pending`` (respin-setup-r111). The equivalence job proved R111 equal to the patched RTL. R111's scan shift and whole sign-off have not
+run.
