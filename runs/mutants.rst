@@ -297,3 +297,10 @@ the lookup pass starts to wait on the deferred queue. Read in the RTL, not prove
 at most one more reserve, which changes which pages meet a conflict but not what the ports allow. No
 test was written for it, because the interface leaves the order and timing of reserves free. It
 stands in ``signoff/pending``.
+
+The top's draw on the mended lane, ``signoff run signoff/ginan_gc.toml -j 4 --only
+lock,design,bench,coverage,mutants`` at ``8a89dc8`` (2,382 s for mutants), caught 26 of 30 over all
+modules, with survivors 5, 9, 15 and 19 as in R99, and 17 of 20 in control logic, which passes. Its
+control survivors are 90 and 95, as in R99, and 94, ``rtl/ginan_map_bank.v:490``, the value after
+``init_done <= 1'b1;`` inverted in slice 5's bank 0. Survivor 94 has not been examined, and it
+stands in ``signoff/pending``.
