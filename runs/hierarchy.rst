@@ -754,6 +754,10 @@ was stopped in its ECO once R109 had closed. The padding is two sites (``8a89dc8
      - EQUIVALENT
    * - Reset check on the routed netlists
      - 3 of 3 cases as expected
+   * - Scan shift through the routed netlists of both levels
+     - 32 of 32 chains pass (3,579 s)
+   * - Early sign-off and layout check (``make early layout-check``)
+     - pass
 
 The flat timing miss of R97 is gone. The AXI outputs, which crossed the north slice row, now leave
 the fenced skid at the north edge. A probe in the flat session gave each port group's worst setup at
