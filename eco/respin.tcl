@@ -245,9 +245,11 @@ set used [dict create]
 # count with the reset applied. The respin keeps both gates:
 #   next > 2 = t[7:2] != 0 | next[1] & next[0]
 # An AO22 of the D nets of credits[1] and credits[0] takes the AO21's next[0]
-# input, and a NAND2 of the same nets takes the AND5's bit 1 test. The NAND2
-# only repeats the AO22's term, but it joins the AND5 to the change's spares,
-# which the gate count check needs.
+# input. The AND5's bit 1 test goes to a spare NAND2 whose inputs stay on its
+# kit's tie-low net, so that it gives a constant 1 and the AND5 tests t[7:2]
+# alone. The bit 1 test is the AO22's term, which the AO21 ORs in anyway.
+# Fed from the D nets instead, the NAND2 would put the reset tree ahead of the
+# AND5, which cost 119 ps of setup on R109.
 set issue_allowed [register u_copy_issue.issue_allowed]
 set credit_0 [register {u_copy_issue.credits[0]}]
 set credit_1 [register {u_copy_issue.credits[1]}]
@@ -277,18 +279,16 @@ puts "respin: slack before the edits"
 slack_at "a issue_allowed" [pin $issue_allowed D]
 slack_at "a compare" [pin $zero_gate Y]
 
-# Take both low bits of the next count into the AO21 and the AND5
-set point [location $issue_gate]
-set low_ao [take_spare ao22x1 $point a]
-set low_nand [take_spare nand2x1 $point a]
+# Take both low bits of the next count into the AO21, and hold the AND5's
+# bit 1 test at 1 from a NAND2 whose inputs stay low
+set low_ao [take_spare ao22x1 [location $issue_gate] a]
+set low_nand [take_spare nand2x1 [location $zero_gate] a]
 join_pin $low_ao A1 $next_1
 join_pin $low_ao A2 $next_0
 join_pin $low_ao B1 $next_1
 join_pin $low_ao B2 $next_0
-join_pin $low_nand A $next_1
-join_pin $low_nand B $next_0
 join_pin $issue_gate B [output_net $low_ao Y credit_low]
-join_pin $zero_gate [[$bit_1_pin getMTerm] getName] [output_net $low_nand Y credit_low_n]
+join_pin $zero_gate [[$bit_1_pin getMTerm] getName] [output_net $low_nand Y credit_bit_1_high]
 
 # Change b: corrected sticky bit
 # The flop is a spare SDFH. It holds the bit as synthesis holds every
@@ -620,7 +620,6 @@ puts "respin: slack after the edits"
 slack_at "a issue_allowed" [pin $issue_allowed D]
 slack_at "a compare" [pin $zero_gate Y]
 slack_at "a low bits" [pin $low_ao Y]
-slack_at "a low bits inverted" [pin $low_nand Y]
 slack_at "b read data" [pin $read_5 D]
 slack_at "b read term" [pin $read_ao Y]
 slack_at "b sticky next" [pin $flop D]

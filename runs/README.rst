@@ -1095,6 +1095,26 @@ this folder explains each run that decided something.
      - 0
      - 2 and 7 spare cells, every base instance in place, no XOR difference
      - `respin <respin.rst>`_
+   * - R112
+     - top
+     - whole sign-off of R109 (``signoff run signoff/ginan_gc.toml -j 10 --record``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - running
+     - `release <release.rst>`_
+   * - R113
+     - respin
+     - metal-only ECO on R109, change a's NAND2 held at 1 by its tied inputs
+     - +12.2
+     - 0
+     - +11.4
+     - 
+     - 0
+     - issue_allowed +107.8 ps; 2 and 7 spare cells, no XOR difference, EQUIVALENT
+     - `respin <respin.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

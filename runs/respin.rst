@@ -20,9 +20,11 @@ Change a needs no new compare. Synthesis of R85 sets ``issue_allowed`` through a
 of an AND5 of the zero tests of bits 7 to 1 of ``t = credits + credit_seen``. A next count above two
 is ``t[7:2]`` not all zero, or bits 1 and 0 of the next count both set, which also covers the count
 that wraps to 255. The D nets of ``credits[1]`` and ``credits[0]`` hold those two bits with the
-reset applied, so an AO22 of them takes the AO21's ``next[0]`` input and a NAND2 of them takes the
-AND5's bit 1 test. The NAND2 only repeats the AO22's term, but it joins the rewired AND5 to the
-change's spare cells, without which the gate count check finds an edit that no change records. The
+reset applied, so an AO22 of them takes the AO21's ``next[0]`` input. The AND5's bit 1 test goes
+to a spare NAND2 whose inputs stay on its kit's tie-low net, which holds it at 1, so that the AND5
+tests ``t[7:2]`` alone; the bit 1 term is the AO22's, which the AO21 ORs in. The gate count check
+counts a change over every group of cells that it rewires, so the NAND2 and the AND5, which share
+no net with the AO22, count as change a. The
 bases up to R67 computed the compare as a NOR2 of the reset and an AND5 that held the parity of
 ``t[0]`` and the issue bit. There the change rewired an AND4 and that AND5 with a spare NOR2 and
 NAND2 and took the borrow into bit 2 of the decrement as one term.
@@ -548,5 +550,30 @@ and a NOR2 and an AO22 of kit 488. Hold stays at +11.4 ps, but setup at ``issue_
 -3.8 ps: the NAND2 reads the D nets of ``credits[1]`` and ``credits[0]``, which carry the reset, so
 the path from ``u_core_reset.u_sync.stage2`` through the reset tree and the next count's AO32 now
 also passes the NAND2, the AND5 and the AO21. On R98 the same change kept +68.1 ps. The miss stands in
-``signoff/pending`` (respin-setup-r111). The equivalence job proved R111 equal to the patched RTL. R111's scan shift and whole sign-off have not
-run.
+the pending rows until R113. The equivalence job proved R111 equal to the patched RTL.
+
+The AND5's bit 1 test needs no signal at all, because the AO21 already ORs in the AO22's term of
+the same two bits. R113 (``make DESIGN=ginan_gc respin respin-check respin-xor respin-equivalence``)
+therefore leaves the NAND2's inputs on its kit's tie-low net, so that it gives a constant 1, and
+takes the NAND2 nearest the AND5. The gate count check counted a change as one group of cells that
+share nets, and failed R113's first check with "changed cells ['_169025_', 'spare_509_nand2x1']
+match no recorded change". It now counts a change over every group whose spare cells its record
+names, and a record that leaves out the NAND2, or names a spare that no change uses, fails it
+(``tests/respin/test_respin_checks.sh``).
+
+.. code-block:: text
+
+   respin: change a takes spare_486_ao22x1, 3.2 um from its point
+   respin: change a takes spare_509_nand2x1, 7.0 um from its point
+   respin slack: a issue_allowed u_copy_issue.issue_allowed$_DFF_P_/D setup 107.8 ps hold 67.7 ps
+   respin slack: b read data u_register_file.apb_read_data\[5\]$_DFFE_PP_/D setup 146.4 ps hold 66.0 ps
+   respin slack: b sticky next spare_1_sdfhx1/D setup 335.6 ps hold 46.6 ps
+   respin: spare_1_sdfhx1 joins clock leaf clknet_leaf_1326_clk, whose buffer is 1.4 um away
+   respin-check: change a: 2 spare cells (2 gates, 0 flops), within the limit of 30: 1 AO22x1_ASAP7_75t_L, 1 NAND2x1_ASAP7_75t_L; base cells rewired: _169025_ _204380_
+   respin-check: passed, 2 changes on spare cells and every base instance in place
+   xor: passed, no difference on 15 base layers drawn, 3 more in neither file, in 251 s
+   respin-equivalence: passed, see build/respin/equivalence/run.log
+
+The respin's worst slack in the flow is then the base's, +12.2 ps at SS and +11.4 ps at FF, and
+detailed routing of the 24 touched nets left no violation. The spare flop's clock leaf is
+``clknet_leaf_1326_clk``, which the ``except`` reason of ``signoff/ginan_gc-respin.toml`` now names.

@@ -161,26 +161,42 @@ groups = collections.defaultdict(set)
 for name in changed:
     groups[root(name)].add(name)
 
-# Each group is one recorded change, counted by its spare cells
-matched = set()
+# Each group belongs to one recorded change by its spare cells. A change can
+# stand in several groups, where a gate of it shares no net with the others,
+# and is counted over all of them.
+owner = {name: change for change, recorded in changes.items() for name in recorded}
+found = collections.defaultdict(set)
+rewired_by = collections.defaultdict(set)
 for group in sorted(groups.values(), key=lambda group: sorted(group)):
     group_spares = {name for name in group if name in spares}
-    label = [change for change, recorded in changes.items() if recorded == group_spares]
-    kinds = collections.Counter(netlist[name][0] for name in group_spares)
-    flops = sum(count for master, count in kinds.items() if master.startswith("SDF"))
-    summary = ", ".join(f"{count} {master}" for master, count in sorted(kinds.items()))
-    if len(label) != 1:
+    owners = {owner.get(name) for name in group_spares}
+    if len(owners) != 1 or None in owners:
+        kinds = collections.Counter(netlist[name][0] for name in group_spares)
+        summary = ", ".join(f"{count} {master}" for master, count in sorted(kinds.items()))
         failures.append(f"changed cells {sorted(group)} match no recorded change")
         say(f"unrecorded change of {len(group_spares)} spare cells ({summary}) and base cells {sorted(group - group_spares)}")
         continue
-    matched.add(label[0])
-    verdict = "within" if len(group_spares) <= arguments.max_gates else "OVER"
-    say(f"change {label[0]}: {len(group_spares)} spare cells ({len(group_spares) - flops} gates, {flops} flop{'' if flops == 1 else 's'}), "
-        f"{verdict} the limit of {arguments.max_gates}: {summary}; base cells rewired: {' '.join(sorted(group - group_spares)) or 'none'}")
-    if len(group_spares) > arguments.max_gates:
-        failures.append(f"change {label[0]} uses {len(group_spares)} spare cells")
-for change in sorted(set(changes) - matched):
-    failures.append(f"recorded change {change} has no matching cells")
+    change = owners.pop()
+    found[change] |= group_spares
+    rewired_by[change] |= group - group_spares
+
+for change in sorted(changes):
+    if change not in found:
+        failures.append(f"recorded change {change} has no matching cells")
+        continue
+    change_spares = found[change]
+    if change_spares != changes[change]:
+        failures.append(f"change {change} uses {sorted(change_spares)}, its record names {sorted(changes[change])}")
+        say(f"change {change}: spare cells in use differ from the record, missing {sorted(changes[change] - change_spares)}")
+        continue
+    kinds = collections.Counter(netlist[name][0] for name in change_spares)
+    flops = sum(count for master, count in kinds.items() if master.startswith("SDF"))
+    summary = ", ".join(f"{count} {master}" for master, count in sorted(kinds.items()))
+    verdict = "within" if len(change_spares) <= arguments.max_gates else "OVER"
+    say(f"change {change}: {len(change_spares)} spare cells ({len(change_spares) - flops} gates, {flops} flop{'' if flops == 1 else 's'}), "
+        f"{verdict} the limit of {arguments.max_gates}: {summary}; base cells rewired: {' '.join(sorted(rewired_by[change])) or 'none'}")
+    if len(change_spares) > arguments.max_gates:
+        failures.append(f"change {change} uses {len(change_spares)} spare cells")
 
 if arguments.report:
     with open(arguments.report, "w") as report:

@@ -23,4 +23,4 @@ gds = "$build/ginan_gc.gds"
 start = "build/ginan_gc/eco/ginan_gc.def"
 keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 except = ["spare_1_sdfhx1"]
-reason = "the corrected sticky bit is the spare flop of the kit beside the uncorrectable sticky bit, now clocked from its nearest leaf of clk, clknet_leaf_2287_clk; the other used spares are gates and keep their cells, places and base layers"
+reason = "the corrected sticky bit is the spare flop of the kit beside the uncorrectable sticky bit, now clocked from its nearest leaf of clk, clknet_leaf_1326_clk; the other used spares are gates and keep their cells, places and base layers"

@@ -63,6 +63,16 @@ fi
 echo "test: limit of one gate"
 expect_failure limit "1" "OVER the limit" check --def "$respin/$design.def" --netlist "$respin/$design.v" --max-gates 1
 
+# A change record that leaves out the last spare of change a, and one that
+# names a spare which no change uses
+echo "test: spare cells that the record leaves out or adds"
+awk '$1 == "a" { NF = NF - 1 } { print }' "$respin/changes.txt" > "$cases/short.txt"
+expect_failure unrecorded "1" "match no recorded change" check --def "$respin/$design.def" --netlist "$respin/$design.v" \
+  --changes "$cases/short.txt"
+awk '$1 == "a" { $0 = $0 " spare_0_nor2x1" } { print }' "$respin/changes.txt" > "$cases/long.txt"
+expect_failure overrecorded "1" "differ from the record" check --def "$respin/$design.def" --netlist "$respin/$design.v" \
+  --changes "$cases/long.txt"
+
 # A netlist that cannot be read
 echo "test: missing netlist"
 expect_failure missing "2" "cannot run" check --def "$respin/$design.def" --netlist "$cases/none.v"
