@@ -577,3 +577,11 @@ names, and a record that leaves out the NAND2, or names a spare that no change u
 The respin's worst slack in the flow is then the base's, +12.2 ps at SS and +11.4 ps at FF, and
 detailed routing of the 24 touched nets left no violation. The spare flop's clock leaf is
 ``clknet_leaf_1326_clk``, which the ``except`` reason of ``signoff/ginan_gc-respin.toml`` now names.
+
+``make DESIGN=ginan_gc THREADS=4 respin-scan-shift`` shifted all 32 chains of R113's netlist, with
+the slices' chains in their own routed netlists, without error (3,065 s). Chain 29 now holds 4,558
+flops, the spare flop among them. ``make respin-views`` wrote R113's hand-off views and read them
+back: the written ``func`` SDC gives +13.89 ps of setup and +11.43 ps of hold, as the source SDC does,
+and each corner's model has its own clock-to-output. ``make DESIGN=ginan_gc THREADS=4 respin-test`` then failed every
+bad case as it must, the two new change records among them, and the base's chain record fails chain
+29 alone on R113's netlist.
