@@ -62,5 +62,9 @@ if missing:
     print(f"stream: {len(missing)} cells have no layout, such as {missing[:5]}")
     sys.exit(1)
 
-layout.write(gds_file)
+# Write no time stamps, so that the same layout gives the same bytes and a
+# sign-off's record of the GDS still matches after the file is written again
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"stream: wrote {gds_file} with {layout.cells()} cells", flush=True)
