@@ -1098,12 +1098,12 @@ this folder explains each run that decided something.
    * - R112
      - top
      - whole sign-off of R109 (``signoff run signoff/ginan_gc.toml -j 10 --record``)
+     - +11.4
+     - 0
+     - +11.4
      - 
-     - 
-     - 
-     - 
-     - 
-     - running
+     - 0
+     - SIGNOFF FAIL: 28 checks passed, ``levels`` failed on the slice GDS's new time stamps
      - `release <release.rst>`_
    * - R113
      - respin

@@ -17,6 +17,58 @@ The checkout lies outside the project's working folder, where the locked limits'
 hand, so sign-off's ``lock`` check has nothing to compare and reads N/A there, as in CI. The working
 checkout's runs R69 and R70 passed it.
 
+R112, the top R109, at commit f1c70b8
+-------------------------------------
+
+R112 is the whole sign-off of the top R109 over the slice R104, ``signoff run signoff/ginan_gc.toml
+-j 10 --record --out build/signoff/ginan_gc``, in a working checkout at ``f1c70b8``. It ran from 05:11
+to 08:32, 11,879 s of it to the end of the SDC audit, and ended with:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ginan_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL ginan_gc (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+R106 recorded the slice's GDS with SHA-256 ``f641105d...``. The file that R112 read,
+``build/ginan_slice/views/ginan_slice.gds``, a copy of ``build/ginan_slice/final/ginan_slice.gds``,
+had ``97ea1101...``: the slice's GDS had been streamed again at 02:55 from the same database, and
+the stream wrote the time of writing into the library's and each structure's header. The stream
+now writes no time stamps (``c152637``), so that the same layout gives the same bytes; two streams
+of the slice's final database gave ``4b5e8587...`` both times. The top's synthesis and floorplan,
+which hash the slice's views, ran again on the new GDS and gave the same netlist and the same
+floorplan database, so no later stage ran, and the top's and the respin's GDS were streamed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass, 36 items; ``func`` setup +11.4 ps at SS and hold +11.4 ps at FF, ``shift`` +387.8 ps
+       and +11.4 ps
+   * - clocks
+     - pass; clock slew 23.3 ps, port registers within 23.2 ps, 34.4 ps of skew among the top's
+       registers, 450.8 ps of latency to them at SS
+   * - electrical
+     - pass; worst slew 313.2 ps at SS (``hold81497/A``), worst capacitance 12.8 fF of 23.0
+   * - ir, power
+     - pass; drop 1.56% (10.9 mV), 137.9 mW on ``test=workload`` (estimates); the power leaves out
+       the slices' own, which sign-off takes from the slice's run once ``levels`` finds it
+   * - mutants
+     - pass; 26 of 30 and 17 of 20 in control logic, survivors 5, 9, 15 and 19, and 90, 94 and 95
+       in control logic, as in the draw at ``8a89dc8`` (``runs/mutants.rst``)
+   * - drc
+     - pass; on 465 of the die's 2,322 windows, which sign-off draws, with 367,273 markers in 14
+       rules that stock blocks break too, not judged
+   * - bench, coverage, gatesim, rtl, equiv, lvs, routing
+     - pass; ``equiv`` leaves 9 of 103,288 compare points on 20,000 random cycles
+   * - lock, placement, size, grid, structure, design, crossings, parasitics, corners, macros,
+       exceptions, constrained, sdc, goals
+     - pass
+   * - levels
+     - fail, as above
+
 R106, the mended slice R104, at commit 7f365b1
 ----------------------------------------------
 

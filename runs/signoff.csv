@@ -1,19 +1,19 @@
 name,figure,value
-ginan_gc,bench_retired_pages_per_cycle,2.179
+ginan_gc,bench_retired_pages_per_cycle,2.177
 ginan_gc,bench_retired_pages_per_cycle_scattered,1.3
-ginan_gc,cell_area_um2,26430.7
-ginan_gc,core_area_um2,226001
-ginan_gc,die_area_um2,228072
+ginan_gc,cell_area_um2,26645.2
+ginan_gc,core_area_um2,226564
+ginan_gc,die_area_um2,228638
 ginan_gc,excepted_endpoints,372
 ginan_gc,exceptions,20
-ginan_gc,hold_slack_ns,0.010844
+ginan_gc,hold_slack_ns,0.011368
 ginan_gc,max_delays_ns,10.833
 ginan_gc,period_ns,0.833
-ginan_gc,power_mw,535.409
-ginan_gc,setup_slack_ns,0.008693
-ginan_gc,synth_cells,129019
+ginan_gc,power_mw,137.933
+ginan_gc,setup_slack_ns,0.011441
+ginan_gc,synth_cells,129254
 ginan_gc,timed_endpoints,142678
-ginan_gc,wire_length_um,3.11845e+06
+ginan_gc,wire_length_um,3.15539e+06
 ginan_gc-respin,bench_retired_pages_per_cycle,2.179
 ginan_gc-respin,bench_retired_pages_per_cycle_scattered,1.3
 ginan_gc-respin,cell_area_um2,26430.7
