@@ -37,7 +37,9 @@ the stream wrote the time of writing into the library's and each structure's hea
 now writes no time stamps (``c152637``), so that the same layout gives the same bytes; two streams
 of the slice's final database gave ``4b5e8587...`` both times. The top's synthesis and floorplan,
 which hash the slice's views, ran again on the new GDS and gave the same netlist and the same
-floorplan database, so no later stage ran, and the top's and the respin's GDS were streamed again.
+floorplan database, so no later stage ran, and the top's and the respin's GDS were streamed again. The
+base's GDS streamed from its DEF for the respin's XOR now equals the base's own GDS byte for byte,
+and the XOR passed again on the new streams (no difference on 15 base layers, 324 s).
 
 .. list-table::
    :header-rows: 1
