@@ -1115,6 +1115,26 @@ this folder explains each run that decided something.
      - 0
      - issue_allowed +107.8 ps; 2 and 7 spare cells, no XOR difference, EQUIVALENT
      - `respin <respin.rst>`_
+   * - R114
+     - slice
+     - whole sign-off of R104 on its GDS without time stamps, at ``c152637``
+     - +34.3
+     - 0
+     - +12.9
+     - 
+     - 0
+     - SIGNOFF PASS, 27 checks
+     - `release <release.rst>`_
+   * - R115
+     - top
+     - ``--only levels`` on R109 after R114
+     - 
+     - 
+     - 
+     - 
+     - 
+     - levels passes; a partial run
+     - `release <release.rst>`_
 
 Synthesis figures marked as estimates are the synthesis tool's own, with wires estimated by fan-out
 and ideal clocks. Every figure rests on the SRAMs' typical-only timing views with a 10% derate, so

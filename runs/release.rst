@@ -17,6 +17,20 @@ The checkout lies outside the project's working folder, where the locked limits'
 hand, so sign-off's ``lock`` check has nothing to compare and reads N/A there, as in CI. The working
 checkout's runs R69 and R70 passed it.
 
+R114, the slice R104 on its GDS without time stamps, at commit c152637
+---------------------------------------------------------------------
+
+R114 is the whole sign-off of the slice R104 again, ``signoff run signoff/ginan_slice.toml -j 8
+--record --out build/signoff/ginan_slice``, in the working checkout at ``c152637``, on the GDS that
+the stream now writes without time stamps (SHA-256 ``4b5e8587...``). It ran from 08:34 to 09:46 and
+ended with ``SIGNOFF PASS ginan_slice: 27 passed``, with R106's figures: setup +34.3 ps at SS, hold
++12.9 ps at FF, clock slew 25.7 ps, port registers within 12.2 ps, drop 0.36% and 51.2 mW
+(estimates), and mutants 26 of 30 and 19 of 20 in control logic.
+
+R115, ``signoff run signoff/ginan_gc.toml -j 4 --only levels --out build/signoff/levels_ginan_gc``
+right after it, passed ``levels`` (1 of 1, 36 s) on the top's copy of that GDS. It is a partial run
+(``SIGNOFF PARTIAL``) and signs off nothing: the top still needs a whole run.
+
 R112, the top R109, at commit f1c70b8
 -------------------------------------
 
